@@ -306,7 +306,7 @@ The detector is in resynchronization after a reset and after every error, and ``
 - MF REs are discarded. An RE with ``in_mf_first`` is held as the candidate marker.
 - When both candidates are present and their slot numbers g and m differ, the stream that is behind is discarded up to its next marker: the MF stream when (g - m) mod 4 is 1 or 2, the Gram stream when it is 3.
 
-On an error in normal operation (a burst error, or a malformed packet), the detector:
+A burst error is found on the MF stream, at a definite RE. On a burst error in normal operation, the detector:
 
 1. ends the current burst: a short burst is padded with zero REs, whose results are dropped, and a long burst ends at its 12 S-th RE,
 2. stops issuing REs and discards both input streams as above,
@@ -314,12 +314,17 @@ On an error in normal operation (a burst error, or a malformed packet), the dete
 4. drops the Gram packets that it had accepted but not yet paired with a burst, in the SINR FIFO and in every partition's Gram ring,
 5. then resumes at the next pair of matching markers.
 
+A malformed packet takes effect at its own place in the pairing order, so that what is returned never depends on how far the Gram stream ran ahead. The Gram packets accepted before it are paired with their bursts and solved as usual. The MF burst that would pair with the malformed packet starts the recovery above at its first RE, as if that RE had not matched: it is discarded unless it carries ``in_mf_first``.
+
 The burst rules in detail:
 
 - A short burst is one in which ``in_mf_last`` comes before the 12 S-th RE. Its REs up to and including that one are solved and returned, and the padding REs produce no word.
 - A long burst is one whose 12 S-th RE lacks ``in_mf_last``. Its 12 S REs are solved and returned, and the MF stream is discarded from the next RE on.
 - An RE with ``in_mf_first`` inside a burst ends that burst as a short one before it, and becomes the MF candidate marker.
-- When the first RE of a burst does not match its Gram packet (``in_mf_first`` or the slot number is wrong), the burst is not started and its Gram packet counts as unpaired. An RE with ``in_mf_first`` becomes the MF candidate marker, any other is discarded, and a first-of-slot Gram packet becomes the Gram candidate marker.
+- When the first RE of a burst does not match its Gram packet (``in_mf_first`` or the slot number is wrong), the burst is not started and its Gram packet is dropped with the other unpaired ones, so it never becomes the Gram candidate marker. An RE with ``in_mf_first`` becomes the MF candidate marker, and any other is discarded.
+- The Gram stream is accepted at most 16 packets ahead of the packet being paired, so a slot whose first-of-slot Gram packet lies more than 16 packets after a burst error is always resumed at; the ones in between may be skipped whole.
+
+The warm start x0 is masked like b, so inactive layers stay zero.
 
 So REs are never paired with the wrong Gram packet, a configuration sent during recovery is kept, and ``out_first`` tells the demapper where the next slot begins.
 
