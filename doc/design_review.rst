@@ -1,0 +1,106 @@
+Design review
+=============
+
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+
+Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At L = 2 with four chains sharing the lanes, a chain's loop takes 128 cycles. With two chains at the allowed 72 cycles the four partitions reach 36.4 M RE/s, below the 38.304 M RE/s of a carrier.
+     - serious
+     - L chains take turns on the lanes in rounds of 64 cycles. At L = 2 the loop gets 64 cycles, because the partition with 34 PRBs overruns its slot with a loop longer than 66. The required 72 remains the outer bound.
+     - loop assertions (64 at L = 2, and 72), throughput figure of ``+test=workload``
+   * - R2
+     - Two packets ahead of the one being solved, the loader targets the bank that the lanes are reading. A single-port macro cannot serve both, and one access is lost.
+     - serious
+     - A lane read always wins, and a loader write waits for a cycle in which its bank is idle. At L = 4 it waits for the end of the PRB.
+     - ``+test=gram_ahead``, assertion that no bank is read and written in one cycle
+   * - R3
+     - Bursts are matched to packets only by counting REs. If the detector is reset without the combiner, or a packet is lost, or a burst is short, all later REs are solved with another PRB's matrix and SINR, and no output reveals it.
+     - serious
+     - Slot and burst boundaries are marked by ``in_mf_first`` and ``in_mf_last`` and checked for each burst. A mismatch raises a sticky ``stat_`` flag, and both streams are dropped until the next slot marker.
+     - ``+test=errors``, ``+test=reset_mid`` (the combiner is not reset)
+   * - R4
+     - The partitions come out of reset after the top. A result that was in flight is written into the freshly cleared reorder buffer, the egress then runs one tag lap behind for good, and the input streams report ready before the partitions can take anything.
+     - serious
+     - A reset pipeline releases both levels on one edge, and no ready output is high while any of its stages is asserted.
+     - ``+test=reset_mid``, ``+test=reset_pulse`` (one cycle), ``+test=reset_stall``, each with an access in the first cycle after the reset
+   * - R5
+     - A synchronous reset does not reach flops behind a closed clock gate, so for example the reorder buffer's valid bits can keep old or unknown values.
+     - serious
+     - ``mud_clock_gate`` opens while its local reset is asserted.
+     - four-state reset simulation (no control output unknown after reset), ``+test=reset_mid``
+   * - R6
+     - With S below 4 a burst has 12 S REs, but the distributor, the partition and the SINR FIFO all count to 48, and every RE after the group is misplaced.
+     - serious
+     - Each Gram packet carries its S, and every count derives from it.
+     - ``+test=config`` (S = 1, 2 and 3 in one slot)
+   * - R7
+     - The partition's signal pins were planned on M6. M6 runs horizontally, so none of its tracks reaches the north edge from outside.
+     - serious
+     - Signal pins move to M5, which is vertical. The M6 straps carry the supply pins.
+     - ``scripts/check_floorplan.tcl`` (pin sides and layers)
+   * - R8
+     - Utilization was defined with the macros taken out of both cells and core. Sign-off includes them, and a partition sized to 53% that way reads about 75% there.
+     - serious
+     - The plan adopts sign-off's figure and resizes the outlines to about 109 x 207 um (1:1.9) for a partition and about 472 x 262 um for the top.
+     - ``scripts/check_floorplan.tcl``, against sign-off's figure for the partition
+   * - R9
+     - The formula for the band left it open whether margins were included, and the outline in the plan did not agree with it.
+     - minor
+     - The usable band is defined without margins and comes to 0.32 W + 12 um at 1:1.9, about 47 um, where the turned reorder macros need 40 um.
+     - ``scripts/check_floorplan.tcl``
+   * - R10
+     - The 4,804 SRAM inputs each need 50 ps of hold. Fixed with ordinary buffers, they could use half or more of the hold-buffer area allowed.
+     - minor
+     - The flow may use the HB delay cells, and the budget carries one for each SRAM input, about 490 um\ :sup:`2`.
+     - flat hold-buffer area script
+   * - R11
+     - 850 ps of logic per stage was planned without the flops' clock-to-output and setup times at SS.
+     - minor
+     - 790 ps of logic per stage.
+     - placed timing at SS (runs/ record), sign-off timing
+   * - R12
+     - The default map sends the last PRB of a group and the first of the next to ``u_solver0``, and the MF stream stops for up to one burst at each group boundary.
+     - minor
+     - No change. ``u_solver0`` loses no time, being the busiest partition, and the other three have time to spare.
+     - throughput figure of ``+test=workload``, whose slot crosses a group boundary
+   * - R13
+     - Turned by 90 degrees, a 256 x 256 fakeram has its M4 pins in a row under its own M4 blockage, accessible only from M5. Nothing showed whether the router can reach them.
+     - risk
+     - Route the turned macros on trial at the first top floorplan.
+     - runs/ record of the trial route
+   * - S1
+     - If the Gram stream is ahead when a reset or burst error occurs, the next Gram marker can belong to a later slot than the next MF marker. Resuming at both then solves one slot's REs with the matrices of the following slot.
+     - serious
+     - A 2-bit slot number is carried in the Gram header and on ``in_mf_slot``. The detector resumes only at markers with equal numbers, and the stream that is behind is discarded up to its next marker.
+     - ``+test=errors`` (slot number mismatch, Gram stream 16 packets ahead at a burst error), ``+test=reset_mid``
+   * - S2
+     - A short MF burst leaves stale entries in the Gram rings and the SINR FIFO, and the detector can hang waiting for REs that never come.
+     - serious
+     - After an error a short burst is completed with padding REs whose results are dropped. Once every issued RE has left, packets without a burst are removed from the SINR FIFO, and a flush beat empties each partition's ring.
+     - ``+test=errors`` (short burst with the Gram stream ahead), ``+test=gram_ahead``
+   * - S3
+     - During recovery a configuration packet is thrown away with the Gram packets, and after a reset the detector runs on its reset values instead of the combiner's configuration.
+     - serious
+     - Configuration packets are still applied while Gram packets are dropped. After a reset, solving restarts only at a slot marker that comes after an accepted configuration, and the combiner repeats its configuration at the start of every slot.
+     - ``+test=errors`` (configuration sent during recovery), ``+test=reset_pulse`` (reset at a configuration packet)
+   * - S4
+     - After REs are discarded the demapper cannot tell where the next slot begins.
+     - serious
+     - ``out_first`` marks the word of the first RE of each slot.
+     - ``out_first`` check in every run, ``+test=errors``, ``+test=reset_mid``
+   * - S5
+     - The plan gave port budgets without a reference point on the clock. Taken from the clock pin, the several hundred picoseconds of insertion inside the detector would be charged to one side only.
+     - serious
+     - Every budget is measured from the mean clock arrival at the detector's registers, per corner (``at_mean_arrival``). The integration notes make this a requirement on the combiner's and demapper's port registers.
+     - sign-off timing of ``mud_top`` (port budgets, both corners)

@@ -1,0 +1,391 @@
+Architecture and floorplan
+==========================
+
+Jungfrau-MUD detects the uplink of one 50 MHz carrier at 30 kHz subcarrier spacing for up to eight layers. For every data resource element (RE) it finds x in G x = b, where G is the regularized MMSE-IRC matrix, by conjugate gradient (CG). An RE starts from the solution of its neighbouring subcarrier, forms its residual with one matrix-vector product and then runs two CG iterations. A radio unit with 64 antennas has four carriers and therefore four detectors in its baseband SoC. The design is built in ASAP7. Its only clock, ``clk``, runs at 983.04 MHz (1017.25 ps), the sample rate of 122.88 MHz multiplied by eight.
+
+A carrier has 133 PRBs (1,596 subcarriers), and a 0.5 ms slot holds 12 data symbols. A slot therefore carries 19,152 data REs in 491,520 cycles. The detector has to solve 38.304 M RE/s, or an RE every 25.7 cycles on average.
+
+There are two levels of hierarchy. ``mud_top`` receives and checks both input streams, derives the SINR codes and puts the results back into RE order. ``mud_solver`` is hardened on its own, and four copies of it (``u_solver0`` in the west to ``u_solver3`` in the east) each work on the PRBs that the configured map assigns to them. Ports, stream formats, the exact arithmetic, reset and error handling are specified in *Interface and behaviour*.
+
+Data flow
+---------
+
+A slot is processed as three groups of four data symbols. Within a group the upstream combiner walks the PRBs upwards. For each it delivers the Gram packet first, on the Gram stream, followed on the matched-filter (MF) stream by a burst of 12 S REs, with S the group's symbol count (normally 4). Configuration packets travel on the Gram stream and carry the PRB-to-partition map, the active layer count and the noise scaling.
+
+The top decodes each Gram packet, forms its eight SINR codes and forwards the matrix to the partition that the map names. The ingress distributor matches the burst to its packet, tags each RE with a 9-bit position number and passes it along the ingress chain to that same partition. Each partition returns solutions with their tags on the result chain, and the reorder buffer releases them in tag order to the egress registers, which append the SINR codes.
+
+All four partitions are kept busy only if every run of four successive PRBs lands on four distinct partitions. After reset the map assigns PRB k to partition k mod 4. Since 133 leaves a remainder of 1 when divided by 4, the last PRB of a group (132) and the first of the next (0) both belong to ``u_solver0``, and the MF stream waits on that partition for up to one burst of 48 REs. ``u_solver0`` has 34 PRBs against 33 for the others, so the wait costs it nothing, and the others have time in hand. Other maps still give correct results, only more slowly.
+
+Throughput
+----------
+
+An RE needs three 8 x 8 complex matrix-vector products of 64 complex multiply-accumulates (MACs) each, 192 in all. A partition with L MAC lanes therefore accepts one RE every 192/L cycles, rounded up to whole lane passes (66 at L = 3). The lane count L is set by the ``LANES`` parameter of ``mud_solver``.
+
+.. list-table:: Throughput against the number of lanes
+   :header-rows: 1
+
+   * - L
+     - cycles per RE
+     - one partition (M RE/s)
+     - four partitions (M RE/s)
+     - load at 38.304 M RE/s
+   * - 2
+     - 96
+     - 10.24
+     - 40.96
+     - 93.5%
+   * - 3
+     - 66
+     - 14.89
+     - 59.58
+     - 64.3%
+   * - 4
+     - 48
+     - 20.48
+     - 81.92
+     - 46.8%
+
+L = 2 is planned, and the first synthesis sets the value (2 to 4) that brings the partition nearest 28,000 cells. One 128-bit Gram word holds four matrix entries, and a bank is read at most once a cycle, so L cannot exceed 4.
+
+REs arrive at a partition in bursts of at most 48, one for each PRB and group. A partition has to accept the next burst in full while the previous one is still being solved, because a stall here blocks the MF stream for all four. Its context store, with 64 RE slots, is therefore also its input buffer.
+
+CG loop
+-------
+
+The REs of one symbol in a burst form a chain across the 12 subcarriers. L chains are active together and use the lanes in turn. A product G v occupies the lanes for 64/L cycles, so one turn of every active chain is a round of 64 cycles (66 at L = 3). A chain's CG loop, measured between two of its Gram reads, has to fit in one round, otherwise the lanes stand idle.
+
+The 72 cycles that the requirement permits would be too slow at L = 2. Under any fixed map some partition has at least 34 of the 133 PRBs, or 4,896 REs a slot. At L = 2 a partition finishes two REs every three rounds, so with a loop of T cycles it needs 4,896 x 1.5 x T cycles for a slot.
+
+.. list-table:: Heaviest partition against the loop length, L = 2
+   :header-rows: 1
+
+   * - loop T (cycles)
+     - cycles a slot
+     - share of the 491,520-cycle slot
+   * - 64
+     - 470,016
+     - 95.6%
+   * - 66
+     - 484,704
+     - 98.6%
+   * - 72
+     - 528,768
+     - 107.6%
+
+At L = 2 the loop gets 64 cycles, and no more than 66 would still fit the slot. With three or four lanes there is ample room. A testbench assertion holds every iteration to 64 cycles at L = 2 and to 72 in all cases. Extra pipeline stages only lengthen the loop, so every step in it has its own allotment. The reciprocal of r\ :sup:`H` r needs nothing from the current pass and is computed in its shadow. The division by p\ :sup:`H` G p is the only one inside the loop.
+
+.. list-table:: Loop allotment at L = 2
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - Gram address to the first word at the lanes (SRAM read, registered)
+     - 2
+   * - lane pass, 64 complex MACs on two lanes
+     - 32
+   * - lane pipeline drain and rounding of the last element of G p
+     - 3
+   * - last products of p\ :sup:`H` G p and its adder tree
+     - 3
+   * - alpha: normalization, reciprocal of the denominator, product
+     - 12
+   * - x and r update with saturation
+     - 3
+   * - r\ :sup:`H` r and beta from the reciprocal formed during the pass
+     - 4
+   * - p update, ready for the next pass
+     - 3
+   * - reserve
+     - 2
+   * - total
+     - 64
+
+The steps after the pass run while the other chain holds the lanes. The micro-architecture of the partition sets the exact pipeline within this allotment.
+
+Partition ``mud_solver``
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - port registers
+     - one flop stage on each ``gram_*``, ``mf_*`` and ``res_*`` signal, in the rows under the pins
+   * - Gram loader
+     - stores an incoming Gram packet, together with its n and S, in the next free slot of the 32-packet Gram ring
+   * - context store
+     - x, r and p for 64 REs in flight, where the accepted MF vector b is first written as r
+   * - chain sequencer
+     - hands out and frees RE slots, starts the S chains of a burst, schedules L of them on the lanes and chooses each starting value
+   * - MAC lanes
+     - L complex multiply-accumulators, computing G v for the residual and both iterations
+   * - inner-product and reciprocal unit
+     - p\ :sup:`H` G p, r\ :sup:`H` r, the reciprocals, alpha and beta
+   * - vector update unit
+     - x, r and p updates
+   * - result port
+     - sends each finished x back to the top with its tag
+
+.. list-table:: Partition memories
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - contents
+   * - ``u_gram_bank0``, ``u_gram_bank1``
+     - 256 x 128
+     - 16.72 x 84.0
+     - Gram ring, 16 words a packet, packet e held in bank e mod 2
+   * - ``u_ctx_x``, ``u_ctx_r``, ``u_ctx_p``
+     - 64 x 256
+     - 33.25 x 46.8
+     - x, r and p of the 64 RE slots
+
+The Gram ring's 32 entries exceed the 16 packets of run-ahead on the Gram stream plus the packets still in use, so loading overlaps solving. Each bank has a single port, and a read by the lanes always wins. A beat from the loader is written in the next cycle in which the lanes leave that bank alone. At L = 2 that is every other cycle, and packets load at half speed. At L = 4 the lanes read the bank on every cycle of a PRB, so a packet for that bank is held until the PRB is done, which holds up the Gram stream and nothing else.
+
+An RE starts from the previous solution of its chain if that solution belongs to the neighbouring subcarrier, and from zero if not.
+
+Top level ``mud_top``
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ingress registers
+     - one flop stage on both input streams, beside the west pins
+   * - packet decoder
+     - tells configuration from Gram packets, checks every field and sets the sticky ``stat_`` flags
+   * - configuration registers
+     - map, layer count and noise scaling
+   * - SINR estimator
+     - eight codes for each Gram packet from G's diagonal and the noise scaling, queued in the SINR FIFO (16 entries)
+   * - ingress distributor
+     - matches bursts to packets, checks burst length and markers, tags the REs and drives recovery after an error
+   * - ingress chain
+     - registered bus running east through the band, with a drop to each partition
+   * - result chain
+     - registered bus running east that merges the four ``res_*`` outputs at one result a cycle
+   * - output reorder buffer
+     - 512 results in ``u_rob_bank0`` and ``u_rob_bank1`` (256 x 256, 33.25 x 84.0 um), the bank chosen by tag bit 0, read out in tag order
+   * - egress registers
+     - one flop stage on ``out_*`` beside the east pins, adding the SINR codes at the head of the FIFO
+
+An RE is sent on only if a tag is free, and a Gram packet is taken only if both the SINR FIFO and the ring of its partition can hold it. 512 tags are enough for four full context stores (256 REs) plus the results that come back while the oldest of those is still being solved (about 256 at L = 2). The MF stream waits only for its own Gram packet, and the Gram stream only for room in the SINR FIFO and the ring, so a full ring holds up the Gram stream alone.
+
+Floorplan
+---------
+
+The outline is about 1.8 times as wide as it is tall. The partitions form one row, 10 um apart, at the bottom of the core, all four in R0 with their pins on top. Above them a band runs the full width and contains the top's own cells and macros. The input streams enter at the west end of the band and the egress leaves at its east end. ``clk``, ``rst_n``, ``scan_*`` and ``stat_*`` are grouped at the middle of the top edge. The chip's process and thermal monitor gets a 25 x 25 um area in the band, centred at one third of the width from the west, with no cells and no wiring on M1 to M4.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization is counted the way sign-off reports it, as the area of standard cells, taps and macros divided by the core area. A partition holds about 4,500 um\ :sup:`2` of cells and 7,477 um\ :sup:`2` of macros (two 1,404 and three 1,556), so 53% needs about 22,600 um\ :sup:`2` of core. The two Gram macros stacked are 168 um high, which puts a floor of about 172 um on the partition height once margins are added.
+
+The reorder macros set the band height. At 84 um they are longer than any band, so they are turned (R90 or R270) and lie 33.25 um high, about 40 um with halos. Let W be the partition width. The row of four partitions with three 10 um channels and 6 um of core margin is 4 W + 36 um wide, and dividing by 1.8 gives the top's height. Taking away the partition height and roughly 8 um for margins and the gap above the row leaves the usable band.
+
+.. list-table:: Usable band against the partition's aspect ratio
+   :header-rows: 1
+
+   * - partition
+     - W x H (um)
+     - usable band
+     - at that W
+   * - 1:2
+     - 106 x 213
+     - 0.22 W + 12 um
+     - about 36 um
+   * - 1:1.9
+     - 109 x 207
+     - 0.32 W + 12 um
+     - about 47 um
+
+At 1:2 the band is too low for the turned macros, and 1:1.9 clears it with 7 um to spare. This gives partitions of about 109 x 207 um in a top of about 472 x 262 um. All of these are estimates, to be replaced by the outline derived from the first synthesis.
+
+Between the two macro columns a partition has about 55 um of width for its logic. The cells take about 30% of the core outside the macros, which leaves room for scan flops, the clock tree and hold buffers.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+``u_ctx_x``, ``u_ctx_r`` and ``u_ctx_p`` are stacked at the west edge (140 um) and mirrored, so their pins point into the core. ``u_gram_bank0`` and ``u_gram_bank1`` are stacked at the east edge (168 um) with their pins, on the west side of the macro, also pointing inwards. The MAC lanes are placed next to the Gram macros, the update and inner-product units next to the context macros, and the sequencer in between. The port registers fill the top rows below the pins.
+
+Band placement
+~~~~~~~~~~~~~~
+
+The decoder and SINR estimator are placed at the west end, close to the input pins. Both chains cross the band eastwards and drop to each partition's pins from above. At the east end the two turned reorder macros take about 168 um of the band, next to the egress registers. The top's own cells take about 2,600 um\ :sup:`2`, well within the band. Turned, a fakeram's M4 pins lie in a row beneath its own M4 blockage and can be reached only from M5 through vias. A trial route at the first top floorplan shows whether they can be accessed.
+
+Pins
+~~~~
+
+Partition signal pins are on M5 (48 nm pitch) along the north edge, two tracks each.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - ``gram_*``
+     - 139
+   * - ``mf_*``
+     - 267
+   * - ``res_*``
+     - 267
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - 19
+   * - total
+     - 692
+
+At 96 nm a pin the partition needs about 66 um of its 109 um north edge.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - group
+     - pins
+     - layers
+   * - west, within the band
+     - ``in_gram_*``, ``in_mf_*``
+     - 393
+     - M4 and M6
+   * - east, within the band
+     - ``out_*``
+     - 323
+     - M4 and M6
+   * - north, near the centre
+     - ``clk``, ``rst_n``, ``scan_*``, ``stat_*``
+     - 23
+     - M5 and M7
+
+The band's west and east edges are each about 45 um long. With pins on two tracks, M4 (48 nm) holds about 468 pins and M6 (64 nm) about 351 there, so the 393 ingress pins use about half of what the two layers offer.
+
+Clock
+-----
+
+The top's tree starts at the ``clk`` pin and reaches its own flops, both reorder macros and the clock pin of every partition. Inside a partition a tree of its own starts at that pin, and the SRAMs are clocked from the same tree as the flops, not from a separate one for macros. The route to the two inner partitions is about 100 um and to the two outer ones about 200 um, and the trunk is balanced so that all four pins see the same arrival. Because the keep-out admits no buffers and no M1 to M4, the western branch is routed around it. The top's own flops are balanced to the mean arrival inside the partitions.
+
+.. list-table:: Clock insertion at SS, from the ``clk`` pin
+   :header-rows: 1
+
+   * - part
+     - plan (ps)
+   * - trunk to the partition clock pins
+     - 150 to 200
+   * - tree inside a partition
+     - 250
+   * - margin
+     - 150 to 200
+   * - limit
+     - 600
+
+.. list-table:: Skew across both levels
+   :header-rows: 1
+
+   * - part
+     - plan (ps)
+   * - inside a partition, flops and SRAM clock pins
+     - 50
+   * - between the four partition clock pins
+     - 25
+   * - difference between corners and on-chip variation
+     - 25
+   * - limit
+     - 100
+
+Every top-to-partition signal is registered on both sides and gets one full cycle, which includes the trunk skew. The port registers of a partition lie in its north rows close to its mean clock arrival, so one set of port budgets holds for all four instances.
+
+Scan
+----
+
+All flops are replaced by mux-D scan flops, none with an asynchronous reset. The clock gates, instantiated only through ``mud_clock_gate``, are forced open by ``scan_en``. There are eight chains. Chain i enters at ``scan_in[i]``, passes the top's segment i, then chain i of each partition from ``u_solver0`` to ``u_solver3``, and leaves at ``scan_out[i]``. Mode ``shift`` clocks the chains at 100 MHz.
+
+Power grid
+----------
+
+A partition uses M1 to M6 for signals. Its supply runs in the M1 and M2 rails and in straps on M5 and M6, and the M6 straps are its supply pins. The top uses M1 to M7 for signals, of which only M7 crosses the partitions. Its supply mesh is on M8 and M9 and connects down to the partitions' M6 straps. Supply enters through M9 pins at a pitch of about 40 um, matching the bumps.
+
+The static IR drop limit of 3% of the supply is divided between the levels, because their drops add. A partition is small and is fed along every M6 strap from the mesh above it, so it gets 1%. The top carries the whole current from the bumps through the thin M9 and gets 2%.
+
+.. list-table:: Macro power used for the grid
+   :header-rows: 1
+
+   * - macro
+     - per macro (mW)
+     - count
+     - total (mW)
+   * - 256 x 128
+     - 6
+     - 8
+     - 48
+   * - 64 x 256
+     - 5
+     - 12
+     - 60
+   * - 256 x 256
+     - 10
+     - 2
+     - 20
+   * - all
+     -
+     - 22
+     - 128
+
+These are estimates for the abstract SRAM models. Cell power comes from the activity of the sustained workload run.
+
+Budgets
+-------
+
+Register to register
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: One register stage at SS (0.63 V, 100 C)
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1017
+   * - setup uncertainty
+     - -30
+   * - clock on-chip variation, 5% on about 300 ps of unshared tree on each side
+     - -30
+   * - setup of the capturing flop
+     - -28
+   * - clock-to-output of the launching flop
+     - -100
+   * - left for the data path
+     - 829
+   * - logic, after the 5% data derate
+     - 790
+
+An SRAM read has a typical clock-to-output of 218 ps, derated by 10% because the macros have a typical view only. It is registered at once.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The flat limit is 10% of the standard-cell area, about 2,000 um\ :sup:`2` for four partitions of about 4,500 um\ :sup:`2` and a top of about 2,600 um\ :sup:`2`. The SRAMs need 50 ps of hold on each of their 4,804 inputs (1,068 in each partition and 532 at the top), and at FF an input needs about 25 to 45 ps of it added. One HB delay cell of the largest size (HB4xp67, 0.102 um\ :sup:`2`) per SRAM input is planned, about 490 um\ :sup:`2`. The top-to-partition ports take about 200 um\ :sup:`2` more. That leaves about two thirds of the allowance for the rest of the design.
+
+Cells
+~~~~~
+
+.. list-table:: Cell and macro estimates
+   :header-rows: 1
+
+   * - level
+     - cells
+     - macros
+   * - ``mud_top`` own logic
+     - 16,000
+     - 2 (256 x 256)
+   * - ``mud_solver``, each
+     - 28,000
+     - 5 (two 256 x 128, three 64 x 256)
+   * - flat design
+     - 128,000
+     - 22
+
+Every cell count here is an estimate. SLVT cells may make up at most 28% of the cells.
