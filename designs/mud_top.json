@@ -1,0 +1,85 @@
+{
+  "top": "mud_top",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/solver/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mud_tb",
+    "files": [
+      "tb/mud_tb_pkg.sv",
+      "tb/mud_tb_combiner.sv",
+      "tb/mud_tb_demapper.sv",
+      "tb/mud_tb_scoreboard.sv",
+      "tb/mud_tb_status.sv",
+      "tb/mud_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=errors",
+      "+test=degenerate",
+      "+test=reset_mid",
+      "+test=reset_pulse",
+      "+test=reset_stall",
+      "+test=egress_stall",
+      "+test=gram_ahead",
+      "+test=mf_ahead",
+      "+test=mf_behind",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/detector.py",
+  "macros": [
+    {
+      "name": "fakeram_256x128",
+      "model": "tb/models/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "tb/models/fakeram7_64x256.v"
+    },
+    {
+      "name": "fakeram7_256x256",
+      "model": "tb/models/fakeram7_256x256.v"
+    },
+    {
+      "name": "mud_solver",
+      "model": "rtl/solver/mud_solver.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mud_top/setup.tcl",
+    "sdc": [
+      "constraints/mud_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mres",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

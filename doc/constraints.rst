@@ -1,0 +1,181 @@
+Timing constraints
+==================
+
+Jungfrau-MUD has one clock, ``clk``, and two modes, ``func`` and ``shift``. Each level has one SDC file for each mode, and every file is read unchanged by synthesis, by the layout flow and by sign-off. Times are in ps and capacitances in fF, the units of the ASAP7 standard-cell libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level
+     - mode
+     - period (ps)
+   * - ``constraints/mud_top.func.sdc``
+     - ``mud_top``
+     - ``func``
+     - 1017.25
+   * - ``constraints/mud_top.shift.sdc``
+     - ``mud_top``
+     - ``shift``
+     - 10000
+   * - ``constraints/mud_solver.func.sdc``
+     - ``mud_solver``
+     - ``func``
+     - 1017.25
+   * - ``constraints/mud_solver.shift.sdc``
+     - ``mud_solver``
+     - ``shift``
+     - 10000
+
+Clock and margins
+-----------------
+
+``clk`` is created on its port with a period of 1017.25 ps (983.04 MHz, eight times the 122.88 MHz sample rate) in mode ``func`` and 10 ns in mode ``shift``. The clock is propagated once the tree is built, so no latency or transition is annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - applies to
+   * - setup uncertainty
+     - 30 ps
+     - every path, both modes
+   * - hold uncertainty
+     - 10 ps
+     - every path, both modes
+   * - on-chip variation
+     - 5% early and 5% late
+     - cell and net delays, clock and data paths
+   * - SRAM derate
+     - 10% early and 10% late
+     - cell delays of ``fakeram_256x128``, ``fakeram7_64x256`` and ``fakeram7_256x256``
+
+The SRAM views are typical only, so the same view stands in at the slow and the fast corner. Their own delays are therefore derated by 10% each way, which replaces the 5% on those cells. Every figure that passes through an SRAM is an estimate for that reason. Each level derates only the SRAMs that it instantiates itself. The partition's SRAMs are inside its own timing views when the top is timed.
+
+Modes
+-----
+
+Mode ``func`` holds ``scan_en`` at 0 by case analysis. Every scan flop then takes its functional input, and every clock gate follows its enable. Mode ``shift`` holds ``scan_en`` at 1, so every flop takes its scan input and every clock gate is held open. Capture in scan test runs at the functional clock with ``scan_en`` low, which mode ``func`` covers.
+
+The case analysis on ``scan_en`` is the only exception in either mode. No path is false or multicycle, and no delay is bounded by ``set_max_delay``. ``rst_n`` is synchronous, so it is timed as data in both modes.
+
+Port budgets
+------------
+
+Every port delay counts from the level's own mean clock arrival at its registers, at each corner on its own. Each file sources the sign-off helper ``/opt/signoff/sdc.tcl`` after the clock, the case analysis, the drivers and the loads are set, and gives each delay the words that ``at_mean_arrival clk`` returns. Before the clock tree exists that is the ideal clock edge. After it, the delay is taken from the clock pin of the register nearest the mean arrival. The layout flow must read the file again once the tree is built, so that timing repair sees the same reference as sign-off.
+
+Every input, the clock included, is driven by ``BUFx4_ASAP7_75t_R``. Every budget has a minimum of 0, so a level must hold its input data until its own mean clock arrival and must not change an output before it. The budgets of ``mud_top`` are the specification's and are listed in *Integration notes*, section Port budgets. Mode ``shift`` gives every port of both levels 40% of its 10 ns period.
+
+Partition budgets
+-----------------
+
+Every signal between the top and a partition is registered on both sides and gets one full cycle, which includes the skew of the trunk between the top's registers and the partition. The partition's port registers lie in its north rows, and the top's registers lie in the band above each partition. The budget splits that cycle at the partition's pins. The partition's own part is ``T - d``, where ``d`` is the outside delay that its SDC gives, and it must hold for each of the four instances, whose trunk paths differ.
+
+The figures below are for the slow corner with the derates above. Clock-to-output, setup and buffer delays were timed on ``SDFHx1_ASAP7_75t_R`` and ``BUFx2_ASAP7_75t_R``. Wires are taken at the kit's M5 values (19 ohm/um, 0.17 fF/um), so 100 um cost about 60 ps with one ``BUFx4``. The trunk skew is taken at the full 100 ps that the specification allows across both levels, and the port registers at 51 ps from their level's mean, the most that sign-off accepts on ASAP7 (5% of the period).
+
+.. list-table:: Top to partition, ``T = 1017.25`` ps
+   :header-rows: 1
+
+   * - item
+     - top side (ps)
+     - partition side (ps)
+   * - uncertainty, counted at each level
+     - 30
+     - 30
+   * - skew of the launching register to the partition's mean
+     - 100
+     -
+   * - on-chip variation of the unshared clock path
+     - 35
+     - 25
+   * - clock to output
+     - 76
+     -
+   * - wire and buffer, band register to partition pin
+     - 60
+     -
+   * - input buffer and wire to the port register
+     -
+     - 50
+   * - port register early against the mean
+     -
+     - 51
+   * - setup
+     -
+     - 43
+   * - total
+     - 301
+     - 199
+
+.. list-table:: Partition to top, ``T = 1017.25`` ps
+   :header-rows: 1
+
+   * - item
+     - partition side (ps)
+     - top side (ps)
+   * - uncertainty, counted at each level
+     - 30
+     - 30
+   * - port register late against the mean
+     - 51
+     -
+   * - on-chip variation of the unshared clock path
+     - 25
+     - 35
+   * - clock to output
+     - 76
+     -
+   * - output buffer into 10 fF, and wire to the pin
+     - 76
+     -
+   * - wire and buffer, partition pin to band register
+     -
+     - 60
+   * - skew of the capturing register to the partition's mean
+     -
+     - 100
+   * - setup
+     -
+     - 43
+   * - total
+     - 258
+     - 268
+
+Both directions leave about half a cycle spare, which is split evenly. Inputs get ``d = 301 + (1017.25 - 500) / 2 = 560`` ps and outputs ``d = 268 + (1017.25 - 526) / 2 = 514`` ps. Rounded to shares of the period, the partition's budgets are the following.
+
+.. list-table:: ``mud_solver`` budgets
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - maximum
+     - minimum
+     - spare at the partition
+     - spare at the top
+   * - every input but ``clk``
+     - ``func``
+     - 55% (559.49 ps)
+     - 0
+     - 259 ps
+     - 258 ps
+   * - every output
+     - ``func``
+     - 50% (508.63 ps)
+     - 0
+     - 251 ps
+     - 241 ps
+   * - every port but ``clk``
+     - ``shift``
+     - 40% (4000 ps)
+     - 0
+     -
+     -
+
+The drivers are ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF, about 50 um of the top's wire. The same figures hold for each instance because the trunk skew is counted at its limit. An instance whose trunk arrives later than the others only moves its budget within that allowance. The top balances its registers in the band to the partitions' mean arrival, so the skew that it reaches in practice is much less than 100 ps.
+
+The derivation assumes that an input port reaches only the data pins of its port registers. A clock gate is clocked at the head of its branch, ahead of the mean by the depth of the tree below it, and its enable has a setup time of about 90 ps at the slow corner. An enable taken from an input port therefore loses that depth from the port's budget, 150 ps or more for a gate in front of a 256-bit register, so such a gate must take its enable from a register.
+
+A minimum of 0 puts hold on the side that can see it. The partition must hold each input from its own mean arrival, and a late port register there gets delay in the partition. The top must not change a partition input before that arrival, so a band register that is clocked early gets delay in the top. At the fast corner a band register's clock-to-output is about 31 ps, and the skew against the partition that it feeds sets how much delay the top adds there.
+
+In mode ``shift`` the chains run from the top's own segment through ``u_solver0`` to ``u_solver3`` with no register between two partitions. Each such hop has the sending partition's 4000 ps, the receiving partition's 4000 ps, and 2000 ps for the top's wire and the skew between the two partitions. Hold on these hops is checked at the top against both partitions' views.
