@@ -1,0 +1,49 @@
+source flow/mud_top/setup.tcl
+load_stage 1_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# core grid
+# rails and the m5 and m6 straps feed the band as inside a partition, the m6
+# straps in line with the partitions' own; the mesh on m8 and m9 spans the
+# die, with m9 pins at the bump pitch of 40 um
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 3.08
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# vias above m6 at wider cut pitches, as the rules for v6 and v8 ask
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions
+# the m9 straps drop onto the partitions' m6 strap pins where they cross
+define_pdn_grid -name partitions -macro -cells mud_solver -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078}
+
+# reorder macros
+# m5 straps over each macro reach its m4 supply bars, and m6 straps carry
+# them up to the mesh
+define_pdn_grid -name reorder -macro -cells fakeram7_256x256 -halo {1 1 1 1}
+add_pdn_stripe -grid reorder -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid reorder -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 3.08
+add_pdn_connect -grid reorder -layers {M4 M5}
+add_pdn_connect -grid reorder -layers {M5 M6}
+add_pdn_connect -grid reorder -layers {M6 M9} -cut_pitch {0.078 0.078}
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 2_power
