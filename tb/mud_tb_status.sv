@@ -1,0 +1,286 @@
+module mud_tb_status (
+  input  logic         clk,
+  input  logic         judge,
+  input  logic         logic_reset,
+  input  logic [127:0] gram_data,
+  input  logic         gram_valid,
+  input  logic         gram_last,
+  input  logic         gram_ready,
+  input  logic         mf_valid,
+  input  logic         mf_first,
+  input  logic         mf_last,
+  input  logic [1:0]   mf_slot,
+  input  logic         mf_ready,
+  input  logic         stat_gram_error,
+  input  logic         stat_burst_error,
+  input  logic         stat_reset,
+  input  logic         stat_resync,
+  input  logic         capacity_check,
+  input  logic         final_phase,
+  output int           resume_slot
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+  import mud_tb_pkg::*;
+
+  typedef enum int {
+    PARSE_HEADER,
+    PARSE_BODY,
+    PARSE_DISCARD
+  } parse_t;
+
+  logic [15:0] events [1];
+  bit use_events = 0;
+
+  // Gram stream parse
+  parse_t parse = PARSE_HEADER;
+  logic [127:0] header = '0;
+  int beat = 0;
+  int length = 0;
+  bit configured = 0;
+  int malformed_count = 0;
+
+  // flag model
+  bit model_gram_error = 0;
+  bit model_reset = 0;
+  int gram_error_mismatch = 0;
+  longint unsigned clear_cycle = 0;
+  logic burst_error_before = 1'b0;
+  int reset_mismatch = 0;
+  bit resync_pending = 0;
+
+  // resynchronization markers since the last reset
+  int gram_marker_slot [$];
+  int gram_marker_ordinal [$];
+  int mf_marker_slot [$];
+  int mf_marker_case_slot [$];
+  bit matched = 0;
+  int mf_firsts = 0;
+  bit resync_fell = 0;
+  int malformed_at_fall = 0;
+
+  // pairing depth, counted from the Gram packet and burst at which the streams resumed
+  int gram_headers = 0;
+  int gram_packets = 0;
+  int paired_base = 0;
+  int bursts = 0;
+  bit mf_in_burst = 0;
+
+  bit checked = 0;
+
+  initial begin
+    setup();
+    resume_slot = -1;
+    // the final flags in events.hex hold for the case as sent, so not after a reset of the bench's own
+    use_events = reset_trigger == RESET_NONE && file_exists({case_dir, "/events.hex"});
+    if (use_events) $readmemh({case_dir, "/events.hex"}, events);
+  end
+
+  function automatic void match_markers();
+    int difference;
+    while (!matched && gram_marker_slot.size() > 0 && mf_marker_slot.size() > 0) begin
+      difference = (gram_marker_slot[0] - mf_marker_slot[0]) & 3;
+      if (difference == 0) begin
+        matched = 1;
+        resume_slot = mf_marker_case_slot[0];
+        paired_base = gram_marker_ordinal[0] - 1;
+        bursts = 1;
+        $display("bench: streams resume at slot number %0d (slot %0d of the case)", mf_marker_slot[0], resume_slot);
+      end else if (difference == 3) begin
+        $display("bench: Gram marker of slot number %0d is behind the MF marker of %0d and is passed over", gram_marker_slot[0], mf_marker_slot[0]);
+        void'(gram_marker_slot.pop_front());
+        void'(gram_marker_ordinal.pop_front());
+      end else begin
+        $display("bench: MF marker of slot number %0d is behind the Gram marker of %0d and is passed over", mf_marker_slot[0], gram_marker_slot[0]);
+        void'(mf_marker_slot.pop_front());
+        void'(mf_marker_case_slot.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void malformed();
+    model_gram_error = 1;
+    malformed_count++;
+    resync_pending = 1;
+  endfunction
+
+  function automatic void packet_done();
+    if (header[127:124] == 4'h2) begin
+      configured = 1;
+      if (header[32]) begin
+        model_gram_error = 0;
+        model_reset = 0;
+        clear_cycle = cycle;
+      end
+    end else begin
+      gram_packets++;
+      if (check_depth && matched && gram_packets - paired_base - bursts > 16) begin
+        fail($sformatf("the Gram stream was accepted %0d packets ahead of the MF stream, more than the 16 that the SINR FIFO holds", gram_packets - paired_base - bursts));
+      end
+    end
+  endfunction
+
+  function automatic void gram_beat(logic [127:0] data, logic last);
+    bit bad;
+    case (parse)
+      PARSE_HEADER: begin
+        header = data;
+        bad = 1;
+        length = 0;
+        if (data[127:124] == 4'h1) begin
+          length = 17;
+          bad = data[7:0] > 8'd132 || data[10:8] == 3'd0 || data[10:8] > 3'd4;
+        end else if (data[127:124] == 4'h2) begin
+          length = 4;
+          bad = data[3:0] == 4'd0 || data[3:0] > 4'd8;
+        end
+        if (bad || last) begin
+          malformed();
+          parse = last ? PARSE_HEADER : PARSE_DISCARD;
+        end else begin
+          parse = PARSE_BODY;
+          beat = 1;
+          if (data[127:124] == 4'h1) begin
+            gram_headers++;
+            if (configured && data[11]) begin
+              gram_marker_slot.push_back(int'(data[13:12]));
+              gram_marker_ordinal.push_back(gram_headers);
+              match_markers();
+            end
+          end
+        end
+      end
+      PARSE_BODY: begin
+        if (last) begin
+          if (beat == length - 1) packet_done();
+          else malformed();
+          parse = PARSE_HEADER;
+        end else if (beat == length - 1) begin
+          malformed();
+          parse = PARSE_DISCARD;
+        end
+        beat++;
+      end
+      default: begin
+        if (last) parse = PARSE_HEADER;
+      end
+    endcase
+  endfunction
+
+  function automatic void mf_beat(logic first, logic last, logic [1:0] slot);
+    bit was_matched;
+    bit burst_begins;
+    was_matched = matched;
+    burst_begins = !mf_in_burst;
+    mf_in_burst = !last;
+    if (first) begin
+      mf_marker_slot.push_back(int'(slot));
+      mf_marker_case_slot.push_back(mf_firsts);
+      match_markers();
+      mf_firsts++;
+    end
+
+    // the MF stream waits for its own Gram packet once the streams have resumed
+    if (burst_begins && was_matched) begin
+      if (check_depth && gram_headers - paired_base <= bursts) begin
+        fail($sformatf("MF burst %0d after the resumption was accepted before its Gram packet", bursts + 1));
+      end
+      bursts++;
+    end
+  endfunction
+
+  function automatic void clear_on_reset();
+    parse = PARSE_HEADER;
+    configured = 0;
+    model_gram_error = 0;
+    model_reset = 1;
+    gram_marker_slot.delete();
+    gram_marker_ordinal.delete();
+    mf_marker_slot.delete();
+    mf_marker_case_slot.delete();
+    matched = 0;
+    resume_slot = -1;
+    resync_fell = 0;
+    resync_pending = 0;
+    gram_headers = 0;
+    gram_packets = 0;
+    paired_base = 0;
+    bursts = 0;
+    mf_in_burst = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (judge) begin
+      if ($isunknown({stat_gram_error, stat_burst_error, stat_reset, stat_resync})) fail("a stat_ output is unknown");
+
+      // reset values
+      if (logic_reset) begin
+        clear_on_reset();
+        if (stat_reset !== 1'b1) fail("stat_reset is not set by the reset");
+        if (stat_gram_error !== 1'b0) fail("stat_gram_error is not cleared by the reset");
+        if (stat_burst_error !== 1'b0) fail("stat_burst_error is not cleared by the reset");
+        if (stat_resync !== 1'b1) fail("stat_resync is low during reset");
+      end
+
+      // the burst released after a long hold is not yet accepted in this cycle
+      if (capacity_check && gram_packets - paired_base - bursts < 16) begin
+        fail($sformatf("the Gram stream stalled with only %0d packets ahead of the MF stream, less than the SINR FIFO's 16", gram_packets - paired_base - bursts));
+      end
+
+      // accepted traffic
+      if (gram_valid === 1'b1 && gram_ready === 1'b1) gram_beat(gram_data, gram_last);
+      if (mf_valid === 1'b1 && mf_ready === 1'b1) begin
+        mf_beat(mf_first, mf_last, mf_slot);
+      end
+
+      // sticky flags
+      if (!logic_reset) begin
+        gram_error_mismatch = stat_gram_error === model_gram_error ? 0 : gram_error_mismatch + 1;
+        reset_mismatch = stat_reset === model_reset ? 0 : reset_mismatch + 1;
+        if (gram_error_mismatch == FLAG_GRACE) begin
+          fail($sformatf("stat_gram_error is %0b, but the Gram stream so far makes it %0b", stat_gram_error, model_gram_error));
+        end
+        if (reset_mismatch == FLAG_GRACE) begin
+          fail($sformatf("stat_reset is %0b, but resets and clearing configuration packets so far make it %0b", stat_reset, model_reset));
+        end
+        if (!expect_errors && stat_burst_error !== 1'b0) fail("stat_burst_error is set, but every burst of this run is well formed");
+        if (burst_error_before === 1'b1 && stat_burst_error === 1'b0 && (clear_cycle == 0 || cycle > clear_cycle + longint'(FLAG_GRACE))) begin
+          fail("stat_burst_error fell with no reset and no clearing configuration packet");
+        end
+      end
+
+      burst_error_before = stat_burst_error;
+
+      // resynchronization
+      if (resync_pending && stat_resync === 1'b1) resync_pending = 0;
+      if (!logic_reset && !matched && stat_resync !== 1'b1) begin
+        fail("stat_resync fell before the input streams carried matching slot markers after a configuration");
+      end
+      if (!expect_errors && !logic_reset) begin
+        if (resync_fell && stat_resync === 1'b1 && malformed_count == malformed_at_fall) begin
+          fail("stat_resync rose with no reset or error");
+        end
+        if (matched && !resync_fell && stat_resync === 1'b0) begin
+          resync_fell = 1;
+          malformed_at_fall = malformed_count;
+        end
+      end
+    end
+
+    // end of run
+    if (final_phase && !checked) begin
+      checked = 1;
+      if (use_events && (events[0][0] !== model_gram_error || events[0][2] !== model_reset)) begin
+        fail($sformatf("events.hex gives stat_gram_error %0b and stat_reset %0b, the parse of the Gram stream %0b and %0b",
+                       events[0][0], events[0][2], model_gram_error, model_reset));
+      end
+      if (stat_gram_error !== model_gram_error) fail($sformatf("final stat_gram_error %0b, expected %0b", stat_gram_error, model_gram_error));
+      if (use_events && stat_burst_error !== events[0][1]) fail($sformatf("final stat_burst_error %0b, expected %0b", stat_burst_error, events[0][1]));
+      if (!use_events && !expect_errors && stat_burst_error !== 1'b0) fail("final stat_burst_error is set");
+      if (stat_reset !== model_reset) fail($sformatf("final stat_reset %0b, expected %0b", stat_reset, model_reset));
+      if (stat_resync !== 1'b0) fail("stat_resync is still high at the end of the run");
+      if (resync_pending) fail("stat_resync never rose after the last malformed Gram packet");
+    end
+  end
+
+endmodule
