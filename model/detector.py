@@ -65,6 +65,7 @@ class ConfigPacket:
 class Malformed:
     beat: int
     reason: str
+    ordinal: int
 
 
 @dataclass
@@ -137,7 +138,7 @@ def decode_gram_stream(beats):
 
         # a malformed packet is discarded through its next beat with last
         if reason is not None:
-            items.append(Malformed(position, reason))
+            items.append(Malformed(position, reason, ordinal))
             while position < len(beats) and not beats[position][1]:
                 position += 1
             position += 1
@@ -319,7 +320,9 @@ class Detector:
                 if not isinstance(packet, Malformed):
                     continue
 
-            # a malformed packet takes effect at its place in pairing order
+            # a malformed packet takes effect at its place in pairing order, and
+            # the slots whose markers lie within the Gram lead after it may be skipped
+            self.error_ordinal = packet.ordinal - 1
             packet = self.resynchronize()
 
         # flags seen in the rest of the Gram stream
