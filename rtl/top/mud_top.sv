@@ -474,6 +474,15 @@ module mud_top (
     .out_ready  (out_ready)
   );
 
-  quiet_in_reset: assert property (@(posedge clk) stages_clear !== 1'b0 || in_gram_ready !== 1'b1 && in_mf_ready !== 1'b1 && (|res_ready) !== 1'b1);
+  // the assertion waits for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  quiet_in_reset: assert property (@(posedge clk) disable iff (!reset_seen) stages_clear !== 1'b0 || in_gram_ready !== 1'b1 && in_mf_ready !== 1'b1 && (|res_ready) !== 1'b1);
 
 endmodule
