@@ -294,7 +294,7 @@ Reset is synchronous. ``rst_n`` enters a pipeline of three registers in the top.
    * - E4
      - first transfer on either input stream can be accepted
 
-Every ready output of both levels is low in every cycle in which any stage of the reset pipeline is asserted. A reset clears the reorder buffer, the SINR FIFO, the configuration (back to its reset values, not yet configured), every partition's Gram ring and context store state, and sets ``stat_reset``. It clears ``stat_gram_error`` and ``stat_burst_error``. Results in flight are lost and produce no egress word. The detector then resynchronizes as below. The combiner is not expected to be reset with it.
+Every ready output of both levels is low in every cycle in which a reset stage behind that port is asserted: ``in_gram_ready`` and ``in_mf_ready`` while any of the three stages is, a partition's ``gram_ready`` and ``mf_ready`` while its own registered stage is or ``rst_n`` is sampled low. A partition sees only stage 2, so its ready may be high in the first cycle of a reset; a transfer at that edge is cleared on the next edge on both sides. A reset clears the reorder buffer, the SINR FIFO, the configuration (back to its reset values, not yet configured), every partition's Gram ring and context store state, and sets ``stat_reset``. It clears ``stat_gram_error`` and ``stat_burst_error``. Results in flight are lost and produce no egress word. The detector then resynchronizes as below. The combiner is not expected to be reset with it.
 
 Resynchronization
 -----------------

@@ -55,6 +55,8 @@ A pass is one product G v for one chain. It takes P = ceil(64 / L) cycles, in wh
 
 The 64 entries do not fill whole cycles at L = 3, and a row can end inside a cycle, so the entry queue holds up to six entries and the row accumulator splits the lanes of such a cycle between the row that ends and the row that begins. At L = 2 and 4 both cases are absent and that logic is not built.
 
+The lanes take two stages only at L = 2, where the loop has the cycle to spare. At L = 3 and 4 the extra cycle would move every tail access of the context store by one cycle against the vector reads at the pass starts, onto the vector read itself (the p read for beta at L = 3, the fourth x pair at L = 4).
+
 Pass pipeline
 ~~~~~~~~~~~~~
 
@@ -76,11 +78,13 @@ Cycle numbers count from T, the first cycle of the pass, with k the pass cycle (
    * - T + k + 1
      - the word enters the entry queue
    * - T + k + 2
-     - L lanes multiply, four registered real products each, and the vector register turns by L components
-   * - T + k + 3
+     - L lanes multiply, and the vector register turns by L components. At L = 2 each lane registers eight half products, with each component of the vector split into a signed high byte and an unsigned low byte. At L = 3 and 4 it registers the four real products.
+   * - T + k + 3 (L = 2)
+     - each lane sums its half products into the registered complex product
+   * - T + k + 3, or T + k + 4 at L = 2
      - row accumulation, started from 2\ :sup:`11` for the rounding. When row i ends, q[i] leaves together with p[i], taken from the vector register in the row's last multiply cycle.
-   * - T + k + 4, T + k + 5
-     - p[i] q[i] products and the running sum d, complete at D0 = T + P + 5
+   * - T + k + 4 and T + k + 5, or T + k + 5 and T + k + 6 at L = 2
+     - p[i] q[i] as four registered half products (p split into bytes as above), then the running sum d, complete at D0 = T + P + 5 (T + P + 6 at L = 2)
 
 Rows i at or above the packet's layer count n leave q[i] = 0, and components of b at or above n are zeroed when b is read. Every vector that enters a product is then zero in the inactive layers, which is the masking of *Interface and behaviour* without a mask on G. No row sum reaches the 24-bit limit (the largest is 2\ :sup:`22`), so q needs no saturation logic.
 
@@ -98,10 +102,12 @@ Each pass leaves a token at D0 that travels along a shift register with its slot
      - normalize d (44 bits), load the divider and note whether d > 0
    * - 1 to 4
      - divider, two radix-4 steps a cycle: floor((2\ :sup:`32` - 1) / mb), whose bit 16 is always set
+   * - 4
+     - ma(r\ :sup:`H` r) and the reciprocal, taken from the divider's last step, are registered as the factors of alpha
    * - 5
-     - ``u_ctx_p`` read (the reorder tag in a residual pass, p otherwise), and ma(r\ :sup:`H` r) times the reciprocal
+     - ``u_ctx_p`` read (the reorder tag in a residual pass, p otherwise), and the factors of alpha are multiplied
    * - 6
-     - mantissa and shift code 18 - e of alpha, clamped to 0 to 58, and the word of p is loaded
+     - mantissa and shift code 18 - e of alpha, clamped to 0 to 58, and the word of p is loaded. The mantissa is held in four copies, one for each component that a scale-and-add unit multiplies in a cycle.
    * - 7 to 10
      - ``u_ctx_x`` and ``u_ctx_r`` read a pair of components a cycle, and m q and m p are multiplied
    * - 8 to 11
@@ -109,13 +115,13 @@ Each pass leaves a token at D0 that travels along a shift register with its slot
    * - 9 to 12
      - add and saturate to 16 bits: r - alpha q and x + alpha p
    * - 10 to 14
-     - squares of the new r and their sum, r\ :sup:`H` r, complete at j = 15
+     - squares of the new r and their sum, r\ :sup:`H` r, complete at j = 15 and cleared after it is read there
    * - 13
      - ``u_ctx_x`` and ``u_ctx_r`` written
    * - 15
      - normalize r\ :sup:`H` r and keep mantissa and length for the chain slot
    * - 16
-     - ``u_ctx_p`` read, and ma(r\ :sup:`H` r new) times the reciprocal of the residual's r\ :sup:`H` r
+     - ``u_ctx_p`` read, and ma(r\ :sup:`H` r new) times the reciprocal of the residual's r\ :sup:`H` r, both registered at j = 15
    * - 17
      - mantissa and shift code of beta, and the word of p is loaded again
    * - 18 to 24
@@ -139,32 +145,32 @@ Only the reciprocal of d lies on the loop. The reciprocal of the residual's r\ :
    * - Gram reads and lane products of the pass
      - 32
      - T + 31
-   * - read and multiply latency, last row, last d product and sum
-     - 6
-     - T + 37 (d)
+   * - read latency, the two product stages, last row, last d product and sum
+     - 7
+     - T + 38 (d)
    * - normalization and divider
      - 5
-     - T + 42 (reciprocal)
+     - T + 43 (reciprocal)
    * - alpha product and selection
      - 2
-     - T + 44
+     - T + 45
    * - r update (multiply, shift, add, four pairs)
      - 6
-     - T + 50
+     - T + 51
    * - squares and r\ :sup:`H` r
      - 2
-     - T + 52
+     - T + 53
    * - normalization, beta product and selection
      - 3
-     - T + 55
+     - T + 56
    * - p update (multiply, shift, add, four pairs) and write of p
      - 6
-     - T + 61
+     - T + 62
    * - vector read for the next pass
      - 
      - T + 64
 
-At L = 2 two cycles are left between the write of p and the read of the next pass. At L = 3 and 4 the pass is shorter and 14 and 18 cycles are left.
+At L = 2 one cycle is left between the write of p and the read of the next pass. At L = 3 and 4 the pass is shorter and 14 and 18 cycles are left.
 
 Context store
 -------------
@@ -250,14 +256,14 @@ Every scheduled access falls on a fixed cycle of its pass, and the cycles of the
 Ports and reset
 ---------------
 
-Each input port has a one-beat register. Its ready output is registered and falls for the cycle after a transfer, so each port takes at most one beat every two cycles, far above the one RE per 96 cycles that the partition solves. The result register is loaded straight from ``u_ctx_x`` and holds until ``res_ready``.
+Every input port goes straight into a register, apart from that register's synchronous reset, except ``res_ready``, which must clear ``res_valid`` on the edge of the transfer. Each input stream has a one-beat register, clocked through ``mud_clock_gate`` with the registered ready as its enable, so it loads in every cycle in which ready is high. Its valid input is sampled by a flop of its own, and a beat is present in the cycle after ready was high if that sampled valid is set. Ready is therefore high for one cycle at a time, and rises again only once no beat is held. Each port takes at most one beat every two cycles, far above the one RE per 96 cycles that the partition solves. The result register is loaded straight from ``u_ctx_x`` and holds until ``res_ready``.
 
-``rst_n`` is registered once (the partition's only reset stage), and every other flop is reset from that register on the same edge. The ready outputs also look at ``rst_n`` itself, so they are low in every cycle in which the reset stage is asserted and rise one cycle after it ends. A reset empties the ring and the context store (their pointers) and drops every RE in flight.
+``rst_n`` is registered once (the partition's only reset stage), and every other flop is reset from that register on the same edge. The ready registers are also cleared in the cycle in which ``rst_n`` is sampled low, so they are low in every cycle in which the reset stage is asserted, and rise one cycle after it ends. A reset empties the ring and the context store (their pointers) and drops every RE in flight.
 
 Clock gating and scan
 ---------------------
 
-Wide registers that load rarely are clocked through ``mud_clock_gate``: the port and result registers, the entry queue, the vector register, each row of the q ring, the operand and result words of the update unit and the stages of each scale-and-add unit. The gate is open while its reset is asserted, so gated registers are cleared too, and ``scan_en`` forces it open. ``scan_in`` and ``scan_out`` are present for the chains that the flow inserts, and ``scan_out`` is zero in the RTL.
+Wide registers that do not load in every cycle are clocked through ``mud_clock_gate``: the port and result registers, the entry queue, the vector register, the product stages of the lanes, each row of the q ring, the operand and result words of the update unit and the stages of each scale-and-add unit. Every gate takes its enable from registers, never from a port. The gate is open while its reset is asserted, so gated registers are cleared too, and ``scan_en`` forces it open. ``scan_in`` and ``scan_out`` are present for the chains that the flow inserts, and ``scan_out`` is zero in the RTL.
 
 Checks
 ------

@@ -98,9 +98,9 @@ module mud_solver #(
   logic [47:0]  q_data;
   logic [31:0]  q_direction;
   logic [34:0]  rr;
-  logic [15:0]  scale_q_mantissa;
+  logic [3:0][15:0] scale_q_mantissa;
   logic [5:0]   scale_q_shift;
-  logic [15:0]  scale_p_mantissa;
+  logic [3:0][15:0] scale_p_mantissa;
   logic [5:0]   scale_p_shift;
 
   mud_solver_ports u_ports (
@@ -250,7 +250,6 @@ module mud_solver #(
   ) u_recip (
     .clk              (clk),
     .rst              (rst),
-    .scan_en          (scan_en),
     .q_valid          (q_valid),
     .q_row            (q_row),
     .q_data           (q_data),

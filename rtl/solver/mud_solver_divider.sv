@@ -5,6 +5,7 @@ module mud_solver_divider (
   input  logic [15:0] divisor,
   input  logic [5:0]  length,
   output logic [16:0] quotient,
+  output logic [16:0] quotient_next,
   output logic [5:0]  quotient_length
 );
 
@@ -65,6 +66,9 @@ module mud_solver_divider (
   end
 
   assign quotient = {1'b1, digits};
+
+  // the quotient as it stands after this cycle's step, final in the cycle of the last step
+  assign quotient_next = {1'b1, digits[11:0], digit_high, digit_low};
 
   a_divider_idle: assert property (@(posedge clk) disable iff (rst) load |-> remaining == 3'd0)
     else $error("divider loaded while busy");

@@ -127,12 +127,15 @@ module mud_solver_lanes #(
     end
   end
 
-  // complex multipliers
-  logic               product_gclk;
-  logic signed [31:0] real_real [LANES];
-  logic signed [31:0] imag_imag [LANES];
-  logic signed [31:0] real_imag [LANES];
-  logic signed [31:0] imag_real [LANES];
+  // Complex multipliers. At two lanes each product takes two stages, and the products reach the
+  // row sums a cycle later. At three and four lanes that extra cycle would bring a tail access of
+  // the context store onto the cycle of a pass's vector read.
+  localparam bit STAGED = LANES == 2;
+
+  logic                     product_gclk;
+  logic                     sum_gclk;
+  logic signed [32:0]       product_i [LANES];
+  logic signed [32:0]       product_q [LANES];
 
   mud_clock_gate u_product_gate (
     .clk     (clk),
@@ -143,15 +146,16 @@ module mud_solver_lanes #(
   );
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    mud_solver_lane u_lane (
-      .clk       (product_gclk),
-      .rst       (rst),
-      .entry     (window[32*l +: 32]),
-      .element   (vector[32*l +: 32]),
-      .real_real (real_real[l]),
-      .imag_imag (imag_imag[l]),
-      .real_imag (real_imag[l]),
-      .imag_real (imag_real[l])
+    mud_solver_lane #(
+      .STAGED (STAGED)
+    ) u_lane (
+      .product_clk (product_gclk),
+      .sum_clk     (sum_gclk),
+      .rst         (rst),
+      .entry       (window[32*l +: 32]),
+      .element     (vector[32*l +: 32]),
+      .product_i   (product_i[l]),
+      .product_q   (product_q[l])
     );
   end
 
@@ -172,12 +176,61 @@ module mud_solver_lanes #(
 
   assign direction_index = mul_row - 3'(mul_k * 5'(LANES));
 
+  // the products of a multiply cycle, a cycle later at two lanes
+  logic             sum_valid;
+  logic [2:0]       sum_row;
+  logic             sum_end;
+  logic [SB-1:0]    sum_slot;
+  logic [3:0]       sum_layers;
+
+  if (STAGED) begin : g_sum
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sum_valid <= 1'b0;
+        sum_row <= '0;
+        sum_end <= 1'b0;
+        sum_slot <= '0;
+        sum_layers <= '0;
+      end else begin
+        sum_valid <= mul_valid;
+        sum_row <= mul_row;
+        sum_end <= mul_end;
+        sum_slot <= mul_slot;
+        sum_layers <= mul_layers;
+      end
+    end
+
+    mud_clock_gate u_sum_gate (
+      .clk     (clk),
+      .en      (sum_valid),
+      .test_en (scan_en),
+      .rst     (rst),
+      .gclk    (sum_gclk)
+    );
+  end else begin : g_no_sum
+    assign sum_valid = mul_valid;
+    assign sum_row = mul_row;
+    assign sum_end = mul_end;
+    assign sum_slot = mul_slot;
+    assign sum_layers = mul_layers;
+    assign sum_gclk = 1'b0;
+  end
+
   logic             acc_valid;
   logic [2:0]       acc_row;
   logic             acc_end;
   logic [SB-1:0]    acc_slot;
   logic [3:0]       acc_layers;
   logic [LANES-1:0] acc_lane_next;
+
+  // read at the row's sum, before the next row's end can replace it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_direction <= '0;
+    end else if (mul_valid && mul_end) begin
+      acc_direction <= vector[32*direction_index +: 32];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,16 +239,12 @@ module mud_solver_lanes #(
       acc_end <= 1'b0;
       acc_slot <= '0;
       acc_layers <= '0;
-      acc_direction <= '0;
     end else begin
-      acc_valid <= mul_valid;
-      if (mul_valid && mul_end) begin
-        acc_direction <= vector[32*direction_index +: 32];
-      end
-      acc_row <= mul_row;
-      acc_end <= mul_end;
-      acc_slot <= mul_slot;
-      acc_layers <= mul_layers;
+      acc_valid <= sum_valid;
+      acc_row <= sum_row;
+      acc_end <= sum_end;
+      acc_slot <= sum_slot;
+      acc_layers <= sum_layers;
     end
   end
 
@@ -224,24 +273,24 @@ module mud_solver_lanes #(
   // row sums, preloaded with the rounding constant
   logic signed [35:0] acc_i;
   logic signed [35:0] acc_q;
-  logic signed [35:0] sum_i;
-  logic signed [35:0] sum_q;
+  logic signed [35:0] row_i;
+  logic signed [35:0] row_q;
   logic signed [35:0] next_i;
   logic signed [35:0] next_q;
 
   always_comb begin
-    sum_i = acc_i;
-    sum_q = acc_q;
+    row_i = acc_i;
+    row_q = acc_q;
     next_i = ROUND;
     next_q = ROUND;
     for (int l = 0; l < LANES; l++) begin
       if (!acc_lane_next[l]) begin
-        sum_i = sum_i + 36'(real_real[l]) - 36'(imag_imag[l]);
-        sum_q = sum_q + 36'(real_imag[l]) + 36'(imag_real[l]);
+        row_i = row_i + 36'(product_i[l]);
+        row_q = row_q + 36'(product_q[l]);
       end
       if (acc_lane_next[l]) begin
-        next_i = next_i + 36'(real_real[l]) - 36'(imag_imag[l]);
-        next_q = next_q + 36'(real_imag[l]) + 36'(imag_real[l]);
+        next_i = next_i + 36'(product_i[l]);
+        next_q = next_q + 36'(product_q[l]);
       end
     end
   end
@@ -265,10 +314,10 @@ module mud_solver_lanes #(
         q_row <= acc_row;
         q_slot <= acc_slot;
         q_direction <= acc_direction;
-        q_data <= ({1'b0, acc_row} < acc_layers) ? {sum_q[35:12], sum_i[35:12]} : '0;
+        q_data <= ({1'b0, acc_row} < acc_layers) ? {row_q[35:12], row_i[35:12]} : '0;
       end else if (acc_valid) begin
-        acc_i <= sum_i;
-        acc_q <= sum_q;
+        acc_i <= row_i;
+        acc_q <= row_q;
       end
     end
   end

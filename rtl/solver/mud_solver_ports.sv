@@ -35,28 +35,45 @@ module mud_solver_ports (
   output logic         result_busy
 );
 
-  // Ready also looks at rst_n so that it is already low in the first cycle of the reset stage.
-  logic gram_transfer;
-  logic mf_transfer;
-  logic beat_held;
-  logic mf_held;
+  // The data registers load in every cycle in which ready is high, and the sampled valid tells a
+  // cycle later whether a beat came in, so ready is never high two cycles running.
+  logic gram_offered;
+  logic gram_arrived;
+  logic beat_kept;
+  logic mf_offered;
+  logic mf_arrived;
+  logic mf_kept;
 
-  assign gram_transfer = gram_valid && gram_ready;
-  assign mf_transfer = mf_valid && mf_ready;
-  assign beat_held = (beat_valid && !beat_take) || gram_transfer;
-  assign mf_held = (mf_pending && !accept) || mf_transfer;
+  assign beat_valid = (gram_offered && gram_arrived) || beat_kept;
+  assign mf_pending = (mf_offered && mf_arrived) || mf_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      gram_offered <= 1'b0;
+      gram_arrived <= 1'b0;
+      beat_kept <= 1'b0;
+      mf_offered <= 1'b0;
+      mf_arrived <= 1'b0;
+      mf_kept <= 1'b0;
+    end else begin
+      gram_offered <= gram_ready;
+      gram_arrived <= gram_valid;
+      beat_kept <= beat_valid && !beat_take;
+      mf_offered <= mf_ready;
+      mf_arrived <= mf_valid;
+      mf_kept <= mf_pending && !accept;
+    end
+  end
+
+  // Ready is also cleared in the cycle in which rst_n is sampled low, because the reset stage
+  // asserts only after that edge.
+  always_ff @(posedge clk) begin
+    if (rst || !rst_n) begin
       gram_ready <= 1'b0;
       mf_ready <= 1'b0;
-      beat_valid <= 1'b0;
-      mf_pending <= 1'b0;
     end else begin
-      gram_ready <= rst_n && !beat_held;
-      mf_ready <= rst_n && !mf_held;
-      beat_valid <= beat_held;
-      mf_pending <= mf_held;
+      gram_ready <= !gram_ready && !(beat_valid && !beat_take);
+      mf_ready <= !mf_ready && !(mf_pending && !accept);
     end
   end
 
@@ -65,7 +82,7 @@ module mud_solver_ports (
 
   mud_clock_gate u_beat_gate (
     .clk     (clk),
-    .en      (gram_transfer),
+    .en      (gram_ready),
     .test_en (scan_en),
     .rst     (rst),
     .gclk    (beat_gclk)
@@ -89,7 +106,7 @@ module mud_solver_ports (
 
   mud_clock_gate u_mf_gate (
     .clk     (clk),
-    .en      (mf_transfer),
+    .en      (mf_ready),
     .test_en (scan_en),
     .rst     (rst),
     .gclk    (mf_gclk)

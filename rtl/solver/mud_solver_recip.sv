@@ -7,7 +7,6 @@ module mud_solver_recip #(
 ) (
   input  logic                              clk,
   input  logic                              rst,
-  input  logic                              scan_en,
   input  logic                              q_valid,
   input  logic [2:0]                        q_row,
   input  logic [47:0]                       q_data,
@@ -16,38 +15,57 @@ module mud_solver_recip #(
   input  logic [TAPS-1:0][SB-1:0]              tok_slot,
   input  logic [TAPS-1:0][1:0]              tok_pass,
   input  logic [34:0]                       rr,
-  output logic [15:0]                       scale_q_mantissa,
+  output logic [3:0][15:0]                  scale_q_mantissa,
   output logic [5:0]                        scale_q_shift,
-  output logic [15:0]                       scale_p_mantissa,
+  output logic [3:0][15:0]                  scale_p_mantissa,
   output logic [5:0]                        scale_p_shift
 );
 
-  // d = p^H q, a row at a time
-  logic signed [39:0] product_i;
-  logic signed [39:0] product_q;
+  // d = p^H q, a row at a time. The component of p is split into a signed high byte and an
+  // unsigned low byte, and the four half products are summed into d in the next stage.
+  logic signed [7:0]  direction_i_high;
+  logic signed [8:0]  direction_i_low;
+  logic signed [7:0]  direction_q_high;
+  logic signed [8:0]  direction_q_low;
+  logic signed [31:0] product_i_high;
+  logic signed [31:0] product_i_low;
+  logic signed [31:0] product_q_high;
+  logic signed [31:0] product_q_low;
   logic               product_valid;
-  logic [2:0]         product_row;
+  logic               product_first;
+  logic               product_last;
   logic signed [43:0] dot;
   logic               dot_done;
 
+  assign direction_i_high = q_direction[15:8];
+  assign direction_i_low = {1'b0, q_direction[7:0]};
+  assign direction_q_high = q_direction[31:24];
+  assign direction_q_low = {1'b0, q_direction[23:16]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_i <= '0;
-      product_q <= '0;
+      product_i_high <= '0;
+      product_i_low <= '0;
+      product_q_high <= '0;
+      product_q_low <= '0;
       product_valid <= 1'b0;
-      product_row <= '0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
       dot <= '0;
       dot_done <= 1'b0;
     end else begin
       product_valid <= q_valid;
-      dot_done <= product_valid && product_row == 3'd7;
+      dot_done <= product_valid && product_last;
       if (q_valid) begin
-        product_i <= signed'(q_direction[15:0]) * signed'(q_data[23:0]);
-        product_q <= signed'(q_direction[31:16]) * signed'(q_data[47:24]);
-        product_row <= q_row;
+        product_i_high <= direction_i_high * signed'(q_data[23:0]);
+        product_i_low <= direction_i_low * signed'(q_data[23:0]);
+        product_q_high <= direction_q_high * signed'(q_data[47:24]);
+        product_q_low <= direction_q_low * signed'(q_data[47:24]);
+        product_first <= q_row == 3'd0;
+        product_last <= q_row == 3'd7;
       end
       if (product_valid) begin
-        dot <= ((product_row == 3'd0) ? 44'sd0 : dot) + 44'(product_i) + 44'(product_q);
+        dot <= (product_first ? 44'sd0 : dot) + (44'(product_i_high) <<< 8) + 44'(product_i_low) + (44'(product_q_high) <<< 8) + 44'(product_q_low);
       end
     end
   end
@@ -86,6 +104,7 @@ module mud_solver_recip #(
   logic [15:0] divider_divisor;
   logic [5:0]  divider_in_length;
   logic [16:0] divider_quotient;
+  logic [16:0] divider_next;
   logic [5:0]  divider_length;
 
   // chain slot scalars
@@ -132,18 +151,16 @@ module mud_solver_recip #(
     .divisor         (divider_divisor),
     .length          (divider_in_length),
     .quotient        (divider_quotient),
+    .quotient_next   (divider_next),
     .quotient_length (divider_length)
   );
 
-  // Quotient mantissas of alpha = rr / d and beta = rr_new / rr. The operands are registered a cycle
-  // early, except the divider's result, which arrives just in time.
-  logic        product_go;
-  logic        product_beta;
+  // Quotient mantissas of alpha = rr / d and beta = rr_new / rr. Both factors are registered, the
+  // reciprocal of d straight from the divider's last step.
   logic [15:0] factor_a;
-  logic [16:0] factor_recip;
   logic [5:0]  factor_a_length;
-  logic [5:0]  factor_recip_length;
   logic [16:0] factor_b;
+  logic [5:0]  factor_b_length;
   logic [32:0] full_product;
   logic [16:0] quotient_product;
   logic [5:0]  numerator_length;
@@ -156,43 +173,40 @@ module mud_solver_recip #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_go <= 1'b0;
-      product_beta <= 1'b0;
       factor_a <= '0;
       factor_a_length <= '0;
-      factor_recip <= '0;
-      factor_recip_length <= '0;
-    end else begin
-      product_go <= alpha_operands || beta_operands;
-      product_beta <= beta_operands;
-      if (alpha_operands) begin
-        factor_a <= rr_mantissa[tok_slot[4]];
-        factor_a_length <= rr_length[tok_slot[4]];
-      end else if (beta_operands) begin
-        factor_a <= norm_mantissa;
-        factor_a_length <= norm_length;
-        factor_recip <= rr_recip[tok_slot[15]];
-        factor_recip_length <= rr_recip_length[tok_slot[15]];
-      end
+      factor_b <= '0;
+      factor_b_length <= '0;
+    end else if (alpha_operands) begin
+      factor_a <= rr_mantissa[tok_slot[4]];
+      factor_a_length <= rr_length[tok_slot[4]];
+      factor_b <= divider_next;
+      factor_b_length <= divider_length;
+    end else if (beta_operands) begin
+      factor_a <= norm_mantissa;
+      factor_a_length <= norm_length;
+      factor_b <= rr_recip[tok_slot[15]];
+      factor_b_length <= rr_recip_length[tok_slot[15]];
     end
   end
 
-  assign factor_b = product_beta ? factor_recip : divider_quotient;
   assign full_product = factor_a * factor_b;
 
+  // loaded in every cycle, and read only in the cycle after its factors
   always_ff @(posedge clk) begin
     if (rst) begin
       quotient_product <= '0;
       numerator_length <= '0;
       denominator_length <= '0;
-    end else if (product_go) begin
+    end else begin
       quotient_product <= full_product[32:16];
       numerator_length <= factor_a_length;
-      denominator_length <= product_beta ? factor_recip_length : divider_length;
+      denominator_length <= factor_b_length;
     end
   end
 
-  // The shift code is 18 - e, clamped where the scaled value no longer changes.
+  // The shift code is 18 - e, clamped where the scaled value no longer changes. Each component
+  // has its own copy of the mantissa to keep the fan-out into its multiplier small.
   logic [15:0]       select_mantissa;
   logic signed [8:0] select_code;
   logic [5:0]        select_shift;
@@ -211,14 +225,14 @@ module mud_solver_recip #(
       scale_p_shift <= '0;
     end else if (alpha_select) begin
       if (tok_pass[6] == 2'd0) begin
-        scale_q_mantissa <= 16'd1;
+        scale_q_mantissa <= {4{16'd1}};
         scale_q_shift <= 6'd18;
         scale_p_mantissa <= '0;
         scale_p_shift <= '0;
       end else if (dot_positive[select_slot]) begin
-        scale_q_mantissa <= select_mantissa;
+        scale_q_mantissa <= {4{select_mantissa}};
         scale_q_shift <= select_shift;
-        scale_p_mantissa <= select_mantissa;
+        scale_p_mantissa <= {4{select_mantissa}};
         scale_p_shift <= select_shift;
       end else begin
         scale_q_mantissa <= '0;
@@ -228,7 +242,7 @@ module mud_solver_recip #(
       end
     end else if (beta_select) begin
       if (tok_pass[17] == 2'd1 && dot_positive[select_slot]) begin
-        scale_p_mantissa <= select_mantissa;
+        scale_p_mantissa <= {4{select_mantissa}};
         scale_p_shift <= select_shift;
       end else begin
         scale_p_mantissa <= '0;

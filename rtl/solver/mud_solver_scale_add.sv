@@ -5,7 +5,7 @@ module mud_solver_scale_add #(
   input  logic               rst,
   input  logic               scan_en,
   input  logic               start,
-  input  logic [15:0]        mantissa,
+  input  logic [3:0][15:0]   mantissa,
   input  logic [5:0]         shift,
   input  logic [4*WIDTH-1:0] operand,
   input  logic [63:0]        base,
@@ -50,7 +50,7 @@ module mud_solver_scale_add #(
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        product[c] <= signed'({1'b0, mantissa}) * signed'(operand[WIDTH*c +: WIDTH]);
+        product[c] <= signed'({1'b0, mantissa[c]}) * signed'(operand[WIDTH*c +: WIDTH]);
         product_shift[c] <= shift;
       end
     end

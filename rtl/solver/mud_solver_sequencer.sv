@@ -44,6 +44,7 @@ module mud_solver_sequencer #(
 
   localparam int PASS = (64 + LANES - 1) / LANES;
   localparam logic [4:0] LAST_K = 5'(PASS - 1);
+  localparam logic [4:0] TAIL_K = (LANES == 2) ? 5'd5 : 5'd4;
 
   // a is 1 to 64 ahead of b, modulo 128
   function automatic logic ahead(input logic [6:0] a, input logic [6:0] b);
@@ -274,7 +275,7 @@ module mud_solver_sequencer #(
       tok_slot <= '0;
       tok_pass <= '0;
     end else begin
-      tok_valid <= {tok_valid[TAPS-2:0], k == 5'd4 && run[prior_slot]};
+      tok_valid <= {tok_valid[TAPS-2:0], k == TAIL_K && run[prior_slot]};
       tok_slot <= {tok_slot[TAPS-2:0], prior_slot};
       tok_pass <= {tok_pass[TAPS-2:0], pass[prior_slot]};
     end

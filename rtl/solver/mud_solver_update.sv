@@ -17,9 +17,9 @@ module mud_solver_update #(
   input  logic [2:0]                 q_row,
   input  logic [SB-1:0]              q_slot,
   input  logic [47:0]                q_data,
-  input  logic [15:0]                scale_q_mantissa,
+  input  logic [3:0][15:0]           scale_q_mantissa,
   input  logic [5:0]                 scale_q_shift,
-  input  logic [15:0]                scale_p_mantissa,
+  input  logic [3:0][15:0]           scale_p_mantissa,
   input  logic [5:0]                 scale_p_shift,
   input  logic [255:0]               x_read,
   input  logic [255:0]               r_read,
@@ -375,7 +375,6 @@ module mud_solver_update #(
   // r^H r
   logic [30:0] square [4];
   logic        square_valid;
-  logic        square_first;
   logic        square_step;
 
   always_comb begin
@@ -390,21 +389,23 @@ module mud_solver_update #(
   always_ff @(posedge clk) begin
     if (rst) begin
       square_valid <= 1'b0;
-      square_first <= 1'b0;
       rr <= '0;
       for (int c = 0; c < 4; c++) begin
         square[c] <= '0;
       end
     end else begin
       square_valid <= square_step;
-      square_first <= tok_valid[10];
       if (square_step) begin
         for (int c = 0; c < 4; c++) begin
           square[c] <= 31'(signed'(r_next[16*c +: 16]) * signed'(r_next[16*c +: 16]));
         end
       end
+      // The sum is cleared in the cycle the reciprocal unit reads it, which keeps a select off
+      // the adder's inputs.
       if (square_valid) begin
-        rr <= (square_first ? 35'd0 : rr) + 35'(square[0]) + 35'(square[1]) + 35'(square[2]) + 35'(square[3]);
+        rr <= rr + 35'(square[0]) + 35'(square[1]) + 35'(square[2]) + 35'(square[3]);
+      end else if (tok_valid[15]) begin
+        rr <= '0;
       end
     end
   end
