@@ -292,7 +292,16 @@ module mud_solver #(
     .p_write          (p_write)
   );
 
-  a_no_transfer_in_reset: assert property (@(posedge clk)
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_transfer_in_reset: assert property (@(posedge clk) disable iff (!reset_seen)
     rst |-> !(gram_valid && gram_ready) && !(mf_valid && mf_ready))
     else $error("transfer accepted while the reset stage is asserted");
 

@@ -70,7 +70,16 @@ module mud_solver_divider (
   // the quotient as it stands after this cycle's step, final in the cycle of the last step
   assign quotient_next = {1'b1, digits[11:0], digit_high, digit_low};
 
-  a_divider_idle: assert property (@(posedge clk) disable iff (rst) load |-> remaining == 3'd0)
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_divider_idle: assert property (@(posedge clk) disable iff (rst || !reset_seen) load |-> remaining == 3'd0)
     else $error("divider loaded while busy");
 
 endmodule

@@ -95,10 +95,19 @@ module mud_solver_gram_loader (
 
   assign gram_word = read_bank ? bank_word[1] : bank_word[0];
 
-  a_bank0_single: assert property (@(posedge clk) disable iff (rst) !(bank_read[0] && bank_write[0]))
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_bank0_single: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(bank_read[0] && bank_write[0]))
     else $error("u_gram_bank0 read and written in one cycle");
 
-  a_bank1_single: assert property (@(posedge clk) disable iff (rst) !(bank_read[1] && bank_write[1]))
+  a_bank1_single: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(bank_read[1] && bank_write[1]))
     else $error("u_gram_bank1 read and written in one cycle");
 
 endmodule

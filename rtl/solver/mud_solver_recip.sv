@@ -251,7 +251,16 @@ module mud_solver_recip #(
     end
   end
 
-  a_dot_in_step: assert property (@(posedge clk) disable iff (rst) iterate_d |-> dot_done)
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_dot_in_step: assert property (@(posedge clk) disable iff (rst || !reset_seen) iterate_d |-> dot_done)
     else $error("d not complete at its tail step");
 
 endmodule

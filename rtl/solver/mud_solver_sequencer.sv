@@ -433,31 +433,40 @@ module mud_solver_sequencer #(
     end
   end
 
-  a_loop_limit: assert property (@(posedge clk) disable iff (rst)
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_loop_limit: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     gram_read && read_k == 5'd0 && pass[read_slot] != 2'd0 |-> loop_cycles[read_slot] <= 7'd72)
     else $error("CG loop of slot %0d took %0d cycles", read_slot, loop_cycles[read_slot]);
 
-  a_loop_budget: assert property (@(posedge clk) disable iff (rst)
+  a_loop_budget: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     gram_read && read_k == 5'd0 && pass[read_slot] != 2'd0 && LANES == 2 |-> loop_cycles[read_slot] <= 7'd64)
     else $error("CG loop of slot %0d took %0d cycles", read_slot, loop_cycles[read_slot]);
 
-  a_done_in_order: assert property (@(posedge clk) disable iff (rst)
+  a_done_in_order: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     re_done |-> seq[tok_slot[13]] == done_seq)
     else $error("RE %0d completed out of order", seq[tok_slot[13]]);
 
-  a_x_single: assert property (@(posedge clk) disable iff (rst)
+  a_x_single: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     32'(v_read_x) + 32'(tail_x_read) + 32'(tail_x_write) <= 1)
     else $error("two scheduled accesses to ctx_x");
 
-  a_r_single: assert property (@(posedge clk) disable iff (rst)
+  a_r_single: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(tail_r_read && tail_r_write))
     else $error("two scheduled accesses to ctx_r");
 
-  a_tap_single: assert property (@(posedge clk) disable iff (rst)
+  a_tap_single: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     $countones(tok_valid[10:7]) <= 1 && $countones(tok_valid[21:18]) <= 1)
     else $error("two tails in one four-cycle step");
 
-  a_p_single: assert property (@(posedge clk) disable iff (rst)
+  a_p_single: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     32'(v_read_p) + 32'(tail_p_read_alpha) + 32'(tail_p_read_beta) + 32'(tail_p_write) <= 1)
     else $error("two scheduled accesses to ctx_p");
 

@@ -360,6 +360,15 @@ module mud_top_decoder (
     end
   end
 
-  one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && push_flush));
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && push_flush));
 
 endmodule

@@ -328,7 +328,16 @@ module mud_top_distributor (
     end
   end
 
-  tag_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) outstanding + {9'd0, issued} <= 10'd512);
-  tag_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tag_release && outstanding == 10'd0));
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  tag_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) outstanding + {9'd0, issued} <= 10'd512);
+  tag_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(tag_release && outstanding == 10'd0));
 
 endmodule

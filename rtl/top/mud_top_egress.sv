@@ -102,6 +102,15 @@ module mud_top_egress (
     out_data <= out_word;
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_valid && count == 2'd3 && !take));
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(word_valid && count == 2'd3 && !take));
 
 endmodule

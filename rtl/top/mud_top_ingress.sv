@@ -83,7 +83,16 @@ module mud_top_ingress #(
     assign entries[e] = value;
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(count == 2'd3 && commit));
-  no_empty_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(count == 2'd3 && commit));
+  no_empty_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pop && !head_valid));
 
 endmodule

@@ -236,6 +236,15 @@ module mud_top_reorder (
 
   assign word_data = read_bank ? bank_data1 : bank_data0;
 
-  one_result_per_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && (in_tag[0] ? valid1[in_tag[8:1]] : valid0[in_tag[8:1]])));
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_result_per_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(in_valid && (in_tag[0] ? valid1[in_tag[8:1]] : valid0[in_tag[8:1]])));
 
 endmodule

@@ -97,7 +97,16 @@ module mud_top_result_chain (
       assign west_payload[k + 1] = stage_payload[k];
     end
 
-    slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(captured[k] && west_valid[k]));
+    // assertions wait for the first reset, since flops hold any value at power-up
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(captured[k] && west_valid[k]));
   end
 
   assign out_valid = stage_valid[3];

@@ -102,9 +102,18 @@ module mud_top_sinr_fifo (
   assign head_entry = entries[head_pointer[3:0]][67:0];
   assign next_symbols = entries[head_pointer[3:0] + 4'd1][66:64];
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && count == 5'd16));
-  reserved_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {4'd0, reserved} + count <= 6'd16);
-  pair_before_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pair_advance && !pair_valid));
-  release_after_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_head && head_pointer == pair_pointer));
+  // assertions wait for the first reset, since flops hold any value at power-up
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(write && count == 5'd16));
+  reserved_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) {4'd0, reserved} + count <= 6'd16);
+  pair_before_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pair_advance && !pair_valid));
+  release_after_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(release_head && head_pointer == pair_pointer));
 
 endmodule
