@@ -326,7 +326,7 @@ The burst rules in detail:
 
 The warm start x0 is masked like b, so inactive layers stay zero.
 
-Slot numbers have two bits, so resynchronization can tell slots apart only while the 16-packet Gram lead spans at most three slot starts. Every slot must therefore carry at least six Gram packets, which a carrier of 133 PRBs always does. The clear bit of a configuration packet acts when the packet is accepted, which can be up to 16 Gram packets ahead of pairing, so a flag set by an error that pairing reaches later is not cleared by it. With noise scaling 0 every SINR code is 0.
+Slot numbers have two bits, so resynchronization can tell slots apart only while the 16-packet Gram lead spans at most three slot starts. Every slot must therefore carry at least six Gram packets, which a carrier of 133 PRBs always does. The clear bit of a configuration packet acts when the packet is accepted, which can be up to 16 Gram packets ahead of pairing, so a flag set by an error that pairing reaches later is not cleared by it. With noise scaling 0 every SINR code is 0. A malformed configuration packet is discarded whole, so its clear bit never acts. A malformed packet seen while the streams are already being discarded sets ``stat_gram_error`` and changes nothing else. A packet that no burst pairs with (a configuration packet, or a packet of unknown kind) takes effect where the next Gram packet would pair.
 
 So REs are never paired with the wrong Gram packet, a configuration sent during recovery is kept, and ``out_first`` tells the demapper where the next slot begins.
 

@@ -295,15 +295,20 @@ class Detector:
                 else:
                     self.mf_index += 1
 
-            distance = (gram_candidate.slot - self.mf[mf_candidate][3]) % SLOT_MODULUS
+            mf_slot = self.mf[mf_candidate][3]
+            distance = (gram_candidate.slot - mf_slot) % SLOT_MODULUS
             if distance == 0:
                 self.log(f"resume at prb {gram_candidate.prb}, slot {gram_candidate.slot}, "
                          f"mf re {mf_candidate}")
                 return gram_candidate
             if distance in (1, 2):
+                self.log(f"mf marker of slot {mf_slot} at re {mf_candidate} discarded "
+                         f"against gram marker of slot {gram_candidate.slot}")
                 self.mf_index += 1
                 mf_candidate = None
             else:
+                self.log(f"gram marker of slot {gram_candidate.slot} at beat "
+                         f"{gram_candidate.beat} discarded against mf marker of slot {mf_slot}")
                 gram_candidate = None
 
     def run(self):
@@ -432,6 +437,21 @@ def selftest():
     check("layer 7 after resume", (words[28].data >> 280) & 0xFF_FFFF_FFFF,
           999 | ((-999 & 0xFFFF) << 16) | (160 << 32))
     check("flags", result.flags, {"gram_error": True, "burst_error": True, "reset": False})
+
+    # slot differences at resynchronization: MF markers 3 and 0 against Gram marker 1
+    # are discarded (differences 2 and 1)
+    gram = config_beats(layers=8, scaling=256) + gram_beats(0, 1, True, 1, identity)
+    mf = burst(12, True, 3, 11, 0) + burst(12, True, 0, 11, 100) + burst(12, True, 1, 11, 200)
+    result = run(gram, mf)
+    check("differences 2 and 1", [(word.slot, word.data & 0xFFFF) for word in result.words],
+          [(2, 200 + 100 * index) for index in range(12)])
+
+    # Gram marker 1 against MF marker 2 is discarded (difference 3)
+    gram = config_beats(layers=8, scaling=256)
+    gram += gram_beats(0, 1, True, 1, identity) + gram_beats(0, 1, True, 2, identity)
+    result = run(gram, burst(12, True, 2, 11, 0))
+    check("difference 3", [word.data & 0xFFFF for word in result.words],
+          [100 * index for index in range(12)])
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -103,11 +103,13 @@ class Case:
     def packet(self, prb, symbols, first, matrix):
         self.gram += detector.gram_beats(prb, symbols, first, self.slot % 4, matrix)
 
-    def burst(self, vectors, first, last=True):
+    def burst(self, vectors, first, last=True, slot=None):
+        if slot is None:
+            slot = self.slot % 4
         for index, vector in enumerate(vectors):
-            slot = self.slot % 4 if index == 0 else 0
+            number = slot if index == 0 else 0
             final = last and index == len(vectors) - 1
-            self.mf.append((cg.pack_vector(vector), first and index == 0, final, slot))
+            self.mf.append((cg.pack_vector(vector), first and index == 0, final, number))
 
     def prb(self, prb, symbols, first, channel=None, matrix=None, vectors=None):
         if channel is None:
@@ -193,6 +195,17 @@ def config():
     for symbols in (3, 2, 1, 4):
         for prb in range(4):
             case.prb(prb, symbols, symbols == 3 and prb == 0)
+    return case
+
+
+def ahead():
+    """Each slot maps every PRB to one partition, so with the Gram stream 16 packets
+    ahead that partition's ring holds 17 entries and wraps."""
+    case = Case("ahead", 6)
+    for partition in range(4):
+        case.start_slot(partition_map=(partition,) * detector.PRB_COUNT)
+        for prb in range(18):
+            case.prb(prb, 1, prb == 0)
     return case
 
 
@@ -296,6 +309,66 @@ class ErrorCase(Case):
 
     def vectors(self, channel, count):
         return [vector_pairs(v) for v in channel.receive(count)[0]]
+
+    def short_slot(self, fault=None, config=True, **options):
+        """One group of ten PRBs, with a fault in place of PRB 2. The next slot then
+        starts within the Gram lead after the fault, and the one after it beyond."""
+        if config:
+            self.start_slot(**options)
+        else:
+            self.slot += 1
+        for prb in range(10):
+            channel = self.channel()
+            if prb == 2 and fault is not None:
+                fault(prb, channel)
+            else:
+                self.prb(prb, 1, prb == 0, channel=channel)
+
+    def bad_header(self, change):
+        def fault(prb, channel):
+            beats = detector.gram_beats(prb, 1, False, self.slot % 4, channel.matrix)
+            self.gram += change(beats)
+            self.burst(self.vectors(channel, 12), False)
+        return fault
+
+    def bad_config(self, beats):
+        def fault(prb, channel):
+            self.gram += beats
+            self.prb(prb, 1, False, channel=channel)
+        return fault
+
+    def gram_only_slot(self, cut=None, unended=None):
+        """A slot that the MF stream misses. Packet number cut ends at its beat 3, and
+        packet number unended lacks last, so the packet after it is lost too."""
+        self.start_slot()
+        for index, prb, first in self.packets():
+            beats = detector.gram_beats(prb, 1, first, self.slot % 4, self.channel().matrix)
+            if index == cut:
+                beats = beats[:3] + [(beats[3][0], True)]
+            if index == unended:
+                beats = [(data, False) for data, _ in beats]
+            self.gram += beats
+
+    def short_burst_slot(self, count, **options):
+        """A slot whose PRB 1 has a short burst, so 16 packets follow the error."""
+        self.start_slot(**options)
+        for index, prb, first in self.packets():
+            channel = self.channel()
+            if index == 1:
+                self.packet(prb, 1, first, channel.matrix)
+                self.burst(self.vectors(channel, count), first)
+            else:
+                self.prb(prb, 1, first, channel=channel)
+
+
+def with_header(beats, header, length=None, last_on=None):
+    """Gram beats with a new header, cut to length, with last on beat last_on."""
+    beats = [(header, False)] + beats[1:]
+    if length is not None:
+        beats = beats[:length]
+    if last_on is None:
+        last_on = len(beats) - 1
+    return [(data, index == last_on) for index, (data, _) in enumerate(beats[:last_on + 1])]
 
 
 def errors():
@@ -423,11 +496,66 @@ def errors():
             else:
                 case.prb(prb, 1, first, channel=channel)
         case.good_slot()
+
+    # configuration packets cut at beat 1, cut at beat 2 and without last, behind good
+    # packets, with the clear bit set. The slots after them carry no configuration, so
+    # they show whether a malformed one took effect.
+    cut = detector.config_beats(layers=2, scaling=7777, clear=True)
+    case.short_slot(case.bad_config(cut[:1] + [(cut[1][0], True)]), layers=6, scaling=300)
+    case.short_slot(config=False)
+    cut = detector.config_beats(layers=3, scaling=5, clear=True)
+    case.short_slot(case.bad_config(cut[:2] + [(cut[2][0], True)]), config=False)
+    case.short_slot(config=False)
+    cut = detector.config_beats(layers=4, scaling=60000, clear=True)
+    case.short_slot(case.bad_config([(data, False) for data, _ in cut]), config=False)
+    case.short_slot(config=False)
+
+    # every malformed header behind good packets: kinds 0 and 15, PRB 133, S = 5 and 7,
+    # last on the header, then n = 9 and 15
+    headers = [
+        lambda beats: with_header(beats, beats[0][0] & ~(0xF << 124)),
+        lambda beats: with_header(beats, beats[0][0] | (0xF << 124), length=4),
+        lambda beats: with_header(beats, (beats[0][0] & ~0xFF) | 133),
+        lambda beats: with_header(beats, (beats[0][0] & ~(0x7 << 8)) | (5 << 8)),
+        lambda beats: with_header(beats, beats[0][0] | (0x7 << 8)),
+        lambda beats: with_header(beats, beats[0][0], last_on=0),
+    ]
+    for change in headers:
+        case.short_slot(case.bad_header(change), config=False)
+        case.short_slot(config=False)
+    for layers in (9, 15):
+        case.short_slot(case.bad_config(detector.config_beats(layers=layers, scaling=1, clear=True)),
+                        config=False)
+        case.short_slot(config=False)
+
+    # a burst of one RE for a packet of four symbols
+    def single(prb, channel):
+        case.packet(prb, 4, False, channel.matrix)
+        case.burst(case.vectors(channel, 1), False)
+    case.short_slot(single, config=False)
+    case.short_slot(config=False)
+
+    # MF markers two and three slots ahead of the Gram marker, which the rule for slot
+    # differences of 2 and 1 discards
+    case.short_burst_slot(7)
+    for lead in (3, 4):
+        case.burst(case.vectors(case.channel(), 12), True, slot=(case.slot + lead) % 4)
+    case.good_slot()
+
+    # the MF stream misses two slots, so the next Gram marker is one slot behind
+    case.gram_only_slot()
+    case.gram_only_slot()
+
+    # Gram packets cut and without last while both streams are being discarded, with
+    # the flag clear before
+    case.short_burst_slot(3, clear=True)
+    case.gram_only_slot(cut=5, unended=9)
+    case.good_slot()
     case.good_slot()
     return case
 
 
-CASE_BUILDERS = [workload, basic, config, errors, degenerate]
+CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead]
 
 
 def main(arguments):

@@ -94,6 +94,7 @@ package mud_tb_pkg;
       end
       "reset_mid": begin
         case_name = "errors";
+        gram_pattern = GRAM_RANDOM;
         expect_errors = 1;
         reset_trigger = RESET_BEFORE_MISSED_SLOT;
         reset_cycles = 6;
@@ -112,6 +113,7 @@ package mud_tb_pkg;
         out_pattern = OUT_STALL;
       end
       "gram_ahead": begin
+        case_name = "ahead";
         mf_pattern = MF_BEHIND_GRAM;
         first_hold_cycles = 6000;
       end
