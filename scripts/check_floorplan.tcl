@@ -1,5 +1,3 @@
-# LEVEL=mud_solver|mud_top DEF=placed.def [BLOCK_LEF=partition.lef] openroad -exit -no_splash scripts/check_floorplan.tcl
-
 set failures 0
 
 proc verdict {name passed detail} {
@@ -112,6 +110,47 @@ if {$level eq "mud_solver"} {
     verdict utilization [expr {$utilization >= 45.0 && $utilization <= 53.0}] "$detail, 45 to 53% allowed"
 } else {
     puts "note  utilization  $detail"
+}
+
+# sign-off's own figure for the same layout, where its report is given
+if {[info exists ::env(SIGNOFF_REPORT)]} {
+    package require json
+    set report $::env(SIGNOFF_REPORT)
+    set problem ""
+    if {[catch {
+        set channel [open $report]
+        set data [json::json2dict [read $channel]]
+        close $channel
+    } why]} {
+        set problem "$report can't be read: $why"
+    } elseif {![dict exists $data checks placement figures utilisation_pct value]} {
+        set problem "$report gives no utilisation_pct"
+    } else {
+        # sign-off takes the digests of its inputs when it ends, so a layout
+        # written while it ran is caught by its date against the run's marker
+        set layout [file normalize $::env(DEF)]
+        set marker [file join [file dirname $report] .signoff]
+        set same 0
+        dict for {input digest} [dict get $data inputs] {
+            if {[file normalize $input] eq $layout} {
+                set same [expr {$digest eq [lindex [exec sha256sum $layout] 0]}]
+            }
+        }
+        if {!$same} {
+            set problem "$report is of another layout than $::env(DEF)"
+        } elseif {![file exists $marker]} {
+            set problem "no run marker beside $report"
+        } elseif {[file mtime $layout] >= [file mtime $marker]} {
+            set problem "$::env(DEF) was written after the sign-off run in [file dirname $report] began"
+        }
+    }
+    if {$problem ne ""} {
+        verdict utilization/signoff 0 $problem
+    } else {
+        set figure [dict get $data checks placement figures utilisation_pct value]
+        verdict utilization/signoff [expr {abs($figure - $utilization) <= 0.5 && $figure <= 53.0}] \
+            [format "sign-off reports %.2f%%, this script %.2f%%, within 0.5 of each other and at most 53" $figure $utilization]
+    }
 }
 
 # outline
@@ -343,20 +382,23 @@ if {$level eq "mud_top"} {
     if {[llength $reorder] != 2} {
         lappend problems "[llength $reorder] reorder macros, 2 expected"
     }
+    # turned fakerams have no pin access, so the reorder macros stand upright
+    # in a column east of the partition row
+    set row_east [lindex $row end 1]
     foreach inst $reorder {
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-        if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
-            lappend problems "[$inst getName] is [$inst getOrient], not turned"
+        if {[$inst getOrient] ne "R0"} {
+            lappend problems "[$inst getName] is [$inst getOrient], not R0 with its pins west"
         }
-        if {$y0 < $band_y0} {
-            lappend problems "[$inst getName] reaches below the band"
+        if {$x0 < $row_east} {
+            lappend problems "[$inst getName] overlaps the partition row"
         }
-        if {($x0 + $x1) / 2 < ($core_x0 + $core_x1) / 2} {
-            lappend problems "[$inst getName] lies in the west half"
+        if {$x1 > $core_x1} {
+            lappend problems "[$inst getName] leaves the core"
         }
     }
     verdict macros/fakeram7_256x256 [expr {[llength $problems] == 0}] \
-        [expr {[llength $problems] ? [join $problems "; "] : "2 turned, in the band's east half"}]
+        [expr {[llength $problems] ? [join $problems "; "] : "2 upright in a column east of the partitions"}]
 
     # monitor keep-out: 25 x 25 um centred in the band a third of the way from the west edge
     set centre_x [expr {$core_x0 + $core_width / 3.0}]

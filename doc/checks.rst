@@ -1,0 +1,182 @@
+Project checks
+==============
+
+Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer area and SLVT share of the flat design, the static drop of both levels together, and the floorplan. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - check
+     - reads
+     - limit
+   * - ``check-reset-rtl``
+     - ``tb/reset_x_tb.sv`` in the simulator
+     - the RTL of both levels
+     - no control output unknown once reset has acted
+   * - ``check-reset-synth``
+     - ``tb/reset_x_tb.sv`` in the simulator
+     - the synthesized netlists of both levels
+     - as above
+   * - ``check-reset-gates``
+     - ``tb/reset_x_tb.sv`` in the simulator
+     - the layout netlists of both levels, scan chains included
+     - as above
+   * - ``check-scan``
+     - ``tb/scan_shift_tb.sv`` in the simulator
+     - the netlists of both levels and their chain table
+     - every chain delivers its pattern after its length
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing.tcl``, one run for each mode and corner
+     - the netlists and parasitics of both levels, the top's SDC
+     - setup at SS and hold at SS and FF at least 0, insertion at most 600 ps, skew at most 100 ps
+   * - ``check-cells``
+     - ``scripts/cell_mix.py``
+     - the netlists of both levels
+     - hold buffers at most 10% of the standard-cell area, SLVT at most 28% of the cells
+   * - ``check-ir``
+     - ``scripts/ir_split.py``
+     - ``report.json`` of both sign-off runs
+     - drop at most 1% in the partition, 2% at the top and 3% together, on each rail
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.tcl``, once for each level
+     - the DEF of each level
+     - the floorplan and scan targets below
+
+``make -k checks`` runs them all and goes on past a failed one. The rules are in ``scripts/checks.mk`` and the simulator and router command lines in ``tools/checks.mk``.
+
+Inputs
+------
+
+The checks read the layouts as they stand and never rebuild them. At each level they take the routed stage (``final``) once it exists, else the placed one (``4_place_detail``). ``scripts/level_netlist.tcl`` writes from that database a netlist with the scan ports kept, the table of its scan chains and, for a placed stage, parasitics estimated from the placement. Flat timing and the cell counts switch to sign-off's ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` once both levels have them. ``SIGNOFF_SOLVER`` and ``SIGNOFF_TOP`` name the two sign-off folders and default to ``build/signoff/mud_solver`` and ``build/signoff/mud_top``.
+
+The simulations use the ASAP7 cell models of ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` and the project's memory models in ``tb/models``. The kit ships models of the RVT flavour only, so ``scripts/cell_models.sh`` writes a copy under ``build/checks`` in which the same modules also stand under their LVT and SLVT names.
+
+Four-state reset
+----------------
+
+The bench starts ``mud_top`` from unknown state, with every memory unknown and every input known and idle. ``rst_n`` is held low for six cycles and then high for 64. From the fourth edge at which ``rst_n`` is sampled low, when every flop of both levels has seen reset, each of ``in_gram_ready``, ``in_mf_ready``, ``out_valid``, ``out_first`` and ``stat_*`` is sampled after every edge and must be 0 or 1. ``scan_out`` is not judged: in mode ``func`` it shows the last flop of a chain, a data register that reset does not clear, and it is defined only in mode ``shift``, where the scan shift check covers it. The RTL's assertions run too, and they hold from the first reset on, so the RTL run also fails on a ready output that rises while a reset stage is asserted.
+
+Scan shift
+----------
+
+``scripts/level_netlist.tcl`` traces each chain from ``scan_in[i]`` to ``scan_out[i]`` through scan flops, buffers and inverters, and at the top through chain ``i`` of ``u_solver0`` to ``u_solver3``. Each ASAP7 scan flop passes on the complement of its scan input, so the table gives each chain's length in flops and whether it delivers its input inverted. The bench holds ``scan_en`` high, shifts a different pseudo-random stream into each of the eight chains at 100 MHz, and compares 128 bits at ``scan_out[i]`` from the cycle after the chain's length on, against the input so delayed and, where the table says so, inverted. The floorplan check holds the chains to their order, balance and coverage.
+
+Flat timing
+-----------
+
+Both netlists are linked flat, with each partition's netlist in place of its abstract, and the top's SDC for the mode is read. The partitions' memories take the 10% derate of the partition's own SDC, which the top's file does not name. Each level's parasitics are read, the partition's once under each instance path, and a run fails when more than 1% of the drivers remain without parasitics. One corner is loaded in each session, as sign-off times them. Setup is judged at SS, and hold at SS and FF, in both modes.
+
+A slack whose path starts or ends at a memory rests on that memory's typical-only view. It is printed as an estimate, with the worst slack clear of the memories beside it.
+
+Insertion is the latest arrival of the clock at any flop's or memory's clock pin, from ``clk``, with the late derate. Skew is the spread of those arrivals over both levels, from the earliest to the latest. Until both levels have a tree (the ``clk`` port then drives at most 64 pins), clocks are ideal, and the insertion and skew items fail as not measured.
+
+The port delays of the top's SDC count from the mean clock arrival that sign-off's helper finds. In the flat design that mean is taken over the registers of both levels, which is the detector's own mean as the integration notes define it. Sign-off of the top alone takes the top's registers only, so the slack of a port path in the flat run differs from the top's own run by about the difference of the two means.
+
+Cell mix
+--------
+
+The standard cells of the top and four times those of the partition are counted, without memories, taps, fill and decap. A hold buffer is an instance that hold repair named ``holdN``, or any ``HB`` delay cell. Cell areas are taken from the kit's LEF. SLVT cells are those of the ``_SL`` flavour.
+
+IR split
+--------
+
+Each sign-off run reports the worst static drop of ``VDD`` and of ``VSS`` as a share of the supply. The partition's drop is measured from its own supply pins, which the top's grid feeds, so the two add up. The check fails when a report is missing, is of another level or holds no ``ir`` check with both rails.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - level
+     - target
+   * - utilization
+     - partition
+     - 45 to 53%, cells with signal pins, taps and macros over the core, as sign-off counts it
+   * - sign-off's utilization
+     - routed partition
+     - sign-off's ``utilisation_pct`` for the same DEF, unchanged since the run began, within 0.5 of the script's figure, and at most 53%
+   * - outline
+     - partition
+     - height 1.8 to 2.0 times the width
+   * - outline
+     - top
+     - width 1.7 to 1.9 times the height
+   * - partitions
+     - top
+     - four in a row on the south edge, R0, west to east in order, channels above 0 and at most 12 um
+   * - band
+     - top
+     - at least 40 um above the partitions
+   * - macros
+     - both
+     - columns, sides and pin directions of the plan, reorder macros turned in the band's east half
+   * - keep-out
+     - top
+     - 25 x 25 um placement blockage at its place, M1 to M4 blocked, empty
+   * - pins
+     - both
+     - edges, spans and layers of the plan
+   * - routing layers
+     - both
+     - signals up to M6 in the partition and M7 at the top
+   * - scan
+     - both
+     - every flop a scan flop, every SE pin on ``scan_en``, eight chains, each flop on one chain, lengths within one
+
+Sign-off records the digests of its inputs when a run ends, so a layout that the flow rewrites during a run would match the report without being the layout judged. The comparison therefore also requires the DEF to be older than the run's ``.signoff`` marker. On sign-off's own copy of the routed partition the script gave 53.3% (5473 um2 of cells), against sign-off's 53.31%.
+
+Seen to fail
+------------
+
+Each check was run once on a damaged input, and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - damaged input
+     - result
+   * - reset, RTL
+     - the reset of ``stat_burst_error`` removed from a copy of the RTL
+     - ``unknown in reset cycle 4: stat_burst_error`` and on to the end, ``RESET-X FAIL``
+   * - reset, netlists
+     - the flop of ``u_egress.out_valid`` fed from its own output in a copy of the synthesized top netlist
+     - ``control outputs after reset: 11x00011``, ``67 cycles with an unknown control output``, ``RESET-X FAIL``
+   * - scan
+     - one scan input of the partition tied low in a copy of the netlist
+     - ``chain 0: 3883 flops inverted, 63 of 128 bits delivered``, ``SCAN FAIL``
+   * - scan
+     - the length of chain 3 one too high in a copy of the chain table
+     - ``chain 3: 3889 flops, 69 of 128 bits delivered``, ``SCAN FAIL``
+   * - flat timing
+     - the period cut to 700 ps in a copy of the top's SDC
+     - ``FAIL setup/func/SS -284.8 ps``
+   * - flat timing
+     - the partition's parasitics given for the top
+     - ``FAIL parasitics/func/FF 3268 drivers without parasitics``
+   * - cell mix
+     - every combinational cell of the partition made SLVT
+     - ``FAIL slvt 69.57% flat (at most 28%)``
+   * - cell mix
+     - every buffer and inverter of the partition named as a hold buffer
+     - ``FAIL hold_area 10.59% flat (at most 10%)``
+   * - IR split
+     - reports with 2.4% at the top on ``VDD``
+     - ``FAIL mud_top/VDD`` and ``FAIL total/VDD 3.220%``
+   * - IR split
+     - the two reports swapped
+     - ``FAIL run ... reports 'mud_top', not mud_solver``
+   * - floorplan
+     - a context macro unmirrored, one flop cut out of its chain and one signal pin moved to M4 in a copy of the placed partition
+     - ``FAIL macros/fakeram7_64x256``, ``FAIL pins/signal``, ``FAIL scan/chain4``, ``FAIL scan/coverage``
+   * - floorplan
+     - the last channel widened to 14 um and M3 opened over the keep-out in a copy of the placed top
+     - ``FAIL partitions ... channel of 14.06 um``, ``FAIL keep_out M3 is open over the keep-out``
+   * - floorplan
+     - a sign-off report without the figure, and one of another layout
+     - ``FAIL utilization/signoff``
+
+The insertion and skew items have failed only as not measured so far. Their measured path was first run on the routed partition alone, where it gave 269.8 ps and 43.5 ps at SS, the same latest arrival as the router's own clock report.

@@ -1,0 +1,139 @@
+include tools/checks.mk
+CHECK_THREADS ?= 4
+
+# checks of the targets that sign-off does not measure; run them all with
+# make -k checks, which goes on past a failed one
+CHECKS = build/checks
+JUDGE = scripts/judge.sh
+CHECK_RTL = $(sort $(wildcard rtl/common/*.sv rtl/solver/*.sv rtl/top/*.sv))
+MEMORY_MODELS = $(sort $(wildcard tb/models/*.v))
+
+# layout stage that the netlist checks read at each level, the routed one
+# once it exists; the databases are read as they stand and never rebuilt here
+stage_of = $(if $(wildcard build/$(1)/final.odb),final,4_place_detail)
+SOLVER_STAGE ?= $(call stage_of,mud_solver)
+TOP_STAGE ?= $(call stage_of,mud_top)
+
+# sign-off runs, whose final netlists and extracted parasitics the flat
+# checks take once both levels have them
+SIGNOFF_SOLVER ?= build/signoff/mud_solver
+SIGNOFF_TOP ?= build/signoff/mud_top
+SIGNOFF_FILES = $(foreach run,$(SIGNOFF_SOLVER) $(SIGNOFF_TOP),$(run)/layout/final.v $(run)/parasitics/SS.spef $(run)/parasitics/FF.spef)
+FLAT_SIGNED = $(if $(filter-out $(wildcard $(SIGNOFF_FILES)),$(SIGNOFF_FILES)),,yes)
+
+.PHONY: checks check-reset check-reset-rtl check-reset-synth check-reset-gates check-scan check-flat-timing \
+    check-cells check-ir check-floorplan
+
+checks: check-reset check-scan check-flat-timing check-cells check-ir check-floorplan
+
+# simulation models and netlists
+$(CHECKS)/cells.v: scripts/cell_models.sh
+	scripts/cell_models.sh $@
+
+# a stamp of each database, rewritten only when the database changes
+define database_stamp
+$(CHECKS)/$(1).sha: CHECKS_FORCE
+	@mkdir -p $$(@D)
+	@{ echo $(2); sha256sum build/$(1)/$(2).odb 2>&1; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call database_stamp,mud_solver,$(SOLVER_STAGE)))
+$(eval $(call database_stamp,mud_top,$(TOP_STAGE)))
+
+.PHONY: CHECKS_FORCE
+
+$(CHECKS)/mud_solver.v $(CHECKS)/mud_solver.chains $(CHECKS)/mud_solver.spef &: $(CHECKS)/mud_solver.sha scripts/level_netlist.tcl
+	$(JUDGE) $(CHECKS)/mud_solver.netlist.log 'NETLIST PASS' env DATABASE=build/mud_solver/$(SOLVER_STAGE).odb \
+	    NETLIST_OUT=$(CHECKS)/mud_solver.v CHAINS_OUT=$(CHECKS)/mud_solver.chains SPEF_OUT=$(CHECKS)/mud_solver.spef \
+	    $(CHECK_LAYOUT) scripts/level_netlist.tcl
+
+$(CHECKS)/mud_top.v $(CHECKS)/mud_top.chains $(CHECKS)/mud_top.spef &: $(CHECKS)/mud_top.sha $(CHECKS)/mud_solver.chains scripts/level_netlist.tcl
+	$(JUDGE) $(CHECKS)/mud_top.netlist.log 'NETLIST PASS' env DATABASE=build/mud_top/$(TOP_STAGE).odb \
+	    PARTITION_CHAINS=$(CHECKS)/mud_solver.chains \
+	    NETLIST_OUT=$(CHECKS)/mud_top.v CHAINS_OUT=$(CHECKS)/mud_top.chains SPEF_OUT=$(CHECKS)/mud_top.spef \
+	    $(CHECK_LAYOUT) scripts/level_netlist.tcl
+
+GATES = $(CHECKS)/mud_solver.v $(CHECKS)/mud_top.v
+
+# four-state reset, on the RTL, the synthesized netlists and the netlists
+# of the layout stage
+SYNTHESIZED = build/synth/mud_solver/mud_solver.v build/synth/mud_top/mud_top.v
+
+check-reset: check-reset-rtl check-reset-synth check-reset-gates
+
+check-reset-rtl: $(CHECKS)/cells.v
+	$(JUDGE) $(CHECKS)/reset_rtl.log 'RESET-X PASS' \
+	    $(CHECK_SIMULATE) --top reset_x_tb $< $(MEMORY_MODELS) $(CHECK_RTL) tb/reset_x_tb.sv
+
+check-reset-synth: $(CHECKS)/cells.v
+	$(JUDGE) $(CHECKS)/reset_synth.log 'RESET-X PASS' \
+	    $(CHECK_SIMULATE) --top reset_x_tb $< $(MEMORY_MODELS) $(SYNTHESIZED) tb/reset_x_tb.sv
+
+check-reset-gates: $(CHECKS)/cells.v $(GATES)
+	$(JUDGE) $(CHECKS)/reset_gates.log 'RESET-X PASS' \
+	    $(CHECK_SIMULATE) --top reset_x_tb $< $(MEMORY_MODELS) $(GATES) tb/reset_x_tb.sv
+
+# scan shift through the eight chains of the flat design
+check-scan: $(CHECKS)/cells.v $(GATES) $(CHECKS)/mud_top.chains
+	$(JUDGE) $(CHECKS)/scan.log 'SCAN PASS' \
+	    $(CHECK_SIMULATE) --top scan_shift_tb $< $(MEMORY_MODELS) $(GATES) tb/scan_shift_tb.sv +chains=$(CHECKS)/mud_top.chains
+
+# flat timing of both levels, in each mode at each corner
+# parasitics of a level: the flow's extraction at its final stage, else an
+# estimate from the placement of the stage read
+spef_of = $(if $(filter final,$(2)),build/$(1)/final.spef,$(CHECKS)/$(1).spef)
+words_of = $(if $(filter final,$(2)),extracted by the flow,estimated from $(2))
+
+ifeq ($(FLAT_SIGNED),yes)
+FLAT_INPUTS = TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v SOLVER_NETLIST=$(SIGNOFF_SOLVER)/layout/final.v \
+    TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(2).spef SOLVER_SPEF=$(SIGNOFF_SOLVER)/parasitics/$(2).spef \
+    PARASITICS="extracted by sign-off"
+FLAT_DEPENDS =
+else
+FLAT_INPUTS = TOP_NETLIST=$(CHECKS)/mud_top.v SOLVER_NETLIST=$(CHECKS)/mud_solver.v \
+    TOP_SPEF=$(call spef_of,mud_top,$(TOP_STAGE)) SOLVER_SPEF=$(call spef_of,mud_solver,$(SOLVER_STAGE)) \
+    PARASITICS="top $(call words_of,mud_top,$(TOP_STAGE)), partition $(call words_of,mud_solver,$(SOLVER_STAGE))"
+FLAT_DEPENDS = $(GATES)
+endif
+
+define flat_timing
+check-flat-timing-$(1)-$(2): $(FLAT_DEPENDS)
+	$$(JUDGE) $$(CHECKS)/flat/$(1).$(2).log 'FLAT TIMING PASS' env MODE=$(1) CORNER=$(2) SDC=constraints/mud_top.$(1).sdc \
+	    REPORTS=$$(CHECKS)/flat/$(1).$(2) $(FLAT_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
+
+check-flat-timing: check-flat-timing-$(1)-$(2)
+.PHONY: check-flat-timing-$(1)-$(2)
+endef
+
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_timing,$(mode),$(corner)))))
+
+# hold buffers and slvt share, flat
+ifeq ($(FLAT_SIGNED),yes)
+check-cells:
+	$(JUDGE) $(CHECKS)/cells.log 'CELL MIX PASS' scripts/cell_mix.py \
+	    --top $(SIGNOFF_TOP)/layout/final.v --solver $(SIGNOFF_SOLVER)/layout/final.v
+else
+check-cells: $(GATES)
+	$(JUDGE) $(CHECKS)/cells.log 'CELL MIX PASS' scripts/cell_mix.py \
+	    --top $(CHECKS)/mud_top.v --solver $(CHECKS)/mud_solver.v
+endif
+
+# static drop of partition and top together
+check-ir:
+	$(JUDGE) $(CHECKS)/ir.log 'IR SPLIT PASS' scripts/ir_split.py \
+	    --solver $(SIGNOFF_SOLVER)/report.json --top $(SIGNOFF_TOP)/report.json
+
+# floorplan and scan structure of each level; the routed partition is also
+# held to sign-off's own utilization figure for the same layout
+define floorplan_check
+check-floorplan-$(1):
+	$$(JUDGE) $$(CHECKS)/floorplan.$(1).log 'FLOORPLAN PASS' env LEVEL=$(1) DEF=build/$(1)/$(2).def $(3) \
+	    openroad -exit -no_splash -threads $$(CHECK_THREADS) scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-$(1)
+.PHONY: check-floorplan-$(1)
+endef
+
+$(eval $(call floorplan_check,mud_solver,$(SOLVER_STAGE),$(if $(filter final,$(SOLVER_STAGE)),SIGNOFF_REPORT=$(SIGNOFF_SOLVER)/report.json)))
+$(eval $(call floorplan_check,mud_top,$(TOP_STAGE),))

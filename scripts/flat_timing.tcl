@@ -1,0 +1,221 @@
+set failures 0
+
+proc verdict {name passed detail} {
+    global failures
+    if {$passed} {
+        puts "PASS  $name  $detail"
+    } else {
+        puts "FAIL  $name  $detail"
+        incr failures
+    }
+}
+
+proc give_up {why} {
+    puts "FAIL  run  $why"
+    puts "FLAT TIMING FAIL"
+    exit 1
+}
+
+foreach name {MODE CORNER SDC TOP_NETLIST SOLVER_NETLIST REPORTS} {
+    if {![info exists ::env($name)]} {
+        give_up "$name is not set"
+    }
+}
+set mode $::env(MODE)
+set corner $::env(CORNER)
+if {$corner ni {SS FF}} {
+    give_up "no libraries for corner $corner"
+}
+foreach name {SDC TOP_NETLIST SOLVER_NETLIST} {
+    if {![file isfile $::env($name)]} {
+        give_up "no file $::env($name) for $name"
+    }
+}
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# libraries of one corner, the same files as sign-off reads
+# one corner a session, as sign-off times them, so that no figure mixes two
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date
+    }
+}
+
+# the memories have one typical view, which stands in at both corners
+foreach memory {fakeram_256x128 fakeram7_64x256 fakeram7_256x256} {
+    read_liberty $platform/lib/NLDM/$memory.lib
+}
+
+# both levels flat: the partition netlist takes the place of its abstract
+read_verilog $::env(SOLVER_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+if {![link_design mud_top]} {
+    give_up "the netlists do not link"
+}
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == mud_solver" *] {get_full_name $cell}]]
+if {[llength $partitions] != 4} {
+    give_up "[llength $partitions] partitions in the top netlist, 4 expected"
+}
+
+# a clock port that still drives its registers directly has no tree yet
+set clock_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports clk]]]]
+set tree [expr {$clock_loads <= 64}]
+
+# constraints of the top; the partitions' memories get the derate that
+# their own level's constraints give them, which the top's file leaves out
+if {$tree} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+if {$tree} {
+    set_propagated_clock [all_clocks]
+    puts "note  clocks  propagated through the tree"
+} else {
+    puts "note  clocks  ideal: the clock port drives $clock_loads pins directly, so no tree is built yet"
+}
+
+# parasitics, the top's own and each partition's under its instance
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
+set annotated 1
+foreach name {TOP_SPEF SOLVER_SPEF} {
+    if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+        set annotated 0
+    }
+}
+if {$annotated} {
+    read_spef $::env(TOP_SPEF)
+    foreach partition $partitions {
+        read_spef -path $partition $::env(SOLVER_SPEF)
+    }
+    puts "note  parasitics  $parasitics, both levels"
+
+    # a net that no file names is timed without wire, which a partition
+    # read under the wrong instance path would show in bulk; outputs that
+    # drive nothing are unannotated too, hence the allowance
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    set cells [llength [get_cells -hierarchical *]]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        give_up "no count of unannotated drivers: $annotation"
+    }
+    verdict parasitics/$mode/$corner [expr {$unannotated <= $cells / 100}] \
+        "$unannotated drivers without parasitics among $cells cells, at most 1%"
+} else {
+    puts "note  parasitics  none: wires are not timed, as no parasitics of both levels were given"
+}
+
+# paths
+proc is_memory {pin} {
+    set cell [get_cells -of_objects $pin]
+    if {[llength $cell] == 0} {
+        return 0
+    }
+    return [string match fakeram* [get_property $cell ref_name]]
+}
+
+proc describe {path} {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    return "[get_full_name $start] to [get_full_name $end]"
+}
+
+proc through_memory {path} {
+    return [expr {[is_memory [get_property $path startpoint]] || [is_memory [get_property $path endpoint]]}]
+}
+
+# worst slack of one kind at one corner; a figure whose path starts or ends
+# at a memory rests on its typical view and is marked as an estimate, and
+# the worst path clear of the memories is given beside it
+proc judge_slack {kind delay} {
+    global mode corner reports
+    set paths [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        verdict $kind/$mode/$corner 0 "no timed path"
+        return
+    }
+    set worst [lindex $paths 0]
+    set slack [get_property $worst slack]
+    set detail [format "%.1f ps, %s" $slack [describe $worst]]
+    if {[through_memory $worst]} {
+        append detail " (estimate: the memory's typical view)"
+        foreach path $paths {
+            if {![through_memory $path]} {
+                append detail [format "; clear of memories %.1f ps, %s" [get_property $path slack] [describe $path]]
+                break
+            }
+        }
+    }
+    verdict $kind/$mode/$corner [expr {$slack >= 0}] $detail
+    report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded > $reports/$kind.txt
+}
+
+# setup at the slow corner, hold at both
+if {$corner eq "SS"} {
+    judge_slack setup max
+}
+judge_slack hold min
+
+# clock insertion and skew
+# insertion is the latest arrival at each flop's and memory's clock pin, from
+# the clk port; skew is the spread of those arrivals over both levels
+set sinks [all_registers -clock_pins -edge_triggered]
+set memory_clocks {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"]] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+        lappend memory_clocks $pin
+    }
+}
+set sink_names [dict create]
+foreach pin [concat $sinks $memory_clocks] {
+    dict set sink_names [get_full_name $pin] $pin
+}
+set memories [llength [get_cells -hierarchical -filter "ref_name =~ fakeram*"]]
+if {[llength $memory_clocks] != $memories} {
+    give_up "[llength $memory_clocks] memory clock pins for $memories memories"
+}
+
+if {$tree} {
+    set latest -1e9
+    set earliest 1e9
+    set unclocked {}
+    dict for {name pin} $sink_names {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            lappend unclocked $name
+            continue
+        }
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin $name
+        }
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin $name
+        }
+    }
+    if {[llength $unclocked]} {
+        verdict clocked/$mode/$corner 0 "[llength $unclocked] clock pins see no clock: [lrange $unclocked 0 4]"
+    } else {
+        verdict insertion/$mode/$corner [expr {$latest <= 600.0}] \
+            [format "%.1f ps at %s, at most 600, over %d clock pins" $latest $latest_pin [dict size $sink_names]]
+        verdict skew/$mode/$corner [expr {$latest - $earliest <= 100.0}] \
+            [format "%.1f ps, from %.1f at %s to %.1f at %s, at most 100" [expr {$latest - $earliest}] $earliest $earliest_pin $latest $latest_pin]
+    }
+    report_clock_skew > $reports/clock_skew.txt
+    report_clock_latency > $reports/clock_latency.txt
+} else {
+    verdict insertion/$mode/$corner 0 "not measured: no clock tree"
+    verdict skew/$mode/$corner 0 "not measured: no clock tree"
+}
+
+if {$failures} {
+    puts "FLAT TIMING FAIL ($failures)"
+    exit 1
+}
+puts "FLAT TIMING PASS"
+exit 0
