@@ -77,8 +77,8 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
    * - R13
      - Turned by 90 degrees, a 256 x 256 fakeram has its M4 pins in a row under its own M4 blockage, accessible only from M5. Nothing showed whether the router can reach them.
      - risk
-     - Route the turned macros on trial at the first top floorplan.
-     - runs/ record of the trial route
+     - Route the turned macros on trial at the first top floorplan. The trial found no pin access in either turned orientation, so the macros stand upright in a column at the east end of the core, which made the top wider and the band about 80 um high; a trial route of that floorplan finished with no violations.
+     - runs/ record of the reorder macros' pin access
    * - S1
      - If the Gram stream is ahead when a reset or burst error occurs, the next Gram marker can belong to a later slot than the next MF marker. Resuming at both then solves one slot's REs with the matrices of the following slot.
      - serious

@@ -186,25 +186,9 @@ Partition outline
 
 Utilization is counted the way sign-off reports it, as the area of standard cells, taps and macros divided by the core area. A partition holds about 4,500 um\ :sup:`2` of cells and 7,477 um\ :sup:`2` of macros (two 1,404 and three 1,556), so 53% needs about 22,600 um\ :sup:`2` of core. The two Gram macros stacked are 168 um high, which puts a floor of about 172 um on the partition height once margins are added.
 
-The reorder macros set the band height. At 84 um they are longer than any band, so they are turned (R90 or R270) and lie 33.25 um high, about 40 um with halos. Let W be the partition width. The row of four partitions with three 10 um channels and 6 um of core margin is 4 W + 36 um wide, and dividing by 1.8 gives the top's height. Taking away the partition height and roughly 8 um for margins and the gap above the row leaves the usable band.
+The first plan turned the reorder macros (R90 or R270) to lie along the band, 33.25 um high. A trial route of the first top floorplan showed that a turned fakeram has no pin access at all: the kit's only M4 to M5 via is wider than a turned pin and lands in the macro's own M4 blockage, so none of its 1,046 pins could be reached, in either orientation (see the run record of the reorder macros' pin access). The reorder macros therefore stand upright (R0, pins west) in a column at the east end of the core, 12 um east of ``u_solver3`` and 2.16 um apart, and reach from the top of the band down beside the partition row. The egress pins leave on M6 beside that column, since M4 there is the macros' blockage.
 
-.. list-table:: Usable band against the partition's aspect ratio
-   :header-rows: 1
-
-   * - partition
-     - W x H (um)
-     - usable band
-     - at that W
-   * - 1:2
-     - 106 x 213
-     - 0.22 W + 12 um
-     - about 36 um
-   * - 1:1.9
-     - 109 x 207
-     - 0.32 W + 12 um
-     - about 47 um
-
-At 1:2 the band is too low for the turned macros, and 1:1.9 clears it with 7 um to spare. This gives partitions of about 109 x 207 um in a top of about 472 x 262 um. All of these are estimates, to be replaced by the outline derived from the first synthesis.
+The top's width is then the row of four partitions with three 10 um channels, the 12 um gap and the 33.25 um column, and its height is that width divided by 1.8. With partitions of 111.2 x 211.7 um from the first synthesis (1:1.9), the top's core is 529.0 x 294.0 um and the band above the partitions is about 80 um high. The partition outline follows from its synthesized cell area, a growth allowance for scan, clock tree and hold repair, and the 53% utilization; the flow derives it in the partition's floorplan script.
 
 Between the two macro columns a partition has about 55 um of width for its logic. The cells take about 30% of the core outside the macros, which leaves room for scan flops, the clock tree and hold buffers.
 
@@ -216,7 +200,7 @@ Partition placement
 Band placement
 ~~~~~~~~~~~~~~
 
-The decoder and SINR estimator are placed at the west end, close to the input pins. Both chains cross the band eastwards and drop to each partition's pins from above. At the east end the two turned reorder macros take about 168 um of the band, next to the egress registers. The top's own cells take about 2,600 um\ :sup:`2`, well within the band. Turned, a fakeram's M4 pins lie in a row beneath its own M4 blockage and can be reached only from M5 through vias. A trial route at the first top floorplan shows whether they can be accessed.
+The decoder and SINR estimator are placed at the west end, close to the input pins. Both chains cross the band eastwards and drop to each partition's pins from above. The reorder macros stand in their column at the east end, with the egress registers beside them in the band.
 
 Pins
 ~~~~
