@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 
 # synthesis: gatesyn, by tools/synth.tcl
 SYNTHESIZE = gatesyn tools/synth.tcl threads=$(THREADS)
