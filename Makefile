@@ -9,10 +9,10 @@ SOLVER_SDC ?= constraints/mud_solver.func.sdc
 TOP_SDC ?= constraints/mud_top.func.sdc
 SOLVER_PARAMETERS ?=
 
-.PHONY: all synth floorplan power place abstract pictures ci-flow trial-route FORCE
+.PHONY: all synth floorplan power place cts route final gds abstract handoff pictures ci-flow trial-route signoff test FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds handoff
 
 # content stamps
 # a stamp is rewritten only when the listed files or words change, so a
@@ -54,59 +54,118 @@ build/synth/mud_top/mud_top.v: build/synth/mud_top.sha
 synth: build/synth/mud_solver/mud_solver.v build/synth/mud_top/mud_top.v
 
 # layout stages, the same for both levels
-FLOW_COMMON = flow/common.tcl flow/$(1)/setup.tcl
+FLOW_COMMON = flow/common.tcl flow/corners.tcl flow/$(1)/setup.tcl
 
 define layout_level
 build/$(1)/1_floorplan.sha: build/synth/$(1)/$(1).v $(3) FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/floorplan.tcl flow/scan_swap.tcl $(2) build/synth/$(1)/$(1).v $(3))
 
 build/$(1)/1_floorplan.odb: build/$(1)/1_floorplan.sha
-	NETLIST=build/synth/$(1)/$(1).v PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/1_floorplan.log flow/$(1)/floorplan.tcl > /dev/null
+	rm -f build/$(1)/1_floorplan.log; NETLIST=build/synth/$(1)/$(1).v PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/1_floorplan.log flow/$(1)/floorplan.tcl > /dev/null
 
 build/$(1)/2_power.sha: build/$(1)/1_floorplan.odb FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/pdn.tcl build/$(1)/1_floorplan.odb)
 
 build/$(1)/2_power.odb: build/$(1)/2_power.sha
-	PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/2_power.log flow/$(1)/pdn.tcl > /dev/null
+	rm -f build/$(1)/2_power.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/2_power.log flow/$(1)/pdn.tcl > /dev/null
 
 build/$(1)/4_place_detail.sha: build/$(1)/2_power.odb FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl $(2) build/$(1)/2_power.odb)
 
 build/$(1)/4_place_detail.odb: build/$(1)/4_place_detail.sha
-	PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/4_place.log flow/$(1)/place.tcl > /dev/null
+	rm -f build/$(1)/4_place.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/4_place.log flow/$(1)/place.tcl > /dev/null
 
 build/$(1)/checks.ok: build/$(1)/4_place_detail.odb
-	LEVEL=$(1) STAGE=4_place_detail PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/checks.log flow/check_placed.tcl > /dev/null
+	rm -f build/$(1)/checks.log; LEVEL=$(1) STAGE=4_place_detail PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/checks.log flow/check_placed.tcl > /dev/null
 	touch $$@
 
 build/$(1)/4_place_detail.v: build/$(1)/4_place_detail.odb
-	LEVEL=$(1) STAGE=4_place_detail NETLIST_OUT=$$@ $$(LAYOUT) -log build/$(1)/netlist.log flow/netlist.tcl > /dev/null
+	rm -f build/$(1)/netlist.log; LEVEL=$(1) STAGE=4_place_detail NETLIST_OUT=$$@ $$(LAYOUT) -log build/$(1)/netlist.log flow/netlist.tcl > /dev/null
+
+build/$(1)/5_cts.sha: build/$(1)/4_place_detail.odb FORCE
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/cts.tcl flow/clock_sinks.tcl $(2) build/$(1)/4_place_detail.odb $(4))
+
+build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
+	rm -f build/$(1)/5_cts.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/5_cts.log flow/$(1)/cts.tcl > /dev/null
+
+build/$(1)/7_detail_route.sha: build/$(1)/5_cts.odb FORCE
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/route.tcl $(2) build/$(1)/5_cts.odb $(4))
+
+build/$(1)/7_detail_route.odb: build/$(1)/7_detail_route.sha
+	rm -f build/$(1)/7_route.log; LEVEL=$(1) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/7_route.log flow/route.tcl > /dev/null
+
+# the eco round on the routed database writes the final views
+build/$(1)/final.sha: build/$(1)/7_detail_route.odb FORCE
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/eco.tcl $(2) build/$(1)/7_detail_route.odb $(4))
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.sha
+	rm -f build/$(1)/8_eco.log; LEVEL=$(1) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/8_eco.log flow/eco.tcl > /dev/null
+
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $(5)
+	python3 flow/gds.py $(1) build/$(1)/final.def $$@ $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(6) -- $(GDS_CELLS) $(5) > build/$(1)/gds.log
 
 floorplan-$(1): build/$(1)/1_floorplan.odb
 power-$(1): build/$(1)/2_power.odb
 place-$(1): build/$(1)/4_place_detail.odb
+cts-$(1): build/$(1)/5_cts.odb
+route-$(1): build/$(1)/7_detail_route.odb
+final-$(1): build/$(1)/final.def
+gds-$(1): build/$(1)/final.gds
 floorplan: floorplan-$(1)
 power: power-$(1)
 place: place-$(1)
-.PHONY: floorplan-$(1) power-$(1) place-$(1)
+cts: cts-$(1)
+route: route-$(1)
+final: final-$(1)
+gds: gds-$(1)
+.PHONY: floorplan-$(1) power-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1)
 endef
 
-$(eval $(call layout_level,mud_solver,$(SOLVER_SDC),))
-$(eval $(call layout_level,mud_top,$(TOP_SDC),build/mud_solver/mud_solver.lef build/mud_solver/mud_solver_slow.lib))
+# cells for the layouts, and the partition's views for the top
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x256,$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CORNERS = slow typical fast
+SOLVER_VIEWS = build/mud_solver/mud_solver.lef $(foreach corner,$(CORNERS),build/mud_solver/mud_solver_$(corner).lib)
 
-# partition abstract for the top
-build/mud_solver/abstract.sha: build/mud_solver/4_place_detail.odb FORCE
-	$(call stamp,$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,mud_solver) flow/abstract.tcl build/mud_solver/4_place_detail.odb)
+$(eval $(call layout_level,mud_solver,$(SOLVER_SDC),,,,))
+$(eval $(call layout_level,mud_top,$(TOP_SDC),$(SOLVER_VIEWS),$(SOLVER_VIEWS),build/mud_solver/final.gds,build/mud_solver/mud_solver.lef))
 
-build/mud_solver/mud_solver.lef build/mud_solver/mud_solver_slow.lib &: build/mud_solver/abstract.sha
-	LEVEL=mud_solver PNR_SDC=$(SOLVER_SDC) $(LAYOUT) -log build/mud_solver/abstract.log flow/abstract.tcl > /dev/null
+# partition views for the top, from the final layout: the lef with the slow
+# view, then the others, each in a session with its corner alone
+build/mud_solver/abstract.sha: build/mud_solver/final.odb FORCE
+	$(call stamp,$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,mud_solver) flow/abstract.tcl $(SOLVER_SDC) build/mud_solver/final.odb)
 
-abstract: build/mud_solver/mud_solver.lef
+$(SOLVER_VIEWS) &: build/mud_solver/abstract.sha
+	$(foreach corner,$(CORNERS),rm -f build/mud_solver/abstract.$(corner).log && LEVEL=mud_solver CORNER=$(corner) \
+	    PNR_SDC=$(SOLVER_SDC) $(LAYOUT) -log build/mud_solver/abstract.$(corner).log flow/abstract.tcl > /dev/null &&) true
+
+abstract: $(SOLVER_VIEWS)
+
+# hand-off views of both levels
+HANDOFF = build/handoff
+handoff: gds abstract build/mud_top/final.v
+	mkdir -p $(HANDOFF)
+	cp build/mud_solver/final.gds $(HANDOFF)/mud_solver.gds
+	cp build/mud_top/final.gds $(HANDOFF)/mud_top.gds
+	cp $(SOLVER_VIEWS) $(HANDOFF)/
+	cp build/mud_solver/final.v $(HANDOFF)/mud_solver.v
+	cp build/mud_top/final.v $(HANDOFF)/mud_top.v
+	cp build/mud_solver/final.spef $(HANDOFF)/mud_solver.spef
+	cp build/mud_top/final.spef $(HANDOFF)/mud_top.spef
+	cp $(SOLVER_SDC) constraints/mud_solver.shift.sdc $(TOP_SDC) constraints/mud_top.shift.sdc $(HANDOFF)/
+
+# sign-off of both levels from the layouts, the partition first, one at a
+# time; the top runs even where the partition fails, and either failure fails
+signoff: gds abstract
+	signoff run signoff/mud_solver.toml; solver=$$?; \
+	signoff run signoff/mud_top.toml; top=$$?; \
+	test $$solver -eq 0 && test $$top -eq 0
 
 # continuous integration: the partition from its RTL through placement,
 # held to its constraints, macros and supply, then proved equal to the RTL
 build/synth/mud_solver/mud_solver.no_scan_out.v: build/synth/mud_solver/mud_solver.v
-	LEVEL=mud_solver NETLIST_IN=$< NETLIST_OUT=$@ $(LAYOUT) -log build/synth/mud_solver/no_scan_out.log flow/netlist.tcl > /dev/null
+	rm -f build/synth/mud_solver/no_scan_out.log; LEVEL=mud_solver NETLIST_IN=$< NETLIST_OUT=$@ $(LAYOUT) -log build/synth/mud_solver/no_scan_out.log flow/netlist.tcl > /dev/null
 
 build/mud_solver/equivalence.ok: build/mud_solver/4_place_detail.v build/synth/mud_solver/mud_solver.no_scan_out.v
 	$(EQUIVALENCE) mud_solver build/synth/mud_solver/mud_solver.v $< build/synth/mud_solver/stages \
@@ -115,9 +174,22 @@ build/mud_solver/equivalence.ok: build/mud_solver/4_place_detail.v build/synth/m
 
 ci-flow: build/mud_solver/checks.ok build/mud_solver/equivalence.ok
 
+# continuous integration: bench and constraints of both levels, the partition's
+# flow through placement, the early sign-off and the floorplan check on each
+# placed level; make stops at the first step that fails
+FLOORPLAN_CHECK = $(PICTURE) scripts/check_floorplan.tcl
+test:
+	signoff run signoff/mud_solver.toml --only lock,design,bench --out build/signoff/ci_solver
+	signoff run signoff/mud_top.toml --only lock,design,bench --out build/signoff/ci_top
+	$(MAKE) ci-flow place-mud_top
+	signoff run signoff/mud_solver.toml --early build/mud_solver/4_place_detail.def
+	signoff run signoff/mud_top.toml --early build/mud_top/4_place_detail.def
+	LEVEL=mud_solver DEF=build/mud_solver/4_place_detail.def $(FLOORPLAN_CHECK)
+	LEVEL=mud_top DEF=build/mud_top/4_place_detail.def $(FLOORPLAN_CHECK)
+
 # trial route of the top, for pin access at the reorder macros
 trial-route: build/mud_top/4_place_detail.odb
-	PNR_SDC=$(TOP_SDC) $(LAYOUT) -log build/mud_top/trial_route.log flow/mud_top/trial_route.tcl > /dev/null
+	rm -f build/mud_top/trial_route.log; PNR_SDC=$(TOP_SDC) $(LAYOUT) -log build/mud_top/trial_route.log flow/mud_top/trial_route.tcl > /dev/null
 
 # pictures
 PICTURE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -128,4 +200,10 @@ doc/images/%_placed.png: build/%/4_place_detail.odb
 	PICTURE_DEF=build/$*/4_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture.log 2>&1
 
-pictures: doc/images/mud_solver_placed.png doc/images/mud_top_placed.png
+doc/images/%_routed.png: build/%/final.def
+	PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter mud_top,$*),build/mud_solver/mud_solver.lef)" \
+	PICTURE_DEF=build/$*/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
+	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture.log 2>&1
+
+pictures: doc/images/mud_solver_placed.png doc/images/mud_top_placed.png \
+    doc/images/mud_solver_routed.png doc/images/mud_top_routed.png

@@ -1,9 +1,28 @@
+set corners $::env(CORNER)
 source flow/$::env(LEVEL)/setup.tcl
-load_stage 4_place_detail
+read_db $build/final.odb
+
+# the views' constraints lack set_driving_cell, because a driver on the clock
+# port would be counted into every arc of the model
+set source [open $::env(PNR_SDC)]
+set view_sdc $build/abstract.$corners.sdc
+set copy [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+    if {![string match "set_driving_cell *" $line]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -library_name ${level}_$corners -cell_name $level $build/${level}_$corners.lib
 
 # the block is opaque to the top on every layer it uses, so the top routes
 # over it only above m6
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
-
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow -cell_name $level $build/${level}_slow.lib
+if {$corners eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

@@ -1,26 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x256}
 
-proc read_libraries {} {
-    global platform macro_masters
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro $macro_masters {
-        read_lef $platform/lef/$macro.lef
-    }
-    foreach vt {RVT LVT SLVT} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
-        }
-    }
-    foreach macro $macro_masters {
-        read_liberty $platform/lib/NLDM/$macro.lib
-    }
-}
-
 # the layout keeps to the cells of synthesis, less slvt: the slvt share
 # comes from synthesis alone and stays under its 28% limit
 proc bar_cells {} {

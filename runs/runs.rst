@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth keeping. Timing is at SS (0.63 V, 100 C) with 5% derates, 30 ps setup and 10 ps hold uncertainty, ideal clocks and placement parasitics, scan flops and clock gates in place. Hold before the clock tree is shown for completeness only. Overflow is that of a global route of the placed database. Area is that of all instances, macros and taps included, and utilisation is that area over the core, as sign-off counts it.
+One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% derates, 30 ps setup and 10 ps hold uncertainty, scan flops and clock gates in place. Up to run 5 clocks are ideal and parasitics are placement estimates, and hold is shown for completeness only. From run 6 on clocks are propagated through the built tree and parasitics are extracted from the routed layout, by the flow or, where the record is a sign-off run, by sign-off. Overflow is that of the global route. Area is that of all instances, macros and taps included, and utilisation is that area over the core, as sign-off counts it.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,81 @@ One row per run that reached a stage worth keeping. Timing is at SS (0.63 V, 100
      - 34,665
      - 109,266, 70% (partitions as macros)
      - :doc:`first_placement`
+   * - 6
+     - ``mud_solver``
+     - clock tree, global and detailed route, ECO round, GDS
+     - +27.1
+     - 0
+     - +13.7
+     - 0
+     - 0 (router)
+     - 
+     - 12,769, 54%
+     - :doc:`routing`
+   * - 7
+     - ``mud_top``
+     - clock tree, global and detailed route, ECO round, GDS, on run 6's views
+     - +59.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - :doc:`routing`
+   * - 8
+     - ``mud_solver``
+     - first whole sign-off
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`partition_signoff`
+   * - 9
+     - both
+     - memory clock pins on their own buffer chains, flat timing of both levels
+     - +28.9 (flat)
+     - 0
+     - +13.2 (flat)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - :doc:`clock_tree`
+   * - 10
+     - ``mud_solver``
+     - second whole sign-off
+     - +39.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 37,743
+     - 13,026, 53.3%
+     - :doc:`partition_signoff`
+   * - 11
+     - ``mud_top``
+     - first whole sign-off
+     - +107.2
+     - 0
+     - +6.3
+     - 0
+     - 3,380 (M7.W.2, V6.S)
+     - 57,498
+     - 114,252, 71.4% (partitions as macros)
+     - :doc:`top_signoff`
+   * - 12
+     - ``mud_solver``
+     - third whole sign-off, on the layout under the top of run 11, recorded
+     - +27.3
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 
+     - 53.7%
+     - :doc:`partition_signoff`
+

@@ -8,10 +8,12 @@ global_placement -density $density
 set scan_blocks {}
 source flow/scan_stitch.tcl
 
-# output buffers
+# port buffers
 # the top's wires from these pins to its result chain are longer than the
-# block's own load, so each output gets a strong driver of its own
+# block's own load, so each output gets a strong driver of its own; each
+# input gets a buffer too, so that no port meets logic directly
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
 global_placement -timing_driven -incremental -density $density
 save_stage 3_place_global

@@ -21,14 +21,19 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# vias above m6 at wider cut pitches, as the rules for v6 and v8 ask
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+# m7 straps under the m9 straps carry the mesh down to m6; a stack straight
+# from m6 to m9 left m7 pads wider than m7's 0.64 um limit and v6 cuts
+# closer than 45 nm, so each pair of layers is joined on its own, with cut
+# pitches that keep the v6, v7 and v8 spacing
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 19.456 -pitch 40 -offset 5.528
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
-# the m9 straps drop onto the partitions' m6 strap pins where they cross
+# the m7 straps drop onto the partitions' m6 strap pins where they cross
 define_pdn_grid -name partitions -macro -cells mud_solver -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # reorder macros
 # m5 straps over each macro reach its m4 supply bars, and m6 straps carry
@@ -38,7 +43,7 @@ add_pdn_stripe -grid reorder -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -o
 add_pdn_stripe -grid reorder -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 3.08
 add_pdn_connect -grid reorder -layers {M4 M5}
 add_pdn_connect -grid reorder -layers {M5 M6}
-add_pdn_connect -grid reorder -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid reorder -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 

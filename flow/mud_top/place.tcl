@@ -8,6 +8,12 @@ global_placement -density $density
 set scan_blocks [lmap inst [instances_of_master mud_solver] {$inst getName}]
 source flow/scan_stitch.tcl
 
+# port buffers
+# no port meets logic directly, and the egress outputs drive the demapper's
+# wire across the die
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 global_placement -timing_driven -incremental -density $density
 save_stage 3_place_global
 

@@ -1,0 +1,42 @@
+set corners {slow fast}
+source flow/$::env(LEVEL)/setup.tcl
+load_clocked_stage 7_detail_route
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_clocked_timing $build/8_eco.before
+
+# a round on the routed database, only where something is left to repair;
+# hold is repaired up to 5 ps, as sign-off's own extraction and flat timing
+# read a few ps less than the flow
+set hold_floor 5
+set electrical [llength [split [string trim [read [open $build/8_eco.before.electrical.txt]]] "\n"]]
+set open_ends 0
+foreach corner {slow fast} {
+    if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < $hold_floor} {
+        set open_ends 1
+    }
+}
+if {$open_ends || $electrical > 1} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0
+    free_hold_cells
+    repair_timing -hold -hold_margin [expr {$hold_floor + 3}]
+    detailed_placement
+    global_route -end_incremental
+    filler_placement [fill_cells]
+    global_connect
+    check_placement
+    detailed_route -output_drc $build/8_eco.drc.rpt -droute_time_limit 1800
+} else {
+    puts "eco: setup, hold, slew, capacitance and fanout are met on the extracted route, nothing to repair"
+}
+save_stage 8_eco
+
+# final views
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells [fill_and_tap_cells] $build/final.v
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+report_clocked_timing $build/8_eco

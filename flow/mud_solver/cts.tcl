@@ -1,0 +1,44 @@
+set corners {slow fast}
+source flow/mud_solver/setup.tcl
+source flow/clock_sinks.tcl
+
+read_db $build/4_place_detail.odb
+read_sdc $::env(PNR_SDC)
+read_clock_wire_settings
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# register tree
+# lvt buffers keep the partition's share of the 600 ps insertion near 250 ps
+set detached [detach_memory_clocks]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 40
+attach_memory_clocks $detached
+
+# the repairs below time data paths against this tree, and must not resize it
+foreach inst [[block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# port budgets follow the tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+free_scan_enable
+estimate_parasitics -placement
+report_clock_insertion $build/5_cts.before_repair.insertion.txt
+
+# repair behind the tree
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+free_hold_cells
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clocked_timing $build/5_cts
+save_stage 5_cts

@@ -1,0 +1,53 @@
+Sign-off of the top
+===================
+
+The routed top, on the partition's routed views, was taken through one whole sign-off (``signoff run signoff/mud_top.toml``). Timing, clocks, electrical rules, routing, IR drop and the bench passed. Two DRC rules failed in the supply grid, and three checks remain open for reasons outside the layout.
+
+Failures
+--------
+
+::
+
+   fail rule/M7.W.2: 217 of 'Max. horizontal width of M7 : 640nm' at (206.73, 228.80) in mud_top ...
+   fail rule/V6.S.1-2-3: 3163 of 'Min. spacing between V6 : 45nm' at (206.25, 228.92) in mud_top ...
+
+The grid joined the M6 straps straight to the M9 straps, and the via stack left 1.6 um M7 pads and V6 cuts too close together. ``flow/mud_top/pdn.tcl`` now lays 0.544 um M7 straps under the M9 straps and joins M6 to M7, M7 to M8 and M8 to M9 one pair at a time, with cut pitches of 0.078, 0.078 and 0.114 um. The platform's DRC deck, run by hand on three 20 um windows of the new GDS (band, partition and reorder column), found neither rule. Its remaining markers lay on the windows' cut edges or were rules that stock blocks break too. The whole-die DRC of sign-off was not repeated on the new grid.
+
+The other open items:
+
+- ``rtl`` and ``equiv``: the eight ``u_solver0/scan_in`` pins differ from the RTL, because the top's own scan segment is stitched ahead of the partitions, as the plan has it, while the RTL ties them to ``scan_in``. This needs either an entry for those pins in the top's sign-off configuration or chains that run through the partitions first.
+- ``levels``: the partition's own run says FAIL, on the pending rows that no longer have a fault under them and on its ``gatesim`` check.
+- ``record``: no row for the top in ``runs/signoff.csv`` yet.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+   * - setup slack, SS (ps)
+     - +107.2
+   * - hold slack, FF (ps)
+     - +6.3
+   * - clock latency of the top's registers, SS (ps)
+     - 378.2
+   * - clock skew, top registers (ps)
+     - 30.6
+   * - clock slew, TT (ps)
+     - 32.4
+   * - utilisation (partitions as macros)
+     - 71.4%
+   * - static IR drop
+     - 1.95% (at most 2%)
+   * - power with four partitions (mW)
+     - 237.9
+   * - router violations
+     - 0
+   * - DRC markers beyond a stock block's
+     - 3,380 (two rules, since mended)
+   * - bench throughput (M RE/s)
+     - 39.4
+
+After the grid change the flow's own extraction gave +87.4 ps of setup and +9.8 ps of hold at the top, with no router violation. That layout has not been through sign-off.
