@@ -179,13 +179,20 @@ ci-flow: build/mud_solver/checks.ok build/mud_solver/equivalence.ok
 # placed level; make stops at the first step that fails
 FLOORPLAN_CHECK = $(PICTURE) scripts/check_floorplan.tcl
 test:
-	signoff run signoff/mud_solver.toml --only lock,design,bench --out build/signoff/ci_solver
-	signoff run signoff/mud_top.toml --only lock,design,bench --out build/signoff/ci_top
-	$(MAKE) ci-flow place-mud_top
+	$(MAKE) -j3 ci-function-mud_solver ci-function-mud_top ci-layout
 	signoff run signoff/mud_solver.toml --early build/mud_solver/4_place_detail.def
 	signoff run signoff/mud_top.toml --early build/mud_top/4_place_detail.def
 	LEVEL=mud_solver DEF=build/mud_solver/4_place_detail.def $(FLOORPLAN_CHECK)
 	LEVEL=mud_top DEF=build/mud_top/4_place_detail.def $(FLOORPLAN_CHECK)
+
+# bench, coverage and mutants of each level, side by side with the layout steps
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$*
+
+ci-layout:
+	$(MAKE) ci-flow place-mud_top
+
+.PHONY: test ci-layout
 
 # trial route of the top, for pin access at the reorder macros
 trial-route: build/mud_top/4_place_detail.odb

@@ -5,10 +5,10 @@ link_design $level
 read_sdc $::env(PNR_SDC)
 
 # core size
-# the standard cells grow by about 15% through scan, repair and the clock
+# the standard cells grow by about 20% through scan, port buffers, repair and the clock
 # tree, and sign-off counts them with taps and macros against the core
 set utilization 0.53
-set growth 1.15
+set growth 1.20
 set aspect 1.9
 lassign [netlist_area] cell_area macro_area
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
