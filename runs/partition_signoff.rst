@@ -73,3 +73,32 @@ Open items
 - The pending list still holds rows for checks that now pass (antenna, placement, grid, structure, lvs, crossings, equiv, macros, routing, parasitics, electrical, corners, slack, power, ir, exceptions, clocks, constrained, sdc, rtl, drc), and sign-off fails each such row until it is removed.
 
 The figures of paths through the memories are estimates, since the memories have a typical view only.
+
+Core grown after the third run
+------------------------------
+
+The third run read 53.7% utilisation, over the 53% target: the core had been sized for 15% of cell growth from synthesis, and the port buffers, the clock tree and hold repair added about 19%. The floorplan now allows 20%. The flow's own reports of the new layout (run 13)::
+
+   utilization  52.7% (cells 5574, taps 77, macros 7477 um2), 45 to 53% allowed
+   outline      height 1.90 times the width, 1.8 to 2.0 allowed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - run 13 (flow's extraction)
+   * - die area (um2)
+     - 25,148
+     - 25,635 (116.6 x 219.8 um)
+   * - utilisation
+     - 53.7%
+     - 52.7%
+   * - setup slack, SS (ps)
+     - +27.3
+     - +23.0
+   * - hold slack, FF (ps)
+     - +14.0
+     - +11.6
+
+A whole sign-off of the new layout was started; its result, where it is not recorded here, was not read.

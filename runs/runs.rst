@@ -149,4 +149,14 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 53.7%
      - :doc:`partition_signoff`
-
+   * - 13
+     - ``mud_solver``
+     - GDS and views, core grown for 20% cell growth (flow only)
+     - +23.0
+     - 0
+     - +11.6
+     - 0
+     - 
+     - 
+     - 52.7% (51.2% placed)
+     - :doc:`partition_signoff`
