@@ -1,7 +1,7 @@
 Jungfrau-MUD documents
 ======================
 
-Jungfrau-MUD is a conjugate-gradient MMSE-IRC uplink detector for one 50 MHz carrier, built in ASAP7 at 983.04 MHz.
+Jungfrau-MUD is a conjugate-gradient MMSE-IRC uplink detector for one 50 MHz carrier, built in ASAP7 at 983.04 MHz. Its RTL is frozen at commit 1a005eb: a later change to it is made as an ECO, with its patch in ``eco/`` and a sign-off configuration of its own.
 
 - `Interface and behaviour <interface.rst>`__: ports, streams, number formats, exact arithmetic, reset and resynchronization
 - `Architecture and floorplan <plan.rst>`__: data flow, throughput, loop budget, partitions, floorplan, clock, scan, power and budgets
