@@ -101,4 +101,40 @@ The third run read 53.7% utilisation, over the 53% target: the core had been siz
      - +14.0
      - +11.6
 
-A whole sign-off of the new layout was started; its result, where it is not recorded here, was not read.
+Fourth run
+----------
+
+The whole sign-off of the new layout (run 14, with ``--record``, so ``runs/signoff.csv`` holds its figures) passed every check::
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS mud_solver: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+   * - setup slack, SS (ps)
+     - +30.9
+   * - hold slack, FF (ps)
+     - +11.6
+   * - clock latency / skew (ps)
+     - 227.1 / 30.3
+   * - port register skew (ps)
+     - 21.7
+   * - clock slew at TT (ps)
+     - 38.9
+   * - utilisation
+     - 52.7%
+   * - static IR drop
+     - 0.43% (at most 1%)
+   * - power, workload (mW)
+     - 52.0
+   * - router violations, DRC beyond a stock block's
+     - 0, 0
+
+Paths through the memories, power and IR drop rest on the memories' typical views and are estimates.

@@ -160,3 +160,14 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 52.7% (51.2% placed)
      - :doc:`partition_signoff`
+   * - 14
+     - ``mud_solver``
+     - whole sign-off of run 13's layout, recorded: SIGNOFF PASS
+     - +30.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 
+     - 52.7%
+     - :doc:`partition_signoff`

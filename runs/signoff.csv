@@ -3,15 +3,15 @@ mud_solver,bench_cycles,103486
 mud_solver,bench_steady_end_ns,89259.6
 mud_solver,bench_steady_start_ns,14315.8
 mud_solver,bench_throughput_mres,39.389
-mud_solver,cell_area_um2,5567.05
-mud_solver,core_area_um2,24433.2
-mud_solver,die_area_um2,25148.2
+mud_solver,cell_area_um2,5574.11
+mud_solver,core_area_um2,24913.1
+mud_solver,die_area_um2,25635.1
 mud_solver,excepted_endpoints,0
 mud_solver,exceptions,2
-mud_solver,hold_slack_ns,0.013967
+mud_solver,hold_slack_ns,0.011607
 mud_solver,period_ns,1.01725
-mud_solver,power_mw,51.9685
-mud_solver,setup_slack_ns,0.027264
+mud_solver,power_mw,51.9739
+mud_solver,setup_slack_ns,0.030899
 mud_solver,synth_cells,31834
 mud_solver,timed_endpoints,23810
-mud_solver,wire_length_um,355651
+mud_solver,wire_length_um,358229
