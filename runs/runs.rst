@@ -171,3 +171,14 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 52.7%
      - :doc:`partition_signoff`
+   * - 15
+     - ``mud_top``
+     - sign-off without DRC and mutants, new grid, partition of run 13
+     - +42.5
+     - 0
+     - +8.4
+     - 0
+     - not run
+     - 
+     - 
+     - :doc:`top_signoff`

@@ -51,3 +51,44 @@ Figures
      - 39.4
 
 After the grid change the flow's own extraction gave +87.4 ps of setup and +9.8 ps of hold at the top, with no router violation. That layout has not been through sign-off.
+
+Second run, on the new grid
+---------------------------
+
+The top was rebuilt on the resized partition (run 13) and its new grid, and run through sign-off without ``drc`` and ``mutants`` (run 15, ``--only`` every other check but ``lock`` and ``coverage``). Timing, clocks, electrical rules, routing, LVS, gate-level runs and the bench passed. The static drop failed::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 40.561 % (at most 2), 284 mV at u_reorder.u_rob_bank1.u_macro (527.155, 173.904)
+           fail drop/VSS: 5.7309 % (at most 2), 40.1 mV at u_solver1 (186.768, 107.84)
+
+The first run, on the grid that joined M6 straight to M9, read 1.95%. The new grid reaches M6 only through 0.544 um M7 straps at a 40 um pitch, and joins M7 to M8 only where they cross on that 40 um grid, so current from the M9 straps passes few cuts. The worst VDD point lies on the lower reorder macro, whose macro grid ends at M7 and which no M7 strap may cross. The cause is not confirmed by a further run. A denser M7 strap pattern over the band and the reorder column, with the M7 to M8 connection checked cut by cut, is the next change to try.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11
+     - run 15
+   * - setup slack, SS (ps)
+     - +107.2
+     - +42.5
+   * - hold slack, FF (ps)
+     - +6.3
+     - +8.4
+   * - clock latency / skew of the top's registers (ps)
+     - 378.2 / 30.6
+     - 383.5 / 29.2
+   * - static IR drop, VDD
+     - 1.95%
+     - 40.6%
+   * - power with four partitions (mW)
+     - 237.9
+     - 238.2
+   * - router violations
+     - 0
+     - 0
+   * - DRC markers beyond a stock block's
+     - 3,380
+     - not run
+
+``levels`` now finds the partition's passing run on the same GDS, so its pending row has nothing under it. ``equiv`` and ``rtl`` stay open on the eight ``u_solver0/scan_in`` pins, as before.
