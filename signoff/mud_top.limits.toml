@@ -59,3 +59,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_throughput_mres"
 min = 38.304
+
+[[goal]]
+figure = "die_area_um2"
+max = 165410
