@@ -39,5 +39,8 @@ for name in empty:
 if empty:
     print("gds: black boxes without layout: " + ", ".join(empty))
 
-layout.write(out)
+# no timestamps, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: wrote {out} with {layout.cells()} cells")
