@@ -9,23 +9,30 @@ set_voltage_domain -power VDD -ground VSS
 # core grid
 # rails and the m5 and m6 straps feed the band as inside a partition, the m6
 # straps in line with the partitions' own; the mesh on m8 and m9 spans the
-# die, with m9 pins at the bump pitch of 40 um
+# die, with m9 pins at the bump pitch of 40 um and m8 straps at half that
+# pitch, so that no point of an m7 strap lies more than 10 um from an m8
+# strap of its net
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 3.08
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 15.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# m7 straps under the m9 straps carry the mesh down to m6; a stack straight
-# from m6 to m9 left m7 pads wider than m7's 0.64 um limit and v6 cuts
-# closer than 45 nm, so each pair of layers is joined on its own, with cut
-# pitches that keep the v6, v7 and v8 spacing
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 19.456 -pitch 40 -offset 5.528
+# m7 straps carry the mesh down to m6; a stack straight from m6 to m9 left
+# m7 pads wider than m7's 0.64 um limit and v6 cuts closer than 45 nm, so
+# each pair of layers is joined on its own, with cut pitches that keep the
+# v6, v7 and v8 spacing. The straps stand 10 um apart for each net: at
+# 40 um, a 0.544 um strap (0.74 ohm/um) fed every 40 um dropped about 17 mV
+# under a partition, and no vdd strap crossed the reorder column, whose
+# macros then drew their current through the band's m1 rails. At 10 um each
+# partition meets about twelve straps of each net and each reorder macro
+# three.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10 -offset 5.528
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
