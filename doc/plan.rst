@@ -285,12 +285,38 @@ Every top-to-partition signal is registered on both sides and gets one full cycl
 Scan
 ----
 
-All flops are replaced by mux-D scan flops, none with an asynchronous reset. The clock gates, instantiated only through ``mud_clock_gate``, are forced open by ``scan_en``. There are eight chains. Chain i enters at ``scan_in[i]``, passes the top's segment i, then chain i of each partition from ``u_solver0`` to ``u_solver3``, and leaves at ``scan_out[i]``. Mode ``shift`` clocks the chains at 100 MHz.
+All flops are replaced by mux-D scan flops, none with an asynchronous reset. The clock gates, instantiated only through ``mud_clock_gate``, are forced open by ``scan_en``. There are eight chains. Chain i enters at ``scan_in[i]``, passes chain i of each partition from ``u_solver0`` to ``u_solver3``, then the top's segment i, and leaves at ``scan_out[i]``. The partitions' scan ports are therefore joined exactly as in the RTL, and only the top's own ports are rewired by stitching. The top's flops are cut into eight vertical strips of equal count, west to east, and segment i crosses strip i in rows from the south edge of the band to the north edge, where the scan pins lie. Mode ``shift`` clocks the chains at 100 MHz.
 
 Power grid
 ----------
 
-A partition uses M1 to M6 for signals. Its supply runs in the M1 and M2 rails and in straps on M5 and M6, and the M6 straps are its supply pins. The top uses M1 to M7 for signals, of which only M7 crosses the partitions. Its supply mesh is on M8 and M9 and connects down to the partitions' M6 straps. Supply enters through M9 pins at a pitch of about 40 um, matching the bumps.
+A partition uses M1 to M6 for signals. Its supply runs in the M1 and M2 rails and in straps on M5 and M6, and the M6 straps are its supply pins. The top uses M1 to M7 for signals, of which only M7 crosses the partitions. In the band the rails and the M5 and M6 straps repeat the partition's pattern. The mesh above is built one layer pair at a time, because a via stack from M6 straight to M9 leaves M7 pads over the layer's 0.64 um width limit and V6 cuts closer than 45 nm.
+
+.. list-table:: Top supply grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch for each net (um)
+     - joined to
+   * - M7
+     - vertical
+     - 0.544
+     - 10
+     - M6 straps of the band, the partitions and the reorder macros
+   * - M8
+     - horizontal
+     - 1.6
+     - 6
+     - M7 and M9
+   * - M9
+     - vertical
+     - 1.6
+     - 40
+     - supply pins
+
+Supply enters through the M9 straps, which are the pins, at a pitch of 40 um for each net, matching the bumps. They are offset so that one strap of each net crosses the reorder column. A 0.544 um M7 strap has 0.74 ohm/um, so the M7 straps stand 10 um apart and every point of them lies within 3 um of an M8 strap of the same net. M8 and M9 carry no signals, so M8 is made dense, and it spreads the current of each M9 strap across the 40 um between the pins.
 
 The static IR drop limit of 3% of the supply is divided between the levels, because their drops add. A partition is small and is fed along every M6 strap from the mesh above it, so it gets 1%. The top carries the whole current from the bumps through the thin M9 and gets 2%.
 
