@@ -88,6 +88,27 @@ foreach row [[block] getRows] {
     odb::dbRow_create [block] ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_step
 }
 
+# no rows below the reorder column
+# the column reaches down beside u_solver3, and the area under it is left
+# empty, so that the top's cells stay in the band and in the channel west of
+# the column, where the lower macro's pins face
+set column_west [dbu [expr {$core_east - [microns [$reorder_master getWidth]]}]]
+set column_bottom [dbu $y]
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $column_bottom || [$box xMax] <= $column_west} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set site_step [$row getSpacing]
+    lassign [$row getOrigin] row_x row_y
+    set orient [$row getOrient]
+    set sites [expr {($column_west - $row_x) / $site_step}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create [block] $name $site $row_x $row_y $orient HORIZONTAL $sites $site_step
+}
+
 # scan flops
 source flow/scan_swap.tcl
 
