@@ -115,10 +115,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } else {
         set order [rows_north $strip $row_pair]
         set tail [[block] findInst [lindex $::scan_blocks end]]
-        set net [[$tail findITerm "scan_out\[$chain\]"] getNet]
-        if {$net eq "NULL"} {
-            error "scan: [$tail getName]/scan_out\[$chain\] drives nothing"
+        set iterm [$tail findITerm "scan_out\[$chain\]"]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
         }
+        set net [odb::dbNet_create [block] [$tail getName]_scan_out_$chain]
+        $iterm connect $net
     }
 
     foreach entry $order {
