@@ -9,7 +9,7 @@ SOLVER_SDC ?= constraints/mud_solver.func.sdc
 TOP_SDC ?= constraints/mud_top.func.sdc
 SOLVER_PARAMETERS ?=
 
-.PHONY: all synth floorplan power place cts route final gds abstract handoff pictures ci-flow trial-route signoff test FORCE
+.PHONY: all synth floorplan power place cts route final gds abstract handoff pictures ci-flow trial-route signoff flat-reports test FORCE
 .DELETE_ON_ERROR:
 
 all: gds handoff
@@ -143,24 +143,112 @@ $(SOLVER_VIEWS) &: build/mud_solver/abstract.sha
 abstract: $(SOLVER_VIEWS)
 
 # hand-off views of both levels
+# each is written or copied from the final layout of its level, again only
+# when the content of its sources changes; the partition's lef and timing
+# views are the ones the top was built with
 HANDOFF = build/handoff
-handoff: gds abstract build/mud_top/final.v
-	mkdir -p $(HANDOFF)
-	cp build/mud_solver/final.gds $(HANDOFF)/mud_solver.gds
-	cp build/mud_top/final.gds $(HANDOFF)/mud_top.gds
-	cp $(SOLVER_VIEWS) $(HANDOFF)/
-	cp build/mud_solver/final.v $(HANDOFF)/mud_solver.v
-	cp build/mud_top/final.v $(HANDOFF)/mud_top.v
-	cp build/mud_solver/final.spef $(HANDOFF)/mud_solver.spef
-	cp build/mud_top/final.spef $(HANDOFF)/mud_top.spef
-	cp $(SOLVER_SDC) constraints/mud_solver.shift.sdc $(TOP_SDC) constraints/mud_top.shift.sdc $(HANDOFF)/
+HANDOFF_WORK = $(HANDOFF)/work
+MODES = func shift
+SDC_HELPER = /opt/signoff/sdc.tcl
+handoff_views = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v \
+    $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).spef) \
+    $(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc)
+
+handoff: $(call handoff_views,mud_solver) $(call handoff_views,mud_top)
+
+define copy_view
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+	@touch $@
+endef
+
+$(HANDOFF)/%.gds: build/%/final.gds
+	$(copy_view)
+
+$(HANDOFF)/%.v: build/%/final.v
+	$(copy_view)
+
+$(HANDOFF)/mud_solver.lef: build/mud_solver/mud_solver.lef
+	$(copy_view)
+
+$(HANDOFF)/mud_solver_%.lib: build/mud_solver/mud_solver_%.lib
+	$(copy_view)
+
+# the top's abstract, with the monitor keep-out left open
+$(HANDOFF_WORK)/mud_top.lef.sha: build/mud_top/final.odb $(SOLVER_VIEWS) FORCE
+	$(call stamp,$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,mud_top) flow/handoff_lef.tcl build/mud_top/final.odb $(SOLVER_VIEWS))
+
+$(HANDOFF)/mud_top.lef: $(HANDOFF_WORK)/mud_top.lef.sha
+	rm -f $(HANDOFF_WORK)/mud_top.lef.log; LEVEL=mud_top LEF_OUT=$@ \
+	    $(LAYOUT) -log $(HANDOFF_WORK)/mud_top.lef.log flow/handoff_lef.tcl > /dev/null
+
+# one session for each corner: the parasitics of both levels, and the
+# top's timing view
+define handoff_corner
+$(HANDOFF_WORK)/$(1).$(2).sha: build/$(1)/final.odb $(3) FORCE
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/handoff.tcl build/$(1)/final.odb $(3))
+
+$(4) &: $(HANDOFF_WORK)/$(1).$(2).sha
+	rm -f $(HANDOFF_WORK)/$(1).$(2).log; LEVEL=$(1) CORNER=$(2) WORK=$(HANDOFF_WORK) $(5) SPEF_OUT=$(HANDOFF)/$(1)_$(2).spef \
+	    $$(LAYOUT) -log $(HANDOFF_WORK)/$(1).$(2).log flow/handoff.tcl > /dev/null
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,mud_solver,$(corner),,$(HANDOFF)/mud_solver_$(corner).spef,)))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,mud_top,$(corner),$(TOP_SDC) $(SOLVER_VIEWS),\
+    $(HANDOFF)/mud_top_$(corner).lib $(HANDOFF)/mud_top_$(corner).spef,PNR_SDC=$(TOP_SDC) LIBERTY_OUT=$(HANDOFF)/mud_top_$(corner).lib)))
+
+# the constraints of each mode, in a form that reads without sign-off's helper
+define handoff_sdc
+$(HANDOFF_WORK)/$(1).$(2).sdc.sha: build/$(1)/final.odb constraints/$(1).$(2).sdc $(3) FORCE
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/handoff_sdc.tcl constraints/$(1).$(2).sdc $(SDC_HELPER) build/$(1)/final.odb $(3))
+
+$(HANDOFF)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1).$(2).sdc.sha
+	rm -f $(HANDOFF_WORK)/$(1).$(2).sdc.log; LEVEL=$(1) MODE_SDC=constraints/$(1).$(2).sdc SDC_OUT=$$@ \
+	    $$(LAYOUT) -log $(HANDOFF_WORK)/$(1).$(2).sdc.log flow/handoff_sdc.tcl > /dev/null
+endef
+
+$(foreach mode,$(MODES),$(eval $(call handoff_sdc,mud_solver,$(mode),)))
+$(foreach mode,$(MODES),$(eval $(call handoff_sdc,mud_top,$(mode),$(SOLVER_VIEWS))))
 
 # sign-off of both levels from the layouts, the partition first, one at a
-# time; the top runs even where the partition fails, and either failure fails
+# time, the top even where the partition fails, then every own check on past
+# a failed one; only SIGNOFF PASS at both levels and every check passed let
+# the target pass, as an item on the pending list is still a miss
+# (SIGNOFF_OPTIONS adds options to both runs, such as --only for a trial)
+#
+# make -n runs the sub-make's line too, so that line holds nothing but the
+# checks and their log
+SIGNOFF_SOLVER ?= build/signoff/mud_solver
+SIGNOFF_TOP ?= build/signoff/mud_top
+SIGNOFF_OPTIONS ?=
+CHECKS ?= build/checks
+SIGNOFF_STATUS = $(CHECKS)/signoff
 signoff: gds abstract
-	signoff run signoff/mud_solver.toml; solver=$$?; \
-	signoff run signoff/mud_top.toml; top=$$?; \
-	test $$solver -eq 0 && test $$top -eq 0
+	@mkdir -p $(SIGNOFF_STATUS)
+	@date +%s > $(SIGNOFF_STATUS)/start
+	signoff run signoff/mud_solver.toml --out $(SIGNOFF_SOLVER) $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)/mud_solver.status
+	signoff run signoff/mud_top.toml --out $(SIGNOFF_TOP) $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)/mud_top.status
+	mkdir -p $(SIGNOFF_STATUS); { $(MAKE) -f scripts/checks.mk -k checks CHECKS=$(CHECKS) SIGNOFF_SOLVER=$(SIGNOFF_SOLVER) SIGNOFF_TOP=$(SIGNOFF_TOP); \
+	    echo $$? > $(SIGNOFF_STATUS)/checks.status; } 2>&1 | tee $(SIGNOFF_STATUS)/checks.log
+	scripts/signoff_summary.py --since $$(cat $(SIGNOFF_STATUS)/start) \
+	    --level mud_solver "$$(cat $(SIGNOFF_STATUS)/mud_solver.status)" $(SIGNOFF_SOLVER)/report.json \
+	    --level mud_top "$$(cat $(SIGNOFF_STATUS)/mud_top.status)" $(SIGNOFF_TOP)/report.json \
+	    --checks "$$(cat $(SIGNOFF_STATUS)/checks.status)" $(SIGNOFF_STATUS)/checks.log
+
+# flat timing and clock reports of both levels, from sign-off's netlists
+# and extracted parasitics; a failed item still leaves its reports, and
+# fails the target
+FLAT_REPORTS = build/flat
+FLAT_LOGS = $(foreach mode,$(MODES),$(foreach corner,SS FF,$(FLAT_REPORTS)/$(mode).$(corner).log))
+flat-reports:
+	mkdir -p $(FLAT_REPORTS); $(MAKE) -f scripts/checks.mk -k flat-reports FLAT_REPORTS=$(FLAT_REPORTS) \
+	    SIGNOFF_SOLVER=$(SIGNOFF_SOLVER) SIGNOFF_TOP=$(SIGNOFF_TOP); echo $$? > $(FLAT_REPORTS)/make.status
+	{ echo "Flat timing and clocks of mud_top with four mud_solver partitions, from the sign-off runs in $(SIGNOFF_TOP) and $(SIGNOFF_SOLVER)"; \
+	  echo "estimates: every figure of a path that starts or ends at an SRAM, and every clock arrival at an SRAM, rests on"; \
+	  echo "the abstract SRAM models and their typical-only timing view"; echo; \
+	  for log in $(FLAT_LOGS); do echo "$$log"; grep -E '^(PASS|FAIL|note) |^FLAT TIMING' $$log || echo "no verdict"; echo; done; \
+	} > $(FLAT_REPORTS)/summary.txt
+	@exit $$(cat $(FLAT_REPORTS)/make.status)
 
 # continuous integration: the partition from its RTL through placement,
 # held to its constraints, macros and supply, then proved equal to the RTL

@@ -118,4 +118,28 @@ Power figures are estimates. The SRAMs are abstract models, and their power is t
 Hand-off views
 --------------
 
-The Makefile builds the views that chip integration needs for ``mud_top``: GDS, LEF, Liberty, the netlist, SPEF and the SDC of each mode.
+``make handoff`` writes the views of both levels into ``build/handoff`` from their final layouts. Each view is written again only when the content of its sources changes. The views of ``mud_solver`` are needed only to time or check the detector flat, with the partition's netlist and parasitics under each of ``u_solver0`` to ``u_solver3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents and use
+   * - ``mud_top.gds``
+     - layout of the detector with the four partitions merged in, for the chip's GDS merge
+   * - ``mud_top.lef``
+     - abstract for placement and routing at the chip: outline, signal pins with their layers, ``VDD`` and ``VSS`` pins on the M9 straps, and obstructions. Every layer in use is blocked over the whole outline, except that M1 to M4 and the implant layers are left open over the monitor keep-out, where the chip places the monitor and its sense wiring.
+   * - ``mud_top_slow.lib``, ``mud_top_typical.lib``, ``mud_top_fast.lib``
+     - timing models at SS, TT and FF, for timing the chip with the detector as one cell. Each is written in a session with its corner alone, from the ``func`` constraints without ``set_driving_cell``.
+   * - ``mud_top.v``
+     - routed netlist without tap and fill cells, the partitions as instances of ``mud_solver``, for gate-level simulation and equivalence checks at the chip
+   * - ``mud_top_slow.spef``, ``mud_top_typical.spef``, ``mud_top_fast.spef``
+     - parasitics of the detector's own routing, with couplings. The kit has one extraction model, so the three files agree but for rounding.
+   * - ``mud_top.func.sdc``, ``mud_top.shift.sdc``
+     - constraints of the two modes, with the clock propagated. The port budgets count from the register clock pin that lies nearest the mean clock arrival at all three corners, which the file names. Sign-off takes the mean of each corner on its own, so a port slack timed with these files can differ from sign-off's by a picosecond or two.
+   * - ``mud_solver.gds``, ``.lef``, ``.v``, ``_slow.lib`` to ``_fast.lib``, ``_slow.spef`` to ``_fast.spef``, ``.func.sdc``, ``.shift.sdc``
+     - the same set for the partition. Its LEF and timing models are the views that the top was built with.
+
+Times in the SDC files are in ps and capacitances in fF, as in the ASAP7 cell libraries, so a timer must read a cell library before the memories' views, which are in ns. The logs and content stamps of the views are kept in ``build/handoff/work``.
+
+``make flat-reports`` writes the flat timing and clock reports of both levels into ``build/flat``, from the netlists and extracted parasitics of the two sign-off runs. Each report names its inputs and marks every figure that rests on the abstract SRAM models as an estimate.

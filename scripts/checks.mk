@@ -85,10 +85,12 @@ check-scan: $(CHECKS)/cells.v $(GATES) $(CHECKS)/mud_top.chains
 spef_of = $(if $(filter final,$(2)),build/$(1)/final.spef,$(CHECKS)/$(1).spef)
 words_of = $(if $(filter final,$(2)),extracted by the flow,estimated from $(2))
 
-ifeq ($(FLAT_SIGNED),yes)
-FLAT_INPUTS = TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v SOLVER_NETLIST=$(SIGNOFF_SOLVER)/layout/final.v \
+SIGNED_INPUTS = TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v SOLVER_NETLIST=$(SIGNOFF_SOLVER)/layout/final.v \
     TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(2).spef SOLVER_SPEF=$(SIGNOFF_SOLVER)/parasitics/$(2).spef \
     PARASITICS="extracted by sign-off"
+
+ifeq ($(FLAT_SIGNED),yes)
+FLAT_INPUTS = $(SIGNED_INPUTS)
 FLAT_DEPENDS =
 else
 FLAT_INPUTS = TOP_NETLIST=$(CHECKS)/mud_top.v SOLVER_NETLIST=$(CHECKS)/mud_solver.v \
@@ -107,6 +109,22 @@ check-flat-timing: check-flat-timing-$(1)-$(2)
 endef
 
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_timing,$(mode),$(corner)))))
+
+# flat reports for hand-off, from sign-off's netlists and extracted
+# parasitics alone, with the same items judged
+FLAT_REPORTS = build/flat
+
+define flat_report
+flat-report-$(1)-$(2):
+	$$(JUDGE) $(FLAT_REPORTS)/$(1).$(2).log 'FLAT TIMING PASS' env MODE=$(1) CORNER=$(2) SDC=constraints/mud_top.$(1).sdc \
+	    REPORTS=$(FLAT_REPORTS)/$(1).$(2) REQUIRE_PARASITICS=1 $(SIGNED_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
+
+flat-reports: flat-report-$(1)-$(2)
+.PHONY: flat-report-$(1)-$(2)
+endef
+
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_report,$(mode),$(corner)))))
+.PHONY: flat-reports
 
 # hold buffers and slvt share, flat
 ifeq ($(FLAT_SIGNED),yes)

@@ -79,12 +79,19 @@ if {$tree} {
 }
 
 # parasitics, the top's own and each partition's under its instance
+# a file that is named but missing fails the run; only a run given no
+# parasitics at all times without wires
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
 set annotated 1
 foreach name {TOP_SPEF SOLVER_SPEF} {
-    if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    if {![info exists ::env($name)]} {
         set annotated 0
+    } elseif {![file isfile $::env($name)]} {
+        give_up "no file $::env($name) for $name"
     }
+}
+if {!$annotated && [info exists ::env(REQUIRE_PARASITICS)]} {
+    give_up "the parasitics of both levels are required and were not given"
 }
 if {$annotated} {
     read_spef $::env(TOP_SPEF)
@@ -107,6 +114,28 @@ if {$annotated} {
         "$unannotated drivers without parasitics among $cells cells, at most 1%"
 } else {
     puts "note  parasitics  none: wires are not timed, as no parasitics of both levels were given"
+    set parasitics "none, wires not timed"
+}
+
+# every report opens with what it was timed from
+proc open_report {name title} {
+    global reports mode corner parasitics annotated
+    set file [open $reports/$name w]
+    puts $file $title
+    puts $file "design: mud_top flat, with the partition netlist under u_solver0 to u_solver3"
+    puts $file "mode $mode, corner $corner, constraints $::env(SDC)"
+    puts $file "netlists: $::env(TOP_NETLIST), $::env(SOLVER_NETLIST)"
+    if {$annotated} {
+        puts $file "parasitics: $parasitics, $::env(TOP_SPEF) and $::env(SOLVER_SPEF) under each partition"
+    } else {
+        puts $file "parasitics: $parasitics"
+    }
+    puts $file "estimates: the SRAMs are abstract models with one typical timing view, derated by 10% each way at every"
+    puts $file "corner, so every figure of a path that starts or ends at a memory, and every clock arrival at a"
+    puts $file "memory's clock pin, is an estimate"
+    puts $file ""
+    close $file
+    return $reports/$name
 }
 
 # paths
@@ -151,7 +180,19 @@ proc judge_slack {kind delay} {
         }
     }
     verdict $kind/$mode/$corner [expr {$slack >= 0}] $detail
-    report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded > $reports/$kind.txt
+
+    set file [open_report $kind.txt "Worst $kind paths, twenty per path group"]
+    report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded >> $file
+
+    # the ten worst endpoints, one path each
+    set file [open [open_report ${kind}_endpoints.txt "Ten worst $kind endpoints"] a]
+    puts $file [format "%10s  %-64s  %s" "slack (ps)" "start point" "end point"]
+    foreach path [lrange $paths 0 9] {
+        set note [expr {[through_memory $path] ? "  (estimate)" : ""}]
+        puts $file [format "%10.1f  %-64s  %s%s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $note]
+    }
+    close $file
 }
 
 # setup at the slow corner, hold at both
@@ -180,34 +221,58 @@ if {[llength $memory_clocks] != $memories} {
 }
 
 if {$tree} {
-    set latest -1e9
-    set earliest 1e9
+    set arrivals {}
     set unclocked {}
     dict for {name pin} $sink_names {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             lappend unclocked $name
-            continue
-        }
-        if {$arrival > $latest} {
-            set latest $arrival
-            set latest_pin $name
-        }
-        if {$arrival < $earliest} {
-            set earliest $arrival
-            set earliest_pin $name
+        } else {
+            lappend arrivals $name $arrival
         }
     }
+    set ranked [lsort -real -stride 2 -index 1 $arrivals]
     if {[llength $unclocked]} {
         verdict clocked/$mode/$corner 0 "[llength $unclocked] clock pins see no clock: [lrange $unclocked 0 4]"
     } else {
+        lassign [lrange $ranked 0 1] earliest_pin earliest
+        lassign [lrange $ranked end-1 end] latest_pin latest
+        set skew [expr {$latest - $earliest}]
         verdict insertion/$mode/$corner [expr {$latest <= 600.0}] \
             [format "%.1f ps at %s, at most 600, over %d clock pins" $latest $latest_pin [dict size $sink_names]]
-        verdict skew/$mode/$corner [expr {$latest - $earliest <= 100.0}] \
-            [format "%.1f ps, from %.1f at %s to %.1f at %s, at most 100" [expr {$latest - $earliest}] $earliest $earliest_pin $latest $latest_pin]
+        verdict skew/$mode/$corner [expr {$skew <= 100.0}] \
+            [format "%.1f ps, from %.1f at %s to %.1f at %s, at most 100" $skew $earliest $earliest_pin $latest $latest_pin]
+
+        # arrivals by level and kind of sink, then at every sink
+        set groups [dict create]
+        foreach {name arrival} $ranked {
+            set level [expr {[regexp {^(u_solver\d+)/} $name -> partition] ? $partition : "top"}]
+            set kind [expr {[is_memory [dict get $sink_names $name]] ? "memories" : "flops"}]
+            dict lappend groups "$level $kind" $arrival
+        }
+        set file [open [open_report clock.txt "Clock insertion and skew of clk, from the clk port to every flop and memory clock pin"] a]
+        puts $file [format "insertion %.1f ps at %s, at most 600" $latest $latest_pin]
+        puts $file [format "skew %.1f ps, from %.1f ps at %s, at most 100" $skew $earliest $earliest_pin]
+        puts $file [format "clock pins %d, of which %d at memories" [dict size $sink_names] [llength $memory_clocks]]
+        puts $file ""
+        puts $file [format "%-22s  %6s  %14s  %14s  %11s" "sinks" "pins" "earliest (ps)" "latest (ps)" "spread (ps)"]
+        foreach group [lsort -dictionary [dict keys $groups]] {
+            set values [dict get $groups $group]
+            set note [expr {[string match "* memories" $group] ? "  (estimate)" : ""}]
+            puts $file [format "%-22s  %6d  %14.1f  %14.1f  %11.1f%s" $group [llength $values] \
+                [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] $note]
+        }
+        close $file
+
+        set file [open [open_report clock_arrivals.txt "Latest clock arrival at every flop and memory clock pin, from the clk port"] a]
+        puts $file [format "%12s  %s" "arrival (ps)" "clock pin"]
+        foreach {arrival name} [lreverse $ranked] {
+            puts $file [format "%12.1f  %s" $arrival $name]
+        }
+        close $file
     }
-    report_clock_skew > $reports/clock_skew.txt
-    report_clock_latency > $reports/clock_latency.txt
+    report_clock_skew >> [open_report clock_skew.txt "Clock skew of clk, as the timer reports it"]
+    report_clock_latency >> [open_report clock_latency.txt "Clock latency of clk, as the timer reports it"]
 } else {
     verdict insertion/$mode/$corner 0 "not measured: no clock tree"
     verdict skew/$mode/$corner 0 "not measured: no clock tree"
