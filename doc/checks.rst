@@ -178,5 +178,23 @@ Each check was run once on a damaged input, and failed.
    * - floorplan
      - a sign-off report without the figure, and one of another layout
      - ``FAIL utilization/signoff``
+   * - floorplan
+     - a copy of the check that allows 11 um east of the partitions, on the routed top
+     - ``FAIL macros/fakeram7_256x256 ... leaves a channel of 12.00 um east of the partitions``
+   * - floorplan
+     - a copy of the check that expects five partitions on each chain, on the placed top
+     - ``FAIL scan/chain0 ... comes before the last partition``
+   * - flat timing
+     - a missing file named for the top's parasitics, and no parasitics where they are required
+     - ``FAIL run no file ... for TOP_SPEF``, ``FAIL run the parasitics of both levels are required``
+   * - flat reports
+     - the top's sign-off folder empty
+     - ``FAIL run no file ...`` in each of the four runs, exit 2
+   * - hand-off views
+     - a build folder without ``final.odb``, and the partition's views missing at the top
+     - exit 1 on the missing database and on the missing timing views, no view written
+   * - sign-off summary
+     - an OPEN verdict, a report older than the run, an empty exit status and a failed own check
+     - ``FAIL`` for each, exit 1
 
 The insertion and skew items have failed only as not measured so far. Their measured path was first run on the routed partition alone, where it gave 269.8 ps and 43.5 ps at SS, the same latest arrival as the router's own clock report.

@@ -78,7 +78,21 @@ proc masters_of {pattern} {
 }
 
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
-lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+# the core as its rows and macros span it, since rows stop at the macros
+# and under the reorder column
+set row_boxes [lmap row [$block getRows] {box_um [$row getBBox]}]
+if {[llength $row_boxes] == 0} {
+    give_up "no rows in $::env(DEF)"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend row_boxes [box_um [$inst getBBox]]
+    }
+}
+set core_x0 [tcl::mathfunc::min {*}[lmap box $row_boxes {lindex $box 0}]]
+set core_y0 [tcl::mathfunc::min {*}[lmap box $row_boxes {lindex $box 1}]]
+set core_x1 [tcl::mathfunc::max {*}[lmap box $row_boxes {lindex $box 2}]]
+set core_y1 [tcl::mathfunc::max {*}[lmap box $row_boxes {lindex $box 3}]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 puts "core $core_width x $core_height um, die $die_x1 x $die_y1 um"
@@ -392,6 +406,8 @@ if {$level eq "mud_top"} {
         }
         if {$x0 < $row_east} {
             lappend problems "[$inst getName] overlaps the partition row"
+        } elseif {$x0 - $row_east > 12.005} {
+            lappend problems "[$inst getName] leaves a channel of [format %.2f [expr {$x0 - $row_east}]] um east of the partitions, at most 12"
         }
         if {$x1 > $core_x1} {
             lappend problems "[$inst getName] leaves the core"
@@ -576,8 +592,10 @@ if {$shift_enable eq "NULL" || [$shift_enable getNet] eq "NULL"} {
         [expr {[llength $loose] ? "[llength $loose] SE pins are not on scan_en: [lrange $loose 0 4]" : "every SE pin, clock gates included, hangs on scan_en"}]
 }
 
+# at the top each chain passes every partition before the top's own flops
 set on_chain [dict create]
 set lengths {}
+set block_count [llength [masters_of mud_solver]]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set name "scan/chain$chain"
     set start [$block findBTerm "scan_in\[$chain\]"]
@@ -607,8 +625,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 set problem "[$object getName] is reached twice"
                 break
             }
-            if {[llength $blocks]} {
-                set problem "[$object getName] follows the partitions"
+            if {[llength $blocks] < $block_count} {
+                set problem "[$object getName] comes before the last partition"
                 break
             }
             dict set on_chain [$object getName] $chain
