@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
 
 Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
 
@@ -104,3 +104,43 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - serious
      - Every budget is measured from the mean clock arrival at the detector's registers, per corner (``at_mean_arrival``). The integration notes make this a requirement on the combiner's and demapper's port registers.
      - sign-off timing of ``mud_top`` (port budgets, both corners)
+   * - F1
+     - The band is 81.3 um high and an upright 256 x 256 macro is 84 um, so the column reaches below the band and the lower reorder macro stands wholly beside ``u_solver3``, outside the north band that the requirements give the top's macros. No outline at 1.8:1 with partitions of about 1:2 fits an upright macro in the band.
+     - serious
+     - Kept, and stated in the plan and the README as a departure. Both macros would fit in a band of 86 um only with partitions of about 1:1.6, which departs from another requirement, and turned macros have no pin access (R13).
+     - plan, section Floorplan; top sign-off (placement, routing)
+   * - F2
+     - The plan joined the M7 straps to M6 straps over the reorder macros that it never planned. The macros have their supply only on M4 bars under their own blockage, so the lower macro, outside the band's grid, had no planned supply path.
+     - serious
+     - The plan now gives the macro grid that the flow builds (M5 straps joined to the M4 bars, M6 straps, and the core's M7 straps joined to those).
+     - top sign-off (grid, ir)
+   * - F3
+     - The Pins section still gave 45 um band edges and the egress on M4 and M6, while M4 at the east end is the macro's blockage. At 45 um the 323 egress pins would not fit on M6.
+     - moderate
+     - Edges restated as 81.3 um with their capacities; the egress (320 data, ``out_first``, ``out_valid``, ``out_ready``) is on M6 only.
+     - floorplan check (pin sides and layers); top sign-off (routing)
+   * - F4
+     - The stated parts of the width add up to 520.05 um against a 529.0 um core, so the 12 um channel east of ``u_solver3`` could not be checked, and no die size or margins were given.
+     - moderate
+     - The plan gives every coordinate of the outline as built. The channel east of ``u_solver3`` is 12.0 um.
+     - floorplan check (channel widths)
+   * - F5
+     - Below the column a strip about 45 x 131 um is neither band nor partition, and the plan did not say what it holds.
+     - moderate
+     - The top's floorplan removes the rows under the column, so no cell can be placed there.
+     - top sign-off (placement); plan, section Floorplan
+   * - F6
+     - The clock route lengths in the plan (100 and 200 um) no longer matched the floorplan, and the reorder macros' clock pins had no arrival target, although both limits count macro clock pins.
+     - moderate
+     - The plan gives the routes of the built floorplan. The macros' clock pins are joined to the register tree, so they are timed and counted with the flops.
+     - flat clock check (insertion and skew over every flop and macro clock pin)
+   * - F7
+     - The plan counted 1,046 pins for one reorder macro, which has 523 signal pins.
+     - minor
+     - Corrected.
+     - plan, section Floorplan
+   * - F8
+     - The keep-out's place across the band's height was not stated. At the band's south edge it would take the register sites above ``u_solver1``'s pins.
+     - minor
+     - The plan gives its coordinates. It is centred in the band, 28 um above the band's south edge.
+     - floorplan check (keep-out)

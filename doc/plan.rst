@@ -179,16 +179,51 @@ An RE is sent on only if a tag is free, and a Gram packet is taken only if both 
 Floorplan
 ---------
 
-The outline is about 1.8 times as wide as it is tall. The partitions form one row, 10 um apart, at the bottom of the core, all four in R0 with their pins on top. Above them a band runs the full width and contains the top's own cells and macros. The input streams enter at the west end of the band and the egress leaves at its east end. ``clk``, ``rst_n``, ``scan_*`` and ``stat_*`` are grouped at the middle of the top edge. The chip's process and thermal monitor gets a 25 x 25 um area in the band, centred at one third of the width from the west, with no cells and no wiring on M1 to M4.
+The outline is about 1.8 times as wide as it is tall. The partitions form one row, 10 um apart, at the bottom of the core, all four in R0 with their pins on top. Above them a band runs the full width and contains the top's own cells and the upper reorder macro. The lower reorder macro stands beside the partition row, which departs from the requirements, as explained below. The input streams enter at the west end of the band and the egress leaves at its east end. ``clk``, ``rst_n``, ``scan_*`` and ``stat_*`` are grouped at the middle of the top edge. The chip's process and thermal monitor gets a 25 x 25 um area in the band, centred at one third of the width from the west, with no cells and no wiring on M1 to M4.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
 Utilization is counted the way sign-off reports it, as the area of standard cells, taps and macros divided by the core area. A partition holds about 4,500 um\ :sup:`2` of cells and 7,477 um\ :sup:`2` of macros (two 1,404 and three 1,556), so 53% needs about 22,600 um\ :sup:`2` of core. The two Gram macros stacked are 168 um high, which puts a floor of about 172 um on the partition height once margins are added.
 
-The first plan turned the reorder macros (R90 or R270) to lie along the band, 33.25 um high. A trial route of the first top floorplan showed that a turned fakeram has no pin access at all: the kit's only M4 to M5 via is wider than a turned pin and lands in the macro's own M4 blockage, so none of its 1,046 pins could be reached, in either orientation (see the run record of the reorder macros' pin access). The reorder macros therefore stand upright (R0, pins west) in a column at the east end of the core, 12 um east of ``u_solver3`` and 2.16 um apart, and reach from the top of the band down beside the partition row. The egress pins leave on M6 beside that column, since M4 there is the macros' blockage.
+The first plan turned the reorder macros (R90 or R270) to lie along the band, 33.25 um high. A trial route of the first top floorplan showed that a turned fakeram has no pin access at all: the kit's only M4 to M5 via is wider than a turned pin and lands in the macro's own M4 blockage, so none of the 523 signal pins of either macro could be reached, in either orientation (see the run record of the reorder macros' pin access). The reorder macros therefore stand upright (R0, pins west) in a column at the east end of the core, 12 um east of ``u_solver3`` and 2.16 um apart, from the top of the band downwards.
 
-The top's width is then the row of four partitions with three 10 um channels, the 12 um gap and the 33.25 um column, and its height is that width divided by 1.8. With partitions of 111.2 x 211.7 um from the first synthesis (1:1.9), the top's core is 529.0 x 294.0 um and the band above the partitions is about 80 um high. The partition outline follows from its synthesized cell area, a growth allowance for scan, clock tree and hold repair, and the 53% utilization; the flow derives it in the partition's floorplan script.
+An upright macro is 84 um tall, and the band is 81.3 um, so the column cannot stay inside the band. The upper macro reaches 2.7 um below it and the lower macro stands wholly beside ``u_solver3``. This departs from the requirement that the top's logic and macros take the band along the north. Keeping both macros in a band of 86 um or more would need partitions of about 1:1.6 instead of the required 1:2 at the same area, which departs from another requirement, so the column is kept. The lower macro's registers and hold buffers lie in the 12 um channel that its pins face. The area under the column has no rows and holds no cells. The egress pins leave on M6 over the upper macro, since M4 there is the macros' blockage.
+
+The top's width is then the row of four partitions with three channels, the 12 um gap and the 33.25 um column, and its height is that width divided by 1.8. The partition outline follows from its synthesized cell area, a growth allowance for scan, clock tree and hold repair, and the 53% utilization. The flow derives it in the partition's floorplan script, and the top's floorplan script derives the top from it.
+
+.. list-table:: Outline as built
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+   * - top die
+     - 0 to 545.508
+     - 0 to 303.21
+   * - top core
+     - 1.728 to 543.78
+     - 1.08 to 302.13
+   * - ``u_solver0`` to ``u_solver3``, 116.64 x 219.78 each
+     - from 1.728, 128.448, 255.168 and 381.888
+     - 1.08 to 220.86
+   * - channels between partitions
+     - 10.08 wide
+     - 1.08 to 220.86
+   * - channel east of ``u_solver3``
+     - 498.528 to 510.53
+     - 1.08 to 220.86
+   * - reorder column, ``u_rob_bank0`` above ``u_rob_bank1``
+     - 510.53 to 543.78
+     - 218.16 to 302.16 and 132.0 to 216.0
+   * - band
+     - 1.728 to 543.78
+     - 220.86 to 302.13
+   * - monitor keep-out
+     - 169.91 to 194.91
+     - 249.0 to 274.0
+
+The top's die is 165,402 um\ :sup:`2` and its core 1.80:1. The partition's die is 116.64 x 219.78 um, 25,635 um\ :sup:`2` (1:1.88).
 
 Between the two macro columns a partition has about 55 um of width for its logic. The cells take about 30% of the core outside the macros, which leaves room for scan flops, the clock tree and hold buffers.
 
@@ -200,7 +235,7 @@ Partition placement
 Band placement
 ~~~~~~~~~~~~~~
 
-The decoder and SINR estimator are placed at the west end, close to the input pins. Both chains cross the band eastwards and drop to each partition's pins from above. The reorder macros stand in their column at the east end, with the egress registers beside them in the band.
+The decoder and SINR estimator are placed at the west end, close to the input pins. Both chains cross the band eastwards and drop to each partition's pins from above. The reorder macros stand in their column at the east end. The egress registers lie west of the column in the band, about 35 um from the egress pins, whose wires cross the upper macro on M6.
 
 Pins
 ~~~~
@@ -237,20 +272,20 @@ At 96 nm a pin the partition needs about 66 um of its 109 um north edge.
      - 393
      - M4 and M6
    * - east, within the band
-     - ``out_*``
+     - ``out_data``, ``out_first``, ``out_valid``, ``out_ready``
      - 323
-     - M4 and M6
+     - M6
    * - north, near the centre
      - ``clk``, ``rst_n``, ``scan_*``, ``stat_*``
      - 23
      - M5 and M7
 
-The band's west and east edges are each about 45 um long. With pins on two tracks, M4 (48 nm) holds about 468 pins and M6 (64 nm) about 351 there, so the 393 ingress pins use about half of what the two layers offer.
+The band's west and east edges are each 81.3 um long. With pins on two tracks, M4 (48 nm) holds about 840 pins and M6 (64 nm) about 630 there. The 393 ingress pins (``in_mf_*`` on M4, ``in_gram_*`` on M6) use about a third of that, and the 323 egress pins about half of M6.
 
 Clock
 -----
 
-The top's tree starts at the ``clk`` pin and reaches its own flops, both reorder macros and the clock pin of every partition. Inside a partition a tree of its own starts at that pin, and the SRAMs are clocked from the same tree as the flops, not from a separate one for macros. The route to the two inner partitions is about 100 um and to the two outer ones about 200 um, and the trunk is balanced so that all four pins see the same arrival. Because the keep-out admits no buffers and no M1 to M4, the western branch is routed around it. The top's own flops are balanced to the mean arrival inside the partitions.
+The top's tree starts at the ``clk`` pin and reaches its own flops, both reorder macros and the clock pin of every partition. Inside a partition a tree of its own starts at that pin, and the SRAMs are clocked from the same tree as the flops, not from a separate one for macros. ``clk`` enters near x = 273 um on the north edge. The routes to the partitions' clock pins are about 160 um to ``u_solver1`` and ``u_solver2`` and about 280 um to ``u_solver0`` and ``u_solver3``, counting the 81 um through the band, and the trunk is balanced so that all four pins see the same arrival. Because the keep-out admits no buffers and no M1 to M4, the western branch is routed around it. The top's own flops are balanced to the mean arrival inside the partitions, and both reorder macros' clock pins are joined to the register tree once it is built, so that they are clocked with the flops around them. The lower macro's clock pin, about 330 um from ``clk``, is the top tree's longest route.
 
 .. list-table:: Clock insertion at SS, from the ``clk`` pin
    :header-rows: 1
@@ -315,6 +350,8 @@ A partition uses M1 to M6 for signals. Its supply runs in the M1 and M2 rails an
      - 1.6
      - 40
      - supply pins
+
+Each reorder macro has its supply only on M4 bars under its own M1 to M4 blockage, so a macro grid covers it: M5 straps of 0.12 um every 4.32 um joined to the M4 bars, M6 straps of 0.288 um every 8.64 um above them, and the core's M7 straps joined to those M6 straps. About three M7 straps of each net cross each macro.
 
 Supply enters through the M9 straps, which are the pins, at a pitch of 40 um for each net, matching the bumps. They are offset so that one strap of each net crosses the reorder column. A 0.544 um M7 strap has 0.74 ohm/um, so the M7 straps stand 10 um apart and every point of them lies within 3 um of an M8 strap of the same net. M8 and M9 carry no signals, so M8 is made dense, and it spreads the current of each M9 strap across the 40 um between the pins.
 
