@@ -138,3 +138,28 @@ The whole sign-off of the new layout (run 14, with ``--record``, so ``runs/signo
      - 0, 0
 
 Paths through the memories, power and IR drop rest on the memories' typical views and are estimates.
+
+Rebuilt layout (run 17)
+-----------------------
+
+The GDS writer now leaves out timestamps, so that a layout always gives the same file, and the partition was rebuilt from its placement with the changed scan script, whose partition branch is unchanged. The placed database and every later stage came out identical to run 13's. The whole sign-off was run again on it (``signoff run signoff/mud_solver.toml``)::
+
+   SIGNOFF PASS mud_solver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 14's within the record check's bounds (``record``: 18 of 18 items passed). The top is built on exactly these files, whose digests (SHA-256, first 12 digits) the top's run names as its ``[[macro]]`` views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - digest
+   * - ``build/mud_solver/final.gds``
+     - 525308d2e416
+   * - ``build/mud_solver/mud_solver.lef``
+     - 0c6b385fb9d8
+   * - ``build/mud_solver/mud_solver_slow.lib``
+     - 5e613ed308ed
+   * - ``build/mud_solver/mud_solver_typical.lib``
+     - 23788f2fdcbc
+   * - ``build/mud_solver/mud_solver_fast.lib``
+     - 2a74cbac602e

@@ -182,3 +182,25 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 
      - :doc:`top_signoff`
+   * - 16
+     - ``mud_top``
+     - sign-off of ``ir``, ``grid``, ``slack``, ``clocks`` and ``electrical`` on the grid with M7 every 10 um and M8 every 6 um
+     - +85.8
+     - 0
+     - +8.6
+     - 0
+     - not run
+     - 
+     - 
+     - :doc:`top_grid`
+   * - 17
+     - ``mud_solver``
+     - whole sign-off of the rebuilt partition (layout as in run 13, GDS without timestamps): SIGNOFF PASS
+     - +30.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 31,834
+     - 52.7%
+     - :doc:`partition_signoff`
