@@ -419,20 +419,108 @@ The flat limit is 10% of the standard-cell area, about 2,000 um\ :sup:`2` for fo
 Cells
 ~~~~~
 
-.. list-table:: Cell and macro estimates
+The first estimates were 16,000 cells for the top's own logic, 28,000 for each partition and 128,000 flat. Synthesis of the frozen RTL gives 27,084, 31,834 and 154,420. The table counts each unit's cells in its level's synthesis, grouped by module. Macros are not counted, and every flop becomes a scan flop.
+
+.. list-table:: Cells by unit, ``mud_top`` (partitions as black boxes)
    :header-rows: 1
 
-   * - level
+   * - unit
      - cells
-     - macros
-   * - ``mud_top`` own logic
-     - 16,000
-     - 2 (256 x 256)
-   * - ``mud_solver``, each
-     - 28,000
-     - 5 (two 256 x 128, three 64 x 256)
-   * - flat design
-     - 128,000
-     - 22
+     - flops
+     - what sets the size
+   * - ``u_mf_chain``
+     - 5,685
+     - 2,153
+     - 265-bit entries, two in each of four taps
+   * - ``u_reorder``
+     - 5,566
+     - 1,143
+     - 512 valid and 512 drop flags with their set and clear decode, tag look-ups over 256 entries
+   * - ``u_result_chain``
+     - 3,257
+     - 2,138
+     - 265-bit capture and stage registers in four taps
+   * - ``u_gram_chain``
+     - 3,003
+     - 1,129
+     - 137-bit entries, two in each of four taps
+   * - ``u_egress``
+     - 2,618
+     - 1,293
+     - three 321-bit entries and the 320-bit output register
+   * - ``u_sinr``
+     - 1,474
+     - 387
+     - partial products of the diagonal sums and the code look-up
+   * - ``u_sinr_fifo``
+     - 1,402
+     - 1,177
+     - 16 entries of 72 bits
+   * - ``u_distributor``
+     - 1,036
+     - 322
+     - 265-bit output register, tag counts and recovery
+   * - ``u_decoder``
+     - 950
+     - 456
+     - map staging and the 137-bit output register
+   * - ``u_mf_ingress``, ``u_gram_ingress``
+     - 840, 474
+     - 791, 398
+     - three entries of 260 and 129 bits
+   * - ``u_config``, ``u_reset``
+     - 585, 12
+     - 287, 3
+     - the 266-bit map and its look-up
+   * - between units
+     - 182
+     - 0
+     - map look-ups shared by the configuration, decoder and SINR units
+   * - total
+     - 27,084
+     - 11,677
+     -
+
+.. list-table:: Cells by unit, ``mud_solver`` at L = 2
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - what sets the size
+   * - ``u_update``
+     - 14,382
+     - 2,364
+     - two scale-and-add units of four components a cycle (8,835 cells), the q ring, the p word and the gather registers
+   * - ``u_lanes``
+     - 7,837
+     - 1,132
+     - two lanes of eight 16 x 8 half products each, the rotating 256-bit vector and the 128-bit window
+   * - ``u_recip``
+     - 4,912
+     - 557
+     - the inner product p\ :sup:`H` q, the normalizer, the radix-4 divider and the quotient product
+   * - ``u_sequencer``
+     - 2,053
+     - 523
+     - the 32-entry packet table and the 25-stage token line
+   * - ``u_ports``
+     - 1,632
+     - 677
+     - the Gram, MF and result port registers
+   * - ``u_context``, ``u_loader``
+     - 757, 216
+     - 0, 12
+     - write selects of the context macros, ring pointers
+   * - between units
+     - 45
+     - 1
+     - reset stage and shared signals
+   * - total
+     - 31,834
+     - 5,266
+     -
+
+The top's first estimate was short by 69%. Its chains and port buffers register every wide word several times over, so the three chains alone take 11,945 cells, 43% of the top's cells are flops, and 6,507 are inverters, many of them behind flops whose only output is inverted. A partition is 14% over its estimate, and the difference lies in the update unit, whose two scale-and-add units handle four components a cycle. Neither figure is a target, and no function was added or removed to meet one.
 
 Every cell count here is an estimate. SLVT cells may make up at most 28% of the cells.
