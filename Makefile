@@ -300,5 +300,26 @@ doc/images/%_routed.png: build/%/final.def
 	PICTURE_DEF=build/$*/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture.log 2>&1
 
+# top views: window in um (whole die if empty), um per pixel, layers, net types,
+# clock highlight, labels at x y
+TOP_VIEWS = band reorder clock grid head
+view_band = PICTURE_AREA="132.4 221.5 232.4 301.5" PICTURE_RESOLUTION=0.1 PICTURE_LAYERS="M1 M2 M3 M4" \
+    PICTURE_CLOCK=1 PICTURE_LABELS="182.4 261.5 keep-out"
+view_reorder = PICTURE_AREA="492 126 545.508 303.21" PICTURE_RESOLUTION=0.125 PICTURE_LAYERS="M5 M6 M7 M8 M9" \
+    PICTURE_NETS="Power Ground"
+view_clock = PICTURE_RESOLUTION=0.3 PICTURE_CLOCK=1 PICTURE_CELLS=build/mud_top/picture_clock_cells.png
+view_grid = PICTURE_RESOLUTION=0.5 PICTURE_LAYERS="M7 M8 M9" PICTURE_NETS="Power Ground"
+view_head = PICTURE_RESOLUTION=0.91 PICTURE_LAYERS="M1 M2 M3 M4" PICTURE_NAMES=0 \
+    PICTURE_LABELS="60 111 u_solver0 187 111 u_solver1 313 111 u_solver2 440 111 u_solver3" \
+    PICTURE_CELLS=build/mud_top/picture_head_cells.png
+
+# Display controls and highlights work only in the GUI, so these views run it
+# offscreen rather than in batch mode.
+$(TOP_VIEWS:%=doc/images/mud_top_%.png): doc/images/mud_top_%.png: build/mud_top/final.def flow/picture_view.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS) build/mud_solver/mud_solver.lef" PICTURE_DEF=build/mud_top/final.def PICTURE_PNG=$@ \
+	PICTURE_AREA= PICTURE_LAYERS= PICTURE_NETS= PICTURE_CLOCK=0 PICTURE_NAMES=1 PICTURE_LABELS= $(view_$*) \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(THREADS) flow/picture_view.tcl \
+	    > build/mud_top/picture_$*.log 2>&1
+
 pictures: doc/images/mud_solver_placed.png doc/images/mud_top_placed.png \
-    doc/images/mud_solver_routed.png doc/images/mud_top_routed.png
+    doc/images/mud_solver_routed.png doc/images/mud_top_routed.png $(TOP_VIEWS:%=doc/images/mud_top_%.png)

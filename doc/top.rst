@@ -388,3 +388,14 @@ Padding REs are sent to the partition so that its pairing of 12 S REs per packet
 The clear bit of a configuration packet acts when that packet is applied, in stream order, which can be up to 16 Gram packets ahead of the pairing. A burst error that is found later on an earlier packet therefore still sets ``stat_burst_error``.
 
 The reset values of the map, n and s are held as the specification gives them, but they are never used, because no Gram packet is accepted before a configuration packet has been applied.
+
+Layout pictures
+---------------
+
+The ``pictures`` target draws these views of the routed top from its DEF. Clock nets are yellow, and the supply layers are M5 light blue, M6 magenta, M7 red, M8 blue and M9 yellow.
+
+- ``images/mud_top_head.png`` shows the whole top, 600 pixels wide, with the four partitions, the reorder macros, the keep-out and the band's cells in blue.
+- ``images/mud_top_band.png`` shows a 100 x 80 um window of the band around the monitor keep-out, with the placed cells in grey and the clock nets.
+- ``images/mud_top_reorder.png`` shows the reorder column with both macros, the 12 um channel and its cells next to ``u_solver3``, the M5 and M6 macro grid, the M7 straps and the M8 and M9 mesh.
+- ``images/mud_top_clock.png`` shows the top's clock tree over the whole die, with its placed cells in blue.
+- ``images/mud_top_grid.png`` shows the M7 straps and the M8 and M9 mesh over the whole die.
