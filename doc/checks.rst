@@ -71,7 +71,7 @@ A slack whose path starts or ends at a memory rests on that memory's typical-onl
 
 Insertion is the latest arrival of the clock at any flop's or memory's clock pin, from ``clk``, with the late derate. Skew is the spread of those arrivals over both levels, from the earliest to the latest. Until both levels have a tree (the ``clk`` port then drives at most 64 pins), clocks are ideal, and the insertion and skew items fail as not measured.
 
-The port delays of the top's SDC count from the mean clock arrival that sign-off's helper finds. In the flat design that mean is taken over the registers of both levels, which is the detector's own mean as the integration notes define it. Sign-off of the top alone takes the top's registers only, so the slack of a port path in the flat run differs from the top's own run by about the difference of the two means.
+The port delays of the top's SDC count from the mean clock arrival that sign-off's helper finds. In the flat design that mean is taken over the registers of both levels. Sign-off of the top alone takes the top's registers only, which is the mean that the integration notes give the chip team, so the slack of a port path in the flat run differs from the top's own run by about the difference of the two means.
 
 Cell mix
 --------

@@ -178,4 +178,4 @@ The derivation assumes that an input port reaches only the data pins of its port
 
 A minimum of 0 puts hold on the side that can see it. The partition must hold each input from its own mean arrival, and a late port register there gets delay in the partition. The top must not change a partition input before that arrival, so a band register that is clocked early gets delay in the top. At the fast corner a band register's clock-to-output is about 31 ps, and the skew against the partition that it feeds sets how much delay the top adds there.
 
-In mode ``shift`` the chains run from the top's own segment through ``u_solver0`` to ``u_solver3`` with no register between two partitions. Each such hop has the sending partition's 4000 ps, the receiving partition's 4000 ps, and 2000 ps for the top's wire and the skew between the two partitions. Hold on these hops is checked at the top against both partitions' views.
+In mode ``shift`` the chains run from ``scan_in`` through ``u_solver0`` to ``u_solver3`` and then through the top's own segment, with no register between two partitions. Each such hop has the sending partition's 4000 ps, the receiving partition's 4000 ps, and 2000 ps for the top's wire and the skew between the two partitions. Hold on these hops is checked at the top against both partitions' views.

@@ -223,7 +223,7 @@ The top's width is then the row of four partitions with three channels, the 12 u
      - 169.91 to 194.91
      - 249.0 to 274.0
 
-The top's die is 165,402 um\ :sup:`2` and its core 1.80:1. The partition's die is 116.64 x 219.78 um, 25,635 um\ :sup:`2` (1:1.88).
+The top's die is 165,403 um\ :sup:`2` and its core 1.80:1. The partition's die is 116.64 x 219.78 um, 25,635 um\ :sup:`2` (1:1.88).
 
 Between the two macro columns a partition has about 55 um of width for its logic. The cells take about 30% of the core outside the macros, which leaves room for scan flops, the clock tree and hold buffers.
 
@@ -278,7 +278,7 @@ At 96 nm a pin the partition needs about 66 um of its 109 um north edge.
    * - north, near the centre
      - ``clk``, ``rst_n``, ``scan_*``, ``stat_*``
      - 23
-     - M5 and M7
+     - M5
 
 The band's west and east edges are each 81.3 um long. With pins on two tracks, M4 (48 nm) holds about 840 pins and M6 (64 nm) about 630 there. The 393 ingress pins (``in_mf_*`` on M4, ``in_gram_*`` on M6) use about a third of that, and the 323 egress pins about half of M6.
 
