@@ -204,3 +204,25 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 31,834
      - 52.7%
      - :doc:`partition_signoff`
+   * - 18
+     - ``mud_top``
+     - whole sign-off of the final top on the partition of run 17, recorded: every check passes, ``drc`` and ``record`` fail only on their pending rows, since removed
+     - +70.6
+     - 0
+     - +6.1
+     - 0
+     - 0 (341 of 1,705 windows)
+     - 27,084
+     - 116,353, 76.0% (partitions as macros, core without the reorder column)
+     - :doc:`final_signoff`
+   * - 19
+     - flat, both levels
+     - own checks on the layouts of runs 17 and 18: flat timing, clock insertion and skew, hold buffers, SLVT share, IR split, scan shift, four-state reset, floorplan, all PASS
+     - +30.5
+     - 0
+     - +9.7 (FF), +17.4 (SS)
+     - 
+     - 
+     - 210,834 placed
+     - 52.7% and 71.3% (floorplan check)
+     - :doc:`final_signoff`

@@ -92,3 +92,5 @@ The first run, on the grid that joined M6 straight to M9, read 1.95%. The new gr
      - not run
 
 ``levels`` now finds the partition's passing run on the same GDS, so its pending row has nothing under it. ``equiv`` and ``rtl`` stay open on the eight ``u_solver0/scan_in`` pins, as before.
+
+The grid was then redesigned with denser M7 and M8 straps and M9 pins offset over the reorder column (see :doc:`top_grid`), and the top was rebuilt on it with its scan chains through the partitions first. Its whole sign-off on that layout, run 18, is recorded in :doc:`final_signoff`.

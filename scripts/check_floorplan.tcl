@@ -648,7 +648,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend lengths $length
     }
     verdict $name [expr {$problem eq ""}] \
-        [expr {$problem ne "" ? $problem : "$length flops[expr {[llength $blocks] ? ", then [join $blocks " "]" : ""}]"}]
+        [expr {$problem ne "" ? $problem : "[expr {[llength $blocks] ? "[join $blocks " "], then " : ""}]$length flops"}]
 }
 
 set missing [expr {[llength $flops] - [dict size $on_chain]}]
