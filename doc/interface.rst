@@ -206,7 +206,33 @@ MF stream and bursts
 
 For each PRB and symbol group, the combiner sends one Gram packet and then the PRB's burst of 12 S REs on the MF stream: subcarriers 0 to 11 in ascending order and, for each subcarrier, the S symbols of the group. The detector pairs bursts with Gram packets in order. ``in_mf_last`` must be high on exactly the 12 S-th RE of a burst, and ``in_mf_first`` must be high on the first RE of a burst exactly when its Gram packet has the first-of-slot flag, with ``in_mf_slot`` equal to that packet's slot number. Any other combination is a burst error.
 
-The Gram stream may run ahead of the MF stream by up to 16 Gram packets (the depth of the SINR FIFO). It never needs to wait for the MF stream otherwise, and the MF stream waits only for its own Gram packet.
+The Gram stream may run ahead of the MF stream by up to 16 Gram packets (the depth of the SINR FIFO). It never needs to wait for the MF stream otherwise, and the MF stream waits only for its own Gram packet and for room in the partition of its PRB.
+
+The MF stream can run ahead of the egress by the REs that the detector holds for one partition. Each partition holds up to 64 REs in its context store, and the registers on the way to it hold a few more (table). An RE leaves the context store when its slot is released (*Solver partition*, section Context store), so a partition holds no RE once every RE sent to it has left the egress. From then on, and as long as their Gram packets have been accepted, the detector takes the number of REs in the table for that partition, none of them waiting more than 16 cycles with ``in_mf_valid`` high and ``in_mf_ready`` low. The next RE waits until a slot of that partition is released, which is never before the first result of those REs has been read.
+
+.. list-table:: REs taken for an empty partition before the MF stream waits
+   :header-rows: 1
+
+   * - partition
+     - context store
+     - registers in front (ingress 3, distributor 1, 2 in each tap from the west end up to its own, port 1)
+     - REs taken
+   * - ``u_solver0``
+     - 64
+     - 7
+     - 71
+   * - ``u_solver1``
+     - 64
+     - 9
+     - 73
+   * - ``u_solver2``
+     - 64
+     - 11
+     - 75
+   * - ``u_solver3``
+     - 64
+     - 13
+     - 77
 
 Arithmetic
 ----------

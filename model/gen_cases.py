@@ -85,6 +85,7 @@ class Case:
         self.gram = []
         self.mf = []
         self.slot = -1
+        self.fills = {}
 
     def channel(self, **options):
         snr_db = options.pop("snr_db", None)
@@ -121,11 +122,27 @@ class Case:
         self.packet(prb, symbols, first, matrix)
         self.burst(vectors, first)
 
+    def fill(self, partition, history, flood=(4, 4)):
+        """A slot on one partition: the bursts of history, then a flood that the bench
+        holds until no RE is outstanding and counts up to the first wait."""
+        self.start_slot(partition_map=(partition,) * detector.PRB_COUNT)
+        for prb, symbols in enumerate(list(history) + list(flood)):
+            if prb == len(history):
+                self.fills[len(self.mf)] = partition
+            self.prb(prb, symbols, prb == 0)
+
     def slot_of(self, groups, symbols=4, **options):
         self.start_slot(**options)
         for group, prbs in enumerate(groups):
             for index, prb in enumerate(prbs):
                 self.prb(prb, symbols, group == 0 and index == 0)
+
+    def mf_word(self, index):
+        data, first, last, slot = self.mf[index]
+        word = data | (first << 256) | (last << 257) | (slot << 258)
+        if index in self.fills:
+            word |= (1 << 260) | (self.fills[index] << 261)
+        return word
 
     def write(self):
         result = detector.run(self.gram, self.mf)
@@ -136,8 +153,7 @@ class Case:
             "counts.hex": [f"{count:08x}" for count in
                            (len(self.gram), len(self.mf), len(expected))],
             "gram.hex": [f"{data | (last << 128):033x}" for data, last in self.gram],
-            "mf.hex": [f"{data | (first << 256) | (last << 257) | (slot << 258):065x}"
-                       for data, first, last, slot in self.mf],
+            "mf.hex": [f"{self.mf_word(index):065x}" for index in range(len(self.mf))],
             "expected.hex": [f"{line:084x}" for line in expected],
             "events.hex": [f"{detector.flags_word(result.flags):04x}"],
         }
@@ -289,6 +305,11 @@ def degenerate():
     case.prb(10, 4, True, matrix=full_scale_matrix(rng), vectors=full_scale_vectors(rng, 48))
     case.prb(11, 4, False, matrix=extreme, vectors=jumps)
     case.prb(12, 4, False, matrix=tiny, vectors=full_scale_vectors(rng, 48))
+
+    # one partition at a time flooded from empty, after bursts of several sizes
+    for history in ((), (3,), (2, 4)):
+        for partition in range(detector.PARTITIONS):
+            case.fill(partition, history)
     return case
 
 

@@ -83,7 +83,8 @@ module mud_tb;
     .mf_last      (in_mf_last),
     .mf_slot      (in_mf_slot),
     .mf_ready     (in_mf_ready),
-    .egress_valid (out_valid)
+    .egress_valid (out_valid),
+    .egress_ready (out_ready)
   );
 
   mud_tb_demapper u_demapper (

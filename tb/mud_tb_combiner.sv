@@ -11,14 +11,15 @@ module mud_tb_combiner (
   output logic         mf_last,
   output logic [1:0]   mf_slot,
   input  logic         mf_ready,
-  input  logic         egress_valid
+  input  logic         egress_valid,
+  input  logic         egress_ready
 );
   timeunit 1ns;
   timeprecision 1ps;
   import mud_tb_pkg::*;
 
   logic [131:0] gram_beats [GRAM_DEPTH];
-  logic [259:0] mf_beats [MF_DEPTH];
+  logic [262:0] mf_beats [MF_DEPTH];
   logic [31:0] counts [3];
 
   int gram_count = 0;
@@ -50,6 +51,14 @@ module mud_tb_combiner (
   int mf_waited = 0;
   int egress_quiet = 0;
   bit mf_first_hold_done = 0;
+
+  // fills: REs accepted for one empty partition up to the first long wait
+  int words_taken = 0;
+  int fill_index = -1;
+  int fill_partition = 0;
+  int fill_count = 0;
+  int fill_wait = 0;
+  bit fill_open = 0;
 
   // case files
   initial begin
@@ -233,18 +242,58 @@ module mud_tb_combiner (
     end
   end
 
+  // A marked RE waits until every RE sent has left the egress and the Gram stream is as far
+  // ahead as the design allows. The REs accepted from then on are counted up to the first one
+  // that waits longer than FILL_WAIT, and the count must be what the partition holds.
+  function automatic bit fill_hold(int index);
+    if (!check_fills || !loaded || index >= mf_count || index == fill_index || !mf_beats[index][260]) return 0;
+    if (words_taken != index || (gram_stalled < 16 && !gram_done)) return 1;
+    fill_index = index;
+    fill_partition = int'(mf_beats[index][262:261]);
+    fill_count = 0;
+    fill_wait = 0;
+    fill_open = 1;
+    return 0;
+  endfunction
+
+  function automatic void fill_step(int index);
+    if (!fill_open) return;
+    if (mf_valid && mf_ready) begin
+      fill_count++;
+      fill_wait = 0;
+    end else if (mf_valid) begin
+      fill_wait++;
+    end
+    if (fill_wait > FILL_WAIT) begin
+      fill_open = 0;
+      if (fill_count != fill_depth(fill_partition)) begin
+        fail($sformatf("partition %0d took %0d REs from empty before the MF stream waited, not the %0d of its context store and the registers in front of it",
+                       fill_partition, fill_count, fill_depth(fill_partition)));
+      end else begin
+        $display("bench: partition %0d took %0d REs from empty before the MF stream waited", fill_partition, fill_count);
+      end
+    end else if (index >= mf_count || (index != fill_index && mf_beats[index][260])) begin
+      fill_open = 0;
+      fail($sformatf("the flood of partition %0d ended after %0d REs without a wait", fill_partition, fill_count));
+    end
+  endfunction
+
   // MF stream
   always @(posedge clk) begin
     int index;
     bit go;
+    bit hold;
     index = mf_sent;
     if (mf_valid && mf_ready) index++;
     mf_sent <= index;
     mf_done <= loaded && index >= mf_count;
     capacity_flag = 0;
     egress_quiet = egress_valid ? 0 : egress_quiet + 1;
+    if (start && egress_valid === 1'b1 && egress_ready === 1'b1) words_taken++;
+    fill_step(index);
+    hold = fill_hold(index);
     go = 0;
-    if (!(mf_valid && !mf_ready) && loaded && start && index < mf_count) go = mf_go(index);
+    if (!(mf_valid && !mf_ready) && loaded && start && index < mf_count && !hold) go = mf_go(index);
     if (mf_valid && !mf_ready) begin
       mf_valid <= 1'b1;
     end else if (go) begin

@@ -7,6 +7,10 @@ package mud_tb_pkg;
   // a sticky flag may trail the packet that sets or clears it by this many cycles
   localparam int FLAG_GRACE = 128;
 
+  // context store depth, and the longest wait of an RE while its partition has room
+  localparam int CONTEXT_SLOTS = 64;
+  localparam int FILL_WAIT = 16;
+
   typedef enum int {
     GRAM_ALWAYS,
     GRAM_RANDOM,
@@ -48,6 +52,7 @@ package mud_tb_pkg;
   bit measure = 0;
   bit check_depth = 0;
   bit expect_errors = 0;
+  bit check_fills = 0;
   bit settings_done = 0;
 
   longint unsigned cycle = 0;
@@ -135,12 +140,19 @@ package mud_tb_pkg;
     endcase
 
     if (reset_trigger != RESET_NONE) check_depth = 0;
+    check_fills = reset_trigger == RESET_NONE && mf_pattern == MF_ALWAYS;
     void'($value$plusargs("case=%s", case_name));
     case_dir = {cases, "/", case_name};
     seed = 32'h1234_5678;
     for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name.getc(i));
     void'($value$plusargs("seed=%d", seed));
     if (seed == 0) seed = 1;
+  endfunction
+
+  // REs taken for an empty partition: its context store, then three at the ingress, one at the
+  // distributor, two in each tap up to its own and one at its port
+  function automatic int fill_depth(int partition);
+    return CONTEXT_SLOTS + 7 + 2 * partition;
   endfunction
 
   function automatic void fail(string message);
