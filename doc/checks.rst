@@ -124,7 +124,7 @@ Floorplan
      - signals up to M6 in the partition and M7 at the top
    * - scan
      - both
-     - every flop a scan flop, every SE pin on ``scan_en``, eight chains, each flop on one chain, lengths within one
+     - every flop a scan flop, every SE pin on ``scan_en``, eight chains, each flop on one chain, lengths within one, and at the top every partition ahead of the top's own flops
 
 Sign-off records the digests of its inputs when a run ends, so a layout that the flow rewrites during a run would match the report without being the layout judged. The comparison therefore also requires the DEF to be older than the run's ``.signoff`` marker. On sign-off's own copy of the routed partition the script gave 53.3% (5473 um2 of cells), against sign-off's 53.31%.
 
