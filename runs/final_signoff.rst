@@ -81,7 +81,7 @@ The top's rows for ``drc``, ``equiv``, ``rtl`` and ``record`` were then removed 
 
 Sign-off divides the area of cells, taps and macros (116,353 um\ :sup:`2`) by a core of 508.8 x 301.1 um. That core ends at the last row and so leaves out the reorder column, whose two macros are still counted. Over the whole core of 542.1 x 301.1 um, as the flow and the floorplan check measure it, the top is at 71.3%.
 
-The DRC deck ran on 341 of the die's 1,705 windows, since sign-off samples a fifth of a large die, and found no marker beyond the 328,996 that lie in 14 rules that stock blocks break too. Neither grid rule of run 11 (``M7.W.2``, ``V6.S.1-2-3``) was found in the windows drawn.
+The DRC deck ran on 341 of the die's 1,705 windows, since sign-off samples a fifth of a large die, and found no marker beyond the 328,996 that lie in 14 rules that stock blocks break too. Neither grid rule of run 11 (``M7.W.2``, ``V6.S.1-2-3``) was found in the windows drawn. Two further draws on the same GDS (``signoff run signoff/mud_top.toml --only drc --seed 1`` and ``--seed 2``, 341 windows each) also passed, with 319,155 and 321,275 markers in the same 14 stock rules and none beyond them. The draws are random, so together they cover more of the die than one draw, but not every window.
 
 The four instances are the partition that run 17 signed off. The top's run names the partition's views among its inputs, with these digests (SHA-256, first 12 digits):
 
