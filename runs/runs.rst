@@ -226,3 +226,36 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 210,834 placed
      - 52.7% and 71.3% (floorplan check)
      - :doc:`final_signoff`
+   * - 20
+     - both
+     - ``make signoff`` from a clean checkout of commit 58f7046: SIGNOFF PASS at both levels, every own check passed
+     - +30.9, +70.6, flat +30.5
+     - 0
+     - +11.6, +6.1, flat +9.7
+     - 0
+     - 0
+     - 31,834 and 27,084
+     - 52.7%
+     - :doc:`release`
+   * - 21
+     - ``mud_solver``
+     - ``signoff run --release`` on the layout of run 20: SIGNOFF PASS
+     - +30.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 31,834
+     - 52.7%
+     - :doc:`release`
+   * - 22
+     - ``mud_top``
+     - ``signoff run --release`` on the layout of run 20: SIGNOFF PASS
+     - +70.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 27,084
+     - 76.0% (partitions as macros)
+     - :doc:`release`
