@@ -3,7 +3,7 @@ Integration notes
 
 Jungfrau-MUD is one of four detectors in the baseband SoC, one for each 50 MHz carrier. Each detector sits between the combiner, which abuts its west edge and drives the Gram and MF streams, and the soft demapper, which lies across the die from its east edge and takes the egress stream. The detector is delivered as the hardened top ``mud_top`` with four placed copies of ``mud_solver``, on a die of 545.508 x 303.21 um. Ports, formats and behaviour are specified in *Interface and behaviour*, and the floorplan and budgets are derived in *Architecture and floorplan*.
 
-The figures in these notes are those of the final layouts. They come from the whole sign-off run of ``mud_solver`` (run 17, SIGNOFF PASS), the whole sign-off run of ``mud_top`` (run 18) and the flat run on the files of runs 17 and 18, which times both levels together with the parasitics that sign-off extracted. The runs are numbered as in *Runs*. All checks of the design passed in run 18. Its verdict is SIGNOFF FAIL only because two open items, for DRC and for the run record, were still listed although nothing failed under them any more. A figure that rests on the abstract SRAM models, on the power taken for them or on their typical-only timing view is marked as an estimate.
+The figures in these notes are those of the final layouts. They come from the whole sign-off run of ``mud_solver`` (run 17, SIGNOFF PASS), the whole sign-off run of ``mud_top`` (run 18) and the flat run on the files of runs 17 and 18, which times both levels together with the parasitics that sign-off extracted. The runs are numbered as in *Runs*. All checks of the design passed in run 18, whose verdict was SIGNOFF FAIL only because two open items, for DRC and for the run record, were still listed although nothing failed under them any more. The release build from a clean checkout (runs 20 to 22) gave the same layouts, file for file, and SIGNOFF PASS at both levels, so every figure here is also that of release 1.0. A figure that rests on the abstract SRAM models, on the power taken for them or on their typical-only timing view is marked as an estimate.
 
 Outline and pins
 ----------------

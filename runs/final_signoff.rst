@@ -23,7 +23,7 @@ Every check of ``signoff run signoff/mud_top.toml --record`` passed on its own i
            fail pending/*: nothing fails under the pending row mud_top:record: remove the row
    SIGNOFF FAIL mud_top (not signed off): 28 passed; failed: drc, record; not applicable: frozen, antenna, rebuilt, faults
 
-The top's rows for ``drc``, ``equiv``, ``rtl`` and ``record`` were then removed from ``signoff/pending``, and ``runs/signoff.csv`` holds the 16 figures that the run wrote. Sign-off was not run again after the removal. ``equiv`` and ``rtl``, open in runs 11 and 15 on the eight ``u_solver0/scan_in`` pins, pass because the chains now enter the partitions first, as the RTL connects them.
+The top's rows for ``drc``, ``equiv``, ``rtl`` and ``record`` were then removed from ``signoff/pending``, and ``runs/signoff.csv`` holds the 16 figures that the run wrote. Sign-off was not run again in this checkout after the removal; the release build from a clean checkout then gave SIGNOFF PASS at both levels on identical layouts (see :doc:`release`). ``equiv`` and ``rtl``, open in runs 11 and 15 on the eight ``u_solver0/scan_in`` pins, pass because the chains now enter the partitions first, as the RTL connects them.
 
 .. list-table::
    :header-rows: 1
