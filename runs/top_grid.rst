@@ -79,3 +79,34 @@ Sign-off's ``ir`` check on the routed top (run 16, with ``--only ir,grid,slack,c
      - +8.6
 
 The largest segment current fell from 18.3 mA, on an M6 strap entering the lower reorder macro at its west edge, to 1.1 mA. The kit gives no current density limit for its metals, so electromigration is not judged. DRC of the new grid on the whole top is judged by the whole sign-off run of the final layout.
+
+Final layout
+------------
+
+On the final layout (run 18, and the release run 20 on the same GDS) the drop reads 1.03% on ``VDD`` and 0.70% on ``VSS``, and the largest currents by layer are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - largest current in one segment (mA)
+     - strap width (um)
+     - current density (mA/um)
+   * - M6, a partition's supply pin
+     - 2.08
+     - 0.288
+     - 7.2
+   * - M7
+     - 1.50
+     - 0.544
+     - 2.8
+   * - M8
+     - 1.43
+     - 1.6
+     - 0.9
+   * - M5, over a reorder macro
+     - 0.24
+     - 0.12
+     - 2.0
+
+The largest M6 currents flow where the partitions' own grids take their current, near each partition's middle. Power and drop rest on the abstract memory models and are estimates.
