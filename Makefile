@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 PICTURE = openroad -exit -no_splash -threads $(THREADS)
+EXTRACT = openroad -exit -no_splash -threads $(THREADS)
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 SOLVER_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/solver/*.sv))
@@ -54,7 +55,7 @@ build/synth/mud_top/mud_top.v: build/synth/mud_top.sha
 synth: build/synth/mud_solver/mud_solver.v build/synth/mud_top/mud_top.v
 
 # layout stages, the same for both levels
-FLOW_COMMON = flow/common.tcl flow/corners.tcl flow/$(1)/setup.tcl
+FLOW_COMMON = flow/common.tcl flow/corners.tcl flow/$(1)/setup.tcl $(LAYOUT_HOOKS)
 
 define layout_level
 build/$(1)/1_floorplan.sha: build/synth/$(1)/$(1).v $(3) FORCE
@@ -70,7 +71,7 @@ build/$(1)/2_power.odb: build/$(1)/2_power.sha
 	rm -f build/$(1)/2_power.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/2_power.log flow/$(1)/pdn.tcl > /dev/null
 
 build/$(1)/4_place_detail.sha: build/$(1)/2_power.odb FORCE
-	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl $(2) build/$(1)/2_power.odb)
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl $(2) build/$(1)/2_power.odb)
 
 build/$(1)/4_place_detail.odb: build/$(1)/4_place_detail.sha
 	rm -f build/$(1)/4_place.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/4_place.log flow/$(1)/place.tcl > /dev/null
@@ -83,7 +84,7 @@ build/$(1)/4_place_detail.v: build/$(1)/4_place_detail.odb
 	rm -f build/$(1)/netlist.log; LEVEL=$(1) STAGE=4_place_detail NETLIST_OUT=$$@ $$(LAYOUT) -log build/$(1)/netlist.log flow/netlist.tcl > /dev/null
 
 build/$(1)/5_cts.sha: build/$(1)/4_place_detail.odb FORCE
-	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/cts.tcl flow/clock_sinks.tcl $(2) build/$(1)/4_place_detail.odb $(4))
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/cts.tcl flow/clock_sinks.tcl flow/scan_chains.tcl $(2) build/$(1)/4_place_detail.odb $(4))
 
 build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
 	rm -f build/$(1)/5_cts.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/5_cts.log flow/$(1)/cts.tcl > /dev/null
@@ -96,10 +97,10 @@ build/$(1)/7_detail_route.odb: build/$(1)/7_detail_route.sha
 
 # the eco round on the routed database writes the final views
 build/$(1)/final.sha: build/$(1)/7_detail_route.odb FORCE
-	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/eco.tcl $(2) build/$(1)/7_detail_route.odb $(4))
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/eco.tcl flow/eco.tcl $(2) build/$(1)/7_detail_route.odb $(4))
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.sha
-	rm -f build/$(1)/8_eco.log; LEVEL=$(1) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/8_eco.log flow/eco.tcl > /dev/null
+	rm -f build/$(1)/8_eco.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/8_eco.log flow/$(1)/eco.tcl > /dev/null
 
 build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $(5)
 	python3 flow/gds.py $(1) build/$(1)/final.def $$@ $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(6) -- $(GDS_CELLS) $(5) > build/$(1)/gds.log
@@ -131,10 +132,19 @@ SOLVER_VIEWS = build/mud_solver/mud_solver.lef $(foreach corner,$(CORNERS),build
 $(eval $(call layout_level,mud_solver,$(SOLVER_SDC),,,,))
 $(eval $(call layout_level,mud_top,$(TOP_SDC),$(SOLVER_VIEWS),$(SOLVER_VIEWS),build/mud_solver/final.gds,build/mud_solver/mud_solver.lef))
 
+# parasitics of each final layout as sign-off extracts them, which the
+# partition's views, the top's timing view and the hand-off are timed on or
+# copied from; the kit's rules hold one model, which serves every corner
+build/mud_solver/extracted.spef: build/mud_solver/final.def flow/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl > build/mud_solver/extract.log 2>&1
+
+build/mud_top/extracted.spef: build/mud_top/final.def build/mud_solver/mud_solver.lef flow/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_LEFS=build/mud_solver/mud_solver.lef EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl > build/mud_top/extract.log 2>&1
+
 # partition views for the top, from the final layout: the lef with the slow
 # view, then the others, each in a session with its corner alone
-build/mud_solver/abstract.sha: build/mud_solver/final.odb FORCE
-	$(call stamp,$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,mud_solver) flow/abstract.tcl $(SOLVER_SDC) build/mud_solver/final.odb)
+build/mud_solver/abstract.sha: build/mud_solver/final.odb build/mud_solver/extracted.spef FORCE
+	$(call stamp,$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,mud_solver) flow/abstract.tcl $(SOLVER_SDC) build/mud_solver/final.odb build/mud_solver/extracted.spef)
 
 $(SOLVER_VIEWS) &: build/mud_solver/abstract.sha
 	$(foreach corner,$(CORNERS),rm -f build/mud_solver/abstract.$(corner).log && LEVEL=mud_solver CORNER=$(corner) \
@@ -174,6 +184,9 @@ $(HANDOFF)/mud_solver.lef: build/mud_solver/mud_solver.lef
 $(HANDOFF)/mud_solver_%.lib: build/mud_solver/mud_solver_%.lib
 	$(copy_view)
 
+$(foreach corner,$(CORNERS),$(HANDOFF)/%_$(corner).spef): build/%/extracted.spef
+	$(copy_view)
+
 # the top's abstract, with the monitor keep-out left open
 $(HANDOFF_WORK)/mud_top.lef.sha: build/mud_top/final.odb $(SOLVER_VIEWS) FORCE
 	$(call stamp,$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,mud_top) flow/handoff_lef.tcl build/mud_top/final.odb $(SOLVER_VIEWS))
@@ -182,20 +195,17 @@ $(HANDOFF)/mud_top.lef: $(HANDOFF_WORK)/mud_top.lef.sha
 	rm -f $(HANDOFF_WORK)/mud_top.lef.log; LEVEL=mud_top LEF_OUT=$@ \
 	    $(LAYOUT) -log $(HANDOFF_WORK)/mud_top.lef.log flow/handoff_lef.tcl > /dev/null
 
-# one session for each corner: the parasitics of both levels, and the
-# top's timing view
+# the top's timing view, one session for each corner
 define handoff_corner
-$(HANDOFF_WORK)/$(1).$(2).sha: build/$(1)/final.odb $(3) FORCE
-	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/handoff.tcl build/$(1)/final.odb $(3))
+$(HANDOFF_WORK)/mud_top.$(1).sha: build/mud_top/final.odb build/mud_top/extracted.spef $(TOP_SDC) $(SOLVER_VIEWS) FORCE
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,mud_top) flow/handoff.tcl build/mud_top/final.odb build/mud_top/extracted.spef $(TOP_SDC) $(SOLVER_VIEWS))
 
-$(4) &: $(HANDOFF_WORK)/$(1).$(2).sha
-	rm -f $(HANDOFF_WORK)/$(1).$(2).log; LEVEL=$(1) CORNER=$(2) WORK=$(HANDOFF_WORK) $(5) SPEF_OUT=$(HANDOFF)/$(1)_$(2).spef \
-	    $$(LAYOUT) -log $(HANDOFF_WORK)/$(1).$(2).log flow/handoff.tcl > /dev/null
+$(HANDOFF)/mud_top_$(1).lib: $(HANDOFF_WORK)/mud_top.$(1).sha
+	rm -f $(HANDOFF_WORK)/mud_top.$(1).log; LEVEL=mud_top CORNER=$(1) WORK=$(HANDOFF_WORK) PNR_SDC=$(TOP_SDC) LIBERTY_OUT=$$@ \
+	    $$(LAYOUT) -log $(HANDOFF_WORK)/mud_top.$(1).log flow/handoff.tcl > /dev/null
 endef
 
-$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,mud_solver,$(corner),,$(HANDOFF)/mud_solver_$(corner).spef,)))
-$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,mud_top,$(corner),$(TOP_SDC) $(SOLVER_VIEWS),\
-    $(HANDOFF)/mud_top_$(corner).lib $(HANDOFF)/mud_top_$(corner).spef,PNR_SDC=$(TOP_SDC) LIBERTY_OUT=$(HANDOFF)/mud_top_$(corner).lib)))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 # the constraints of each mode, in a form that reads without sign-off's helper
 define handoff_sdc

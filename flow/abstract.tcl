@@ -18,7 +18,10 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# the views are timed on the extraction that sign-off makes of the same
+# layout, as the router's own holds 8% more capacitance in this partition
+read_spef $build/extracted.spef
 write_timing_model -library_name ${level}_$corners -cell_name $level $build/${level}_$corners.lib
 
 # the block is opaque to the top on every layer it uses, so the top routes

@@ -82,9 +82,10 @@ proc output_arrival {inst corner} {
 
 # each memory gets a chain of one to three buffers beside its clock pin, fed
 # from the ungated tree net within reach (else the nearest one) whose arrival
-# plus the chain comes nearest the registers' mean; nets of the smallest tree
-# buffer are passed by, as the chain's load would make their registers late
-proc attach_memory_clocks {detached} {
+# plus the chain comes nearest the registers' mean less the lead; nets of the
+# smallest tree buffer are passed by, as the chain's load would make their
+# registers late
+proc attach_memory_clocks {detached lead} {
     set corner slow
     set reach [dbu 80]
     set stage_delay 30.0
@@ -100,7 +101,8 @@ proc attach_memory_clocks {detached} {
         incr count $registers
     }
     set mean [expr {$weighted / $count}]
-    puts "memory clock: registers arrive at [format %.1f $mean] ps on average at $corner"
+    puts "memory clock: registers arrive at [format %.1f $mean] ps on average at $corner, memories aimed $lead ps earlier"
+    set mean [expr {$mean - $lead}]
 
     set sources {}
     foreach net [[block] getNets] {

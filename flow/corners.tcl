@@ -69,9 +69,26 @@ proc free_scan_enable {} {
 }
 
 # hold cells are the platform's delay cells, barred with the other small
-# cells until hold repair
+# cells except during hold repair, so that setup repair and rebuffering
+# never take them
 proc free_hold_cells {} {
     unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
+}
+
+proc bar_hold_cells {} {
+    set_dont_use [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
+}
+
+# hold repair up to the margin, which a tool's hook may replace by its own
+# form of the command
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+
+proc source_hooks {} {
+    if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+        uplevel #0 [list source $::env(LAYOUT_HOOKS)]
+    }
 }
 
 proc report_clocked_timing {prefix} {

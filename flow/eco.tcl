@@ -1,13 +1,9 @@
-set corners {slow fast}
-source flow/$::env(LEVEL)/setup.tcl
 load_clocked_stage 7_detail_route
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_clocked_timing $build/8_eco.before
 
-# a round on the routed database, only where something is left to repair;
-# hold is repaired up to 5 ps, as sign-off's own extraction and flat timing
-# read a few ps less than the flow
-set hold_floor 5
+# a round on the routed database, only where something is left to repair,
+# with the hold floor that the level's own file sets
 set electrical [llength [split [string trim [read [open $build/8_eco.before.electrical.txt]]] "\n"]]
 set open_ends 0
 foreach corner {slow fast} {
@@ -21,7 +17,7 @@ if {$open_ends || $electrical > 1} {
     repair_design
     repair_timing -setup -setup_margin 0
     free_hold_cells
-    repair_timing -hold -hold_margin [expr {$hold_floor + 3}]
+    repair_hold $hold_floor
     detailed_placement
     global_route -end_incremental
     filler_placement [fill_cells]

@@ -10,12 +10,17 @@ estimate_parasitics -global_routing
 repair_design
 
 # repair on the global routes, in two rounds, because the routes of the
-# first round's new cells can take back setup slack that it gave to hold
-free_hold_cells
+# first round's new cells can take back setup slack that it gave to hold;
+# global-route estimates read hold better than sign-off at FF by up to
+# 15.7 ps in the partition and 9.0 ps at the top on 99% of the endpoints
+# under 40 ps (release 1.0's final layouts)
+set hold_margin [dict get {mud_solver 16 mud_top 9} $level]
 for {set round 0} {$round < 2} {incr round} {
     global_route -start_incremental
+    bar_hold_cells
     repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 10
+    free_hold_cells
+    repair_hold $hold_margin
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing

@@ -1,66 +1,6 @@
 set chain_count 8
 
-proc flop_location {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc port_net {name} {
-    set bterm [[block] findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [block] $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-# a fresh net on an input pin, which leaves the old one to its other loads
-proc drive_pin {iterm net} {
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
-}
-
-# logic left without a reader goes, back to the nets that others still read
-proc remove_unread {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return
-    }
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            return
-        }
-        lappend drivers [$iterm getInst]
-    }
-    set inputs {}
-    foreach driver $drivers {
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] {
-        remove_unread $input
-    }
-}
-
-# the output port moves to the chain's last net, and what drove it before
-# (a tie cell or a buffer) goes
-proc take_port {name net} {
-    set bterm [[block] findBTerm $name]
-    set old [$bterm getNet]
-    if {$old ne "NULL"} {
-        $bterm disconnect
-        remove_unread $old
-    }
-    $bterm connect $net
-}
+source flow/scan_chains.tcl
 
 # chains by location
 # the scan flops are cut into vertical strips of equal count, one chain a

@@ -2,6 +2,7 @@ set level mud_solver
 set build build/$level
 source flow/common.tcl
 source flow/corners.tcl
+source_hooks
 
 if {![info exists corners]} {
     set corners slow

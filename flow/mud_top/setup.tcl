@@ -2,6 +2,7 @@ set level mud_top
 set build build/$level
 source flow/common.tcl
 source flow/corners.tcl
+source_hooks
 
 # the partition by its abstract and a timing view for each corner
 if {![info exists corners]} {
