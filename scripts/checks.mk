@@ -22,9 +22,9 @@ SIGNOFF_FILES = $(foreach run,$(SIGNOFF_SOLVER) $(SIGNOFF_TOP),$(run)/layout/fin
 FLAT_SIGNED = $(if $(filter-out $(wildcard $(SIGNOFF_FILES)),$(SIGNOFF_FILES)),,yes)
 
 .PHONY: checks check-reset check-reset-rtl check-reset-synth check-reset-gates check-scan check-flat-timing \
-    check-cells check-ir check-floorplan
+    check-cells check-ir check-floorplan check-correlation
 
-checks: check-reset check-scan check-flat-timing check-cells check-ir check-floorplan
+checks: check-reset check-scan check-flat-timing check-cells check-ir check-floorplan check-correlation
 
 # simulation models and netlists
 $(CHECKS)/cells.v: scripts/cell_models.sh
@@ -155,3 +155,41 @@ endef
 
 $(eval $(call floorplan_check,mud_solver,$(SOLVER_STAGE),$(if $(filter final,$(SOLVER_STAGE)),SIGNOFF_REPORT=$(SIGNOFF_SOLVER)/report.json)))
 $(eval $(call floorplan_check,mud_top,$(TOP_STAGE),))
+
+# timing correlation: each level's worst end points from its own sign-off
+# run, timed again in a session of that level and in the flat design on the
+# same netlists and parasitics; the table fails on an end point that is
+# missing and on a difference over 2 ps that no row of the causes explains
+CORRELATION ?= $(CHECKS)/correlation
+CORRELATION_CAUSES ?= runs/correlation_causes.tsv
+CORRELATION_VIEWS ?= build/mud_solver
+CORRELATION_RUNS = SIGNOFF_SOLVER=$(SIGNOFF_SOLVER) SIGNOFF_TOP=$(SIGNOFF_TOP) VIEWS=$(CORRELATION_VIEWS)
+CORRELATION_LEVELS = $(foreach level,mud_solver mud_top,$(foreach mode,func shift,$(foreach corner,SS FF,$(CORRELATION)/level/$(level).$(mode).$(corner).tsv)))
+CORRELATION_FLAT = $(foreach mode,func shift,$(foreach corner,SS FF,$(CORRELATION)/flat/mud_top.$(mode).$(corner).tsv))
+
+# the lists take sign-off's twenty worst of each kind, the three worst at
+# the memories, and the flat check's ten worst
+$(CORRELATION)/lists/done: check-flat-timing
+	@mkdir -p $(@D)
+	$(JUDGE) $(CORRELATION)/lists.log 'CORRELATE PASS' scripts/correlate.py lists \
+	    --solver $(SIGNOFF_SOLVER) --top $(SIGNOFF_TOP) --flat $(CHECKS)/flat --out $(@D)
+	touch $@
+
+define correlation_session
+$(CORRELATION)/$(1)/$(2).$(3).$(4).tsv: $(CORRELATION)/lists/done scripts/correlate.tcl
+	@mkdir -p $$(@D)
+	$$(JUDGE) $(CORRELATION)/$(1)/$(2).$(3).$(4).log 'CORRELATE DONE' env CONTEXT=$(1) LEVEL=$(2) MODE=$(3) CORNER=$(4) \
+	    ENDPOINTS="$(5)" RESULTS=$$@ PATHS=$(CORRELATION)/$(1)/$(2).$(3).$(4).paths $(CORRELATION_RUNS) $(6) \
+	    $$(CHECK_LAYOUT) scripts/correlate.tcl
+endef
+
+# a level as its sign-off run timed it, with the same port budget reference;
+# the flat design as the flat check times it
+$(foreach level,mud_solver mud_top,$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call correlation_session,level,$(level),$(mode),$(corner),$(CORRELATION)/lists/$(level).$(mode).$(corner).tsv,REFERENCE=signoff)))))
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call correlation_session,flat,mud_top,$(mode),$(corner),$(CORRELATION)/lists/mud_solver.$(mode).$(corner).tsv $(CORRELATION)/lists/mud_top.$(mode).$(corner).tsv,REFERENCE=top SPEF_FIRST=1))))
+
+check-correlation: $(CORRELATION_LEVELS) $(CORRELATION_FLAT)
+	$(JUDGE) $(CORRELATION)/table.log 'CORRELATE PASS' scripts/correlate.py table --lists $(CORRELATION)/lists \
+	    --level $(CORRELATION_LEVELS) --flat $(CORRELATION_FLAT) --causes $(CORRELATION_CAUSES) \
+	    --csv $(CORRELATION)/table.csv --rst $(CORRELATION)/table.rst --summary $(CORRELATION)/summary.rst
+.PHONY: check-correlation

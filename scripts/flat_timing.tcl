@@ -63,21 +63,6 @@ if {[llength $partitions] != 4} {
 set clock_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports clk]]]]
 set tree [expr {$clock_loads <= 64}]
 
-# constraints of the top; the partitions' memories get the derate that
-# their own level's constraints give them, which the top's file leaves out
-if {$tree} {
-    set ::clock_tree_built 1
-}
-read_sdc $::env(SDC)
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
-if {$tree} {
-    set_propagated_clock [all_clocks]
-    puts "note  clocks  propagated through the tree"
-} else {
-    puts "note  clocks  ideal: the clock port drives $clock_loads pins directly, so no tree is built yet"
-}
-
 # parasitics, the top's own and each partition's under its instance
 # a file that is named but missing fails the run; only a run given no
 # parasitics at all times without wires
@@ -93,11 +78,83 @@ foreach name {TOP_SPEF SOLVER_SPEF} {
 if {!$annotated && [info exists ::env(REQUIRE_PARASITICS)]} {
     give_up "the parasitics of both levels are required and were not given"
 }
-if {$annotated} {
+
+proc read_parasitics {} {
+    global partitions
     read_spef $::env(TOP_SPEF)
     foreach partition $partitions {
         read_spef -path $partition $::env(SOLVER_SPEF)
     }
+}
+
+# port budget reference
+# the top's sign-off counts the port budgets from the register nearest the
+# mean clock arrival of the top's own registers, as the partitions are
+# blocks there; the helper that the constraints source would also count
+# every partition register, so its choice is replaced by the top's own
+proc top_mean_arrival {clock} {
+    global partitions tree
+    set clock [lindex [get_clocks $clock] 0]
+    if {!$tree} {
+        return [list -clock [get_name $clock]]
+    }
+    set_propagated_clock $clock
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lsearch -exact $partitions [lindex [split $name /] 0]] >= 0} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string match fakeram* [get_property $cell ref_name]]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {get_property $out is_clock}]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+            lappend arrivals [list [expr {($early + $late) / 2}] $name $pin]
+        }
+    }
+    if {![llength $arrivals]} {
+        give_up "no register of the top sees [get_name $clock]"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+    set ranked [lsort -real -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] {*}[lrange $entry 1 2]}]]
+    puts [format "note  reference  port budgets count from %s, nearest the mean of %d top registers (%.1f ps)" \
+        [lindex $ranked 0 1] [llength $arrivals] $mean]
+    return [list -clock [get_name $clock] -reference_pin [lindex $ranked 0 2]]
+}
+
+proc own_reference {command code result operation} {
+    if {[file tail [lindex $command end]] eq "sdc.tcl"} {
+        rename ::at_mean_arrival {}
+        interp alias {} ::at_mean_arrival {} top_mean_arrival
+    }
+}
+
+# constraints of the top, read once the parasitics are in, so that the
+# reference register is chosen on real wires as in sign-off; the
+# partitions' memories get the derate that their own level's constraints
+# give them, which the top's file leaves out
+if {$annotated} {
+    read_parasitics
+}
+if {$tree} {
+    set ::clock_tree_built 1
+}
+trace add execution source leave own_reference
+read_sdc $::env(SDC)
+trace remove execution source leave own_reference
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+if {$tree} {
+    set_propagated_clock [all_clocks]
+    puts "note  clocks  propagated through the tree"
+} else {
+    puts "note  clocks  ideal: the clock port drives $clock_loads pins directly, so no tree is built yet"
+}
+
+# the parasitics once more, since a load that the constraints set is
+# timed wrongly until they are read again
+if {$annotated} {
+    read_parasitics
     puts "note  parasitics  $parasitics, both levels"
 
     # a net that no file names is timed without wire, which a partition
