@@ -8,6 +8,10 @@ import sys
 
 HOLD_AREA_PCT = 10.0
 SLVT_PCT = 28.0
+# goals of release 1.1: half of release 1.0's 22,218 hold cells flat, and
+# a quarter of the limit in area
+HOLD_CELLS_GOAL = 11109
+HOLD_AREA_GOAL_PCT = 2.5
 PARTITION = "mud_solver"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # repair names its hold buffers holdN; delay cells count wherever they stand
@@ -123,6 +127,13 @@ def main():
         passed = value <= limit
         failures += not passed
         print(f"{'PASS' if passed else 'FAIL'}  {name}  {value:.2f}% flat (at most {limit:g}%), {detail}")
+    for name, passed, detail in (
+            ("hold_cells_goal", flat["hold_cells"] <= HOLD_CELLS_GOAL,
+             f"{flat['hold_cells']} hold buffers flat (at most {HOLD_CELLS_GOAL})"),
+            ("hold_area_goal", hold_pct <= HOLD_AREA_GOAL_PCT,
+             f"{hold_pct:.2f}% of the standard-cell area flat (at most {HOLD_AREA_GOAL_PCT:g}%)")):
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'}  {name}  {detail}")
     print("CELL MIX PASS" if failures == 0 else f"CELL MIX FAIL ({failures})")
     return 1 if failures else 0
 
