@@ -81,10 +81,11 @@ proc output_arrival {inst corner} {
 }
 
 # each memory gets a chain of one to three buffers beside its clock pin, fed
-# from the ungated tree net within reach (else the nearest one) whose arrival
-# plus the chain comes nearest the registers' mean less the lead; nets of the
-# smallest tree buffer are passed by, as the chain's load would make their
-# registers late
+# from the ungated tree net within reach whose arrival plus the chain comes
+# nearest the registers' mean less the lead; nets of the smallest tree buffer
+# are passed by, as the chain's load would make their registers late, unless
+# no other net lies within reach, since a far net's wire made one reorder
+# memory 77 ps late
 proc attach_memory_clocks {detached lead} {
     set corner slow
     set reach [dbu 80]
@@ -107,12 +108,12 @@ proc attach_memory_clocks {detached lead} {
     set sources {}
     foreach net [[block] getNets] {
         set driver [net_driver $net]
-        if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [string match BUFx4_* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
             continue
         }
         set arrival [output_arrival $driver $corner]
         if {$arrival ne ""} {
-            lappend sources [list $net $driver $arrival]
+            lappend sources [list $net $driver $arrival [string match BUFx4_* [[$driver getMaster] getName]]]
         }
     }
 
@@ -125,21 +126,29 @@ proc attach_memory_clocks {detached lead} {
 
         set best ""
         set best_cost 0
-        foreach source $sources {
-            lassign $source net driver arrival
-            lassign [$driver getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            set stages [expr {min(3, max(1, round(($mean - $arrival) / $stage_delay)))}]
-            if {![buffered_from $net $root]} {
-                continue
+        foreach smallest {0 1} {
+            foreach source $sources {
+                lassign $source net driver arrival small
+                if {$small != $smallest} {
+                    continue
+                }
+                lassign [$driver getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                set stages [expr {min(3, max(1, round(($mean - $arrival) / $stage_delay)))}]
+                if {![buffered_from $net $root]} {
+                    continue
+                }
+                set cost [expr {abs($arrival + $stages * $stage_delay - $mean) + 0.1 * [microns $distance]}]
+                if {$distance > $reach} {
+                    set cost [expr {$cost + 1000}]
+                }
+                if {$best eq "" || $cost < $best_cost} {
+                    set best [list $net $arrival $stages]
+                    set best_cost $cost
+                }
             }
-            set cost [expr {abs($arrival + $stages * $stage_delay - $mean) + 0.1 * [microns $distance]}]
-            if {$distance > $reach} {
-                set cost [expr {$cost + 1000}]
-            }
-            if {$best eq "" || $cost < $best_cost} {
-                set best [list $net $arrival $stages]
-                set best_cost $cost
+            if {$best ne "" && $best_cost < 1000} {
+                break
             }
         }
         if {$best eq ""} {
