@@ -320,7 +320,7 @@ Every top-to-partition signal is registered on both sides and gets one full cycl
 Scan
 ----
 
-All flops are replaced by mux-D scan flops, none with an asynchronous reset. The clock gates, instantiated only through ``mud_clock_gate``, are forced open by ``scan_en``. There are eight chains. Chain i enters at ``scan_in[i]``, passes chain i of each partition from ``u_solver0`` to ``u_solver3``, then the top's segment i, and leaves at ``scan_out[i]``. The partitions' scan ports are therefore joined exactly as in the RTL, and only the top's own ports are rewired by stitching. The top's flops are cut into eight vertical strips of equal count, west to east, and segment i crosses strip i in rows from the south edge of the band to the north edge, where the scan pins lie. Mode ``shift`` clocks the chains at 100 MHz.
+All flops are replaced by mux-D scan flops, none with an asynchronous reset. The clock gates, instantiated only through ``mud_clock_gate``, are forced open by ``scan_en``. There are eight chains. Chain i enters at ``scan_in[i]``, passes chain i of each partition from ``u_solver0`` to ``u_solver3``, then the top's segment i, and leaves at ``scan_out[i]``. The partitions' scan ports are therefore joined exactly as in the RTL, and only the top's own ports are rewired by stitching. The chains are stitched twice at each level. After the first global placement they follow location alone, so that the placer sees their nets. Once the clock tree is built they are stitched again by clock leaf, because a scan connection between flops of one leaf net meets hold at zero skew, while one between leaves meets it only as far as the tree balances them. Each leaf net is kept whole and sorted by its centroid from west to east, and the sorted flops are cut into eight strips of equal count, so that only the leaves at a strip's edge are split between two chains. In a partition a chain runs south through the leaves of the west half of its strip and north through those of the east half, so that both ends lie near the north edge. At the top segment i crosses strip i from the south edge of the band to the north edge, where the scan pins lie. Within a leaf the flops are taken row by row, every other row reversed. The chain lengths of a level differ by one flop at most. Mode ``shift`` clocks the chains at 100 MHz.
 
 Power grid
 ----------
