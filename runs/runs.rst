@@ -259,3 +259,179 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 27,084
      - 76.0% (partitions as macros)
      - :doc:`release`
+   * - 23
+     - flat, both levels
+     - timing correlation of release 1.0: each level's worst end points of run 20, timed again in a level session and flat
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`correlation`
+   * - 24
+     - both
+     - trial: chains by clock leaf after the tree, to the ECO round
+     - +26.0, +77.5 (flow)
+     - 0
+     - +13.7, +11.7 (flow)
+     - 0
+     - 0
+     - 10,560 hold buffers flat
+     - 2.30% hold
+     - :doc:`hold_recovery`
+   * - 25
+     - both
+     - trial: hold margins from the measured stage distances, 99th percentile after the tree
+     - +28.3, +73.2 (flow)
+     - 0
+     - +13.5, +12.4 (flow)
+     - 0
+     - 0
+     - 10,468 hold buffers flat
+     - 2.31% hold
+     - :doc:`hold_recovery`
+   * - 26
+     - both
+     - trial: 90th percentile after the tree
+     - +25.3, +83.1 (flow)
+     - 0
+     - +15.2, +10.2 (flow)
+     - 0
+     - 0
+     - 10,147 hold buffers flat
+     - 2.23% hold
+     - :doc:`hold_recovery`
+   * - 27
+     - both
+     - trial: memories clocked 40 ps ahead at both levels
+     - +31.4, +78.9 (flow)
+     - 0
+     - +6.9, +14.4 (flow)
+     - 0
+     - 0
+     - 9,428 hold buffers flat
+     - 2.00% hold
+     - :doc:`hold_recovery`
+   * - 28
+     - both
+     - partition views on sign-off's extraction, top memories on the mean: the top's ECO round inserts 970 delay cells
+     - +31.4, +51.2 (flow)
+     - 0
+     - +6.9, +17.7 (flow)
+     - 0
+     - 0
+     - 11,409 hold buffers flat, over the goal
+     - 2.37% hold
+     - :doc:`hold_recovery`
+   * - 29
+     - both
+     - delay cells barred from setup repair, ECO to its floor
+     - +24.4, +44.3 (flow)
+     - 0
+     - +17.4, +14.1 (flow)
+     - 0
+     - 0
+     - 9,720 hold buffers flat
+     - 2.07% hold
+     - :doc:`hold_recovery`
+   * - 30
+     - ``mud_solver``
+     - trial: the router's hold repair of misses only
+     - +21.8 (flow)
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 0
+     - 1,048 hold buffers
+     - 1.22% hold
+     - :doc:`hold_recovery`
+   * - 31
+     - both
+     - flow of release 1.1's partition and a first top, to GDS
+     - +26.3, +94.7 (flow)
+     - 0
+     - +5.1, +9.1 (flow)
+     - 0
+     - 0
+     - 3,705 hold buffers flat
+     - 0.82% hold
+     - :doc:`hold_recovery`
+   * - 32
+     - ``mud_solver``
+     - whole sign-off of the partition of run 31: SIGNOFF PASS
+     - +36.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 31,834
+     - 52.7%
+     - :doc:`hold_recovery`
+   * - 33
+     - ``mud_top``
+     - whole sign-off of the top of run 31: SIGNOFF FAIL on ``levels``, as a partition run with ``--only`` under ``build/signoff`` was taken as the partition's own, and on ``record`` for the changed figures; every other check passed
+     - +121.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 27,084
+     - 
+     - :doc:`hold_recovery`
+   * - 34
+     - flat, both levels
+     - own checks on runs 32 and 33: all PASS but the correlation, with seven differences without a cause (then traced to the router's joint-input correction); flat skew 98.6 ps at SS
+     - +31.8
+     - 0
+     - +3.8 (FF), +29.1 (SS)
+     - 
+     - 
+     - 3,705 hold buffers flat
+     - 0.82% hold
+     - :doc:`correlation`
+   * - 35
+     - ``mud_top``
+     - flow of release 1.1's top, memory clock chains within reach, to GDS
+     - +99.2 (flow)
+     - 0
+     - +9.4 (flow)
+     - 0
+     - 0
+     - 3,661 hold buffers flat
+     - 0.81% hold
+     - :doc:`hold_recovery`
+   * - 36
+     - ``mud_solver``
+     - whole sign-off of the partition of run 31 with ``--record``: SIGNOFF PASS, figures written to ``runs/signoff.csv``
+     - +36.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 31,834
+     - 5,468.5 cell area, 52.7%
+     - :doc:`hold_recovery`
+   * - 37
+     - ``mud_top``
+     - whole sign-off of the top of run 35 with ``--record``: SIGNOFF PASS, figures written to ``runs/signoff.csv``
+     - +111.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 27,084
+     - 7,336.0 cell area, partitions as macros
+     - :doc:`hold_recovery`
+   * - 38
+     - flat, both levels
+     - own checks on runs 36 and 37, all PASS once the correlation causes named four more joint-input end points
+     - +31.8
+     - 0
+     - +4.4 (FF), +27.4 (SS)
+     - 
+     - 
+     - 3,661 hold buffers flat
+     - 0.81% hold
+     - :doc:`correlation`
