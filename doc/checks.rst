@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer area and SLVT share of the flat design, the static drop of both levels together, and the floorplan. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
+Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, and the correlation of each level's sign-off timing with the flat design. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Sign-off judges each level on its own. The targets that it does not measure are 
    * - ``check-cells``
      - ``scripts/cell_mix.py``
      - the netlists of both levels
-     - hold buffers at most 10% of the standard-cell area, SLVT at most 28% of the cells
+     - hold buffers at most 10% of the standard-cell area, SLVT at most 28% of the cells, and release 1.1's goals of at most 11,109 hold buffers and 2.5% of the area
    * - ``check-ir``
      - ``scripts/ir_split.py``
      - ``report.json`` of both sign-off runs
@@ -42,6 +42,10 @@ Sign-off judges each level on its own. The targets that it does not measure are 
      - ``scripts/check_floorplan.tcl``, once for each level
      - the DEF of each level
      - the floorplan and scan targets below
+   * - ``check-correlation``
+     - ``scripts/correlate.tcl`` for each level, mode and corner and flat, then ``scripts/correlate.py``
+     - both sign-off runs, the flat check's reports, ``runs/correlation_causes.tsv``
+     - every listed end point timed in both contexts, and every difference over 2 ps from sign-off explained by a row of the causes
 
 ``make -k checks`` runs them all and goes on past a failed one. The rules are in ``scripts/checks.mk`` and the simulator and router command lines in ``tools/checks.mk``.
 
@@ -71,12 +75,17 @@ A slack whose path starts or ends at a memory rests on that memory's typical-onl
 
 Insertion is the latest arrival of the clock at any flop's or memory's clock pin, from ``clk``, with the late derate. Skew is the spread of those arrivals over both levels, from the earliest to the latest. Until both levels have a tree (the ``clk`` port then drives at most 64 pins), clocks are ideal, and the insertion and skew items fail as not measured.
 
-The port delays of the top's SDC count from the mean clock arrival that sign-off's helper finds. In the flat design that mean is taken over the registers of both levels. Sign-off of the top alone takes the top's registers only, which is the mean that the integration notes give the chip team, so the slack of a port path in the flat run differs from the top's own run by about the difference of the two means.
+The port delays of the top's SDC count from the register nearest the mean clock arrival. Sign-off of the top takes the mean over the top's own registers, which is the mean that the integration notes give the chip team. The flat check takes the same mean, over the top's registers and not the partitions', and reads the parasitics before the constraints so that the register is chosen on extracted wires. It may still pick another register nearest the same mean than sign-off, which moves a port path by under 1 ps.
 
 Cell mix
 --------
 
 The standard cells of the top and four times those of the partition are counted, without memories, taps, fill and decap. A hold buffer is an instance that hold repair named ``holdN``, or any ``HB`` delay cell. Cell areas are taken from the kit's LEF. SLVT cells are those of the ``_SL`` flavour.
+
+Timing correlation
+------------------
+
+``scripts/correlate.py lists`` takes each level's 20 worst setup end points at SS and 20 worst hold end points at SS and FF in both modes from sign-off's ``sta.tsv``, with the three worst at the memories and the flat check's ten worst. ``scripts/correlate.tcl`` times them again in a session of the level, read as sign-off reads it with sign-off's reference register for the port budgets, and in the flat design, read as the flat check reads it, and writes each end point's slack, clock arrivals, data delay, reconvergence credit and derates. ``scripts/correlate.py table`` joins them with sign-off's slack and fails on a missing end point, an unparsed line, or a difference over 2 ps that no row of ``runs/correlation_causes.tsv`` explains. Each row of that file names its cause, whether it lies with a timer or with the context, and the end points it covers.
 
 IR split
 --------
@@ -193,6 +202,15 @@ Each check was run once on a damaged input, and failed.
    * - hand-off views
      - a build folder without ``final.odb``, and the partition's views missing at the top
      - exit 1 on the missing database and on the missing timing views, no view written
+   * - cell mix
+     - the netlists of release 1.0
+     - ``FAIL hold_cells_goal 22218 hold buffers flat (at most 11109)``, ``FAIL hold_area_goal 4.59%``
+   * - correlation
+     - a results file cut short, one corner's results left out, and no causes file
+     - ``CORRELATE FAIL`` with ``is cut short``, ``56 endpoints missing from the results`` and ``57 differences above 2.0 ps have no cause``
+   * - correlation
+     - release 1.1's first top (run 34), before the causes named its full-adder chains
+     - ``FAIL correlate 7 differences above 2.0 ps have no cause``
    * - sign-off summary
      - an OPEN verdict, a report older than the run, an empty exit status and a failed own check
      - ``FAIL`` for each, exit 1
