@@ -184,8 +184,14 @@ $(HANDOFF)/mud_solver.lef: build/mud_solver/mud_solver.lef
 $(HANDOFF)/mud_solver_%.lib: build/mud_solver/mud_solver_%.lib
 	$(copy_view)
 
-$(foreach corner,$(CORNERS),$(HANDOFF)/%_$(corner).spef): build/%/extracted.spef
-	$(copy_view)
+# one rule for each corner, as a pattern rule with several targets would
+# be taken to write them all at once
+define spef_view
+$(HANDOFF)/%_$(1).spef: build/%/extracted.spef
+	$$(copy_view)
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call spef_view,$(corner))))
 
 # the top's abstract, with the monitor keep-out left open
 $(HANDOFF_WORK)/mud_top.lef.sha: build/mud_top/final.odb $(SOLVER_VIEWS) FORCE
