@@ -3,14 +3,14 @@ Integration notes
 
 Jungfrau-MUD is one of four detectors in the baseband SoC, one for each 50 MHz carrier. Each detector sits between the combiner, which abuts its west edge and drives the Gram and MF streams, and the soft demapper, which lies across the die from its east edge and takes the egress stream. The detector is delivered as the hardened top ``mud_top`` with four placed copies of ``mud_solver``, on a die of 545.508 x 303.21 um. Ports, formats and behaviour are specified in *Interface and behaviour*, and the floorplan and budgets are derived in *Architecture and floorplan*.
 
-The figures in these notes are those of the final layouts. They come from the whole sign-off run of ``mud_solver`` (run 17, SIGNOFF PASS), the whole sign-off run of ``mud_top`` (run 18) and the flat run on the files of runs 17 and 18, which times both levels together with the parasitics that sign-off extracted. The runs are numbered as in *Runs*. All checks of the design passed in run 18, whose verdict was SIGNOFF FAIL only because two open items, for DRC and for the run record, were still listed although nothing failed under them any more. The release build from a clean checkout (runs 20 to 22) gave the same layouts, file for file, and SIGNOFF PASS at both levels, so every figure here is also that of release 1.0. A figure that rests on the abstract SRAM models, on the power taken for them or on their typical-only timing view is marked as an estimate.
+The figures in these notes are those of the final layouts of release 1.1. They come from the whole sign-off run of ``mud_solver`` (run 36) and of ``mud_top`` (run 37), both SIGNOFF PASS, and from the own checks on the files of these two runs (run 38). Among those checks is the flat run, which times both levels together with the parasitics that sign-off extracted. The runs are numbered as in *Runs*. Release 1.1 keeps the floorplan, pins, RTL and constraints of release 1.0. Its layouts have new clock trees, scan chains stitched by clock leaf once the tree is built and far fewer hold buffers, and the partition's timing views are written from the same extraction as sign-off's. The release build from a clean checkout (runs 39 to 41) gave the same GDS at both levels, file for file, so every figure here is also that of release 1.1. A figure that rests on the abstract SRAM models, on the power taken for them or on their typical-only timing view is marked as an estimate.
 
 Outline and pins
 ----------------
 
 The four partitions stand in a row along the south edge, and the top's own logic lies in the band above them, from y = 220.86 to 302.13 um, with the reorder macros in a column at the east end. Every pin lies on the die edge. The pin shapes and their exact positions are those of ``mud_top.lef``.
 
-.. list-table:: Signal pins of ``mud_top``, as built in the layout of run 18
+.. list-table:: Signal pins of ``mud_top``, as built in the layout of run 37
    :header-rows: 1
 
    * - interface
@@ -58,7 +58,7 @@ Monitor keep-out
 
 The chip's process and thermal monitor gets a 25 x 25 um keep-out in the band.
 
-.. list-table:: Keep-out, as built in the layout of run 18
+.. list-table:: Keep-out, as built in the layout of run 37
    :header-rows: 1
 
    * - item
@@ -80,21 +80,21 @@ Clock
 
 The port budgets count from the mean clock arrival at the detector's registers, taken at each corner on its own. That reference is the mean over the top's own registers, as sign-off of ``mud_top`` measures it with the ``clk`` pin driven by a BUFx4, and the top's port registers are placed near it. The combiner's launching registers and the demapper's capturing registers must be clocked at the same arrival, counted from the same edge of the chip's clock at the detector's ``clk`` pin.
 
-.. list-table:: Mean clock arrival at the top's registers, from the ``clk`` pin, run 18
+.. list-table:: Mean clock arrival at the top's registers, from the ``clk`` pin, run 37
    :header-rows: 1
 
    * - corner
      - mean arrival (ps)
      - farthest port register from the mean (ps)
    * - SS (0.63 V, 100 C)
-     - 384.1
-     - 20.6
+     - 377.7
+     - 20.7
    * - TT
-     - 283.1
-     - 16.7
+     - 279.8
+     - 11.9
    * - FF
-     - 226.8
-     - 14.4
+     - 225.1
+     - 9.0
 
 Sign-off holds the port registers of each level within 5% of the period (50.9 ps) of that level's mean. The partition budgets count that much, and also up to 100 ps of skew between a band register and the partition that it feeds. The measured figures lie well inside both.
 
@@ -107,38 +107,62 @@ Sign-off holds the port registers of each level within 5% of the period (50.9 ps
      - run
    * - port registers of the top, from its mean, worst corner
      - 50.9
-     - 20.6
-     - 18
+     - 20.7
+     - 37
    * - skew among the registers of the top
      -
-     - 33.3
-     - 18
+     - 35.0
+     - 37
    * - port registers of the partition, from its mean, worst corner
      - 50.9
-     - 21.7
-     - 17
+     - 18.5
+     - 36
    * - skew among the registers of the partition
      -
-     - 30.3
-     - 17
+     - 27.3
+     - 36
    * - insertion, latest flop or memory clock pin of both levels, SS
      - at most 600
-     - 437.3
-     - flat run on the files of runs 17 and 18
+     - 431.1 (estimate), 425.3 at a flop
+     - 38
    * - insertion, latest flop or memory clock pin of both levels, FF
      - at most 600
-     - 280.6
-     - flat run on the files of runs 17 and 18
+     - 270.0
+     - 38
    * - skew over both levels, flops and memory clock pins, SS
      - at most 100
-     - 84.2 (estimate), 69.2 over flops alone
-     - flat run on the files of runs 17 and 18
+     - 73.7 (estimate), 47.2 over flops alone
+     - 38
    * - skew over both levels, flops and memory clock pins, FF
      - at most 100
-     - 65.8 (estimate), 59.4 over flops alone
-     - flat run on the files of runs 17 and 18
+     - 52.8 (estimate), 40.6 over flops alone
+     - 38
 
-The latest arrival lies at a flop at both corners, so the insertion figures rest on no SRAM model. The earliest arrival lies at the clock pin of a Gram macro in ``u_solver1`` at both corners, so the skew over all clock pins is an estimate, and the skew over flops alone is given beside it. The flat run also meets setup and hold at both corners in both modes, with a worst setup slack of 30.5 ps at SS and a worst hold slack of 9.7 ps at FF.
+At SS the latest arrival lies at the clock pin of the upper reorder macro (``u_reorder.u_rob_bank0``), so the insertion at SS is an estimate. The latest flop at SS is ``u_egress.out_first``. At FF the latest arrival lies at a flop of ``u_solver0`` (``u_ports.res_data[212]``), so that figure rests on no SRAM model. The memories of each partition are clocked ahead of its registers to give their inputs more hold margin, and the earliest arrival lies at the clock pin of a Gram macro in ``u_solver1`` at both corners. The skew over all clock pins is therefore an estimate, and the skew over flops alone is given beside it. The flat run also meets setup and hold at both corners in both modes, with a worst setup slack of 31.8 ps at SS and a worst hold slack of 4.4 ps at FF, the latter on the input ``in_mf_data[242]``.
+
+Hold
+----
+
+Hold is repaired at each level with delay cells, which the cell mix check counts as hold buffers. Because the scan chains are stitched by clock leaf once the tree is built (see Scan), most scan connections join two flops of one leaf net and need no delay cell. The layouts of runs 36 and 37 hold 3,661 hold buffers flat, 0.81% of the standard-cell area, against 22,218 and 4.59% in release 1.0.
+
+.. list-table:: Hold buffers, cell mix check of run 38, and of run 19 for release 1.0
+   :header-rows: 1
+
+   * - level
+     - release 1.1
+     - release 1.0
+   * - ``mud_solver``, each instance
+     - 793
+     - 2,729
+   * - ``mud_top``, its own logic
+     - 489
+     - 11,302
+   * - detector, flat
+     - 3,661
+     - 22,218
+   * - share of the standard-cell area, flat
+     - 0.81%
+     - 4.59%
 
 Port budgets
 ------------
@@ -179,7 +203,7 @@ Every budget below counts from the mean arrival of the Clock section, at each co
      - 0
      - BUFx4, 4 fF
 
-A maximum is the part of the period that the outside logic and wire may take. For an input, a minimum of 0 means that the outside may change the data as early as the mean clock arrival and the detector still holds it. For an output, it means that the outside may ask for no hold time beyond that arrival. In mode ``shift`` every port gets 40% of the 10 ns period (4000 ps). Every stream port is registered directly inside the detector, with no logic between the pin and the flop. All port paths meet these budgets in run 18, at all three corners and in both modes.
+A maximum is the part of the period that the outside logic and wire may take. For an input, a minimum of 0 means that the outside may change the data as early as the mean clock arrival and the detector still holds it. For an output, it means that the outside may ask for no hold time beyond that arrival. In mode ``shift`` every port gets 40% of the 10 ns period (4000 ps). Every stream port is registered directly inside the detector, with no logic between the pin and the flop. All port paths meet these budgets in run 37, at all three corners and in both modes.
 
 Partition port budgets
 ----------------------
@@ -234,7 +258,7 @@ Each side of a port path is costed at the slow corner with the derates of sign-o
      - 268 + 491 / 2, about 514, set to 508.63
      - 251 and 241
 
-The trunk skew is counted at its limit, so an instance whose trunk arrives later than the others only moves within that allowance, and the budgets are the same for ``u_solver0`` to ``u_solver3``. In the flat run on the files of runs 17 and 18 the mean arrivals at the four partitions' flops lie within 29.8 ps of each other at SS and 25.9 ps at FF, ``u_solver1`` being the earliest, and no flop of the top is more than 55.7 ps at SS from the mean of any partition. The derivation assumes that an input reaches only the data pins of its port registers, with no clock gate enabled straight from a port.
+The trunk skew is counted at its limit, so an instance whose trunk arrives later than the others only moves within that allowance, and the budgets are the same for ``u_solver0`` to ``u_solver3``. In the flat run of run 38 the mean arrivals at the four partitions' flops lie within 10.8 ps of each other at SS and 12.0 ps at FF, ``u_solver1`` being the earliest, and no flop of the top is more than 36.1 ps at SS from the mean of any partition. The derivation assumes that an input reaches only the data pins of its port registers, with no clock gate enabled straight from a port.
 
 Reset
 -----
@@ -290,9 +314,9 @@ The flags are synchronous to ``clk``. The chip can collect the sticky flags in a
 Scan
 ----
 
-``scan_en`` selects shift for every scan flop and is also the test enable of every clock gate. There are eight chains. Chain i enters at ``scan_in[i]``, passes chain i of ``u_solver0``, ``u_solver1``, ``u_solver2`` and ``u_solver3`` in that order, then segment i of the top, and leaves at ``scan_out[i]``. All flops of both levels are on the chains. Mode ``shift`` clocks the chains at 100 MHz, so the longest chain, 4,096 flops, loads in 40.96 us. Capture runs at the functional clock with ``scan_en`` low, which mode ``func`` times.
+``scan_en`` selects shift for every scan flop and is also the test enable of every clock gate. There are eight chains. Chain i enters at ``scan_in[i]``, passes chain i of ``u_solver0``, ``u_solver1``, ``u_solver2`` and ``u_solver3`` in that order, then segment i of the top, and leaves at ``scan_out[i]``. All flops of both levels are on the chains. At each level the chains are stitched by clock leaf once the clock tree is built, so that most scan connections join two flops of one leaf net. The order of the flops along a chain is therefore that of the layout's netlist and not that of the RTL. The chains of each level are balanced to within one flop. Mode ``shift`` clocks the chains at 100 MHz, so the longest chain, 4,096 flops, loads in 40.96 us. Capture runs at the functional clock with ``scan_en`` low, which mode ``func`` times.
 
-.. list-table:: Chains, counted on the netlists of the layouts of runs 17 and 18
+.. list-table:: Chains, counted by the checks of run 38 on the layouts of runs 36 and 37
    :header-rows: 1
 
    * - chain
@@ -346,14 +370,14 @@ Scan
      - 32,741
      -
 
-Where the table says so, a chain delivers the complement of its input at ``scan_out[i]``, because the number of inverting stages along it is odd.
+Where the table says so, a chain delivers the complement of its input at ``scan_out[i]``, because the number of inverting stages along it is odd. The scan shift check of run 38 passed 128 bits through each of the eight chains of the flat netlist and read all of them back.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` enter on M9 straps, which are the detector's supply pins. Each strap is 1.6 um wide and runs the full core height, from y = 1.071 to 302.139 um. The straps of each net are 40 um apart, matching the bump pitch, and the two nets alternate 20 um apart.
 
-.. list-table:: M9 supply pins, as built in the layout of run 18
+.. list-table:: M9 supply pins, as built in the layout of run 37
    :header-rows: 1
 
    * - net
@@ -406,17 +430,17 @@ A partition has its supply in the M1 and M2 rails and in straps on M5 and M6, an
      - 1%
      - 0.434% (3.04 mV)
      - 0.431% (3.02 mV)
-     - 17
+     - 36
    * - ``mud_top``, from its M9 supply pins
      - 2%
      - 1.029% (7.20 mV)
      - 0.697% (4.88 mV)
-     - 18
+     - 37
    * - both levels together
      - 3%
-     - 1.463%
+     - 1.462%
      - 1.128%
-     - split check on the reports of runs 17 and 18
+     - 38, IR split check
 
 Each drop is static, as a share of the 0.7 V supply, and is computed with an ideal supply on all supply pins of its level, at the power of the workload below. The drop in the chip's grid and bumps above the M9 straps is not included, so the chip must feed every strap of both nets. The figures are estimates, because the macros' share of the power is.
 
@@ -433,17 +457,65 @@ Power is that of the sustained workload of the testbench, at TT in mode ``func``
      - of which macros (mW)
      - run
    * - ``mud_solver``, each instance
-     - 51.97
+     - 51.95
      - 41.01
-     - 17
+     - 36
    * - ``mud_top``, its own logic and the two reorder macros
-     - 30.20
+     - 30.14
      - 25.55
-     - 18
+     - 37
    * - detector, the top with four partitions
-     - 238.10
+     - 237.93
      - 189.59
-     - 18
+     - 37
+
+The instance power of runs 36 and 37 is broken down below by kind of cell. The clock network holds the clock gates, the tree buffers and the memories' clock chains, and the hold cells are the delay cells of hold repair. The hold cells draw 0.142 mW against 0.501 mW in release 1.0, while the registers draw 0.282 mW more, so the detector's total falls only from 238.10 to 237.93 mW. The memories take about 80% of it in both releases.
+
+.. list-table:: Workload power by kind of cell (estimate), runs 36 and 37, and run 20 for release 1.0
+   :header-rows: 1
+
+   * - kind
+     - ``mud_top``, own (mW)
+     - ``mud_solver``, each (mW)
+     - detector (mW)
+     - share of the detector
+     - detector, release 1.0 (mW)
+   * - clock network
+     - 1.575
+     - 1.801
+     - 8.779
+     - 3.7%
+     - 8.883
+   * - registers
+     - 2.241
+     - 4.651
+     - 20.845
+     - 8.8%
+     - 20.563
+   * - combinational
+     - 0.753
+     - 4.455
+     - 18.571
+     - 7.8%
+     - 18.561
+   * - hold cells
+     - 0.012
+     - 0.033
+     - 0.142
+     - 0.1%
+     - 0.501
+   * - memories
+     - 25.555
+     - 41.009
+     - 189.593
+     - 79.7%
+     - 189.592
+   * - total
+     - 30.136
+     - 51.949
+     - 237.930
+     - 100%
+     - 238.100
 
 Estimates
 ---------
@@ -469,7 +541,7 @@ Hand-off views
    * - ``mud_top.v``
      - routed netlist without tap and fill cells, the partitions as instances of ``mud_solver``, for gate-level simulation and equivalence checks at the chip
    * - ``mud_top_slow.spef``, ``mud_top_typical.spef``, ``mud_top_fast.spef``
-     - parasitics of the detector's own routing, with couplings. The kit has one extraction model, so the three files agree but for rounding.
+     - parasitics of the detector's own routing, with couplings. The kit has one extraction model, so the three files are copies of one extraction.
    * - ``mud_top.func.sdc``, ``mud_top.shift.sdc``
      - constraints of the two modes, with the clock propagated. The port budgets count from the register clock pin that lies nearest the mean clock arrival at all three corners, which the file names. Sign-off takes the mean of each corner on its own, so a port slack timed with these files can differ from sign-off's by a picosecond or two.
    * - ``mud_solver.gds``, ``.lef``, ``.v``, ``_slow.lib`` to ``_fast.lib``, ``_slow.spef`` to ``_fast.spef``, ``.func.sdc``, ``.shift.sdc``

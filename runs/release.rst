@@ -1,10 +1,89 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 74e825c. It was cloned into an empty folder with an empty build folder, and ``make signoff`` was run once (run 39). The partition and the top were then each run through ``signoff run --release`` in the same checkout (runs 40 and 41).
+
+``make signoff`` synthesized both levels, took them through the flow to GDS, ran sign-off on ``mud_solver`` and then on ``mud_top``, and then every own check, the timing correlation included. It took 41 minutes on 8 threads for the flow and exited 0::
+
+   SIGNOFF PASS mud_solver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   summary  mud_solver  PASS  SIGNOFF PASS, exit 0
+   summary  mud_top     PASS  SIGNOFF PASS, exit 0
+   summary  checks      PASS  every check passed
+   summary  signed off
+
+Both levels noted that nothing fails under their pending rows for the output budgets, which start with 'tool:' (see :doc:`correlation`). The GDS of both levels came out identical to the working build's of runs 31 and 35 (SHA-256 1f8222e286ab for ``mud_solver``, 3877d6b823ac for ``mud_top``), and so did every figure of runs 36 to 38. The own checks' lines::
+
+   func.SS: PASS  setup/func/SS  31.8 ps, u_solver1/u_update.p_word[2] to u_solver1/u_update.u_scale_p.product[0][26]
+   func.SS: PASS  hold/func/SS  27.4 ps, in_gram_data[89] to u_gram_ingress.g_entry[2].value[89]
+   func.FF: PASS  hold/func/FF  4.4 ps, in_mf_data[242] to u_mf_ingress.g_entry[2].value[242]
+   func.SS: PASS  insertion/func/SS  431.1 ps at u_reorder.u_rob_bank0.u_macro/clk, at most 600, over 32763 clock pins
+   func.SS: PASS  skew/func/SS  73.7 ps, from 357.4 at u_solver1/u_loader.u_gram_bank0.u_macro/clk to 431.1, at most 100
+   func.FF: PASS  skew/func/FF  52.8 ps, from 217.3 at u_solver1/u_loader.u_gram_bank0.u_macro/clk to 270.0, at most 100
+   cells: PASS  hold_area  0.81% flat (at most 10%), 3661 hold buffers of 235.3 um2 in 29209.8 um2 of standard cells
+   cells: PASS  slvt  0.67% flat (at most 28%), 1296 of 193363 cells
+   cells: PASS  hold_cells_goal  3661 hold buffers flat (at most 11109)
+   cells: PASS  hold_area_goal  0.81% of the standard-cell area flat (at most 2.5%)
+   ir: PASS  total/VDD  1.462% partition and top together (at most 3%)
+   ir: PASS  total/VSS  1.128% partition and top together (at most 3%)
+   scan: SCAN PASS
+   reset_rtl: RESET-X PASS    reset_synth: RESET-X PASS    reset_gates: RESET-X PASS
+   floorplan.mud_solver: FLOORPLAN PASS    floorplan.mud_top: FLOORPLAN PASS
+   table: CORRELATE PASS
+
+Skew at SS, insertion at SS and every figure of a path or clock pin at an SRAM rest on the abstract memory models and are estimates, as are power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mud_solver``
+     - ``mud_top``
+   * - setup slack, SS (ps)
+     - +36.4
+     - +111.9
+   * - hold slack, FF (ps)
+     - +3.8
+     - +4.8
+   * - static IR drop, VDD
+     - 0.43%
+     - 1.03%
+   * - power at the workload (mW)
+     - 51.95
+     - 237.93, four partitions included
+   * - utilization
+     - 52.3%
+     - 75.6% (partitions as macros)
+   * - DRC beyond a stock block's, router violations
+     - 0, 0
+     - 0, 0
+   * - lines and branches covered
+     - 100%, 99.3%
+     - 100%, 99.6%
+   * - mutants caught, all and control
+     - 90%, 95%
+     - 93%, 95%
+
+In the same checkout, after run 39, each level was run with the release bars, under which no item may be open (``signoff run signoff/mud_solver.toml --release``, and ``signoff run signoff/mud_top.toml --release`` a minute later). The partition's release run wrote its report outside ``build/signoff``, so that the top's ``levels`` check took run 39's partition run. ``lock`` compared the locked limits, bench and cases in both::
+
+   SIGNOFF PASS mud_solver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both noted that nothing fails under their 'tool:' rows, which stay listed, since the fault lies with sign-off's timing of output budgets. The top's ``record`` check held all 18 figures within the bounds of ``runs/signoff.csv``.
+
+``make handoff`` in the same checkout then wrote 18 views in 45 seconds. The rule that copies the SPEF views named the three corners as targets of one pattern rule, which make reads as one recipe writing all three, so only the slow SPEF of each level was written. Commit 6860a97 gives each corner a rule of its own. With that Makefile, and nothing else changed, ``make handoff`` in the release checkout wrote all 22 views, and the SPEF of each corner is the one extraction that sign-off also makes. The CI command (``.ci/run``) passed on a clean clone of commit c369cab, whose flow and checks the release commit keeps, in 14 minutes.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 58f7046. It was cloned into an empty folder with an empty build folder, and ``make signoff`` was run once (run 20). The partition and the top were then each run through ``signoff run --release`` in the same checkout (runs 21 and 22).
 
 make signoff (run 20)
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` synthesized both levels, took them through the flow to GDS, ran sign-off on ``mud_solver`` and then on ``mud_top``, and then every own check. It took 46 minutes on 8 threads for the flow, and exited 0::
 
@@ -65,7 +144,7 @@ Skew and every figure of a path or clock pin at an SRAM rest on the abstract mem
      - 93%, 95%
 
 Release runs (runs 21 and 22)
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same checkout, after run 20, each level was run with the release bars, under which no item may be open (``signoff run signoff/mud_solver.toml --release`` and then ``signoff run signoff/mud_top.toml --release``). ``lock`` compared the locked limits in both::
 
@@ -76,4 +155,4 @@ The top's ``levels`` check found the partition's passing run on the same GDS and
 
 ``make handoff`` in the same checkout then wrote the 22 hand-off views of both levels in about a minute, and the CI command (``.ci/run``) passed on a clean clone of the release commit in 608 seconds.
 
-Commits after 58f7046 change only documents and run records.
+Commits after 58f7046 and before the work of release 1.1 change only documents and run records.

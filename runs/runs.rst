@@ -435,3 +435,36 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 3,661 hold buffers flat
      - 0.81% hold
      - :doc:`correlation`
+   * - 39
+     - both
+     - ``make signoff`` from a clean checkout of commit 74e825c: SIGNOFF PASS at both levels, every own check passed, GDS identical to runs 31 and 35
+     - +36.4, +111.9, flat +31.8
+     - 0
+     - +3.8, +4.8, flat +4.4
+     - 0
+     - 0
+     - 31,834 and 27,084
+     - 52.3%
+     - :doc:`release`
+   * - 40
+     - ``mud_solver``
+     - ``signoff run --release`` on the layout of run 39: SIGNOFF PASS
+     - +36.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 31,834
+     - 52.3%
+     - :doc:`release`
+   * - 41
+     - ``mud_top``
+     - ``signoff run --release`` on the layout of run 39: SIGNOFF PASS
+     - +111.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 27,084
+     - 75.6% (partitions as macros)
+     - :doc:`release`
