@@ -432,7 +432,7 @@ Flat hold comes no closer to zero than +9.7 ps. At FF the ten worst are eight sc
      - ``u_result_chain.stage_payload[138]``
      - scan hop, QN to the next SI
 
-The scan hops read the same in the top's own run (+9.6 ps for ``capture[83]``). The two merge paths read +26.6 and +27.7 ps there, and the flat timing gives the full adder's B to SN arc a delay of -3.7 ps, so the lower flat figure is the one to hold against. In mode ``shift`` the merge paths drop out and the partitions' ``p_word[43]`` hops follow at +11.7 ps. At SS the ten worst flat hold endpoints are the top's ``in_gram_data`` ports of the list above, at +17.4 to +19.2 ps. The flat run refers the port budgets to the clock pin of mean arrival over both levels, not over the top alone, which moves the port paths by several picoseconds.
+The scan hops read the same in the top's own run (+9.6 ps for ``capture[83]``). The two merge paths read +26.6 and +27.7 ps there, and the flat timing gives the full adder's B to SN arc a delay of -3.7 ps, so the lower flat figure is the one to hold against. In mode ``shift`` the merge paths drop out and the partitions' ``p_word[43]`` hops follow at +11.7 ps. At SS the ten worst flat hold endpoints are the top's ``in_gram_data`` ports of the list above, at +17.4 to +19.2 ps. The flat run refers the port budgets to the clock pin of mean arrival over both levels, not over the top alone, which moves the port paths by several picoseconds. The correlation of release 1.1 traced both differences: the router's timer, which runs the flat check, gives the full adder's arc a correction for inputs that switch together that sign-off's timer lacks, and the flat check's reference register lay in a partition (see :doc:`correlation`).
 
 Own checks (run 19)
 -------------------
