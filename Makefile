@@ -306,27 +306,29 @@ trial-route: build/mud_top/4_place_detail.odb
 PICTURE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x256,$(PLATFORM)/lef/$(macro).lef)
 
-doc/images/%_placed.png: build/%/4_place_detail.odb
+doc/images/%_placed.png: build/%/4_place_detail.odb flow/picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter mud_top,$*),build/mud_solver/mud_solver.lef)" \
 	PICTURE_DEF=build/$*/4_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
-	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture.log 2>&1
+	PICTURE_SHADE=cells PICTURE_FINE=build/$*/picture_placed_fine.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture_placed.log 2>&1
 
-doc/images/%_routed.png: build/%/final.def
+doc/images/%_routed.png: build/%/final.def flow/picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter mud_top,$*),build/mud_solver/mud_solver.lef)" \
 	PICTURE_DEF=build/$*/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
-	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture.log 2>&1
+	PICTURE_SHADE=wires PICTURE_FINE=build/$*/picture_routed_fine.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture_routed.log 2>&1
 
 # top views: window in um (whole die if empty), um per pixel, layers, net types,
 # clock highlight, labels at x y
 TOP_VIEWS = band reorder clock grid head
-view_band = PICTURE_AREA="132.4 221.5 232.4 301.5" PICTURE_RESOLUTION=0.1 PICTURE_LAYERS="M1 M2 M3 M4" \
-    PICTURE_CLOCK=1 PICTURE_LABELS="182.4 261.5 keep-out"
-view_reorder = PICTURE_AREA="492 126 545.508 303.21" PICTURE_RESOLUTION=0.125 PICTURE_LAYERS="M5 M6 M7 M8 M9" \
-    PICTURE_NETS="Power Ground"
+view_band = PICTURE_AREA="131.9 214.9 231.9 301.4" PICTURE_RESOLUTION=0.1 PICTURE_LAYERS="M1 M2 M3 M4" \
+    PICTURE_CLOCK=1 PICTURE_LABELS="181.9 258.1 keep-out"
+view_reorder = PICTURE_AREA="380 200 543.888 302.4" PICTURE_RESOLUTION=0.2 PICTURE_LAYERS="M1 M2 M3 M4 M5 M6" \
+    PICTURE_NETS="Signal Clock" PICTURE_LABELS="476 259 u_rob_bank0 525 259 u_rob_bank1 451 207 u_solver3"
 view_clock = PICTURE_RESOLUTION=0.3 PICTURE_CLOCK=1 PICTURE_CELLS=build/mud_top/picture_clock_cells.png
 view_grid = PICTURE_RESOLUTION=0.5 PICTURE_LAYERS="M7 M8 M9" PICTURE_NETS="Power Ground"
 view_head = PICTURE_RESOLUTION=0.91 PICTURE_LAYERS="M1 M2 M3 M4" PICTURE_NAMES=0 \
-    PICTURE_LABELS="60 111 u_solver0 187 111 u_solver1 313 111 u_solver2 440 111 u_solver3" \
+    PICTURE_LABELS="62 107 u_solver0 192 107 u_solver1 322 107 u_solver2 452 107 u_solver3" \
     PICTURE_CELLS=build/mud_top/picture_head_cells.png
 
 # Display controls and highlights work only in the GUI, so these views run it
