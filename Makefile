@@ -59,7 +59,7 @@ FLOW_COMMON = flow/common.tcl flow/corners.tcl flow/$(1)/setup.tcl $(LAYOUT_HOOK
 
 define layout_level
 build/$(1)/1_floorplan.sha: build/synth/$(1)/$(1).v $(3) FORCE
-	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/floorplan.tcl flow/scan_swap.tcl $(2) build/synth/$(1)/$(1).v $(3))
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/floorplan.tcl flow/outline.tcl signoff/mud_solver.limits.toml signoff/mud_top.limits.toml flow/scan_swap.tcl $(2) build/synth/$(1)/$(1).v $(3))
 
 build/$(1)/1_floorplan.odb: build/$(1)/1_floorplan.sha
 	rm -f build/$(1)/1_floorplan.log; NETLIST=build/synth/$(1)/$(1).v PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/1_floorplan.log flow/$(1)/floorplan.tcl > /dev/null

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
 
 Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
 
@@ -107,8 +107,8 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
    * - F1
      - The band is 81.3 um high and an upright 256 x 256 macro is 84 um, so the column reaches below the band and the lower reorder macro stands wholly beside ``u_solver3``, outside the north band that the requirements give the top's macros. No outline at 1.8:1 with partitions of about 1:2 fits an upright macro in the band.
      - serious
-     - Kept, and stated in the plan and the README as a departure. Both macros would fit in a band of 86 um only with partitions of about 1:1.6, which departs from another requirement, and turned macros have no pin access (R13).
-     - plan, section Floorplan; top sign-off (placement, routing)
+     - Kept as a departure in release 1.1. Closed in release 1.2: the partition is 1:1.80 at the same die area, which gives a band of 86.4 um, and both macros stand upright in it, facing each other across one channel at the east end (G1 to G4).
+     - floorplan check (band, macros, band cells); top sign-off of release 1.2 (placement, routing)
    * - F2
      - The plan joined the M7 straps to M6 straps over the reorder macros that it never planned. The macros have their supply only on M4 bars under their own blockage, so the lower macro, outside the band's grid, had no planned supply path.
      - serious
@@ -122,8 +122,8 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
    * - F4
      - The stated parts of the width add up to 520.05 um against a 529.0 um core, so the 12 um channel east of ``u_solver3`` could not be checked, and no die size or margins were given.
      - moderate
-     - The plan gives every coordinate of the outline as built. The channel east of ``u_solver3`` is 12.0 um.
-     - floorplan check (channel widths)
+     - The plan gives every coordinate of the outline as built. The channel east of ``u_solver3`` was 12.0 um. In release 1.2 the width left by the partition row is a 30.6 um strip east of ``u_solver3`` under the reorder macros, with no rows.
+     - floorplan check (channel widths, band cells)
    * - F5
      - Below the column a strip about 45 x 131 um is neither band nor partition, and the plan did not say what it holds.
      - moderate
@@ -144,3 +144,23 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - minor
      - The plan gives its coordinates. It is centred in the band, 28 um above the band's south edge.
      - floorplan check (keep-out)
+   * - G1
+     - The 16.2 um channel between the facing reorder macros holds only about 1,024 um\ :sup:`2` of rows once the taps' 2 um halos beside both macros are taken off. The egress entries and reorder state, about 900 um\ :sup:`2` in release 1.1, would fill 89% of it against the top's placement density of 0.65, and at least 250 um\ :sup:`2` would be pushed west across ``u_rob_bank0``.
+     - moderate
+     - The channel is 20.52 um, with 16.5 x 84.2 um (about 1,390 um\ :sup:`2`) of rows. The plan states the row area.
+     - top placement of release 1.2 (cells in the channel, congestion)
+   * - G2
+     - The outline search had no floor on the aspect. With 0.7% more synthesized cells it chose 1:1.73, at 4,600 um\ :sup:`2` 1:1.30, and beyond that it stopped only because the height fell below the width.
+     - minor
+     - The search stops with an error below 1:1.79, the floorplan check's limit. The plan states that the outline holds up to about 4,594 um\ :sup:`2` of synthesized cells.
+     - partition floorplan with a growth of 1.25 (stops with the error); floorplan check (outline)
+   * - G3
+     - The plan and the script counted the taps into the growth of 1.22, which excludes them. With the 77 um\ :sup:`2` of taps the expected utilization is about 52.7%, 0.3 points under the limit, not half a point.
+     - minor
+     - Plan and script corrected, with the expected figure.
+     - floorplan check (utilization and sign-off's utilisation_pct)
+   * - G4
+     - Figures of the changed plan were stale or too strong: the macros' clock pins are 218 and 238 um from ``clk``, a partition has about 68 um between its macro columns, and 30 of the 323 egress pins lie on the tracks of the macro grid's M6 straps over ``u_rob_bank1`` and cannot cross it on M6 alone. Several documents still described the column of release 1.1.
+     - minor
+     - Figures corrected. The egress is allowed a jog or M7 over the macro. The documents describe the outline of release 1.2.
+     - plan, section Floorplan; top routing of release 1.2

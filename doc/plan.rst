@@ -179,18 +179,30 @@ An RE is sent on only if a tag is free, and a Gram packet is taken only if both 
 Floorplan
 ---------
 
-The outline is about 1.8 times as wide as it is tall. The partitions form one row, 10 um apart, at the bottom of the core, all four in R0 with their pins on top. Above them a band runs the full width and contains the top's own cells and the upper reorder macro. The lower reorder macro stands beside the partition row, which departs from the requirements, as explained below. The input streams enter at the west end of the band and the egress leaves at its east end. ``clk``, ``rst_n``, ``scan_*`` and ``stat_*`` are grouped at the middle of the top edge. The chip's process and thermal monitor gets a 25 x 25 um area in the band, centred at one third of the width from the west, with no cells and no wiring on M1 to M4.
+The outline is 1.8 times as wide as it is tall. The partitions form one row, 10 um apart, at the bottom of the core, all four in R0 with their pins on top. Above them a band runs the full width and contains the top's own cells and both reorder macros. The input streams enter at the west end of the band and the egress leaves at its east end. ``clk``, ``rst_n``, ``scan_*`` and ``stat_*`` are grouped at the middle of the top edge. The chip's process and thermal monitor gets a 25 x 25 um area in the band, centred at one third of the width from the west, with no cells and no wiring on M1 to M4.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-Utilization is counted the way sign-off reports it, as the area of standard cells, taps and macros divided by the core area. A partition holds about 4,500 um\ :sup:`2` of cells and 7,477 um\ :sup:`2` of macros (two 1,404 and three 1,556), so 53% needs about 22,600 um\ :sup:`2` of core. The two Gram macros stacked are 168 um high, which puts a floor of about 172 um on the partition height once margins are added.
+Utilization is counted the way sign-off reports it, as the area of standard cells, taps and macros divided by the core area. A partition holds about 4,560 um\ :sup:`2` of synthesized cells and 7,477 um\ :sup:`2` of macros (two 1,404 and three 1,556). Scan, port buffers, timing repair, the clock tree and hold buffers grow the cells to 1.22 times their synthesized area, taps not included, as sign-off counted in the routed partition of release 1.1. The core is sized for 52.5% without taps, which gives 24,842 um\ :sup:`2`. With the 77 um\ :sup:`2` of taps the expected figure is about 52.7%, 0.3 points under the 53% limit. The two Gram macros stacked are 168 um high, which puts a floor of about 172 um on the partition height once margins are added.
 
-The first plan turned the reorder macros (R90 or R270) to lie along the band, 33.25 um high. A trial route of the first top floorplan showed that a turned fakeram has no pin access at all: the kit's only M4 to M5 via is wider than a turned pin and lands in the macro's own M4 blockage, so none of the 523 signal pins of either macro could be reached, in either orientation (see the run record of the reorder macros' pin access). The reorder macros therefore stand upright (R0, pins west) in a column at the east end of the core, 12 um east of ``u_solver3`` and 2.16 um apart, from the top of the band downwards.
+The aspect is the tallest that lets the top hold both reorder macros upright in its band within the die goals of both levels (25,640 um\ :sup:`2` for a partition and 165,410 um\ :sup:`2` for the top). The partition's floorplan script searches for it. It starts at 1:2 and lowers the core height two rows at a time. For each height the core width is rounded up to 20 sites (1.08 um), and the top's outline follows as described below. The first height at which both dies meet their goals is taken. At 1:2 the top would need a die of about 564 x 314 um. The search ends at a core of 117.72 x 211.68 um (1:1.80) and a die of 119.88 x 213.84 um, 25,635 um\ :sup:`2` and 1:1.78. The partition's die goal is the one that binds, since a core one row pair taller needs a die of 25,700 um\ :sup:`2`. The search stops with an error below 1:1.79, where a partition is no longer about 1:2. The margin is small: the outline holds up to about 4,594 um\ :sup:`2` of synthesized cells, and a larger netlist needs a new die goal.
 
-An upright macro is 84 um tall, and the band is 81.3 um, so the column cannot stay inside the band. The upper macro reaches 2.7 um below it and the lower macro stands wholly beside ``u_solver3``. This departs from the requirement that the top's logic and macros take the band along the north. Keeping both macros in a band of 86 um or more would need partitions of about 1:1.6 instead of the required 1:2 at the same area, which departs from another requirement, so the column is kept. The lower macro's registers and hold buffers lie in the 12 um channel that its pins face. The area under the column has no rows and holds no cells. The egress pins leave on M6 over the upper macro, since M4 there is the macros' blockage.
+Reorder macros
+~~~~~~~~~~~~~~
 
-The top's width is then the row of four partitions with three channels, the 12 um gap and the 33.25 um column, and its height is that width divided by 1.8. The partition outline follows from its synthesized cell area, a growth allowance for scan, clock tree and hold repair, and the 53% utilization. The flow derives it in the partition's floorplan script, and the top's floorplan script derives the top from it.
+A turned fakeram has no pin access at all. The kit's only M4 to M5 via is wider than a turned pin and lands in the macro's own M4 blockage, so none of the 523 signal pins of either macro could be reached in a trial route, in either orientation (see the run record of the reorder macros' pin access). Both reorder macros therefore stand upright, 33.25 x 84 um. They stand flush with the band's top edge, counted down to the next M4 track, and 2.16 um or more above the partitions, since a macro pin next to the partition's obstruction left a spacing fault in a trial route. The band must therefore be at least 86.16 um high.
+
+Both macros lie at the east end of the band, where the egress leaves, and face each other across one channel of 20.52 um. ``u_rob_bank1`` stands flush with the core's east edge in R0, with its pins on its west side. ``u_rob_bank0`` stands west of the channel, mirrored (MY), with its pins on its east side. Both banks take the same write data from the result chain and feed one read multiplexer and the egress entries, so all of that lies in the channel between the two pin edges. Only the egress wires cross a macro, over ``u_rob_bank1`` to the east pins, on M6 or, where a pin lies on the track of a macro grid strap, with a jog or on M7. The taps keep 2 um from each macro, so the channel holds 16.5 x 84.2 um (about 1,390 um\ :sup:`2`) of rows. In release 1.1 the egress entries and the reorder state took about 900 um\ :sup:`2`, which the top's placement density of 0.65 spreads over about 1,385 um\ :sup:`2`.
+
+Top outline
+~~~~~~~~~~~
+
+The top's core height is the partition's die height plus the 86.16 um band, rounded up to whole rows, and its width is 1.8 times that, rounded to the site. With the partition above this gives a core of 540.432 x 300.24 um and a die of 543.888 x 302.4 um (164,472 um\ :sup:`2`), and the band is 86.4 um high.
+
+The row of four partitions and three 10.1 um channels is 509.8 um wide, so 30.6 um of the core's width is spare. The row starts at the west edge and the spare width lies at the east end, below the reorder macros. Ingress and the chains enter from the west, and the results travel east to the reorder buffer and the egress. With the spare at the east end, the macros cover as little of the partitions' pin edges as possible. ``u_rob_bank1`` stands mostly over the spare strip and covers none of ``u_solver3``'s pins. ``u_rob_bank0`` covers 33.25 um of ``u_solver3``'s north edge, from 63.5 to 96.7 um along it.
+
+The partitions share one pin plan, with the pins spread over the middle of the north edge from 10.2 to 109.7 um. Under ``u_rob_bank0`` lie 231 of ``u_solver3``'s 692 pins: 164 ``mf_*`` bits, ``clk``, ``rst_n``, the 17 scan pins and 48 ``gram_*`` bits. The macro blocks only M1 to M4, and the pins are on M5. Each is reached by an M5 wire into the 2.38 um strip between the partition and the macro, which holds no supply metal, and from there on M6 through that strip or over the macro to the channel or to the band west of the macro. No such pin lies more than 17 um from the macro's side. The strip under each macro has no rows, so no cell is placed where its pins would be hard to reach. The top has no rows below the band, so the channels between the partitions and the spare strip stay empty.
 
 .. list-table:: Outline as built
    :header-rows: 1
@@ -199,33 +211,37 @@ The top's width is then the row of four partitions with three channels, the 12 u
      - x (um)
      - y (um)
    * - top die
-     - 0 to 545.508
-     - 0 to 303.21
+     - 0 to 543.888
+     - 0 to 302.4
    * - top core
-     - 1.728 to 543.78
-     - 1.08 to 302.13
-   * - ``u_solver0`` to ``u_solver3``, 116.64 x 219.78 each
-     - from 1.728, 128.448, 255.168 and 381.888
-     - 1.08 to 220.86
+     - 1.728 to 542.16
+     - 1.08 to 301.32
+   * - ``u_solver0`` to ``u_solver3``, 119.88 x 213.84 each
+     - from 1.728, 131.712, 261.696 and 391.68
+     - 1.08 to 214.92
    * - channels between partitions
-     - 10.08 wide
-     - 1.08 to 220.86
-   * - channel east of ``u_solver3``
-     - 498.528 to 510.53
-     - 1.08 to 220.86
-   * - reorder column, ``u_rob_bank0`` above ``u_rob_bank1``
-     - 510.53 to 543.78
-     - 218.16 to 302.16 and 132.0 to 216.0
+     - 10.104 wide
+     - 1.08 to 214.92
+   * - spare strip east of ``u_solver3``, no rows
+     - 511.56 to 542.16
+     - 1.08 to 214.92
    * - band
-     - 1.728 to 543.78
-     - 220.86 to 302.13
+     - 1.728 to 542.16
+     - 214.92 to 301.32
+   * - ``u_rob_bank0``, MY, pins east
+     - 455.14 to 488.39
+     - 217.296 to 301.296
+   * - channel between the reorder macros
+     - 488.39 to 508.91
+     - 214.92 to 301.32
+   * - ``u_rob_bank1``, R0, pins west
+     - 508.91 to 542.16
+     - 217.296 to 301.296
    * - monitor keep-out
-     - 169.91 to 194.91
-     - 249.0 to 274.0
+     - 169.372 to 194.372
+     - 245.62 to 270.62
 
-The top's die is 165,403 um\ :sup:`2` and its core 1.80:1. The partition's die is 116.64 x 219.78 um, 25,635 um\ :sup:`2` (1:1.88).
-
-Between the two macro columns a partition has about 55 um of width for its logic. The cells take about 30% of the core outside the macros, which leaves room for scan flops, the clock tree and hold buffers.
+The top's die is 164,472 um\ :sup:`2` and its core 1.80:1. Between its two macro columns a partition has about 68 um of width for its logic. The cells take about 30% of the core outside the macros, which leaves room for scan flops, the clock tree and hold buffers.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -235,7 +251,7 @@ Partition placement
 Band placement
 ~~~~~~~~~~~~~~
 
-The decoder and SINR estimator are placed at the west end, close to the input pins. Both chains cross the band eastwards and drop to each partition's pins from above. The reorder macros stand in their column at the east end. The egress registers lie west of the column in the band, about 35 um from the egress pins, whose wires cross the upper macro on M6.
+The decoder and SINR estimator are placed at the west end, close to the input pins. Both chains cross the band eastwards and drop to each partition's pins from above. The reorder macros stand at the east end. The egress entries lie in the channel between them, 35 to 55 um from the egress pins, whose wires cross ``u_rob_bank1``.
 
 Pins
 ~~~~
@@ -258,7 +274,7 @@ Partition signal pins are on M5 (48 nm pitch) along the north edge, two tracks e
    * - total
      - 692
 
-At 96 nm a pin the partition needs about 66 um of its 109 um north edge.
+Spread evenly at three M5 tracks (144 nm) a pin, they take 99.5 um in the middle of the 119.88 um north edge.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -280,12 +296,12 @@ At 96 nm a pin the partition needs about 66 um of its 109 um north edge.
      - 23
      - M5
 
-The band's west and east edges are each 81.3 um long. With pins on two tracks, M4 (48 nm) holds about 840 pins and M6 (64 nm) about 630 there. The 393 ingress pins (``in_mf_*`` on M4, ``in_gram_*`` on M6) use about a third of that, and the 323 egress pins about half of M6.
+The band's west and east edges are each 86.4 um long. With pins on two tracks, M4 (48 nm) holds about 880 pins and M6 (64 nm) about 660 there. The 393 ingress pins (``in_mf_*`` on M4, ``in_gram_*`` on M6) use about a third of that, and the 323 egress pins about half of M6.
 
 Clock
 -----
 
-The top's tree starts at the ``clk`` pin and reaches its own flops, both reorder macros and the clock pin of every partition. Inside a partition a tree of its own starts at that pin, and the SRAMs are clocked from the same tree as the flops, not from a separate one for macros. ``clk`` enters near x = 273 um on the north edge. The routes to the partitions' clock pins are about 160 um to ``u_solver1`` and ``u_solver2`` and about 280 um to ``u_solver0`` and ``u_solver3``, counting the 81 um through the band, and the trunk is balanced so that all four pins see the same arrival. Because the keep-out admits no buffers and no M1 to M4, the western branch is routed around it. The top's own flops are balanced to the mean arrival inside the partitions, and both reorder macros' clock pins are joined to the register tree once it is built, so that they are clocked with the flops around them. The lower macro's clock pin, about 330 um from ``clk``, is the top tree's longest route.
+The top's tree starts at the ``clk`` pin and reaches its own flops, both reorder macros and the clock pin of every partition. Inside a partition a tree of its own starts at that pin, and the SRAMs are clocked from the same tree as the flops, not from a separate one for macros. ``clk`` enters near x = 272 um on the north edge. The routes to the partitions' clock pins are about 140 um to ``u_solver1``, 165 um to ``u_solver2``, 270 um to ``u_solver0`` and 295 um to ``u_solver3``, counting the 87 um through the band, and the trunk is balanced so that all four pins see the same arrival. ``u_solver3``'s clock pin lies under ``u_rob_bank0`` and is reached over the strip below the macro, about 12 um from the nearest row. Because the keep-out admits no buffers and no M1 to M4, the western branch is routed around it. The top's own flops are balanced to the mean arrival inside the partitions, and both reorder macros' clock pins are joined to the register tree once it is built, so that they are clocked with the flops around them. The reorder macros' clock pins lie at the top of the channel, 218 and 238 um from ``clk``.
 
 .. list-table:: Clock insertion at SS, from the ``clk`` pin
    :header-rows: 1
@@ -353,7 +369,7 @@ A partition uses M1 to M6 for signals. Its supply runs in the M1 and M2 rails an
 
 Each reorder macro has its supply only on M4 bars under its own M1 to M4 blockage, so a macro grid covers it: M5 straps of 0.12 um every 4.32 um joined to the M4 bars, M6 straps of 0.288 um every 8.64 um above them, and the core's M7 straps joined to those M6 straps. About three M7 straps of each net cross each macro.
 
-Supply enters through the M9 straps, which are the pins, at a pitch of 40 um for each net, matching the bumps. They are offset so that one strap of each net crosses the reorder column. A 0.544 um M7 strap has 0.74 ohm/um, so the M7 straps stand 10 um apart and every point of them lies within 3 um of an M8 strap of the same net. M8 and M9 carry no signals, so M8 is made dense, and it spreads the current of each M9 strap across the 40 um between the pins.
+Supply enters through the M9 straps, which are the pins, at a pitch of 40 um for each net, matching the bumps. The reorder macros draw their current through the M7 straps that cross them, about three of each net, and need no M9 strap overhead. A 0.544 um M7 strap has 0.74 ohm/um, so the M7 straps stand 10 um apart and every point of them lies within 3 um of an M8 strap of the same net. M8 and M9 carry no signals, so M8 is made dense, and it spreads the current of each M9 strap across the 40 um between the pins.
 
 The static IR drop limit of 3% of the supply is divided between the levels, because their drops add. A partition is small and is fed along every M6 strap from the mesh above it, so it gets 1%. The top carries the whole current from the bumps through the thin M9 and gets 2%.
 

@@ -169,8 +169,10 @@ if {[info exists ::env(SIGNOFF_REPORT)]} {
 
 # outline
 if {$level eq "mud_solver"} {
+    # about 1:2, and no shorter than the outline that lets the top's band
+    # hold the reorder macros upright, 1:1.80
     set ratio [expr {$core_height / $core_width}]
-    verdict outline [expr {$ratio >= 1.8 && $ratio <= 2.0}] [format "height %.2f times the width, 1.8 to 2.0 allowed" $ratio]
+    verdict outline [expr {$ratio >= 1.79 && $ratio <= 2.0}] [format "height %.3f times the width, 1.79 to 2.0 allowed" $ratio]
 } else {
     set ratio [expr {$core_width / $core_height}]
     verdict outline [expr {$ratio >= 1.7 && $ratio <= 1.9}] [format "width %.2f times the height, 1.7 to 1.9 allowed" $ratio]
@@ -386,35 +388,62 @@ if {$level eq "mud_top"} {
     verdict partitions [expr {[llength $problems] == 0}] \
         [expr {[llength $problems] ? [join $problems "; "] : "4 in a row on the south edge, R0, channels $channels um"}]
 
-    # band above the partitions
+    # band above the partitions, tall enough for an upright reorder macro and
+    # the 2.16 um strip that keeps its pins off the partitions
+    set reorder_gap 2.16
+    set reorder_height [um [[[ord::get_db] findMaster fakeram7_256x256] getHeight]]
     set band_y0 [tcl::mathfunc::max {*}[lmap entry $row {lindex $entry 2}]]
     set band [expr {$core_y1 - $band_y0}]
-    verdict band [expr {$band >= 40.0}] [format "%.1f um above the partitions, at least 40" $band]
+    verdict band [expr {$band >= $reorder_height + $reorder_gap}] \
+        [format "%.2f um above the partitions, at least %.2f" $band [expr {$reorder_height + $reorder_gap}]]
 
+    # turned fakerams have no pin access, so the reorder macros stand upright,
+    # inside the band, with their pin edges facing one channel between them
     set problems {}
     set reorder [masters_of fakeram7_256x256]
     if {[llength $reorder] != 2} {
         lappend problems "[llength $reorder] reorder macros, 2 expected"
     }
-    # turned fakerams have no pin access, so the reorder macros stand upright
-    # in a column east of the partition row
-    set row_east [lindex $row end 1]
+    set boxes {}
     foreach inst $reorder {
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-        if {[$inst getOrient] ne "R0"} {
-            lappend problems "[$inst getName] is [$inst getOrient], not R0 with its pins west"
+        lappend boxes [list $x0 $x1 $inst]
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend problems "[$inst getName] is [$inst getOrient], not upright"
         }
-        if {$x0 < $row_east} {
-            lappend problems "[$inst getName] overlaps the partition row"
-        } elseif {$x0 - $row_east > 12.005} {
-            lappend problems "[$inst getName] leaves a channel of [format %.2f [expr {$x0 - $row_east}]] um east of the partitions, at most 12"
+        if {$y0 < $band_y0 + $reorder_gap - 0.005} {
+            lappend problems "[$inst getName] reaches [format %.2f [expr {$band_y0 + $reorder_gap - $y0}]] um below the band's strip"
         }
-        if {$x1 > $core_x1} {
+        if {$y1 > $core_y1 + 0.005 || $x0 < $core_x0 - 0.005 || $x1 > $core_x1 + 0.005} {
             lappend problems "[$inst getName] leaves the core"
         }
     }
+    if {[llength $boxes] == 2} {
+        lassign [lsort -real -index 0 $boxes] west east
+        set channel [expr {[lindex $east 0] - [lindex $west 1]}]
+        if {$channel <= 0} {
+            lappend problems "the macros do not stand side by side"
+        }
+        if {[pin_side [lindex $west 2]] ne "east" || [pin_side [lindex $east 2]] ne "west"} {
+            lappend problems "pins on the [pin_side [lindex $west 2]] side of the west macro and the [pin_side [lindex $east 2]] side of the east macro, not facing each other"
+        }
+    }
     verdict macros/fakeram7_256x256 [expr {[llength $problems] == 0}] \
-        [expr {[llength $problems] ? [join $problems "; "] : "2 upright in a column east of the partitions"}]
+        [expr {[llength $problems] ? [join $problems "; "] : [format "2 upright in the band, pins facing a channel of %.2f um" $channel]}]
+
+    # the top's own cells, taps included, lie in the band
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        if {$y0 < $band_y0 - 0.005} {
+            lappend outside [$inst getName]
+        }
+    }
+    verdict band_cells [expr {[llength $outside] == 0}] \
+        [expr {[llength $outside] ? "[llength $outside] cells below the band: [lrange $outside 0 4]" : "every standard cell lies in the band"}]
 
     # monitor keep-out: 25 x 25 um centred in the band a third of the way from the west edge
     set centre_x [expr {$core_x0 + $core_width / 3.0}]

@@ -5,20 +5,40 @@ link_design $level
 read_sdc $::env(PNR_SDC)
 
 # core size
-# the standard cells grow by about 20% through scan, port buffers, repair and the clock
-# tree, and sign-off counts them with taps and macros against the core
-set utilization 0.53
-set growth 1.20
-set aspect 1.9
+# sign-off counted 1.22 times the netlist's cell area in the routed partition
+# of release 1.1, taps not included, so the core is sized for that at 52.5%;
+# with the taps that comes to about 52.7%, under the 53% limit
+set utilization 0.525
+set growth 1.22
 lassign [netlist_area] cell_area macro_area
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width / 20) * 20 * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height / 2) * 2 * $row_height}]
-puts "core $core_width x $core_height um for $cell_area um2 of cells and $macro_area um2 of macros"
+puts "core area $core_area um2 for $cell_area um2 of cells and $macro_area um2 of macros"
 
-set margin 1.08
+# aspect
+# the tallest core from 1:2 down whose die meets its own goal and gives a top
+# within the top's goal, with both reorder macros upright in its band; below
+# 1:1.79 the partition is no longer about 1:2, and the search stops
+source flow/outline.tcl
+set margin $partition_margin
+set partition_goal [die_goal mud_solver]
+set top_goal [die_goal mud_top]
+set core_height [expr {floor(sqrt(2.0 * $core_area) / $row_height / 2) * 2 * $row_height}]
+while {1} {
+    set core_width [expr {ceil($core_area / $core_height / $site_width / 20) * 20 * $site_width}]
+    if {$core_height < 1.79 * $core_width} {
+        error "no partition outline of about 1:2 meets the die goals"
+    }
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    lassign [top_outline $die_height] top_width top_height
+    set top_die [expr {($top_width + 2 * $top_margin_x) * ($top_height + 2 * $top_margin_y)}]
+    if {$die_width * $die_height <= $partition_goal && $top_die <= $top_goal} {
+        break
+    }
+    set core_height [expr {$core_height - 2 * $row_height}]
+}
+puts [format "core %.3f x %.3f um, 1:%.3f, top core %.3f x %.3f um" $core_width $core_height [expr {$core_height / $core_width}] $top_width $top_height]
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
