@@ -61,6 +61,16 @@ proc load_clocked_stage {name} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# port budgets count from the register nearest the mean clock arrival, which
+# is chosen when the constraints are read, so a stage reads them again once
+# its own parasitics are in, as sign-off reads them on its extraction
+proc read_clocked_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(PNR_SDC)
+    set_propagated_clock [all_clocks]
+    free_scan_enable
+}
+
 # the constraints hold scan_en low, which leaves its buffer tree and the
 # shift paths out of every repair; the flow frees it, and sign-off holds it
 # in each mode

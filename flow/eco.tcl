@@ -1,5 +1,6 @@
 load_clocked_stage 7_detail_route
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_clocked_constraints
 report_clocked_timing $build/8_eco.before
 
 # a round on the routed database, only where something is left to repair,

@@ -7,6 +7,7 @@ load_clocked_stage 5_cts
 # miss that repair on the global routes cannot close
 global_route -congestion_report_file $build/6_global_route.congestion.rpt
 estimate_parasitics -global_routing
+read_clocked_constraints
 repair_design
 
 # repair on the global routes, in two rounds, because the routes of the
