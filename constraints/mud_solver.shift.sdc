@@ -20,6 +20,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
+# the top times each output pin's transition against the kit's 320 ps,
+# which a port buffer placed at its driver, 155 um from the pin, exceeded
+set_max_transition 320 [all_outputs]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -172,7 +172,7 @@ Both directions leave about half a cycle spare, which is split evenly. Inputs ge
      -
      -
 
-The drivers are ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF, about 50 um of the top's wire. The same figures hold for each instance because the trunk skew is counted at its limit. The wire terms of both tables allow 100 um between a pin and the band register. The pins of ``u_solver3`` that lie under ``u_rob_bank0`` are the farthest from any row of the band, at most 17 um from the macro's side and 87 um below the band's top edge, so their worst route is about 100 um and stays within that term. The budgets were derived again for the 1:1.80 partition and came out unchanged, since the partition's pins and port registers keep their place in its north rows and the trunk skew is still counted at its limit. An instance whose trunk arrives later than the others only moves its budget within that allowance. The top balances its registers in the band to the partitions' mean arrival, so the skew that it reaches in practice is much less than 100 ps.
+The drivers are ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF, about 50 um of the top's wire. Each output's transition is bounded at 320 ps, the kit's limit, because the top checks it at the partition's pin. Without the bound, the partition's placement left the buffers of ``res_tag`` next to their drivers, 155 um from the pins, and the top read 365 ps there. The same figures hold for each instance because the trunk skew is counted at its limit. The wire terms of both tables allow 100 um between a pin and the band register. The pins of ``u_solver3`` that lie under ``u_rob_bank0`` are the farthest from any row of the band, at most 17 um from the macro's side and 87 um below the band's top edge, so their worst route is about 100 um and stays within that term. The budgets were derived again for the 1:1.80 partition and came out unchanged, since the partition's pins and port registers keep their place in its north rows and the trunk skew is still counted at its limit. An instance whose trunk arrives later than the others only moves its budget within that allowance. The top balances its registers in the band to the partitions' mean arrival, so the skew that it reaches in practice is much less than 100 ps.
 
 The derivation assumes that an input port reaches only the data pins of its port registers. A clock gate is clocked at the head of its branch, ahead of the mean by the depth of the tree below it, and its enable has a setup time of about 90 ps at the slow corner. An enable taken from an input port therefore loses that depth from the port's budget, 150 ps or more for a gate in front of a 256-bit register, so such a gate must take its enable from a register.
 
