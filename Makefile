@@ -71,7 +71,7 @@ build/$(1)/2_power.odb: build/$(1)/2_power.sha
 	rm -f build/$(1)/2_power.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/2_power.log flow/$(1)/pdn.tcl > /dev/null
 
 build/$(1)/4_place_detail.sha: build/$(1)/2_power.odb FORCE
-	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl $(2) build/$(1)/2_power.odb)
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl $(2) build/$(1)/2_power.odb $(4))
 
 build/$(1)/4_place_detail.odb: build/$(1)/4_place_detail.sha
 	rm -f build/$(1)/4_place.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/4_place.log flow/$(1)/place.tcl > /dev/null

@@ -19,15 +19,15 @@ mud_top,bench_cycles,103486
 mud_top,bench_steady_end_ns,89259.6
 mud_top,bench_steady_start_ns,14315.8
 mud_top,bench_throughput_mres,39.389
-mud_top,cell_area_um2,6416.64
+mud_top,cell_area_um2,6483.14
 mud_top,core_area_um2,43646.7
 mud_top,die_area_um2,164472
 mud_top,excepted_endpoints,0
 mud_top,exceptions,2
-mud_top,hold_slack_ns,0.006755
+mud_top,hold_slack_ns,0.00669
 mud_top,period_ns,1.01725
-mud_top,power_mw,237.407
-mud_top,setup_slack_ns,0.073852
+mud_top,power_mw,237.428
+mud_top,setup_slack_ns,0.101711
 mud_top,synth_cells,27084
 mud_top,timed_endpoints,51802
-mud_top,wire_length_um,614174
+mud_top,wire_length_um,616964
