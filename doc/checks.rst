@@ -109,19 +109,25 @@ Floorplan
      - sign-off's ``utilisation_pct`` for the same DEF, unchanged since the run began, within 0.5 of the script's figure, and at most 53%
    * - outline
      - partition
-     - height 1.8 to 2.0 times the width
+     - core height 1.79 to 2.0 times the width
    * - outline
      - top
-     - width 1.7 to 1.9 times the height
+     - core width 1.7 to 1.9 times the height
    * - partitions
      - top
      - four in a row on the south edge, R0, west to east in order, channels above 0 and at most 12 um
    * - band
      - top
-     - at least 40 um above the partitions
+     - from the partitions' north edge to the core's, at least the height of a reorder macro plus 2.16 um (86.16 um)
    * - macros
-     - both
-     - columns, sides and pin directions of the plan, reorder macros turned in the band's east half
+     - partition
+     - the three context macros in a column on the west edge with pins east, the two Gram macros in a column on the east edge with pins west, one orientation in each column
+   * - macros
+     - top
+     - both reorder macros upright (R0 or MY), inside the core and the band with at least 2.16 um between them and the partitions, side by side, the west macro's pins on its east side and the east macro's on its west side, facing one channel
+   * - band cells
+     - top
+     - every standard cell of the top, taps included, at or above the band's south edge
    * - keep-out
      - top
      - 25 x 25 um placement blockage at its place, M1 to M4 blocked, empty
@@ -135,7 +141,7 @@ Floorplan
      - both
      - every flop a scan flop, every SE pin on ``scan_en``, eight chains, each flop on one chain, lengths within one, and at the top every partition ahead of the top's own flops
 
-Sign-off records the digests of its inputs when a run ends, so a layout that the flow rewrites during a run would match the report without being the layout judged. The comparison therefore also requires the DEF to be older than the run's ``.signoff`` marker. On sign-off's own copy of the routed partition the script gave 53.3% (5473 um2 of cells), against sign-off's 53.31%.
+Sign-off records the digests of its inputs when a run ends, so a layout that the flow rewrites during a run would match the report without being the layout judged. The comparison therefore also requires the DEF to be older than the run's ``.signoff`` marker. On the routed partition of release 1.2, the same DEF as sign-off's own copy, the script gave 52.31% (5481 um2 of cells), against sign-off's 52.31%.
 
 Seen to fail
 ------------
@@ -188,8 +194,8 @@ Each check was run once on a damaged input, and failed.
      - a sign-off report without the figure, and one of another layout
      - ``FAIL utilization/signoff``
    * - floorplan
-     - a copy of the check that allows 11 um east of the partitions, on the routed top
-     - ``FAIL macros/fakeram7_256x256 ... leaves a channel of 12.00 um east of the partitions``
+     - release 1.1's placed top, whose band is 81.3 um high with the reorder macros in a column at the east edge
+     - ``FAIL band 81.30 um above the partitions, at least 86.16``, ``FAIL macros/fakeram7_256x256`` (``u_rob_bank0`` reaches 4.86 um and ``u_rob_bank1`` 91.02 um below the band's strip, the macros do not stand side by side, pins not facing each other), ``FAIL band_cells 9221 cells below the band``
    * - floorplan
      - a copy of the check that expects five partitions on each chain, on the placed top
      - ``FAIL scan/chain0 ... comes before the last partition``

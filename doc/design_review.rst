@@ -108,7 +108,7 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - The band is 81.3 um high and an upright 256 x 256 macro is 84 um, so the column reaches below the band and the lower reorder macro stands wholly beside ``u_solver3``, outside the north band that the requirements give the top's macros. No outline at 1.8:1 with partitions of about 1:2 fits an upright macro in the band.
      - serious
      - Kept as a departure in release 1.1. Closed in release 1.2: the partition is 1:1.80 at the same die area, which gives a band of 86.4 um, and both macros stand upright in it, facing each other across one channel at the east end (G1 to G4).
-     - floorplan check (band, macros, band cells); top sign-off of release 1.2 (placement, routing)
+     - floorplan check (band, macros, band cells) and top sign-off of release 1.2 (runs 50 and 51)
    * - F2
      - The plan joined the M7 straps to M6 straps over the reorder macros that it never planned. The macros have their supply only on M4 bars under their own blockage, so the lower macro, outside the band's grid, had no planned supply path.
      - serious
@@ -148,7 +148,7 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - The 16.2 um channel between the facing reorder macros holds only about 1,024 um\ :sup:`2` of rows once the taps' 2 um halos beside both macros are taken off. The egress entries and reorder state, about 900 um\ :sup:`2` in release 1.1, would fill 89% of it against the top's placement density of 0.65, and at least 250 um\ :sup:`2` would be pushed west across ``u_rob_bank0``.
      - moderate
      - The channel is 20.52 um, with 16.5 x 84.2 um (about 1,390 um\ :sup:`2`) of rows. The plan states the row area.
-     - top placement of release 1.2 (cells in the channel, congestion)
+     - top placement and global route of release 1.2 (run 43: cells in the channel, no overflow)
    * - G2
      - The outline search had no floor on the aspect. With 0.7% more synthesized cells it chose 1:1.73, at 4,600 um\ :sup:`2` 1:1.30, and beyond that it stopped only because the height fell below the width.
      - minor

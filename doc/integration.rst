@@ -1,16 +1,43 @@
 Integration notes
 =================
 
-Jungfrau-MUD is one of four detectors in the baseband SoC, one for each 50 MHz carrier. Each detector sits between the combiner, which abuts its west edge and drives the Gram and MF streams, and the soft demapper, which lies across the die from its east edge and takes the egress stream. The detector is delivered as the hardened top ``mud_top`` with four placed copies of ``mud_solver``, on a die of 545.508 x 303.21 um. Ports, formats and behaviour are specified in *Interface and behaviour*, and the floorplan and budgets are derived in *Architecture and floorplan*.
+Jungfrau-MUD is one of four detectors in the baseband SoC, one for each 50 MHz carrier. Each detector sits between the combiner, which abuts its west edge and drives the Gram and MF streams, and the soft demapper, which lies across the die from its east edge and takes the egress stream. The detector is delivered as the hardened top ``mud_top`` with four placed copies of ``mud_solver``, on a die of 543.888 x 302.4 um. Ports, formats and behaviour are specified in *Interface and behaviour*, and the floorplan and budgets are derived in *Architecture and floorplan*.
 
-The figures in these notes are those of the final layouts of release 1.1. They come from the whole sign-off run of ``mud_solver`` (run 36) and of ``mud_top`` (run 37), both SIGNOFF PASS, and from the own checks on the files of these two runs (run 38). Among those checks is the flat run, which times both levels together with the parasitics that sign-off extracted. The runs are numbered as in *Runs*. Release 1.1 keeps the floorplan, pins, RTL and constraints of release 1.0. Its layouts have new clock trees, scan chains stitched by clock leaf once the tree is built and far fewer hold buffers, and the partition's timing views are written from the same extraction as sign-off's. The release build from a clean checkout (runs 39 to 41) gave the same GDS at both levels, file for file, so every figure here is also that of release 1.1. A figure that rests on the abstract SRAM models, on the power taken for them or on their typical-only timing view is marked as an estimate.
+Release 1.2 keeps the RTL and constraints of release 1.1 and changes only the floorplan. Each partition is 119.88 x 213.84 um, the top's die is 543.888 x 302.4 um, and both reorder macros stand upright in the band above the partitions. All figures below are those of release 1.2. The outline, pins, keep-out and supply grid are those of its final layouts, and the timing, hold, scan, power and IR drop figures come from the whole sign-off run of ``mud_solver`` (run 49) and of ``mud_top`` (run 50), both SIGNOFF PASS, and from the own checks on the same layouts (run 49). Among those checks is the flat run, which times both levels together with the parasitics that sign-off extracted. The runs are numbered as in *Runs*. A figure that rests on the abstract SRAM models, on the power taken for them or on their typical-only timing view is marked as an estimate.
 
 Outline and pins
 ----------------
 
-The four partitions stand in a row along the south edge, and the top's own logic lies in the band above them, from y = 220.86 to 302.13 um, with the reorder macros in a column at the east end. Every pin lies on the die edge. The pin shapes and their exact positions are those of ``mud_top.lef``.
+The four partitions stand in a row along the south edge, and the top's own logic lies in the band above them, from y = 214.92 to 301.32 um. Both reorder macros stand upright at the east end of the band and face each other across a channel of 20.52 um, which holds the egress registers. The channels between the partitions and the 30.6 um strip east of ``u_solver3`` have no rows, so no cell of the top lies below the band.
 
-.. list-table:: Signal pins of ``mud_top``, as built in the layout of run 37
+.. list-table:: Outline of ``mud_top``, as built in release 1.2
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 543.888
+     - 0 to 302.4
+   * - core
+     - 1.728 to 542.16
+     - 1.08 to 301.32
+   * - ``u_solver0`` to ``u_solver3``, R0, 119.88 x 213.84 each
+     - from 1.728, 131.712, 261.696 and 391.68, 10.104 apart
+     - 1.08 to 214.92
+   * - band
+     - 1.728 to 542.16
+     - 214.92 to 301.32
+   * - ``u_reorder.u_rob_bank0``, MY, pins east
+     - 455.14 to 488.39
+     - 217.296 to 301.296
+   * - ``u_reorder.u_rob_bank1``, R0, pins west
+     - 508.91 to 542.16
+     - 217.296 to 301.296
+
+Every pin lies on the die edge. The pin shapes and their exact positions are those of ``mud_top.lef``.
+
+.. list-table:: Signal pins of ``mud_top``, as built in release 1.2
    :header-rows: 1
 
    * - interface
@@ -25,31 +52,57 @@ The four partitions stand in a row along the south edge, and the top's own logic
      - west (x = 0)
      - M4
      - 262
-     - y = 223.932 to 299.100
+     - y = 220.572 to 295.740
      - 0.288
    * - Gram stream
      - ``in_gram_data[0]`` to ``[127]``, ``in_gram_last``, ``in_gram_ready``, ``in_gram_valid``, south to north
      - west (x = 0)
      - M6
      - 131
-     - y = 224.080 to 298.960
-     - 0.576
+     - y = 216.528 to 299.728
+     - 0.640
    * - egress
      - ``out_data[0]`` to ``[319]``, ``out_first``, ``out_valid``, ``out_ready``, south to north
-     - east (x = 545.508)
+     - east (x = 543.888)
      - M6
      - 323
-     - y = 230.608 to 292.432
-     - 0.192
+     - y = 216.912 to 299.344
+     - 0.256
    * - clock, reset, scan and status
      - ``scan_in[0]`` to ``[7]``, ``rst_n``, ``clk``, ``scan_en``, ``stat_burst_error``, ``stat_gram_error``, ``stat_reset``, ``stat_resync``, ``scan_out[0]`` to ``[7]``, west to east
-     - north (y = 303.21)
+     - north (y = 302.4)
      - M5
      - 23
-     - x = 263.244 to 282.252 (``clk`` at 271.020)
+     - x = 262.476 to 281.484 (``clk`` at 270.252)
      - 0.864
 
-Both ingress groups and the egress group lie within the band. The egress pins have no M4 shape, because the upper reorder macro blocks M1 to M4 just inside the east edge, so their wires reach the egress registers over the macro on M6. The supply pins are the M9 straps described under Supply.
+Both ingress groups and the egress group lie within the band. The egress pins have no M4 shape, because ``u_rob_bank1`` stands against the core's east edge and blocks M1 to M4 just inside it. Their wires cross the macro on M6 to the egress registers in the channel. Thirty of them lie on the tracks of the M6 straps of the macro's own grid and are routed with a jog or on M7 over the macro. The supply pins are the M9 straps described under Supply.
+
+Each partition has its 692 signal pins on M5 along its north edge, with centres 0.144 um apart, and its supply pins on its M6 straps. Its abstract blocks M1 to M6 over its whole outline.
+
+.. list-table:: Signal pins of ``mud_solver``, as in ``mud_solver.lef`` of release 1.2
+   :header-rows: 1
+
+   * - pins, west to east
+     - count
+     - pin centres, from the partition's west edge (um)
+   * - ``res_*``
+     - 267
+     - x = 10.188 to 48.492
+   * - ``mf_*``
+     - 267
+     - x = 48.636 to 86.940
+   * - ``clk``, ``rst_n``
+     - 2
+     - x = 87.084 and 87.228
+   * - ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - 17
+     - x = 87.372 to 89.676
+   * - ``gram_*``
+     - 139
+     - x = 89.820 to 109.692
+
+Within a group the pins follow the order of their names. ``u_rob_bank0`` stands over 63.46 to 96.71 um of ``u_solver3``'s north edge, and the top reaches the 231 pins under it in the 2.38 um strip between the partition and the macro.
 
 Signals are routed on M1 to M7 and the supply mesh takes M7 to M9, so the detector uses all layers over its whole outline and the chip cannot route across it.
 
@@ -58,18 +111,18 @@ Monitor keep-out
 
 The chip's process and thermal monitor gets a 25 x 25 um keep-out in the band.
 
-.. list-table:: Keep-out, as built in the layout of run 37
+.. list-table:: Keep-out, as built in release 1.2
    :header-rows: 1
 
    * - item
      - x (um)
      - y (um)
    * - keep-out
-     - 169.912 to 194.912
-     - 248.995 to 273.995
+     - 169.372 to 194.372
+     - 245.62 to 270.62
    * - centre
-     - 182.412
-     - 261.495
+     - 181.872
+     - 258.12
 
 The centre lies 0.576 um east of one third of the die width and in the middle of the band. The keep-out holds no cells of the detector, and the detector has no wiring in it on M1 to M4, which are left to the monitor and its sense wiring. Above M4 the detector's signal wiring and supply mesh may cross it.
 
@@ -80,25 +133,25 @@ Clock
 
 The port budgets count from the mean clock arrival at the detector's registers, taken at each corner on its own. That reference is the mean over the top's own registers, as sign-off of ``mud_top`` measures it with the ``clk`` pin driven by a BUFx4, and the top's port registers are placed near it. The combiner's launching registers and the demapper's capturing registers must be clocked at the same arrival, counted from the same edge of the chip's clock at the detector's ``clk`` pin.
 
-.. list-table:: Mean clock arrival at the top's registers, from the ``clk`` pin, run 37
+.. list-table:: Mean clock arrival at the top's registers, from the ``clk`` pin, run 50
    :header-rows: 1
 
    * - corner
      - mean arrival (ps)
      - farthest port register from the mean (ps)
    * - SS (0.63 V, 100 C)
-     - 377.7
-     - 20.7
+     - 375.4
+     - 13.7
    * - TT
-     - 279.8
-     - 11.9
+     - 278.0
+     - 12.1
    * - FF
-     - 225.1
-     - 9.0
+     - 224.0
+     - 9.9
 
 Sign-off holds the port registers of each level within 5% of the period (50.9 ps) of that level's mean. The partition budgets count that much, and also up to 100 ps of skew between a band register and the partition that it feeds. The measured figures lie well inside both.
 
-.. list-table:: Clock skew and insertion against the budgets' assumptions
+.. list-table:: Clock skew and insertion against the budgets' assumptions, measured in release 1.2
    :header-rows: 1
 
    * - item
@@ -107,62 +160,62 @@ Sign-off holds the port registers of each level within 5% of the period (50.9 ps
      - run
    * - port registers of the top, from its mean, worst corner
      - 50.9
-     - 20.7
-     - 37
+     - 13.7
+     - 50
    * - skew among the registers of the top
      -
-     - 35.0
-     - 37
+     - 33.1
+     - 50
    * - port registers of the partition, from its mean, worst corner
      - 50.9
-     - 18.5
-     - 36
+     - 14.6
+     - 49
    * - skew among the registers of the partition
      -
-     - 27.3
-     - 36
+     - 39.7
+     - 49
    * - insertion, latest flop or memory clock pin of both levels, SS
      - at most 600
-     - 431.1 (estimate), 425.3 at a flop
-     - 38
+     - 434.5
+     - 49
    * - insertion, latest flop or memory clock pin of both levels, FF
      - at most 600
-     - 270.0
-     - 38
+     - 266.8
+     - 49
    * - skew over both levels, flops and memory clock pins, SS
      - at most 100
-     - 73.7 (estimate), 47.2 over flops alone
-     - 38
+     - 59.3 (estimate), 56.9 over flops alone
+     - 49
    * - skew over both levels, flops and memory clock pins, FF
      - at most 100
-     - 52.8 (estimate), 40.6 over flops alone
-     - 38
+     - 39.7
+     - 49
 
-At SS the latest arrival lies at the clock pin of the upper reorder macro (``u_reorder.u_rob_bank0``), so the insertion at SS is an estimate. The latest flop at SS is ``u_egress.out_first``. At FF the latest arrival lies at a flop of ``u_solver0`` (``u_ports.res_data[212]``), so that figure rests on no SRAM model. The memories of each partition are clocked ahead of its registers to give their inputs more hold margin, and the earliest arrival lies at the clock pin of a Gram macro in ``u_solver1`` at both corners. The skew over all clock pins is therefore an estimate, and the skew over flops alone is given beside it. The flat run also meets setup and hold at both corners in both modes, with a worst setup slack of 31.8 ps at SS and a worst hold slack of 4.4 ps at FF, the latter on the input ``in_mf_data[242]``.
+The latest arrival lies at a flop at both corners, so neither insertion rests on an SRAM model. It is the same flop of a partition (``u_update.u_scale_p.product_shift[2][4]``), in ``u_solver1`` at SS and in ``u_solver3`` at FF. The memories of each partition are clocked ahead of its registers to give their inputs more hold margin. At SS the earliest arrival lies at the clock pin of a Gram macro in ``u_solver2`` (``u_loader.u_gram_bank0``), so the skew over all clock pins is an estimate there, and the skew over flops alone is given beside it. At FF the earliest arrival lies at a flop of the top (``u_reorder.word_codes[47]``), and the skew rests on no SRAM model. The flat run also meets setup and hold at both corners in both modes, with a worst setup slack of 39.6 ps at SS and a worst hold slack of 2.9 ps at FF. The latter lies in the top's SINR merge (``u_sinr.partial[1][30]`` to ``u_sinr.merge_sum[30]``), a path through full adders whose joint inputs the flat run's timer reads as faster than sign-off does.
 
 Hold
 ----
 
-Hold is repaired at each level with delay cells, which the cell mix check counts as hold buffers. Because the scan chains are stitched by clock leaf once the tree is built (see Scan), most scan connections join two flops of one leaf net and need no delay cell. The layouts of runs 36 and 37 hold 3,661 hold buffers flat, 0.81% of the standard-cell area, against 22,218 and 4.59% in release 1.0.
+Hold is repaired at each level with delay cells, which the cell mix check counts as hold buffers. Because the scan chains are stitched by clock leaf once the tree is built (see Scan), most scan connections join two flops of one leaf net and need no delay cell. The layouts of run 49 hold 5,150 hold buffers flat, 1.24% of the standard-cell area, against 3,661 and 0.81% in release 1.1.
 
-.. list-table:: Hold buffers, cell mix check of run 38, and of run 19 for release 1.0
+.. list-table:: Hold buffers, cell mix check of run 49, and of run 38 for release 1.1
    :header-rows: 1
 
    * - level
+     - release 1.2
      - release 1.1
-     - release 1.0
    * - ``mud_solver``, each instance
+     - 1,019
      - 793
-     - 2,729
    * - ``mud_top``, its own logic
+     - 1,074
      - 489
-     - 11,302
    * - detector, flat
+     - 5,150
      - 3,661
-     - 22,218
    * - share of the standard-cell area, flat
+     - 1.24%
      - 0.81%
-     - 4.59%
 
 Port budgets
 ------------
@@ -203,7 +256,7 @@ Every budget below counts from the mean arrival of the Clock section, at each co
      - 0
      - BUFx4, 4 fF
 
-A maximum is the part of the period that the outside logic and wire may take. For an input, a minimum of 0 means that the outside may change the data as early as the mean clock arrival and the detector still holds it. For an output, it means that the outside may ask for no hold time beyond that arrival. In mode ``shift`` every port gets 40% of the 10 ns period (4000 ps). Every stream port is registered directly inside the detector, with no logic between the pin and the flop. All port paths meet these budgets in run 37, at all three corners and in both modes.
+A maximum is the part of the period that the outside logic and wire may take. For an input, a minimum of 0 means that the outside may change the data as early as the mean clock arrival and the detector still holds it. For an output, it means that the outside may ask for no hold time beyond that arrival. In mode ``shift`` every port gets 40% of the 10 ns period (4000 ps). Every stream port is registered directly inside the detector, with no logic between the pin and the flop. All port paths meet these budgets in run 50, at all three corners and in both modes.
 
 Partition port budgets
 ----------------------
@@ -258,7 +311,7 @@ Each side of a port path is costed at the slow corner with the derates of sign-o
      - 268 + 491 / 2, about 514, set to 508.63
      - 251 and 241
 
-The trunk skew is counted at its limit, so an instance whose trunk arrives later than the others only moves within that allowance, and the budgets are the same for ``u_solver0`` to ``u_solver3``. In the flat run of run 38 the mean arrivals at the four partitions' flops lie within 10.8 ps of each other at SS and 12.0 ps at FF, ``u_solver1`` being the earliest, and no flop of the top is more than 36.1 ps at SS from the mean of any partition. The derivation assumes that an input reaches only the data pins of its port registers, with no clock gate enabled straight from a port.
+The trunk skew is counted at its limit, so an instance whose trunk arrives later than the others only moves within that allowance, and the budgets are the same for ``u_solver0`` to ``u_solver3``. In the flat run of run 49 the mean arrivals at the four partitions' flops lie within 12.6 ps of each other at SS and 10.7 ps at FF, ``u_solver2`` being the earliest, and no flop of the top is more than 31.2 ps at SS from the mean of any partition. The derivation assumes that an input reaches only the data pins of its port registers, with no clock gate enabled straight from a port.
 
 Reset
 -----
@@ -316,7 +369,7 @@ Scan
 
 ``scan_en`` selects shift for every scan flop and is also the test enable of every clock gate. There are eight chains. Chain i enters at ``scan_in[i]``, passes chain i of ``u_solver0``, ``u_solver1``, ``u_solver2`` and ``u_solver3`` in that order, then segment i of the top, and leaves at ``scan_out[i]``. All flops of both levels are on the chains. At each level the chains are stitched by clock leaf once the clock tree is built, so that most scan connections join two flops of one leaf net. The order of the flops along a chain is therefore that of the layout's netlist and not that of the RTL. The chains of each level are balanced to within one flop. Mode ``shift`` clocks the chains at 100 MHz, so the longest chain, 4,096 flops, loads in 40.96 us. Capture runs at the functional clock with ``scan_en`` low, which mode ``func`` times.
 
-.. list-table:: Chains, counted by the checks of run 38 on the layouts of runs 36 and 37
+.. list-table:: Chains, counted by the checks of run 49
    :header-rows: 1
 
    * - chain
@@ -370,14 +423,14 @@ Scan
      - 32,741
      -
 
-Where the table says so, a chain delivers the complement of its input at ``scan_out[i]``, because the number of inverting stages along it is odd. The scan shift check of run 38 passed 128 bits through each of the eight chains of the flat netlist and read all of them back.
+Where the table says so, a chain delivers the complement of its input at ``scan_out[i]``, because the number of inverting stages along it is odd. The scan shift check of run 49 passed 128 bits through each of the eight chains of the flat netlist and read all of them back.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` enter on M9 straps, which are the detector's supply pins. Each strap is 1.6 um wide and runs the full core height, from y = 1.071 to 302.139 um. The straps of each net are 40 um apart, matching the bump pitch, and the two nets alternate 20 um apart.
+``VDD`` and ``VSS`` enter on M9 straps, which are the detector's supply pins. Each strap is 1.6 um wide and runs the full core height, from y = 1.071 to 301.329 um. The straps of each net are 40 um apart, matching the bump pitch, and the two nets alternate 20 um apart.
 
-.. list-table:: M9 supply pins, as built in the layout of run 37
+.. list-table:: M9 supply pins, as built in release 1.2
    :header-rows: 1
 
    * - net
@@ -390,7 +443,26 @@ Supply
      - 14
      - x = 16.728 + 40 k, k = 0 to 13 (16.728 to 536.728)
 
-The pattern is offset so that one strap of each net, ``VDD`` at 516.728 um and ``VSS`` at 536.728 um, crosses the reorder column (x = 510.53 to 543.78 um). The reorder macros have their supply only on M4 under their own blockage, so they are fed through a grid of their own, and these two straps feed it from directly above.
+The M9 pattern starts 15 um east of the core's west edge (x = 1.728 um), and the M7 straps start 5.528 um east of it, ``VSS`` at x = 7.256 + 10 k and ``VDD`` at 12.256 + 10 k. The reorder macros have their supply only on M4 under their own blockage, so each is fed through a grid of its own (M5 straps on its M4 bars and M6 straps above them), which the M7 straps that cross the macro join to the mesh. One M9 strap of each net crosses each macro, and a ``VSS`` strap at x = 496.728 um runs along the channel between them.
+
+.. list-table:: Supply straps over the reorder macros, strap centres in um
+   :header-rows: 1
+
+   * - macro
+     - M9 ``VDD``
+     - M9 ``VSS``
+     - M7 ``VDD``
+     - M7 ``VSS``
+   * - ``u_rob_bank0`` (x = 455.14 to 488.39)
+     - 476.728
+     - 456.728
+     - 462.256, 472.256, 482.256
+     - 457.256, 467.256, 477.256, 487.256
+   * - ``u_rob_bank1`` (x = 508.91 to 542.16)
+     - 516.728
+     - 536.728
+     - 512.256, 522.256, 532.256
+     - 517.256, 527.256, 537.256
 
 .. list-table:: Supply grid of ``mud_top``
    :header-rows: 1
@@ -428,19 +500,19 @@ A partition has its supply in the M1 and M2 rails and in straps on M5 and M6, an
      - run
    * - ``mud_solver``, from its M6 supply pins
      - 1%
-     - 0.434% (3.04 mV)
+     - 0.433% (3.03 mV)
      - 0.431% (3.02 mV)
-     - 36
+     - 49
    * - ``mud_top``, from its M9 supply pins
      - 2%
-     - 1.029% (7.20 mV)
-     - 0.697% (4.88 mV)
-     - 37
+     - 0.842% (5.89 mV)
+     - 0.900% (6.30 mV)
+     - 50
    * - both levels together
      - 3%
-     - 1.462%
-     - 1.128%
-     - 38, IR split check
+     - 1.275%
+     - 1.331%
+     - 49, IR split check
 
 Each drop is static, as a share of the 0.7 V supply, and is computed with an ideal supply on all supply pins of its level, at the power of the workload below. The drop in the chip's grid and bumps above the M9 straps is not included, so the chip must feed every strap of both nets. The figures are estimates, because the macros' share of the power is.
 
@@ -457,21 +529,21 @@ Power is that of the sustained workload of the testbench, at TT in mode ``func``
      - of which macros (mW)
      - run
    * - ``mud_solver``, each instance
-     - 51.95
+     - 51.84
      - 41.01
-     - 36
+     - 49
    * - ``mud_top``, its own logic and the two reorder macros
-     - 30.14
+     - 30.07
      - 25.55
-     - 37
+     - 50
    * - detector, the top with four partitions
-     - 237.93
-     - 189.59
-     - 37
+     - 237.43
+     - 189.57
+     - 50
 
-The instance power of runs 36 and 37 is broken down below by kind of cell. The clock network holds the clock gates, the tree buffers and the memories' clock chains, and the hold cells are the delay cells of hold repair. The hold cells draw 0.142 mW against 0.501 mW in release 1.0, while the registers draw 0.282 mW more, so the detector's total falls only from 238.10 to 237.93 mW. The memories take about 80% of it in both releases.
+The instance power of runs 49 and 50 is broken down below by kind of cell. The clock network holds the clock gates, the tree buffers and the memories' clock chains, and the hold cells are the delay cells of hold repair. The hold cells draw 0.183 mW against 0.142 mW in release 1.1, while the combinational cells draw 0.351 mW less and the registers 0.123 mW less, so the detector's total falls from 237.93 to 237.43 mW. The memories take about 80% of it in both releases.
 
-.. list-table:: Workload power by kind of cell (estimate), runs 36 and 37, and run 20 for release 1.0
+.. list-table:: Workload power by kind of cell (estimate), runs 49 and 50, and runs 36 and 37 for release 1.1
    :header-rows: 1
 
    * - kind
@@ -479,43 +551,43 @@ The instance power of runs 36 and 37 is broken down below by kind of cell. The c
      - ``mud_solver``, each (mW)
      - detector (mW)
      - share of the detector
-     - detector, release 1.0 (mW)
+     - detector, release 1.1 (mW)
    * - clock network
-     - 1.575
-     - 1.801
-     - 8.779
+     - 1.654
+     - 1.770
+     - 8.732
      - 3.7%
-     - 8.883
+     - 8.779
    * - registers
-     - 2.241
-     - 4.651
+     - 2.264
+     - 4.615
+     - 20.722
+     - 8.7%
      - 20.845
-     - 8.8%
-     - 20.563
    * - combinational
-     - 0.753
-     - 4.455
+     - 0.572
+     - 4.412
+     - 18.220
+     - 7.7%
      - 18.571
-     - 7.8%
-     - 18.561
    * - hold cells
-     - 0.012
-     - 0.033
-     - 0.142
+     - 0.029
+     - 0.039
+     - 0.183
      - 0.1%
-     - 0.501
+     - 0.142
    * - memories
-     - 25.555
-     - 41.009
+     - 25.548
+     - 41.006
+     - 189.571
+     - 79.8%
      - 189.593
-     - 79.7%
-     - 189.592
    * - total
-     - 30.136
-     - 51.949
-     - 237.930
+     - 30.067
+     - 51.840
+     - 237.428
      - 100%
-     - 238.100
+     - 237.930
 
 Estimates
 ---------

@@ -392,10 +392,12 @@ The reset values of the map, n and s are held as the specification gives them, b
 Layout pictures
 ---------------
 
-The ``pictures`` target draws these views of the routed top from its DEF. Clock nets are yellow, and the supply layers are M5 light blue, M6 magenta, M7 red, M8 blue and M9 yellow.
+The ``pictures`` target draws these views of the top. The placed view is drawn from the placed DEF and the others from the routed DEF. Clock nets are yellow, and the supply layers are M5 light blue, M6 magenta, M7 red, M8 blue and M9 yellow.
 
+- ``images/mud_top_placed.png`` shows the placed top, 800 pixels wide, with the outlines of the four partitions and both reorder macros and the top's standard cells as a blue shade, drawn at 0.1 um a pixel and averaged down. No cell lies below the band.
+- ``images/mud_top_routed.png`` shows the routed top at the same scale, with the signal and clock wires of every layer as a shade in their layers' colours.
 - ``images/mud_top_head.png`` shows the whole top, 600 pixels wide, with the four partitions, the reorder macros, the keep-out and the band's cells in blue.
-- ``images/mud_top_band.png`` shows a 100 x 80 um window of the band around the monitor keep-out, with the placed cells in grey and the clock nets.
-- ``images/mud_top_reorder.png`` shows the reorder column with both macros, the 12 um channel and its cells next to ``u_solver3``, the M5 and M6 macro grid, the M7 straps and the M8 and M9 mesh.
+- ``images/mud_top_band.png`` shows the band's full height over 100 um of its width around the monitor keep-out, with the placed cells in grey and the clock nets.
+- ``images/mud_top_reorder.png`` shows the east end of the band from x = 380 um and y = 200 um, at 0.2 um a pixel: ``u_rob_bank0`` and ``u_rob_bank1`` upright, facing each other across the 20.52 um channel that holds the egress cells, the signal and clock wiring on M1 to M6, and the top of ``u_solver3`` below them with the empty strip to its east.
 - ``images/mud_top_clock.png`` shows the top's clock tree over the whole die, with its placed cells in blue.
 - ``images/mud_top_grid.png`` shows the M7 straps and the M8 and M9 mesh over the whole die.
