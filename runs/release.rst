@@ -1,6 +1,124 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit c26c782. It was cloned into an empty folder with an empty build folder, and ``make signoff`` was run once (run 51). The partition and the top were then each run through ``signoff run --release`` in the same checkout (runs 52 and 53), and DRC was drawn at two further seeds at each level (runs 54 to 57).
+
+``make signoff`` synthesized both levels, took them through the flow to GDS, ran sign-off on ``mud_solver`` and then on ``mud_top``, and then every own check. It took 26.5 minutes on 8 threads for the flow and exited 0::
+
+   SIGNOFF PASS mud_solver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   summary  mud_solver  PASS  SIGNOFF PASS, exit 0
+   summary  mud_top     PASS  SIGNOFF PASS, exit 0
+   summary  checks      PASS  every check passed
+   summary  signed off
+
+The GDS of both levels came out identical to the working build's (SHA-256 b8b5da4468ab for ``mud_solver``, b8ba14330632 for ``mud_top``), and so did every figure of runs 46, 49 and 50. The first clean build, of commit b09222c (run 49), had given the top another GDS and failed its record, because the placement stage's stamp lacked the partition's timing views (see :doc:`derivative_outline`). The own checks' lines::
+
+   func.SS: PASS  setup/func/SS  39.6 ps, u_solver1/u_update.u_scale_q.result[48]$_SDFF_PP0_/QN to u_solver1/u_update.square[3][18]$_SDFFE_PP0P_/D
+   func.SS: PASS  hold/func/SS  25.4 ps, in_gram_data[127] to u_gram_ingress.g_entry[1].value[127]$_DFF_P_/D
+   func.FF: PASS  hold/func/FF  2.9 ps, u_sinr.partial[1][30]$_DFF_P_/QN to u_sinr.merge_sum[30]$_DFF_P_/D
+   func.SS: PASS  insertion/func/SS  434.5 ps at u_solver1/u_update.u_scale_p.product_shift[2][4]$_SDFF_PP0_/CLK, at most 600, over 32763 clock pins
+   func.SS: PASS  skew/func/SS  59.3 ps, from 375.1 at u_solver2/u_loader.u_gram_bank0.u_macro/clk to 434.5 at u_solver1/u_update.u_scale_p.product_shift[2][4]$_SDFF_PP0_/CLK, at most 100
+   func.FF: PASS  skew/func/FF  39.7 ps, from 227.1 at u_reorder.word_codes[47]$_DFF_P_/CLK to 266.8 at u_solver3/u_update.u_scale_p.product_shift[2][4]$_SDFF_PP0_/CLK, at most 100
+   cells: PASS  hold_area  1.24% flat (at most 10%), 5150 hold buffers of 352.0 um2 in 28409.1 um2 of standard cells
+   cells: PASS  slvt  0.39% flat (at most 28%), 724 of 184648 cells
+   cells: PASS  hold_cells_goal  5150 hold buffers flat (at most 11109)
+   cells: PASS  hold_area_goal  1.24% of the standard-cell area flat (at most 2.5%)
+   ir: PASS  total/VDD  1.275% partition and top together (at most 3%)
+   ir: PASS  total/VSS  1.331% partition and top together (at most 3%)
+   scan: SCAN PASS
+   reset_rtl: RESET-X PASS    reset_synth: RESET-X PASS    reset_gates: RESET-X PASS
+   floorplan.mud_solver: FLOORPLAN PASS    floorplan.mud_top: FLOORPLAN PASS
+   table: CORRELATE PASS
+
+Skew at SS and every figure of a path or clock pin at an SRAM rest on the abstract memory models and are estimates, as are power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mud_solver``
+     - ``mud_top``
+   * - setup slack, SS (ps)
+     - +41.2
+     - +101.7
+   * - hold slack, FF (ps)
+     - +8.3
+     - +6.7
+   * - static IR drop, worst rail
+     - 0.43%
+     - 0.90%
+   * - power at the workload (mW)
+     - 51.84
+     - 237.43, four partitions included
+   * - utilization
+     - 52.3%
+     - 262.9% (partitions and macros over the band's rows, as sign-off counts it)
+   * - DRC beyond a stock block's, router violations
+     - 0, 0
+     - 0, 0
+   * - lines and branches covered
+     - 100%, 99.3%
+     - 100%, 99.6%
+   * - mutants caught, all and control
+     - 90%, 95%
+     - 93%, 95%
+
+In the same checkout, after run 51, each level was run with the release bars, under which no item may be open (``signoff run signoff/mud_solver.toml --release``, run 52, and ``signoff run signoff/mud_top.toml --release``, run 53). The partition's release run wrote its report outside ``build/signoff``, so that the top's ``levels`` check took run 51's partition run. ``lock`` compared the locked limits, bench and cases in both::
+
+   SIGNOFF PASS mud_solver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both noted that nothing fails under their 'tool:' rows. Sign-off is still version 1.6d, whose timing of output budgets those rows describe, so they stay listed.
+
+Sign-off's DRC runs the deck on a sample of 10 um windows, a fifth of each die. Besides the default draw of runs 51 to 53, each level was drawn at ``--seed 1`` and ``--seed 2`` (``signoff run ... --only drc --seed N``), and every draw passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - draw
+     - windows
+     - verdict
+   * - 51
+     - ``mud_solver``
+     - default
+     - 53 of 264
+     - PASS, 26,135 markers in 11 rules that stock blocks break too
+   * - 54
+     - ``mud_solver``
+     - seed 1
+     - 53 of 264
+     - PASS, 27,059 markers in 11 such rules
+   * - 55
+     - ``mud_solver``
+     - seed 2
+     - 53 of 264
+     - PASS, 28,653 markers in 11 such rules
+   * - 51
+     - ``mud_top``
+     - default
+     - 341 of 1,705
+     - PASS, 320,575 markers in 14 such rules
+   * - 56
+     - ``mud_top``
+     - seed 1
+     - 341 of 1,705
+     - PASS, 309,391 markers in 13 such rules
+   * - 57
+     - ``mud_top``
+     - seed 2
+     - 341 of 1,705
+     - PASS, 317,127 markers in 14 such rules
+
+The draws overlap, so together they cover less than three fifths of each die, and not every window has been checked.
+
+``make handoff`` in the same checkout then wrote all 22 views in one minute.
+
 Release 1.1
 -----------
 

@@ -468,3 +468,157 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 27,084
      - 75.6% (partitions as macros)
      - :doc:`release`
+   * - 42
+     - ``mud_solver``
+     - first whole flow and sign-off at the 1:1.80 outline: SIGNOFF PASS
+     - +27.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 31,834
+     - 5,460.8 cell area, 52.2%
+     - :doc:`derivative_outline`
+   * - 43
+     - ``mud_top``
+     - placement, tree and global route at the 1.2 outline, flow estimates, judged against release 1.1 rebuilt: 1,899 delay cells
+     - +65.8 (global route)
+     - 0
+     - +9.2 (global route)
+     - 0
+     - not routed for the judgement
+     - 27,084
+     - 71% (partitions as macros)
+     - :doc:`derivative_outline`
+   * - 44
+     - ``mud_solver``
+     - sign-off after the constraints are read again on each stage's parasitics: SIGNOFF FAIL, record only (wire length 2.1% under the recorded one)
+     - +29.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 31,834
+     - 5,458.2 cell area
+     - :doc:`derivative_outline`
+   * - 45
+     - ``mud_top``
+     - sign-off of the same: SIGNOFF FAIL on the transition at every partition's ``res_tag`` pins (365 ps), the record and the partition's verdict; power 237.76 mW
+     - +63.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 27,084
+     - 6,459.3 cell area
+     - :doc:`derivative_outline`
+   * - 46
+     - ``mud_solver``
+     - whole sign-off with output transitions bounded, with ``--record``: SIGNOFF PASS
+     - +41.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 31,834
+     - 5,481.5 cell area, 52.3%
+     - :doc:`derivative_outline`
+   * - 47
+     - ``mud_top``
+     - whole sign-off on the partition of run 46, with ``--record``: SIGNOFF PASS, power 237.41 mW
+     - +73.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 27,084
+     - 6,416.6 cell area
+     - :doc:`derivative_outline`
+   * - 48
+     - both
+     - own checks on runs 46 and 47: all pass once the joint-input cause names three more partition end points; flat setup +39.6, hold +27.0 (SS) and +1.2 (FF)
+     - +39.6 (flat)
+     - 0
+     - +1.2 (flat, FF)
+     - 
+     - 
+     - 
+     - 5,075 hold buffers, 1.22%
+     - :doc:`derivative_outline`
+   * - 49
+     - both
+     - ``make signoff`` from a clean checkout of b09222c: SIGNOFF PASS at ``mud_solver`` (GDS equal to run 46), SIGNOFF FAIL at ``mud_top`` on its record alone (another GDS: the placement stamp lacked the partition's views), every own check passed
+     - +101.7 (top)
+     - 0
+     - +6.7 (top)
+     - 0
+     - 0
+     - 27,084 (top)
+     - 6,483.1 cell area (top)
+     - :doc:`derivative_outline`
+   * - 50
+     - ``mud_top``
+     - sign-off with ``--record`` of the working top rebuilt with the mended stamp, the same GDS as run 49: SIGNOFF PASS, power 237.43 mW
+     - +101.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 27,084
+     - 6,483.1 cell area
+     - :doc:`derivative_outline`
+   * - 51
+     - both
+     - ``make signoff`` from a clean checkout of release 1.2 (c26c782): SIGNOFF PASS at both levels, every own check passed, GDS equal to the working build's
+     - +41.2 / +101.7
+     - 0
+     - +8.3 / +6.7
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 52.3% / 6,483.1 cell area
+     - :doc:`release`
+   * - 52
+     - ``mud_solver``
+     - ``signoff run --release`` on the layout of run 51: SIGNOFF PASS
+     - +41.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 31,834
+     - 52.3%
+     - :doc:`release`
+   * - 53
+     - ``mud_top``
+     - ``signoff run --release`` on the layout of run 51: SIGNOFF PASS
+     - +101.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 27,084
+     - 6,483.1 cell area
+     - :doc:`release`
+   * - 54, 55
+     - ``mud_solver``
+     - DRC of the layout of run 51 at ``--seed 1`` and ``--seed 2``: PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release`
+   * - 56, 57
+     - ``mud_top``
+     - DRC of the layout of run 51 at ``--seed 1`` and ``--seed 2``: PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release`
