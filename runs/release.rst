@@ -72,7 +72,13 @@ In the same checkout, after run 51, each level was run with the release bars, un
    SIGNOFF PASS mud_solver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mud_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Both noted that nothing fails under their 'tool:' rows. Sign-off is still version 1.6d, whose timing of output budgets those rows describe, so they stay listed.
+Both noted that nothing fails under their 'tool:' rows. The rows were tried again on these runs. Sign-off is still version 1.6d, and run 51's report of the partition (``shift/SS/setup.rpt``) still times an output against the reference register's late clock arrival with no reconvergence credit::
+
+   0.0408    0.0022   10.2510 ^ u_lanes.window[62]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                      0.0000   10.2210   clock reconvergence pessimism
+                     -4.0000    6.2210   output external delay
+
+The fault is therefore not mended, and both rows stay listed.
 
 Sign-off's DRC runs the deck on a sample of 10 um windows, a fifth of each die. Besides the default draw of runs 51 to 53, each level was drawn at ``--seed 1`` and ``--seed 2`` (``signoff run ... --only drc --seed N``), and every draw passed:
 

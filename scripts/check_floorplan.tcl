@@ -79,7 +79,7 @@ proc masters_of {pattern} {
 
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 # the core as its rows and macros span it, since rows stop at the macros
-# and under the reorder column
+# and the top has none below its band
 set row_boxes [lmap row [$block getRows] {box_um [$row getBBox]}]
 if {[llength $row_boxes] == 0} {
     give_up "no rows in $::env(DEF)"
