@@ -184,3 +184,5 @@ What was not run
 ----------------
 
 No trial route of the mirrored reorder macro was made before the full route. Its pin access was shown by the detailed route of the top, which ended with no violation.
+
+No congestion picture was drawn. The outline was judged on the router's congestion report per layer (above). OpenROAD's own global route, which the GUI needs for its congestion heat map, was run on the DEF after the tree of both tops. On release 1.1's top it finished in about two minutes. On the 1.2 top it had not finished after 25 minutes, and it had dropped the clock nets' non-default rule to relieve congestion (GRT-0273 on ``clknet_leaf_0_clk`` and others), while the flow's router routed the same database with no overflow. That difference was not investigated.
