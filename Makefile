@@ -55,7 +55,7 @@ build/synth/mud_top/mud_top.v: build/synth/mud_top.sha
 synth: build/synth/mud_solver/mud_solver.v build/synth/mud_top/mud_top.v
 
 # layout stages, the same for both levels
-FLOW_COMMON = flow/common.tcl flow/corners.tcl flow/$(1)/setup.tcl $(LAYOUT_HOOKS)
+FLOW_COMMON = flow/common.tcl flow/spares.tcl flow/corners.tcl flow/$(1)/setup.tcl $(LAYOUT_HOOKS)
 
 define layout_level
 build/$(1)/1_floorplan.sha: build/synth/$(1)/$(1).v $(3) FORCE

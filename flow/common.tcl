@@ -10,6 +10,8 @@ proc bar_cells {} {
     }
 }
 
+source flow/spares.tcl
+
 proc read_parasitic_settings {} {
     global platform
     source $platform/setRC.tcl
@@ -27,6 +29,9 @@ proc block {} {
 }
 
 proc save_stage {name} {
+    if {$name ne "1_floorplan"} {
+        check_spare_census $::build/spares.txt
+    }
     write_db $::build/$name.odb
     write_def $::build/$name.def
 }

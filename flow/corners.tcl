@@ -152,6 +152,11 @@ proc report_hold_cell_area {} {
         if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
             continue
         }
+        # spare cells stand apart; a spare taken into use by a change in the
+        # metal layers counts with the cells that it serves
+        if {[is_spare $inst] && [spare_unused $inst]} {
+            continue
+        }
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         set cells [expr {$cells + $area}]
         if {[string match HB* [$master getName]]} {

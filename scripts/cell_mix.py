@@ -17,7 +17,12 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # repair names its hold buffers holdN; delay cells count wherever they stand
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_MASTER = re.compile(r"^HB\d")
+# spare cells are named spare_<group>_<kind><index>; one is unused while its
+# pins meet no net but its group's tie net spare_<group>_lo, and it then
+# counts as a spare, apart from the logic and its hold buffers
+SPARE_NAME = re.compile(r"^spare_(\d+)_[a-z0-9]+?\d+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 
 
@@ -44,28 +49,52 @@ def cell_sizes(lefs):
 
 
 def instances(path):
-    """(master, instance name) of every instance in the netlist's one module."""
+    """(master, instance name, nets on its pins) of every instance in the netlist's one module."""
     if not os.path.isfile(path):
         raise CannotRun(f"no netlist {path}")
     found = []
     modules = 0
+    current = None
     with open(path) as stream:
         for line in stream:
+            if current is not None:
+                current[2].append(line)
+                if ";" in line:
+                    found.append(finish(current))
+                    current = None
+                continue
             if line.startswith("module "):
                 modules += 1
             match = INSTANCE.match(line)
             if match and match.group(1) not in KEYWORDS:
-                found.append((match.group(1), match.group(2).lstrip("\\")))
+                current = (match.group(1), match.group(2).lstrip("\\"), [line[match.end():]])
+                if ";" in line:
+                    found.append(finish(current))
+                    current = None
+    if current is not None:
+        raise CannotRun(f"{path} ends inside the instance {current[1]}")
     if modules != 1 or not found:
         raise CannotRun(f"{path} holds {modules} modules and {len(found)} instances, one module with instances expected")
     return found
 
 
+def finish(current):
+    master, name, lines = current
+    nets = {net.lstrip("\\").strip() for pin, net in CONNECTION.findall("".join(lines))}
+    return master, name, {net for net in nets if net}
+
+
+def unused_spare(name, nets):
+    match = SPARE_NAME.match(name)
+    return bool(match) and nets <= {f"spare_{match.group(1)}_lo"}
+
+
 def level_figures(path, sizes, macros):
     """Counts and areas of one level's standard cells, and its partition count."""
-    figures = {"cells": 0, "slvt": 0, "area": 0.0, "hold_area": 0.0, "hold_cells": 0, "partitions": 0}
+    figures = {"cells": 0, "slvt": 0, "area": 0.0, "hold_area": 0.0, "hold_cells": 0, "partitions": 0,
+               "spares": 0, "spare_area": 0.0}
     unknown = set()
-    for master, name in instances(path):
+    for master, name, nets in instances(path):
         if master == PARTITION:
             figures["partitions"] += 1
             continue
@@ -73,6 +102,10 @@ def level_figures(path, sizes, macros):
             continue
         if master not in sizes:
             unknown.add(master)
+            continue
+        if unused_spare(name, nets):
+            figures["spares"] += 1
+            figures["spare_area"] += sizes[master]
             continue
         figures["cells"] += 1
         figures["area"] += sizes[master]
@@ -109,10 +142,14 @@ def main():
         return 1
 
     count = top["partitions"]
-    flat = {key: top[key] + count * solver[key] for key in ("cells", "slvt", "area", "hold_area", "hold_cells")}
+    flat = {key: top[key] + count * solver[key]
+            for key in ("cells", "slvt", "area", "hold_area", "hold_cells", "spares", "spare_area")}
     for name, level in (("mud_top", top), ("mud_solver", solver)):
         print(f"note  {name}  {level['cells']} cells, {level['area']:.1f} um2, {level['slvt']} slvt, "
-              f"{level['hold_cells']} hold buffers of {level['hold_area']:.1f} um2")
+              f"{level['hold_cells']} hold buffers of {level['hold_area']:.1f} um2; "
+              f"{level['spares']} unused spare cells of {level['spare_area']:.1f} um2 apart")
+    print(f"note  spares  {flat['spares']} unused spare cells flat, {flat['spare_area']:.1f} um2, "
+          f"told apart by name and by their tie nets, and counted in no figure below")
 
     if flat["hold_cells"] == 0:
         print("note  hold_area  no hold buffer in either netlist, so neither has been through hold repair")

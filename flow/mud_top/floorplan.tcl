@@ -138,4 +138,10 @@ spread_pins [concat [port_bits scan_in*] [port_bits rst_n] [port_bits clk] [port
 tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2 -halo_width_y 2
 
+# spare cells
+# a group within 25 um of every point of the band's rows, on a 24 um
+# lattice (Architecture and floorplan, Spare cells)
+insert_spare_groups 24 25
+write_spare_census $build/spares.txt
+
 save_stage 1_floorplan
