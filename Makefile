@@ -95,15 +95,26 @@ build/$(1)/7_detail_route.sha: build/$(1)/5_cts.odb FORCE
 build/$(1)/7_detail_route.odb: build/$(1)/7_detail_route.sha
 	rm -f build/$(1)/7_route.log; LEVEL=$(1) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/7_route.log flow/route.tcl > /dev/null
 
-# the eco round on the routed database writes the final views
-build/$(1)/final.sha: build/$(1)/7_detail_route.odb FORCE
+# the eco round on the routed database writes the base layout
+build/$(1)/base.sha: build/$(1)/7_detail_route.odb FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/eco.tcl flow/eco.tcl $(2) build/$(1)/7_detail_route.odb $(4))
 
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.sha
+build/$(1)/base.odb build/$(1)/base.def &: build/$(1)/base.sha
 	rm -f build/$(1)/8_eco.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/8_eco.log flow/$(1)/eco.tcl > /dev/null
+
+# the metal-only stage on the base writes the final views
+build/$(1)/final.sha: build/$(1)/base.odb FORCE
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/metal_eco.tcl flow/metal_eco.tcl eco/$(1).eco $(2) build/$(1)/base.odb $(4))
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.sha
+	rm -f build/$(1)/9_metal_eco.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/9_metal_eco.log flow/$(1)/metal_eco.tcl > /dev/null
 
 build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $(5)
 	python3 flow/gds.py $(1) build/$(1)/final.def $$@ $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(6) -- $(GDS_CELLS) $(5) > build/$(1)/gds.log
+
+# the base layout's GDS, which the base-layer check compares with the final one
+build/$(1)/base.gds: build/$(1)/base.def flow/gds.py $(5)
+	python3 flow/gds.py $(1) build/$(1)/base.def $$@ $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(6) -- $(GDS_CELLS) $(5) > build/$(1)/base_gds.log
 
 floorplan-$(1): build/$(1)/1_floorplan.odb
 power-$(1): build/$(1)/2_power.odb
@@ -111,7 +122,7 @@ place-$(1): build/$(1)/4_place_detail.odb
 cts-$(1): build/$(1)/5_cts.odb
 route-$(1): build/$(1)/7_detail_route.odb
 final-$(1): build/$(1)/final.def
-gds-$(1): build/$(1)/final.gds
+gds-$(1): build/$(1)/final.gds build/$(1)/base.gds
 floorplan: floorplan-$(1)
 power: power-$(1)
 place: place-$(1)
@@ -238,12 +249,17 @@ SIGNOFF_SOLVER ?= build/signoff/mud_solver
 SIGNOFF_TOP ?= build/signoff/mud_top
 SIGNOFF_OPTIONS ?=
 CHECKS ?= build/checks
+
+# a level whose edit list holds an edit is signed off by its ECO
+# configuration, which adds the frozen comparison with the base layout
+edits_of = $(strip $(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' eco/$(1).eco))
+config_of = signoff/$(1)$(if $(call edits_of,$(1)),.eco).toml
 SIGNOFF_STATUS = $(CHECKS)/signoff
 signoff: gds abstract
 	@mkdir -p $(SIGNOFF_STATUS)
 	@date +%s > $(SIGNOFF_STATUS)/start
-	signoff run signoff/mud_solver.toml --out $(SIGNOFF_SOLVER) $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)/mud_solver.status
-	signoff run signoff/mud_top.toml --out $(SIGNOFF_TOP) $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)/mud_top.status
+	signoff run $(call config_of,mud_solver) --out $(SIGNOFF_SOLVER) $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)/mud_solver.status
+	signoff run $(call config_of,mud_top) --out $(SIGNOFF_TOP) $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)/mud_top.status
 	mkdir -p $(SIGNOFF_STATUS); { $(MAKE) -f scripts/checks.mk -k checks CHECKS=$(CHECKS) SIGNOFF_SOLVER=$(SIGNOFF_SOLVER) SIGNOFF_TOP=$(SIGNOFF_TOP); \
 	    echo $$? > $(SIGNOFF_STATUS)/checks.status; } 2>&1 | tee $(SIGNOFF_STATUS)/checks.log
 	scripts/signoff_summary.py --since $$(cat $(SIGNOFF_STATUS)/start) \

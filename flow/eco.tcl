@@ -30,10 +30,9 @@ if {$open_ends || $electrical > 1} {
 }
 save_stage 8_eco
 
-# final views
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells [fill_and_tap_cells] $build/final.v
+# the base layout, on which the metal-only stage makes its changes
+write_db $build/base.odb
+write_def $build/base.def
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+read_clocked_constraints
 report_clocked_timing $build/8_eco
