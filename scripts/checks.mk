@@ -22,9 +22,9 @@ SIGNOFF_FILES = $(foreach run,$(SIGNOFF_SOLVER) $(SIGNOFF_TOP),$(run)/layout/fin
 FLAT_SIGNED = $(if $(filter-out $(wildcard $(SIGNOFF_FILES)),$(SIGNOFF_FILES)),,yes)
 
 .PHONY: checks check-reset check-reset-rtl check-reset-synth check-reset-gates check-scan check-flat-timing \
-    check-cells check-ir check-floorplan check-correlation
+    check-cells check-ir check-floorplan check-correlation check-base-layers
 
-checks: check-reset check-scan check-flat-timing check-cells check-ir check-floorplan check-correlation
+checks: check-reset check-scan check-flat-timing check-cells check-ir check-floorplan check-correlation check-base-layers
 
 # simulation models and netlists
 $(CHECKS)/cells.v: scripts/cell_models.sh
@@ -99,10 +99,13 @@ FLAT_INPUTS = TOP_NETLIST=$(CHECKS)/mud_top.v SOLVER_NETLIST=$(CHECKS)/mud_solve
 FLAT_DEPENDS = $(GATES)
 endif
 
+# the release's hold goal in ps, above the requirement's 0 ps
+HOLD_GOAL = 5
+
 define flat_timing
 check-flat-timing-$(1)-$(2): $(FLAT_DEPENDS)
 	$$(JUDGE) $$(CHECKS)/flat/$(1).$(2).log 'FLAT TIMING PASS' env MODE=$(1) CORNER=$(2) SDC=constraints/mud_top.$(1).sdc \
-	    REPORTS=$$(CHECKS)/flat/$(1).$(2) $(FLAT_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
+	    HOLD_GOAL=$(HOLD_GOAL) REPORTS=$$(CHECKS)/flat/$(1).$(2) $(FLAT_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
 
 check-flat-timing: check-flat-timing-$(1)-$(2)
 .PHONY: check-flat-timing-$(1)-$(2)
@@ -117,7 +120,7 @@ FLAT_REPORTS = build/flat
 define flat_report
 flat-report-$(1)-$(2):
 	$$(JUDGE) $(FLAT_REPORTS)/$(1).$(2).log 'FLAT TIMING PASS' env MODE=$(1) CORNER=$(2) SDC=constraints/mud_top.$(1).sdc \
-	    REPORTS=$(FLAT_REPORTS)/$(1).$(2) REQUIRE_PARASITICS=1 $(SIGNED_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
+	    HOLD_GOAL=$(HOLD_GOAL) REPORTS=$(FLAT_REPORTS)/$(1).$(2) REQUIRE_PARASITICS=1 $(SIGNED_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
 
 flat-reports: flat-report-$(1)-$(2)
 .PHONY: flat-report-$(1)-$(2)
@@ -155,6 +158,19 @@ endef
 
 $(eval $(call floorplan_check,mud_solver,$(SOLVER_STAGE),$(if $(filter final,$(SOLVER_STAGE)),SIGNOFF_REPORT=$(SIGNOFF_SOLVER)/report.json)))
 $(eval $(call floorplan_check,mud_top,$(TOP_STAGE),))
+
+# metal-only change of each level: the final GDS keeps every layer below M1
+# and every cell placement of the base GDS
+define base_layer_check
+check-base-layers-$(1):
+	$$(JUDGE) $$(CHECKS)/base_layers.$(1).log 'BASE LAYERS PASS' scripts/check_base_layers.py --threads $$(CHECK_THREADS) \
+	    $(1) build/$(1)/base.gds build/$(1)/final.gds
+
+check-base-layers: check-base-layers-$(1)
+.PHONY: check-base-layers-$(1)
+endef
+
+$(foreach level,mud_solver mud_top,$(eval $(call base_layer_check,$(level))))
 
 # timing correlation: each level's worst end points from its own sign-off
 # run, timed again in a session of that level and in the flat design on the

@@ -159,16 +159,40 @@ if {$annotated} {
 
     # a net that no file names is timed without wire, which a partition
     # read under the wrong instance path would show in bulk; outputs that
-    # drive nothing are unannotated too, hence the allowance
+    # drive nothing, as on the spare cells, are unannotated too and are set
+    # apart, and the allowance covers the rest
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     set cells [llength [get_cells -hierarchical *]]
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         give_up "no count of unannotated drivers: $annotation"
     }
-    verdict parasitics/$mode/$corner [expr {$unannotated <= $cells / 100}] \
-        "$unannotated drivers without parasitics among $cells cells, at most 1%"
+    set listed 0
+    set open_outputs 0
+    foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+        set name [string trim $line]
+        if {[string match "Found * partially unannotated drivers*" $name]} {
+            break
+        }
+        if {$name eq ""} {
+            continue
+        }
+        incr listed
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] == 1} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+                incr open_outputs
+            }
+        }
+    }
+    if {$listed != $unannotated} {
+        give_up "$listed unannotated drivers listed, $unannotated counted"
+    }
+    set driving [expr {$unannotated - $open_outputs}]
+    verdict parasitics/$mode/$corner [expr {$driving <= $cells / 100}] \
+        "$driving drivers with loads and without parasitics among $cells cells, at most 1%; $open_outputs more drive nothing"
 } else {
     puts "note  parasitics  none: wires are not timed, as no parasitics of both levels were given"
     set parasitics "none, wires not timed"
@@ -237,6 +261,10 @@ proc judge_slack {kind delay} {
         }
     }
     verdict $kind/$mode/$corner [expr {$slack >= 0}] $detail
+    if {$kind eq "hold" && [info exists ::env(HOLD_GOAL)]} {
+        verdict hold_goal/$mode/$corner [expr {$slack >= $::env(HOLD_GOAL)}] \
+            [format "%.1f ps, at least %s ps, the release's goal above the requirement's 0 ps" $slack $::env(HOLD_GOAL)]
+    }
 
     set file [open_report $kind.txt "Worst $kind paths, twenty per path group"]
     report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded >> $file

@@ -52,3 +52,10 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 
 [power]
 workload = "test=workload"
+
+# this release's hold goal, above the requirement's 0 ps, at every corner
+# in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
