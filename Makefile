@@ -325,7 +325,7 @@ PICTURE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PL
 doc/images/%_placed.png: build/%/4_place_detail.odb flow/picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter mud_top,$*),build/mud_solver/mud_solver.lef)" \
 	PICTURE_DEF=build/$*/4_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
-	PICTURE_SHADE=cells PICTURE_FINE=build/$*/picture_placed_fine.png \
+	PICTURE_SHADE=cells PICTURE_FINE=build/$*/picture_placed_fine.png PICTURE_SPARES=1 \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture_placed.log 2>&1
 
 doc/images/%_routed.png: build/%/final.def flow/picture.tcl
@@ -333,6 +333,13 @@ doc/images/%_routed.png: build/%/final.def flow/picture.tcl
 	PICTURE_DEF=build/$*/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
 	PICTURE_SHADE=wires PICTURE_FINE=build/$*/picture_routed_fine.png \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture_routed.log 2>&1
+
+# congestion of each level's global route, from the router's own tile grid;
+# the global-route database is written by the routing stage
+doc/images/%_congestion.png: build/%/7_detail_route.odb flow/congestion.tcl scripts/congestion_picture.py
+	rm -f build/$*/congestion.log; LEVEL=$* CONGESTION_ODB=build/$*/6_global_route.odb CONGESTION_OUT=build/$*/congestion.txt \
+	    $(LAYOUT) -log build/$*/congestion.log flow/congestion.tcl > /dev/null
+	python3 scripts/congestion_picture.py build/$*/congestion.txt $@ > build/$*/congestion_picture.log
 
 # top views: window in um (whole die if empty), um per pixel, layers, net types,
 # clock highlight, labels at x y
@@ -356,4 +363,5 @@ $(TOP_VIEWS:%=doc/images/mud_top_%.png): doc/images/mud_top_%.png: build/mud_top
 	    > build/mud_top/picture_$*.log 2>&1
 
 pictures: doc/images/mud_solver_placed.png doc/images/mud_top_placed.png \
+    doc/images/mud_solver_congestion.png doc/images/mud_top_congestion.png \
     doc/images/mud_solver_routed.png doc/images/mud_top_routed.png $(TOP_VIEWS:%=doc/images/mud_top_%.png)

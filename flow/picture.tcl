@@ -46,3 +46,50 @@ set size [exec identify -format %wx%h $png]
 exec convert $fine -scale $size! {*}$shade ( $png -transparent black ) -composite \
     -colors 128 $png
 file delete $fine
+
+# spare groups
+# Highlights need the GUI, so each group is boxed on the finished picture in
+# a colour of its own, at least 12 pixels across to show at whole-die scale.
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set groups [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+            set box [$inst getBBox]
+            dict lappend groups $group [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+                [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]
+        }
+    }
+    if {[dict size $groups] == 0} {
+        error "no spare instance in $::env(PICTURE_DEF)"
+    }
+
+    lassign [split [exec identify -format %wx%h $png] x] width height
+    lassign $area left bottom right top
+    set pixels [expr {$width / ($right - $left)}]
+    set boxes {}
+    foreach group [lsort -integer [dict keys $groups]] {
+        set xs {}
+        set ys {}
+        foreach {x0 y0 x1 y1} [dict get $groups $group] {
+            lappend xs $x0 $x1
+            lappend ys $y0 $y1
+        }
+        set x_low [expr {([tcl::mathfunc::min {*}$xs] - $left) * $pixels}]
+        set x_high [expr {([tcl::mathfunc::max {*}$xs] - $left) * $pixels}]
+        set y_low [expr {$height - ([tcl::mathfunc::max {*}$ys] - $bottom) * $pixels}]
+        set y_high [expr {$height - ([tcl::mathfunc::min {*}$ys] - $bottom) * $pixels}]
+        set grow_x [expr {max(2, (12 - ($x_high - $x_low)) / 2.0)}]
+        set grow_y [expr {max(2, (12 - ($y_high - $y_low)) / 2.0)}]
+        set hue [expr {fmod($group * 137.508, 360.0)}]
+        lappend boxes -stroke [format "hsl(%.0f,100%%,60%%)" $hue] -draw [format "rectangle %.0f,%.0f %.0f,%.0f" \
+            [expr {$x_low - $grow_x}] [expr {$y_low - $grow_y}] [expr {$x_high + $grow_x}] [expr {$y_high + $grow_y}]]
+    }
+
+    set legend "spare groups ([dict size $groups]), one colour each"
+    exec convert $png -fill none -strokewidth 2 {*}$boxes \
+        -background black -gravity south -splice 0x24 -gravity northwest \
+        -stroke white -draw "rectangle 6,[expr {$height + 6}] 18,[expr {$height + 18}]" \
+        -stroke none -fill white -font DejaVu-Sans -pointsize 14 -annotate +26+[expr {$height + 4}] $legend \
+        -colors 128 $png
+}
