@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, and the correlation of each level's sign-off timing with the flat design. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
+Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, and the base layers of the metal-only stage's GDS. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +29,11 @@ Sign-off judges each level on its own. The targets that it does not measure are 
    * - ``check-flat-timing``
      - ``scripts/flat_timing.tcl``, one run for each mode and corner
      - the netlists and parasitics of both levels, the top's SDC
-     - setup at SS and hold at SS and FF at least 0, insertion at most 600 ps, skew at most 100 ps
+     - setup at SS and hold at SS and FF at least 0, insertion at most 600 ps, skew at most 100 ps, and hold at least the release's goal of 5 ps
    * - ``check-cells``
      - ``scripts/cell_mix.py``
      - the netlists of both levels
-     - hold buffers at most 10% of the standard-cell area, SLVT at most 28% of the cells, and release 1.1's goals of at most 11,109 hold buffers and 2.5% of the area
+     - hold buffers at most 10% of the standard-cell area, SLVT at most 28% of the cells, and release 1.1's goals of at most 11,109 hold buffers and 2.5% of the area. Unused spare cells, named ``spare_*`` with every pin on their group's tie net, are counted apart and in neither share.
    * - ``check-ir``
      - ``scripts/ir_split.py``
      - ``report.json`` of both sign-off runs
@@ -46,6 +46,10 @@ Sign-off judges each level on its own. The targets that it does not measure are 
      - ``scripts/correlate.tcl`` for each level, mode and corner and flat, then ``scripts/correlate.py``
      - both sign-off runs, the flat check's reports, ``runs/correlation_causes.tsv``
      - every listed end point timed in both contexts, and every difference over 2 ps from sign-off explained by a row of the causes
+   * - ``check-base-layers``
+     - ``scripts/check_base_layers.py``, once for each level
+     - the GDS of the base layout and of the final one
+     - every layer below M1, V0 included, identical, and every cell in the same place; M1 to M9 and V1 to V8 may differ
 
 ``make -k checks`` runs them all and goes on past a failed one. The rules are in ``scripts/checks.mk`` and the simulator and router command lines in ``tools/checks.mk``.
 
@@ -80,7 +84,7 @@ The port delays of the top's SDC count from the register nearest the mean clock 
 Cell mix
 --------
 
-The standard cells of the top and four times those of the partition are counted, without memories, taps, fill and decap. A hold buffer is an instance that hold repair named ``holdN``, or any ``HB`` delay cell. Cell areas are taken from the kit's LEF. SLVT cells are those of the ``_SL`` flavour.
+The standard cells of the top and four times those of the partition are counted, without memories, taps, fill and decap. A hold buffer is an instance that hold repair named ``holdN``, or any ``HB`` delay cell. A spare cell (``spare_<group>_<kind><index>``) whose pins meet no net but its group's tie net ``spare_<group>_lo`` is unused, and is counted apart and in neither share; a spare taken into use counts with the other cells, as a hold buffer if it is an ``HB`` cell. Cell areas are taken from the kit's LEF. SLVT cells are those of the ``_SL`` flavour.
 
 Timing correlation
 ------------------
@@ -142,6 +146,11 @@ Floorplan
      - every flop a scan flop, every SE pin on ``scan_en``, eight chains, each flop on one chain, lengths within one, and at the top every partition ahead of the top's own flops
 
 Sign-off records the digests of its inputs when a run ends, so a layout that the flow rewrites during a run would match the report without being the layout judged. The comparison therefore also requires the DEF to be older than the run's ``.signoff`` marker. On the routed partition of release 1.2, the same DEF as sign-off's own copy, the script gave 52.31% (5481 um2 of cells), against sign-off's 52.31%.
+
+Base layers
+-----------
+
+The metal-only stage starts from each level's base layout and may change its wires and vias alone. ``scripts/check_base_layers.py`` reads the GDS of both layouts, which sign-off does not read for the base, and compares them layer by layer and cell by cell in the hierarchy. Every layer below M1 (the front end, the local interconnect and V0) must be identical, with the cell outlines, the die area and the keep-out, and every cell must stand in the same place with the same master. M1 to M9 and V1 to V8 may differ, and the count of their changed shapes is printed. A layer that either file lacks or that the table does not know, a missing file or top cell, and a file that is not GDS all fail. At the top a comparison takes about a minute.
 
 Seen to fail
 ------------
@@ -217,6 +226,18 @@ Each check was run once on a damaged input, and failed.
    * - correlation
      - release 1.1's first top (run 34), before the causes named its full-adder chains
      - ``FAIL correlate 7 differences above 2.0 ps have no cause``
+   * - flat timing
+     - the partition's parasitics given for the top, on the layouts with spare cells
+     - ``FAIL parasitics/func/FF 4044 drivers with loads and without parasitics``, ``FAIL hold_goal/func/FF -40.1 ps, at least 5 ps``
+   * - cell mix
+     - the spare ``spare_3_hb10`` joined to a net in a copy of the partition's netlist
+     - 681 hold buffers and 584 unused spares in the partition, against 680 and 585
+   * - correlation
+     - the main branch's first layouts with spare cells (run 63), before the causes named the SINR FIFO's pair fields
+     - ``FAIL correlate 4 differences above 2.0 ps have no cause``
+   * - base layers
+     - one inverter resized and one filler replaced by a NAND gate in a copy of the partition's base layout (``tests/base_layers/run.sh``)
+     - ``FAIL placement/mud_solver`` naming both instances, ``FAIL base/active``, ``base/LIG``, ``base/LISD``, ``base/V0`` and ``base/SDT``, ``BASE LAYERS FAIL``
    * - sign-off summary
      - an OPEN verdict, a report older than the run, an empty exit status and a failed own check
      - ``FAIL`` for each, exit 1

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
 
 Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
 
@@ -164,3 +164,43 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - minor
      - Figures corrected. The egress is allowed a jog or M7 over the macro. The documents describe the outline of release 1.2.
      - plan, section Floorplan; top routing of release 1.2
+   * - H1
+     - The metal-only stage stopped when any setup end point fell by more than 5 ps. A gate added in series, such as a qualifier or a polarity fix, delays every end point behind it by more than that even with hundreds of picoseconds of slack, so no functional change could pass. The stop rules also left out hold.
+     - serious
+     - The stage stops when setup or hold at either corner ends below zero. The bound on a fall of setup is a setting, 5 ps for edits that only raise hold, and a functional change sets its own. The kit has no antenna rules. The census covers name, cell, place and orientation, and only the metal-only stage rewires a spare, one that it takes into use.
+     - the stage's stops on bad edit lists and the three attempts at the ten worst hold end points (run record of the spare cells)
+   * - H2
+     - With the hold goal of +5 ps left to the metal-only stage, a repair that aims at 0 ps could leave more end points between 0 and +5 ps than the spares within reach can serve, and a flat miss in one instance of the partition, whose layout all four share, could not be mended inside it without changing all four.
+     - serious
+     - The base keeps release 1.2's hold repair, which aims above 5 ps at each level and left no end point under the goal at either level or flat (run 63). A flat miss at a partition input that one instance alone shows is mended on the top's side of that instance's pin. The partition's stage runs before its sign-off and before the top is built on its views.
+     - sign-off of each level and the flat check of the release (run record of the spare cells)
+   * - H3
+     - Sign-off's frozen table kept the logic, so a functional metal-only change such as an XOR polarity fix would fail it. The plan did not say where the edits live, and its own GDS comparison left unclear whether V0 counts as a base layer.
+     - serious
+     - The logic is kept for hold edits, which are buffers and loads. A functional change asked for later as an ECO gets its own sign-off configuration without it, and is proved against the resynthesized RTL with the change as a patch in ``eco/``. The edit lists stand in ``eco/``. The own check compares the streamed GDS, which sign-off does not read for the base, and treats every layer below M1, V0 included, as a base layer.
+     - plan, section Spare cells; base-layer check and its bad input (run record of the spare cells)
+   * - H4
+     - The reach had no reference point, and coverage was proved for row points only. A top edit at a ``u_solver3`` pin under ``u_rob_bank0``, 18.6 um from the nearest row, could find its spare 43 um away, and SRAM pins behind the halos were not counted.
+     - moderate
+     - The reach counts from the pin that an edit names, or from the mean of the joined nets' pins. The groups also cover every signal pin of the macros and partitions, which adds 17 groups in the band's lowest rows. The plan states the capacity within reach, about two spares of each single kind and four of each double kind, and that edits are mapped in the order of the list.
+     - floorplan of each level (reach of row points and pins); the stage's stop beyond reach
+   * - H5
+     - The plan's utilization headroom was stale once the spares were added, and mixed the sized core with the built one.
+     - moderate
+     - Restated from sign-off's figure with the spares, 52.6%. The core is sized from the synthesized cells, so a larger netlist grows the core, and the die goal binds first at about 4,594 um\ :sup:`2` of synthesized cells.
+     - partition sign-off (placement) of the release
+   * - H6
+     - Each group's tie cell drives 24 inputs on a net marked do-not-touch. Against a fanout limit under 24 every tie net would fail and no repair could mend it.
+     - moderate
+     - Kept. Sign-off's fanout, slew and capacitance checks pass with the 256 tie nets in place, and the plan says so.
+     - sign-off of each level (electrical)
+   * - H7
+     - 3,840 unused RVT spares would dilute the SLVT share and the hold buffer share if counted with the logic, so a design over a limit could pass.
+     - minor
+     - The cell mix check counts unused spares apart, by name and tie net, and a spare in use with the cells it serves.
+     - cell mix check, and its run on a netlist with one spare in use
+   * - H8
+     - The power figure of 238.1 mW that the plan quoted as a limit had no stated source.
+     - minor
+     - Stated as the project's power goal, release 1.0's workload figure, which each release stays below. The workload power of the release is measured with the spares in place.
+     - partition and top sign-off (power) of the release

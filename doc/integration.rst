@@ -196,26 +196,42 @@ The latest arrival lies at a flop at both corners, so neither insertion rests on
 Hold
 ----
 
-Hold is repaired at each level with delay cells, which the cell mix check counts as hold buffers. Because the scan chains are stitched by clock leaf once the tree is built (see Scan), most scan connections join two flops of one leaf net and need no delay cell. The layouts of run 49 hold 5,150 hold buffers flat, 1.24% of the standard-cell area, against 3,661 and 0.81% in release 1.1.
+Hold is repaired at each level with delay cells, which the cell mix check counts as hold buffers. Because the scan chains are stitched by clock leaf once the tree is built (see Scan), most scan connections join two flops of one leaf net and need no delay cell. Release 1.2's layouts hold 5,150 hold buffers flat, 1.24% of the standard-cell area. The main branch's layouts with spare cells hold 3,549, 0.83%, and every level holds at least +5 ps of hold at SS and FF in both modes, flat too.
 
-.. list-table:: Hold buffers, cell mix check of run 49, and of run 38 for release 1.1
+.. list-table:: Hold buffers, cell mix check of runs 49 (release 1.2) and 63 (main branch)
    :header-rows: 1
 
    * - level
      - release 1.2
-     - release 1.1
+     - main branch
    * - ``mud_solver``, each instance
      - 1,019
-     - 793
+     - 680
    * - ``mud_top``, its own logic
      - 1,074
-     - 489
+     - 829
    * - detector, flat
      - 5,150
-     - 3,661
+     - 3,549
    * - share of the standard-cell area, flat
      - 1.24%
-     - 0.81%
+     - 0.83%
+
+Spare cells and late changes
+----------------------------
+
+Both levels hold groups of spare cells, which a late change can take into use with new wires and vias alone. They are physical cells like taps and fillers, and stand in neither the RTL nor the synthesized netlist. A partition holds 39 groups and the top 100, 3,840 cells and 279.9 um\ :sup:`2` flat, on the main branch; release 1.2 has none. Every point of the rows, and every signal pin of a macro or partition, lies within 25 um of a group, counted along x plus along y. *Architecture and floorplan*, section Spare cells, gives the mix of a group and the rules of placement.
+
+In the netlists and the GDS a spare is an instance named ``spare_<group>_<kind><index>``. While unused, its inputs sit on the tie net ``spare_<group>_lo`` of its group and its outputs are open. A timer sees no path through an unused spare, and an equivalence check of the netlist sees dead logic. The hand-off views contain the spares of both levels.
+
+A change at chip level that needs the detector to change follows these steps:
+
+#. The change is written as netlist edits of the level concerned in ``eco/mud_solver.eco`` or ``eco/mud_top.eco``, one edit a line (``buffer``, ``load``, ``gate``, ``connect``, ``disconnect``), named by the instance pins and nets of the routed netlist.
+#. ``make`` rebuilds the base layouts from the committed scripts, and the metal-only stage maps each added gate onto the nearest unused spare of its kind, rewires it and routes only the nets it touched. It stops and names the gate when no spare of that kind lies within 25 um, and stops on any violation of the detailed route or on negative slack.
+#. Sign-off's frozen table compares the result with the base layout of the same build, and the base-layer check compares the two GDS files. Only wires and vias may differ. An edit to the partition changes all four instances, so a fix for one instance is made at the top, on that instance's side of the pins.
+#. A change of function also needs its RTL as a patch in ``eco/``, its own sign-off configuration and its equivalence proved against the resynthesized patch.
+
+A change that needs a register, more spares of one kind than lie within reach, or a new cell of any kind needs a new layout of the base layers.
 
 Port budgets
 ------------

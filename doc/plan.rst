@@ -298,6 +298,124 @@ Spread evenly at three M5 tracks (144 nm) a pin, they take 99.5 um in the middle
 
 The band's west and east edges are each 86.4 um long. With pins on two tracks, M4 (48 nm) holds about 880 pins and M6 (64 nm) about 660 there. The 393 ingress pins (``in_mf_*`` on M4, ``in_gram_*`` on M6) use about a third of that, and the 323 egress pins about half of M6.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late change can be made in the metal layers alone. Like taps and fillers they are physical provisions: they are not in the RTL or in the synthesized netlist, and the layout adds them after the taps and before the first placement.
+
+.. list-table:: Mix of one group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - typical use
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - holds every input of the group low
+   * - ``inv``
+     - INVx2
+     - 2
+     - a missing inversion, or the select of a multiplexer
+   * - ``buf``
+     - BUFx2
+     - 2
+     - a split net, or a load that slows a net
+   * - ``hb1``, ``hb2``
+     - HB1xp67, HB2xp67
+     - 2 each
+     - hold delay
+   * - ``nand``, ``nor``
+     - NAND2xp5, NOR2xp33
+     - 1 each
+     - a gated or qualified term
+   * - ``aoi``, ``oai``
+     - AOI21xp5, OAI21xp5
+     - 1 each
+     - a term added to a decode
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - a 2:1 multiplexer with one of the inverters on its select
+   * - ``xor``
+     - XOR2xp5
+     - 1
+     - a parity or polarity fix
+
+A group is 15 cells in one row, 4.05 um long and 1.09 um\ :sup:`2`, all in RVT, which leaks least. The kit has no 2:1 multiplexer cell, so the AO22 with an inverter stands in for one. Each group's tie cell drives one net, ``spare_<group>_lo``, which joins all 24 inputs of the group and nothing else. The outputs are left open. Sign-off's fanout, slew and capacitance checks pass with these nets in place.
+
+The mix holds no flop. A flop whose clock pin is tied is a register that no mode clocks, and sign-off's check that nothing is unconstrained fails it (seen on a placed partition with one DFFHQNx1 in each group, see the run record of the spare cells). A spare flop on the tree would be clocked, but 256 of them flat would add clock load, change the tree and draw clock power, while release 1.2 stayed only 0.67 mW below the project's power goal of 238.1 mW, release 1.0's workload figure. A change that needs a new register therefore needs a new layout.
+
+Placement and reach
+~~~~~~~~~~~~~~~~~~~
+
+The groups stand on a lattice of 24 um over the core. Each takes the free place in the rows nearest its lattice point, if one lies within 12 um. Then a group is added wherever a point of the rows, or a signal pin of a macro or partition, is still more than 25 um from every group's centre, counting the distance along x plus along y, as a wire runs. The rows mark the logic area. A partition's rows stop at the macros' halos. The top has rows only in the band, and they are cut around the reorder macros, the strips beneath them and the monitor keep-out. So no group stands in the keep-out, under a reorder macro or in the partitions' channels. The pins bring 17 more groups to the top, in the band's lowest rows, for the partition pins that lie up to 18.6 um from the nearest row under ``u_rob_bank0``. The egress ports behind ``u_rob_bank1`` are not counted, because their nets start at their drivers in the channel.
+
+.. list-table:: Spare cells as placed
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area (um\ :sup:`2`)
+     - furthest row point or pin from a group (um)
+   * - ``mud_solver``
+     - 39
+     - 585
+     - 42.6
+     - 23.6
+   * - ``mud_top``
+     - 100
+     - 1,500
+     - 109.3
+     - 24.0
+   * - flat, four partitions and the top
+     - 256
+     - 3,840
+     - 279.9
+     -
+
+A diamond of 25 um around a point holds 1,250 um\ :sup:`2`, about two groups on the lattice. A change can therefore count on about two spares of each single kind and four of each double kind within reach of one place. A larger change, such as a 16-bit polarity fix, needs a new layout.
+
+The cells are fixed in place and, like their tie nets, marked do-not-touch, so that timing and hold repair, the clock tree, electrical repair and the ECO round neither resize, move, buffer nor remove them. The floorplan writes a census of each spare's name, cell, place and orientation, and every later stage compares the spares with it and stops on any difference. Only the metal-only stage may rewire a spare, and only one that it takes into use.
+
+Unused spares are counted apart from the logic. The hold buffer share and the SLVT share are computed without them, and a spare taken into use counts with the cells that it serves, as a hold buffer if it is one.
+
+The partition keeps release 1.2's outline, a die of 25,635 um\ :sup:`2` within its goal. Its core is sized from the synthesized cells, so the spares' 42.6 um\ :sup:`2` raise its utilization by 0.17 points, to 52.6% as sign-off counts it, under the 53% limit. A larger netlist grows the core with it, and the die goal, at about 4,594 um\ :sup:`2` of synthesized cells, binds before the utilization does. The top keeps its outline.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The last stage of each level works on the routed base layout and changes wires and vias alone. It reads the level's list of netlist edits in ``eco/``. The edits are mapped in the order of the list, each onto the nearest unused spare of its kind within the reach of 25 um. The reach is counted from the pin that a ``buffer`` or ``load`` edit names, or from the mean place of the pins on the nets that a ``gate`` joins. The spare's tie is cut and it is connected, and only the nets that were touched are routed again, first by an incremental global route and then by the detailed route. The stage never adds, removes, moves or resizes an instance, fillers and taps included, and it compares every instance with the base to prove it.
+
+.. list-table:: Edits
+   :header-rows: 1
+
+   * - edit
+     - effect
+   * - ``buffer PIN KIND``
+     - a spare of the kind between a load pin and its net
+   * - ``load PIN KIND``
+     - a spare buffer's input on the net of a pin, with its output open
+   * - ``gate KIND PIN=NET ...``
+     - a spare of the kind joined to nets, new ones made
+   * - ``connect PIN NET`` and ``disconnect PIN``
+     - a pin moved between nets
+
+The stage stops with an error that names the gate when no spare of the kind lies within reach, when the detailed route leaves a violation, and when setup or hold at either corner ends below zero on the flow's extraction. It also stops when any setup end point falls by more than a set amount against the base. The layouts with spares set 5 ps, for edits that only raise hold. A functional change sets its own amount, since a gate added in series delays every end point behind it. The kit has no antenna rules, so the stage needs no diodes.
+
+A delay in series with an end point costs its setup at SS more than twice the hold that it gives at FF. On a port register of the partition an HB1xp67 25 um away gave 38 ps of hold and took 96 ps of setup, and a BUFx2's input as a load gave 14 ps and took 39 ps. Hold is therefore raised on the branch of the short path ahead of its first gate, where the end point's long paths do not pass, or by a load on a net that no critical setup path uses. A flat miss at a partition input that one instance alone shows is mended on the top's side of the pin, in that instance's net.
+
+The goal for hold of the layouts with spares is +5 ps at SS and at FF, in both modes, at each level and flat, on top of release 1.2's hold repair. The requirement stays 0 ps. Where the base already holds the goal, the stage was to take the flat check's ten worst hold end points at FF up by 3 ps each, with no setup end point falling by more than 5 ps. Nine of the ten are port and scan-input registers, each fed by one path, so hold at FF and setup at SS move together there, and the setup lost at SS was 2.2 to 6.9 times the hold gained at FF in every edit tried. The tenth, the SINR merge, has a second path, but the spare's wire slowed the scan input that shares its start flop's output. No edit met both bounds, and the edit lists stay empty (see the run record of the spare cells). The partition's stage runs before its sign-off and before the top is built on its views.
+
+Base layers
+~~~~~~~~~~~
+
+When a level's edit list holds an edit, its ECO configuration makes sign-off compare the final layout with the base layout and accept only a change of wires and vias: the same cells in the same places, fillers included, the same ports, pins, outline and clock tree, and logic that differs only by buffers. The logic is held for edits that add buffers and loads alone, as hold edits do. A functional change asked for later as an ECO on a frozen release gets its own sign-off configuration, whose frozen table leaves the logic out, and equivalence is then proved against the resynthesized RTL with the change as a patch in ``eco/``.
+
+A check of the project's own compares the streamed GDS of the two layouts, which sign-off does not read for the base. Every layer below M1 must be identical, V0 included, and every cell must stand in the same place, while M1 to M9 and the vias V1 to V8 may differ.
+
 Clock
 -----
 

@@ -1,6 +1,20 @@
 Releases
 ========
 
+Main branch after release 1.2, not released
+--------------------------------------------
+
+The main branch adds spare cells at both levels and the metal-only stage (``runs/spare_cells.rst``). It was meant to become release 1.3 once the stage had made the release's last edits at both levels. The base layouts already hold +5 ps of hold at SS and FF in both modes, at each level and flat, so the stage was to take the flat check's ten worst hold end points at FF up by 3 ps each with no setup end point falling by more than 5 ps. Each attempt raised hold at nine or all ten of them, by 2.5 to 41 ps, and took 11.5 to 110 ps of setup at the same end points, which are each fed by one path but for the SINR merge. No edit met both bounds, so the edit lists are empty and release 1.2 stays the current release.
+
+Commit af3cb78 was cloned into an empty folder with an empty build folder, and ``make signoff`` was run once (run 64). It took 28.3 minutes on 8 threads and exited 0::
+
+   SIGNOFF PASS mud_solver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   summary  checks      PASS  every check passed
+   summary  signed off
+
+Its GDS equals the working build's (``mud_solver`` 2efcfd9a1c01, ``mud_top`` 23c391c08082), which ``make handoff`` wrote into all 22 views with the spares in the netlists and the GDS. No ``--release`` run and no further DRC seeds were made, since the branch is not released.
+
 Release 1.2
 -----------
 

@@ -622,3 +622,80 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 
      - :doc:`release`
+   * - 58
+     - ``mud_solver``
+     - placed with a spare DFFHQNx1 in each group, ``signoff run --early``: FAIL, constrained (39 registers clocked in no mode)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`spare_cells`
+   * - 59
+     - ``mud_solver``
+     - base layout with 39 spare groups, sign-off: every check passed but frozen, whose start equalled the final layout
+     - +30.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 31,834
+     - 52.6%
+     - :doc:`spare_cells`
+   * - 60
+     - ``mud_top``
+     - base layout with 100 spare groups, sign-off: FAIL on frozen, levels and record (setup +75.0 against +101.7 recorded); flat check +7.7 ps hold at FF
+     - +75.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 27,084
+     - 6,582.9 cell area
+     - :doc:`spare_cells`
+   * - 61
+     - both
+     - metal-only stage on copies of the bases, three attempts at the ten worst hold end points: every edit took setup by more than 5 ps; frozen check and base-layer check pass on attempt 1
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`spare_cells`
+   * - 62
+     - ``mud_top``
+     - attempt 1 (ten HB1 spares) signed off with the ECO configuration: SIGNOFF PASS, 31 checks with frozen; 15 setup end points fell 34 to 104 ps; flat hold at FF +5.8 ps
+     - +75.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 27,084
+     - 
+     - :doc:`spare_cells`
+   * - 63
+     - both
+     - ``make signoff`` with ``--record`` on the working build: SIGNOFF PASS at both levels; correlation failed on four end points without a cause, then passed with the joint-input row extended
+     - +30.4 / +75.0
+     - 0
+     - +7.3 / +6.6
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 52.6% / 6,582.9 cell area
+     - :doc:`spare_cells`
+   * - 64
+     - both
+     - ``make signoff`` from a clean checkout of af3cb78: SIGNOFF PASS at both levels, every own check passed, GDS equal to the working build's (mud_solver 2efcfd9a1c01, mud_top 23c391c08082)
+     - +30.4 / +75.0
+     - 0
+     - +7.3 / +6.6
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 52.6% / 6,582.9 cell area
+     - :doc:`spare_cells`

@@ -3,7 +3,7 @@ name = "mud_solver"
 
 # a change in the metal layers alone, made by the metal-only stage on the
 # base layout of the same build from the edits in eco/mud_solver.eco, with spare
-# cells for every gate that it adds; this release's edits add buffers and
+# cells for every gate that it adds; edits that raise hold add buffers and
 # loads only, so the logic is held too
 [frozen]
 start = "build/mud_solver/base.def"
