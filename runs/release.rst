@@ -13,7 +13,7 @@ Commit af3cb78 was cloned into an empty folder with an empty build folder, and `
    summary  checks      PASS  every check passed
    summary  signed off
 
-Its GDS equals the working build's (``mud_solver`` 2efcfd9a1c01, ``mud_top`` 23c391c08082), which ``make handoff`` wrote into all 22 views with the spares in the netlists and the GDS. No ``--release`` run and no further DRC seeds were made, since the branch is not released.
+Its GDS equals the working build's (``mud_solver`` 2efcfd9a1c01, ``mud_top`` 23c391c08082), which ``make handoff`` wrote into all 22 views with the spares in the netlists and the GDS. No ``--release`` run and no further DRC seeds were made, since the branch is not released. ``.ci/run`` passed on a clean clone of a7eefe0 with an empty home folder in 384 s.
 
 Release 1.2
 -----------
