@@ -89,7 +89,7 @@ Top setup fell 26.7 ps. Release 1.2's worst path, ``out_ready`` into the egress 
 
 Flat hold at SS fell from +25.4 to +13.1 ps, on the ingress registers' input paths. The gated clock of ``u_gram_ingress.g_entry[2]`` arrives 62.1 ps after the port reference at SS (58.3 ps for ``g_entry[1]`` in release 1.2), and the input path to ``value[27]`` is 12 ps shorter, two buffers and 24 ps of wire. Flat hold at FF rose from +2.9 to +7.7 ps, on the same SINR merge.
 
-The hold buffers fell by a third. The partition needed 339 fewer. Its memory clock chains now lead the registers as the flow aims (see below). In release 1.2 chains that ran barely ahead cost 104 delay cells on the memories' write data (``runs/partition_hold_buffers.rst``). The new count was not split by loads. The top needed 245 fewer, which was not traced. The partition keeps 270 of the 3,010 SLVT cells of synthesis, where release 1.2 kept 181, because the layout's repairs, which may not choose SLVT, swapped fewer of them. Workload power rose by 0.29 mW, 0.22 mW of it in the memories' power at the workload and 0.07 mW in the clock, and stays 0.38 mW below the goal of 238.1 mW. The partition's leakage at TT rose by 0.002 mW with its 585 spares. Insertion at SS fell 9.5 ps, to 425.0 ps at a port register of ``u_solver0``.
+The hold buffers fell by a third. The partition needed 339 fewer. Its memory clock chains now lead the registers as the flow aims (see below). In release 1.2 chains that ran barely ahead cost 104 delay cells on the memories' write data (``runs/partition_hold_buffers.rst``). The new count was not split by loads. The top needed 245 fewer, on three groups of paths in the band whose capture clock release 1.2's tree happened to make late (see Hold buffers at the top below). The partition keeps 270 of the 3,010 SLVT cells of synthesis, where release 1.2 kept 181, because the layout's repairs, which may not choose SLVT, swapped fewer of them. Workload power rose by 0.29 mW, 0.22 mW of it in the memories' power at the workload and 0.07 mW in the clock, and stays 0.38 mW below the goal of 238.1 mW. The partition's leakage at TT rose by 0.002 mW with its 585 spares. Insertion at SS fell 9.5 ps, to 425.0 ps at a port register of ``u_solver0``.
 
 The memory clock chains of the partition now run 23 to 37 ps ahead of the registers' mean at SS, close to the 40 ps that the flow aims for, where release 1.2's ran only 1 to 8 ps ahead (``runs/partition_hold_buffers.rst``). That is why the flat skew, whose earliest pin is an SRAM clock pin, grew, and why the partition needed fewer delay cells on the memories' write data::
 
@@ -100,6 +100,146 @@ The memory clock chains of the partition now run 23 to 37 ps ahead of the regist
 The flat check's parasitics item counted the unused spares' 3,664 open outputs as drivers without parasitics and failed (4,055 against a bar of 1,891). It now counts drivers with loads only and lists the open ones apart. Given the partition's parasitics for the top it still fails, on 4,044 drivers.
 
 The cell mix check counts unused spares apart. On a copy of the partition's netlist with ``spare_3_hb10`` joined to a net, it counted 681 hold buffers and 584 unused spares, against 680 and 585.
+
+Hold buffers at the top
+-----------------------
+
+The top of the layouts with spares holds 829 hold buffers, against 1,074 in release 1.2, counted as the cell mix check counts them (``holdN`` instances and HB cells, unused spares apart). Both tops were counted from the DEF of each stage. Every hold buffer of the final layouts was then followed forward through buffers and logic to the registers, memory pins or partition pins that it leads to, and grouped by the module of those loads. Clock arrivals and hold paths were timed at FF on copies of the stage databases, after the tree (placement estimates), on the global routes (global-route estimates) and on the final layout (the flow's extraction), with the constraints read again on those parasitics as the flow reads them.
+
+.. list-table:: Hold buffers of ``mud_top`` after each stage, from the stage's DEF
+   :header-rows: 1
+
+   * - stage
+     - release 1.2
+     - the layouts with spares
+     - added, release 1.2
+     - added, with spares
+   * - after the tree
+     - 534
+     - 437
+     - 534
+     - 437
+   * - global route
+     - 979
+     - 684
+     - 445
+     - 247
+   * - detailed route
+     - 979
+     - 684
+     - 0
+     - 0
+   * - ECO round (final)
+     - 1,074
+     - 829
+     - 95
+     - 145
+
+.. list-table:: Hold buffers of the final top by their loads, added after the tree / on the global routes / in the ECO round
+   :header-rows: 1
+
+   * - loads
+     - release 1.2
+     - the layouts with spares
+     - change
+   * - ``u_mf_ingress``, MF inputs
+     - 414 (326 / 60 / 28)
+     - 499 (280 / 145 / 74)
+     - +85
+   * - ``u_gram_ingress``, Gram inputs
+     - 69 (0 / 8 / 61)
+     - 88 (0 / 18 / 70)
+     - +19
+   * - ``u_mf_chain`` (191 and 3 of them on ``g_tap[1].u_tap.payload``)
+     - 200 (2 / 198 / 0)
+     - 11 (1 / 9 / 1)
+     - -189
+   * - reorder memories, write data and addresses
+     - 116 (54 / 57 / 5)
+     - 0
+     - -116
+   * - ``u_config.scaling`` and ``u_config.layers``
+     - 44 (17 / 27 / 0)
+     - 0
+     - -44
+   * - ``u_result_chain``
+     - 106 (56 / 50 / 0)
+     - 106 (15 / 91 / 0)
+     - 0
+   * - ``u_gram_chain``
+     - 15 (1 / 14 / 0)
+     - 0
+     - -15
+   * - scan inputs, all modules
+     - 103 (64 / 38 / 1)
+     - 113 (91 / 22 / 0)
+     - +10
+   * - ``u_egress``, ``u_reset``, ``u_sinr``, ``u_decoder``, several modules
+     - 7
+     - 12
+     - +5
+   * - total
+     - 1,074 (521 / 458 / 95)
+     - 829 (396 / 288 / 145)
+     - -245
+
+The inputs did not shrink. The MF and Gram inputs hold 587 buffers in the layouts with spares, 104 more than in release 1.2. The fall lies in three groups of register-to-register and register-to-memory paths inside the band, which need 349 fewer: the reorder memories, tap 1 of the MF chain and the configuration registers. In each of them release 1.2's tree clocked the capture side late against the launch side, and the tree of the layouts with spares did not.
+
+.. list-table:: Hold paths at FF on the global routes, medians: capture clock less launch clock after CRPR, and end points under the 9 ps margin with the hold buffers' delay taken out
+   :header-rows: 1
+
+   * - end points
+     - release 1.2 (ps / under margin)
+     - with spares (ps / under margin)
+   * - reorder memories, 528 ``wd_in`` and ``addr_in`` pins
+     - +32.8 / 114
+     - -11.1 / 0
+   * - ``u_mf_chain.g_tap[1].u_tap.payload``, 265
+     - +37.1 / 177
+     - +16.6 / 2
+   * - ``u_config.scaling`` and ``layers``, 20
+     - +42.8 / 20
+     - +9.9 / 0
+   * - ``u_mf_ingress``, 791 MF inputs, against the reference register
+     - +28.4
+     - +23.6
+
+The top's memory clock chains aim at the registers' mean arrival at SS (a lead of 0 ps), choosing a tree net within 80 um and one to three buffers of an assumed 30 ps each. In release 1.2 both chains were taken from a net at 337 ps through two buffers of 36 ps each and landed 23 ps after the mean. In the layouts with spares they were taken from a leaf net at 266 ps through three buffers of 27.5 ps each and landed 33 ps before it. The reorder registers and the result chain that write the memories are then clocked ahead of the memories in release 1.2 and behind them with spares. The tree's log after the tree::
+
+   release 1.2
+   memory clock: registers arrive at 386.1 ps on average at slow, memories aimed 0 ps earlier
+   memory clock: u_reorder.u_rob_bank0.u_macro from clknet_10_8_0_clk at 337.2 ps through 2 buffers
+   memory clock: u_reorder.u_rob_bank0.u_macro at 409.3 ps
+
+   the layouts with spares
+   memory clock: registers arrive at 382.1 ps on average at slow, memories aimed 0 ps earlier
+   memory clock: u_reorder.u_rob_bank0.u_macro from clknet_leaf_20_clk at 266.3 ps through 3 buffers
+   memory clock: u_reorder.u_rob_bank0.u_macro at 348.9 ps
+
+On the final layouts the insertion reports give the memory clock pins at FF as ``(clk ^) r 213.7:243.6`` in release 1.2 and ``(clk ^) r 180.5:205.5`` with spares, with the registers' mean at 220.7 and 215.8 ps.
+
+Tap 1 of the MF chain has two clock gates, one for its skid registers and one for its payload registers, and the skid registers feed the payload registers. In release 1.2 the two gates hang on branches that part at ``clkbuf_5_0_0_clk``, and the payload gate's branch is the slower one, so only the upper tree is credited back as common. With spares both gates hang on one leaf net, ``clkbuf_leaf_8_clk``, and the CRPR credit rises from 15.3 to 22.5 ps. In release 1.2 the second round of repair on the global routes began at this tap's payload registers and took 266 hold buffers. The same round in the layouts with spares took 118. The path below has no hold buffer of its own, but it shows the gates' arrival on release 1.2's global routes, at FF::
+
+   188.8 ^ u_mf_chain.g_tap[1].u_tap.u_skid_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   238.6 ^ u_mf_chain.g_tap[1].u_tap.skid_payload[20]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   ...
+   236.3 ^ u_mf_chain.g_tap[1].u_tap.u_main_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   288.8 ^ u_mf_chain.g_tap[1].u_tap.payload[20]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   -15.3   clock reconvergence pessimism
+
+The configuration registers ``u_config.scaling`` and ``u_config.layers`` are loaded from ``u_decoder.apply_scaling`` and ``apply_layers`` under the decoder's clock gate. In release 1.2 they stand on two leaves (``clkbuf_leaf_68_clk`` and ``clkbuf_leaf_69_clk``) whose clock arrives 22.8 ps after the decoder's registers at FF on the global routes (midway between early and late). With spares their leaves arrive 1.4 ps after them.
+
+The derivative outline explains release 1.2's rise at the top from 489 to 1,074 by the channel's registers being clocked before the band's west end (:doc:`derivative_outline`). Its figures were taken before the constraints were read again on the global routes. With the reference at the mean, the channel is no longer early in release 1.2, and the layouts with spares do not differ from it in that direction. At FF on the global routes, the registers' group means lie as follows against the mean of all the top's registers (248.6 ps in release 1.2, 246.7 ps with spares): ``u_egress`` -4.8 and +3.1 ps, ``u_reorder`` +3.7 and +10.8 ps, ``u_result_chain`` +1.0 and +1.6 ps, ``u_mf_ingress`` -7.0 and -12.3 ps, ``u_gram_ingress`` -8.4 and -11.2 ps, ``u_decoder`` -8.0 and -10.2 ps. The budgets' reference was ``u_mf_chain.g_tap[0].u_tap.skid_payload[162]`` in release 1.2 and ``u_result_chain.stage_payload[684]`` with spares. The MF inputs are thus about 5 ps easier to hold with spares, and still took 85 more hold buffers, though smaller ones (32 HB4 cells against 89, 38.7 against 34.2 um\ :sup:`2` in all). The flow's skew reports give 307.3 ps in release 1.2 and 311.6 ps with spares at SS on the final layouts. Both are set by the partitions' clock pins (``u_solver2/clk`` at 123.4 and 115.9 ps), so they do not tell the two trees apart.
+
+The RTL, the synthesized netlist, the constraints and the flow's placement, tree and routing scripts are those of release 1.2 in both builds. The top differs in its 1,500 spare cells, which stand fixed in the rows, and in the partition's timing views. The fall of 245 hold buffers is therefore a property of one placement and its tree, and a later build need not keep it. The three groups could return in any build whose tree puts a memory chain, a tap's clock gates or the configuration leaves as release 1.2's did.
+
+Not checked:
+
+- Why the tree placed the memory chains, the tap's gates and the configuration leaves as it did in each build was not traced, and no stage was run again.
+- The delay of the hold buffers taken out of a path leaves the loads of the other cells as they are, so the counts under the margin are estimates. They were not formed for the inputs, where repair resized port buffers to HB cells.
+- The rise on the MF and Gram inputs (+104) was not explained.
+- Release 1.1's top was not grouped, so the derivative outline's account of the rise from 489 was not checked against it. Release 1.2's own top holds 414 buffers on ``u_mf_ingress`` and 360 on the three groups above.
+- Sign-off was not run. The figures are the flow's, with the flow's estimates and extraction.
 
 The metal-only stage
 --------------------
