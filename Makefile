@@ -62,22 +62,22 @@ build/$(1)/1_floorplan.sha: build/synth/$(1)/$(1).v $(3) FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/floorplan.tcl flow/outline.tcl signoff/mud_solver.limits.toml signoff/mud_top.limits.toml flow/scan_swap.tcl $(2) build/synth/$(1)/$(1).v $(3))
 
 build/$(1)/1_floorplan.odb: build/$(1)/1_floorplan.sha
-	rm -f build/$(1)/1_floorplan.log; NETLIST=build/synth/$(1)/$(1).v PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/1_floorplan.log flow/$(1)/floorplan.tcl > /dev/null
+	rm -f build/$(1)/1_floorplan.log; $(LAYOUT_ENV_$(1)) NETLIST=build/synth/$(1)/$(1).v PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/1_floorplan.log flow/$(1)/floorplan.tcl > /dev/null
 
 build/$(1)/2_power.sha: build/$(1)/1_floorplan.odb FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/pdn.tcl build/$(1)/1_floorplan.odb)
 
 build/$(1)/2_power.odb: build/$(1)/2_power.sha
-	rm -f build/$(1)/2_power.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/2_power.log flow/$(1)/pdn.tcl > /dev/null
+	rm -f build/$(1)/2_power.log; $(LAYOUT_ENV_$(1)) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/2_power.log flow/$(1)/pdn.tcl > /dev/null
 
 build/$(1)/4_place_detail.sha: build/$(1)/2_power.odb FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl $(2) build/$(1)/2_power.odb $(4))
 
 build/$(1)/4_place_detail.odb: build/$(1)/4_place_detail.sha
-	rm -f build/$(1)/4_place.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/4_place.log flow/$(1)/place.tcl > /dev/null
+	rm -f build/$(1)/4_place.log; $(LAYOUT_ENV_$(1)) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/4_place.log flow/$(1)/place.tcl > /dev/null
 
 build/$(1)/checks.ok: build/$(1)/4_place_detail.odb
-	rm -f build/$(1)/checks.log; LEVEL=$(1) STAGE=4_place_detail PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/checks.log flow/check_placed.tcl > /dev/null
+	rm -f build/$(1)/checks.log; $(LAYOUT_ENV_$(1)) LEVEL=$(1) STAGE=4_place_detail PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/checks.log flow/check_placed.tcl > /dev/null
 	touch $$@
 
 build/$(1)/4_place_detail.v: build/$(1)/4_place_detail.odb
@@ -87,27 +87,27 @@ build/$(1)/5_cts.sha: build/$(1)/4_place_detail.odb FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/cts.tcl flow/clock_sinks.tcl flow/scan_chains.tcl $(2) build/$(1)/4_place_detail.odb $(4))
 
 build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
-	rm -f build/$(1)/5_cts.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/5_cts.log flow/$(1)/cts.tcl > /dev/null
+	rm -f build/$(1)/5_cts.log; $(LAYOUT_ENV_$(1)) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/5_cts.log flow/$(1)/cts.tcl > /dev/null
 
 build/$(1)/7_detail_route.sha: build/$(1)/5_cts.odb FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/route.tcl $(2) build/$(1)/5_cts.odb $(4))
 
 build/$(1)/7_detail_route.odb: build/$(1)/7_detail_route.sha
-	rm -f build/$(1)/7_route.log; LEVEL=$(1) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/7_route.log flow/route.tcl > /dev/null
+	rm -f build/$(1)/7_route.log; $(LAYOUT_ENV_$(1)) LEVEL=$(1) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/7_route.log flow/route.tcl > /dev/null
 
 # the eco round on the routed database writes the base layout
 build/$(1)/base.sha: build/$(1)/7_detail_route.odb FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/eco.tcl flow/eco.tcl $(2) build/$(1)/7_detail_route.odb $(4))
 
 build/$(1)/base.odb build/$(1)/base.def &: build/$(1)/base.sha
-	rm -f build/$(1)/8_eco.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/8_eco.log flow/$(1)/eco.tcl > /dev/null
+	rm -f build/$(1)/8_eco.log; $(LAYOUT_ENV_$(1)) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/8_eco.log flow/$(1)/eco.tcl > /dev/null
 
 # the metal-only stage on the base writes the final views
 build/$(1)/final.sha: build/$(1)/base.odb FORCE
 	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/metal_eco.tcl flow/metal_eco.tcl eco/$(1).eco $(2) build/$(1)/base.odb $(4))
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/final.sha
-	rm -f build/$(1)/9_metal_eco.log; PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/9_metal_eco.log flow/$(1)/metal_eco.tcl > /dev/null
+	rm -f build/$(1)/9_metal_eco.log; $(LAYOUT_ENV_$(1)) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/9_metal_eco.log flow/$(1)/metal_eco.tcl > /dev/null
 
 build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $(5)
 	python3 flow/gds.py $(1) build/$(1)/final.def $$@ $(PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(6) -- $(GDS_CELLS) $(5) > build/$(1)/gds.log
@@ -140,8 +140,15 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 CORNERS = slow typical fast
 SOLVER_VIEWS = build/mud_solver/mud_solver.lef $(foreach corner,$(CORNERS),build/mud_solver/mud_solver_$(corner).lib)
 
+BASE_SOLVER_VIEWS = $(subst build/mud_solver/,build/mud_solver/base_views/,$(SOLVER_VIEWS))
+
+# the top is laid out on the views of the partition's base layout, so that a
+# metal-only change of the partition leaves the top's layout as it was; its
+# sign-off, the flat checks and the hand-off take the final views
+LAYOUT_ENV_mud_top = SOLVER_VIEWS=build/mud_solver/base_views
+
 $(eval $(call layout_level,mud_solver,$(SOLVER_SDC),,,,))
-$(eval $(call layout_level,mud_top,$(TOP_SDC),$(SOLVER_VIEWS),$(SOLVER_VIEWS),build/mud_solver/final.gds,build/mud_solver/mud_solver.lef))
+$(eval $(call layout_level,mud_top,$(TOP_SDC),$(BASE_SOLVER_VIEWS),$(BASE_SOLVER_VIEWS),build/mud_solver/final.gds,build/mud_solver/mud_solver.lef))
 
 # parasitics of each final layout as sign-off extracts them, which the
 # partition's views, the top's timing view and the hand-off are timed on or
@@ -161,7 +168,18 @@ $(SOLVER_VIEWS) &: build/mud_solver/abstract.sha
 	$(foreach corner,$(CORNERS),rm -f build/mud_solver/abstract.$(corner).log && LEVEL=mud_solver CORNER=$(corner) \
 	    PNR_SDC=$(SOLVER_SDC) $(LAYOUT) -log build/mud_solver/abstract.$(corner).log flow/abstract.tcl > /dev/null &&) true
 
-abstract: $(SOLVER_VIEWS)
+# the same views of the partition's base layout, for the top's layout stages
+build/mud_solver/base.spef: build/mud_solver/base.def flow/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl > build/mud_solver/base_extract.log 2>&1
+
+build/mud_solver/base_views.sha: build/mud_solver/base.odb build/mud_solver/base.spef FORCE
+	$(call stamp,$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,mud_solver) flow/abstract.tcl $(SOLVER_SDC) build/mud_solver/base.odb build/mud_solver/base.spef)
+
+$(BASE_SOLVER_VIEWS) &: build/mud_solver/base_views.sha
+	$(foreach corner,$(CORNERS),rm -f build/mud_solver/base_abstract.$(corner).log && LEVEL=mud_solver CORNER=$(corner) ABSTRACT_STAGE=base \
+	    PNR_SDC=$(SOLVER_SDC) $(LAYOUT) -log build/mud_solver/base_abstract.$(corner).log flow/abstract.tcl > /dev/null &&) true
+
+abstract: $(SOLVER_VIEWS) $(BASE_SOLVER_VIEWS)
 
 # hand-off views of both levels
 # each is written or copied from the final layout of its level, again only
@@ -332,6 +350,7 @@ doc/images/%_routed.png: build/%/final.def flow/picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter mud_top,$*),build/mud_solver/mud_solver.lef)" \
 	PICTURE_DEF=build/$*/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
 	PICTURE_SHADE=wires PICTURE_FINE=build/$*/picture_routed_fine.png \
+	PICTURE_SPARES=1 PICTURE_EDITS=build/$*/9_metal_eco.edits.txt \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture_routed.log 2>&1
 
 # congestion of each level's global route, from the router's own tile grid;

@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, and the base layers of the metal-only stage's GDS. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
+Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, and the timing bounds of that stage in the flat design. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +50,10 @@ Sign-off judges each level on its own. The targets that it does not measure are 
      - ``scripts/check_base_layers.py``, once for each level
      - the GDS of the base layout and of the final one
      - every layer below M1, V0 included, identical, and every cell in the same place; M1 to M9 and V1 to V8 may differ
+   * - ``check-eco-bounds``
+     - ``scripts/flat_timing.tcl`` on the base and on the final layouts in each mode and corner, then ``scripts/eco_bounds.py``
+     - the base and final databases and DEF of both levels, ``eco/endpoints.txt`` if present
+     - the bounds of the metal-only stage below, computed only when an edit list holds an edit
 
 ``make -k checks`` runs them all and goes on past a failed one. The rules are in ``scripts/checks.mk`` and the simulator and router command lines in ``tools/checks.mk``.
 
@@ -77,9 +81,11 @@ Both netlists are linked flat, with each partition's netlist in place of its abs
 
 A slack whose path starts or ends at a memory rests on that memory's typical-only view. It is printed as an estimate, with the worst slack clear of the memories beside it.
 
-Insertion is the latest arrival of the clock at any flop's or memory's clock pin, from ``clk``, with the late derate. Skew is the spread of those arrivals over both levels, from the earliest to the latest. Until both levels have a tree (the ``clk`` port then drives at most 64 pins), clocks are ideal, and the insertion and skew items fail as not measured.
+Insertion is the latest arrival of the clock at any flop's or memory's clock pin, from ``clk``, with the late derate. Skew is the spread of those arrivals over both levels, from the earliest to the latest. The spread over the flops' clock pins alone, without the SRAM clock pins, is printed beside it as a note and in ``clock.txt``. It is not judged, and it shows how much of the skew lies in the memory clock chains, which the partition's tree runs ahead of its registers. Until both levels have a tree (the ``clk`` port then drives at most 64 pins), clocks are ideal, and the insertion and skew items fail as not measured.
 
 The port delays of the top's SDC count from the register nearest the mean clock arrival. Sign-off of the top takes the mean over the top's own registers, which is the mean that the integration notes give the chip team. The flat check takes the same mean, over the top's registers and not the partitions', and reads the parasitics before the constraints so that the register is chosen on extracted wires. It may still pick another register nearest the same mean than sign-off, which moves a port path by under 1 ps.
+
+When ``ENDPOINTS`` names a file, the run also writes every end point of the session to it as a table separated by tabs, with its worst setup and worst hold slack in ps. The end points are the data pins of the registers (``D``, ``SI`` and ``SE``), the clock gates' enables, the SRAMs' inputs other than ``clk`` and the output ports. The header line names the mode and corner (``endpoint``, ``setup_func_SS_ps``, ``hold_func_SS_ps``), and a slack that the timer does not compute, such as that of a pin held constant by the mode, is written as ``INF``. Names are full hierarchical pin names without escapes, in sorted order, so two runs on layouts with the same instances give the same rows. The file is written only when complete, and the run fails when its worst setup or hold slack differs from the worst path's by more than 0.01 ps, since an end point would then be missing. On the flat design (189,145 cells, 103,545 end points) the file added about 1 s to a session of 4.5 to 5 s with 4 threads.
 
 Cell mix
 --------
@@ -151,6 +157,56 @@ Base layers
 -----------
 
 The metal-only stage starts from each level's base layout and may change its wires and vias alone. ``scripts/check_base_layers.py`` reads the GDS of both layouts, which sign-off does not read for the base, and compares them layer by layer and cell by cell in the hierarchy. Every layer below M1 (the front end, the local interconnect and V0) must be identical, with the cell outlines, the die area and the keep-out, and every cell must stand in the same place with the same master. M1 to M9 and V1 to V8 may differ, and the count of their changed shapes is printed. A layer that either file lacks or that the table does not know, a missing file or top cell, and a file that is not GDS all fail. At the top a comparison takes about a minute.
+
+Bounds of the metal-only stage
+------------------------------
+
+The edits of this release only raise hold, and each must keep the flat design within these bounds against its base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - modes and corners
+     - bound
+   * - ``setup_worst``
+     - ``func`` and ``shift`` at SS
+     - the worst setup slack falls by at most 2 ps
+   * - ``setup_endpoints``
+     - ``func`` and ``shift`` at SS
+     - an end point whose setup slack falls by more than 5 ps keeps at least 200 ps
+   * - ``hold``
+     - ``func`` and ``shift`` at SS and FF
+     - no hold end point lies below the base's worst hold slack
+   * - ``endpoints``
+     - each mode and corner
+     - the base and the final layouts have the same end points, each timed in both or in neither
+
+When neither ``eco/mud_solver.eco`` nor ``eco/mud_top.eco`` holds a line other than a comment, the final layouts equal their bases, and ``check-eco-bounds`` prints a line saying so and passes without computing the bounds. A missing edit list fails it. ``make -f scripts/checks.mk eco-bounds`` computes them in either case.
+
+Each layout pair is given the same inputs. ``scripts/level_netlist.tcl`` writes the netlist of each level from ``base.odb`` or ``final.odb``, and ``flow/extract.tcl`` extracts each level's ``base.def`` or ``final.def`` as the flow extracts the final layouts, the top with the partition's LEF. The flat check then runs with ``ENDPOINTS`` in both modes at SS and FF, on each pair, with every output under ``build/checks/eco_bounds``. A failed item of the flat check does not stop the comparison, because an edit list may be meant to mend one, but a session that writes no end point file does.
+
+``scripts/eco_bounds.py`` reads the eight files, each placed by its header, and prints one line for each item. A failed item names up to 20 end points, then a count. A missing or empty file, a line without three fields, an unreadable slack, a repeated end point and a missing mode or corner each fail. The metal-only stage adds and removes no instance, so any difference between the two sets of end points fails and is listed. Rows without a slack take no part in the bounds. When ``eco/endpoints.txt`` exists, one pin name on each line, each of its end points is printed with its setup at SS and its hold at SS and FF in both modes, before and after, and a name that neither layout has fails.
+
+On the layouts with spares, whose edit lists are empty, both pairs gave the same end point files byte for byte, and every fall was 0 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``func``
+     - ``shift``
+   * - end points in each mode and corner
+     - 103,545
+     - 103,545
+   * - worst setup at SS (ps)
+     - 30.332
+     - 5552.948
+   * - worst hold at SS / FF (ps)
+     - 13.110 / 7.747
+     - 13.110 / 7.760
+
+The check took 105 s with 4 threads on an idle machine: 11 s and 14 s to extract the partition and the top of each pair, under a second for each netlist, and 6 to 7 s for each flat session.
 
 Seen to fail
 ------------
@@ -241,5 +297,17 @@ Each check was run once on a damaged input, and failed.
    * - sign-off summary
      - an OPEN verdict, a report older than the run, an empty exit status and a failed own check
      - ``FAIL`` for each, exit 1
+   * - metal-only bounds
+     - hand-written end point files (``tests/eco_bounds/run.sh``) in which the worst setup of ``func`` falls 3 ps, an end point falls 10 ps to 150 ps, and two hold end points of ``shift`` at FF fall below the base's worst of 7.8 ps
+     - ``FAIL setup_worst/func fell 3.000 ps``, ``FAIL setup_endpoints/func`` naming ``u_solver0/u_ports.res_tag[7]$_SDFF_PP0_/D 160.000 to 150.000 ps``, ``FAIL hold/shift/FF`` naming both, ``ECO BOUNDS FAIL``; the good pair passes
+   * - metal-only bounds
+     - a missing, an empty and a malformed final file, a final file with four end points fewer and one more, and a listed end point that neither layout has (``tests/eco_bounds/run.sh``)
+     - ``FAIL input/final`` for each file, ``FAIL endpoints/shift/SS`` naming all five, ``FAIL endpoint_list``, ``ECO BOUNDS FAIL``
+   * - metal-only bounds
+     - the final partition's netlist cut short in the check's folder
+     - ``FAIL (exit 1, no end point file ...)`` for ``final.func.SS``, make error, no comparison
+   * - flat timing
+     - a copy of the check whose end point file leaves out the registers' data pins and the timer's own end points
+     - ``FAIL run the end point list's worst setup slack is 129.089 ps, the worst path's 30.332 ps``, no file written
 
-The insertion and skew items have failed only as not measured so far. Their measured path was first run on the routed partition alone, where it gave 269.8 ps and 43.5 ps at SS, the same latest arrival as the router's own clock report.
+The insertion and skew items have failed only as not measured so far. Their measured path was first run on the routed partition alone, where it gave 269.8 ps and 43.5 ps at SS, the same latest arrival as the router's own clock report. On the layouts with spares the flat skew is 87.2 ps at SS and 60.1 ps at FF, and over the flops alone it is 61.0 ps and 43.4 ps, so the earliest SRAM clock pin adds 26.2 ps and 16.7 ps.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
 
 Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
 
@@ -204,3 +204,8 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - minor
      - Stated as the project's power goal, release 1.0's workload figure, which each release stays below. The workload power of the release is measured with the spares in place.
      - partition and top sign-off (power) of the release
+   * - H9
+     - A delay cell in series with ``u_gram_ingress.g_entry[2].value[99]/D`` took the port net ``in_gram_data[99]`` to a spare 25 um away. The rerouted net brought the data earlier to the neighbouring entry ``g_entry[1].value[99]``, and the flat check's worst hold at FF fell from +7.7 to +5.8 ps, the top's own from +6.6 to +5.7 ps. The stage judged setup over every end point but hold only at the edited ones. Its setup bound of 5 ps on every end point also refused every hold edit on an end point fed by one path, though such end points kept 260 ps or more.
+     - major
+     - The stage compares the worst hold slack at each corner, over every end point of its level, with the base's and stops naming each end point below it. The flat check compares every end point of the base and final layouts in both modes at both corners. The setup bound is restated: the worst slack falls by 2 ps at most, and an end point that falls by more than 5 ps keeps 200 ps. Hold edits at the top delay a port bit at its input buffer, so that all its entries move together.
+     - the stage's stop on a copy of the partition, with a load on ``_61269_/A`` (``u_ports.beat_data[113]`` from 8.2 to 8.1 ps); the flat bounds check of the release run

@@ -228,7 +228,9 @@ A change at chip level that needs the detector to change follows these steps:
 
 #. The change is written as netlist edits of the level concerned in ``eco/mud_solver.eco`` or ``eco/mud_top.eco``, one edit a line (``buffer``, ``load``, ``gate``, ``connect``, ``disconnect``), named by the instance pins and nets of the routed netlist.
 #. ``make`` rebuilds the base layouts from the committed scripts, and the metal-only stage maps each added gate onto the nearest unused spare of its kind, rewires it and routes only the nets it touched. It stops and names the gate when no spare of that kind lies within 25 um, and stops on any violation of the detailed route or on negative slack.
+#. The stage also stops when the change breaks a bound against the base: the worst setup slack at SS may fall by 2 ps at most, an end point whose setup slack falls by more than 5 ps must keep 200 ps, and the worst hold slack at SS and FF may not fall at all. It names every hold end point below the base's worst. The flat check holds every end point of both levels to the same bounds, and ``make signoff`` runs it whenever an edit list holds an edit.
 #. Sign-off's frozen table compares the result with the base layout of the same build, and the base-layer check compares the two GDS files. Only wires and vias may differ. An edit to the partition changes all four instances, so a fix for one instance is made at the top, on that instance's side of the pins.
+#. The top is laid out on the views of the partition's base layout, so an edit to the partition leaves the top's layout as it is, and only the top's sign-off and the flat check see the partition's final views. The hand-off's partition views are those of the final layout.
 #. A change of function also needs its RTL as a patch in ``eco/``, its own sign-off configuration and its equivalence proved against the resynthesized patch.
 
 A change that needs a register, more spares of one kind than lie within reach, or a new cell of any kind needs a new layout of the base layers.

@@ -403,11 +403,32 @@ The last stage of each level works on the routed base layout and changes wires a
    * - ``connect PIN NET`` and ``disconnect PIN``
      - a pin moved between nets
 
-The stage stops with an error that names the gate when no spare of the kind lies within reach, when the detailed route leaves a violation, and when setup or hold at either corner ends below zero on the flow's extraction. It also stops when any setup end point falls by more than a set amount against the base. The layouts with spares set 5 ps, for edits that only raise hold. A functional change sets its own amount, since a gate added in series delays every end point behind it. The kit has no antenna rules, so the stage needs no diodes.
+The stage stops with an error that names the gate when no spare of the kind lies within reach, when the detailed route leaves a violation, when setup or hold at either corner ends below zero on the flow's extraction, and when a bound of the next section is broken. The kit has no antenna rules, so the stage needs no diodes.
 
-A delay in series with an end point costs its setup at SS more than twice the hold that it gives at FF. On a port register of the partition an HB1xp67 25 um away gave 38 ps of hold and took 96 ps of setup, and a BUFx2's input as a load gave 14 ps and took 39 ps. Hold is therefore raised on the branch of the short path ahead of its first gate, where the end point's long paths do not pass, or by a load on a net that no critical setup path uses. A flat miss at a partition input that one instance alone shows is mended on the top's side of the pin, in that instance's net.
+The top's layout stages read the partition's views written from the partition's base layout, and the top's sign-off, the flat checks and the hand-off read those of its final layout. A metal-only change of the partition therefore leaves the top's layout as it was, as it would on a chip whose top is already routed, and sign-off of the top judges the change at the partition's pins. The two sets of views are identical while the partition's edit list is empty.
 
-The goal for hold of the layouts with spares is +5 ps at SS and at FF, in both modes, at each level and flat, on top of release 1.2's hold repair. The requirement stays 0 ps. Where the base already holds the goal, the stage was to take the flat check's ten worst hold end points at FF up by 3 ps each, with no setup end point falling by more than 5 ps. Nine of the ten are port and scan-input registers, each fed by one path, so hold at FF and setup at SS move together there, and the setup lost at SS was 2.2 to 6.9 times the hold gained at FF in every edit tried. The tenth, the SINR merge, has a second path, but the spare's wire slowed the scan input that shares its start flop's output. No edit met both bounds, and the edit lists stay empty (see the run record of the spare cells). The partition's stage runs before its sign-off and before the top is built on its views.
+Bounds
+~~~~~~
+
+A metal-only change must keep the setup margin that the design relies on and must not lower hold anywhere. Its bounds are judged against the base layout of the same build, at each level's own sign-off, in the flat check and, on the flow's extraction, by the stage itself.
+
+.. list-table:: Bounds of a metal-only change
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - worst setup slack at SS, in each mode
+     - falls by 2 ps at most
+   * - setup slack at SS of any end point
+     - falls by 5 ps at most, or keeps at least 200 ps
+   * - worst hold slack at SS and at FF, in each mode
+     - does not fall
+
+The bounds serve edits that raise hold. A change of function asked for later states its own bounds in the stage's settings of its level, since a gate added in series delays every end point behind it. The stage checks hold over every hold end point of its level after the edits, not only at the edited ones, and stops naming each end point that lies below the base's worst. The flat check compares every end point of the base and the final layouts in both modes at both corners, each timed on the flow's extraction. The requirement for hold stays 0 ps, and the goal for hold of the layouts with spares stays +5 ps at SS and at FF, in both modes, at each level and flat.
+
+Slack above 200 ps is not margin that the design relies on. The figures that could make a path's slack read better than it is are all smaller. The 5% OCV on the longest insertion, 425 ps at SS, costs about 21 ps on each side of a path, 42 ps in all, and the setup uncertainty is 30 ps. The largest difference between two timers in the correlation record is 49 ps, on the top's outputs, where sign-off times the budget's clock more optimistically than the router. The SRAM figures rest on a typical view derated by 10%, about 22 ps on the 218 ps read. Together these are 143 ps, so a path that keeps 200 ps after an edit is met with them all against it. The first bound, of 5 ps against every end point, held such paths too and shut out every hold edit on an end point fed by one path, since a delay there costs setup at SS 2.2 to 6.9 times the hold that it gives at FF (see the run record of the spare cells).
+
+A delay in series with an end point costs its setup at SS more than twice the hold that it gives at FF. On a port register of the partition an HB1xp67 25 um away gave 38 ps of hold and took 96 ps of setup. The partition's port registers keep only 220 to 243 ps of setup at SS, so they are raised by loads alone: the input of an unused HB1xp67 or HB2xp67 on the register's data net, which gives 4 to 10 ps of hold for 6 to 21 ps of setup. At the top the ingress registers keep 336 to 371 ps, and a delay cell in series with the input buffer of a port bit delays all three entries of that bit together, so no entry is left earlier than the others. A delay on one entry's pin alone rerouted the port net and brought the data earlier to its neighbour, whose hold then fell below the base's worst (design review, row H9). A flat miss at a partition input that one instance alone shows is mended on the top's side of the pin, in that instance's net.
 
 Base layers
 ~~~~~~~~~~~

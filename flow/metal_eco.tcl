@@ -18,10 +18,14 @@
 # nor aoi oai ao22 xor.
 #
 # Settings, from Architecture and floorplan, section Spare cells:
-#   spare_reach     Manhattan distance in um from an edit to its spare
-#   setup_fall_ps   most that any setup end point may lose against the base
-#   the level's routing layers, and a detailed route that must end clean
-# It also stops where setup or hold at either corner ends below zero.
+#   spare_reach           Manhattan distance in um from an edit to its spare
+#   worst_setup_fall_ps   most that the worst setup slack at slow may lose
+#   setup_fall_ps         most that a setup end point may lose, unless it
+#   setup_floor_ps        keeps at least this much slack after the edits
+# Hold may not fall: at each corner the worst hold slack after the edits is
+# at least the base's, and the stage names every end point below it.
+# It also stops where setup or hold at either corner ends below zero, and on
+# a detailed route that does not end clean.
 
 load_clocked_stage base
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -294,6 +298,10 @@ puts "metal change: [llength $edits] edits from $edit_list"
 set base_census [instance_census]
 if {[llength $edits] > 0} {
     set base_setup [setup_slacks]
+    set base_worst [dict create]
+    foreach corner {slow fast} {
+        dict set base_worst $corner [list [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+    }
     set base_pin_slack [dict create]
     foreach line $edits {
         set words [regexp -all -inline {\S+} $line]
@@ -367,8 +375,18 @@ foreach corner {slow fast} {
     }
 }
 
-# each edit with the flow's slack at its pin, and no setup end point fallen
-# by more than the plan allows
+# hold end points of a corner below a slack, worst first
+proc hold_endpoints_below {corner slack} {
+    set names {}
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max $slack \
+        -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+    foreach path $paths {
+        lappend names [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    return $names
+}
+
+# each edit with the flow's slack at its pin, then the bounds against the base
 set report [open $build/9_metal_eco.edits.txt w]
 puts $report "# edits of the metal layers of $level, with the flow's slack on its own extraction (ps)"
 puts $report "# edit pin net spare new_net hold_before hold_after setup_before setup_after"
@@ -384,20 +402,56 @@ foreach edit $edits_done {
     puts $report "$verb $path $net $spare $new_net [join $slacks]"
 }
 if {[llength $edits] > 0} {
-    set fallen {}
-    set final_setup [setup_slacks]
-    foreach {pin slack} $base_setup {
-        if {[dict exists $final_setup $pin] && $slack - [dict get $final_setup $pin] > $setup_fall_ps} {
-            lappend fallen [format "%s %.1f to %.1f" $pin $slack [dict get $final_setup $pin]]
+    set failures {}
+
+    # worst slack at each corner
+    foreach corner {slow fast} {
+        lassign [dict get $base_worst $corner] base_setup_worst base_hold_worst
+        set final_setup_worst [worst_slack -corner $corner -max]
+        set final_hold_worst [worst_slack -corner $corner -min]
+        puts $report [format "# %s: worst setup %.1f to %.1f, worst hold %.1f to %.1f" \
+            $corner $base_setup_worst $final_setup_worst $base_hold_worst $final_hold_worst]
+        if {$corner eq "slow" && $final_setup_worst < $base_setup_worst - $worst_setup_fall_ps} {
+            lappend failures [format "the worst setup slack at slow fell from %.1f to %.1f ps, more than %s ps" \
+                $base_setup_worst $final_setup_worst $worst_setup_fall_ps]
+        }
+        if {$final_hold_worst < $base_hold_worst - 0.001} {
+            set below [hold_endpoints_below $corner $base_hold_worst]
+            puts $report "#   hold end points at $corner below the base's worst of [format %.1f $base_hold_worst] ps: [llength $below]"
+            foreach line $below {
+                puts $report "#     $line"
+            }
+            lappend failures [format "hold at %s fell below the base's worst of %.1f ps at %s" \
+                $corner $base_hold_worst [join [lrange $below 0 4] ", "]]
         }
     }
-    puts $report "# setup end points fallen by more than $setup_fall_ps ps: [llength $fallen]"
+
+    # every setup end point that lost more than the set amount keeps the floor
+    set fallen {}
+    set short {}
+    set final_setup [setup_slacks]
+    foreach {pin slack} $base_setup {
+        if {![dict exists $final_setup $pin]} {
+            continue
+        }
+        set after [dict get $final_setup $pin]
+        if {$slack - $after > $setup_fall_ps} {
+            lappend fallen [format "%s %.1f to %.1f" $pin $slack $after]
+            if {$after < $setup_floor_ps} {
+                lappend short [format "%s %.1f to %.1f" $pin $slack $after]
+            }
+        }
+    }
+    puts $report "# setup end points fallen by more than $setup_fall_ps ps: [llength $fallen], of them below $setup_floor_ps ps: [llength $short]"
     foreach line $fallen {
         puts $report "#   $line"
     }
+    if {[llength $short] > 0} {
+        lappend failures "[llength $short] setup end points fell by more than $setup_fall_ps ps to below $setup_floor_ps ps: [join [lrange $short 0 4] {, }]"
+    }
     close $report
-    if {[llength $fallen] > 0} {
-        error "metal change: [llength $fallen] setup end points fell by more than $setup_fall_ps ps ($build/9_metal_eco.edits.txt)"
+    if {[llength $failures] > 0} {
+        error "metal change: [join $failures {; }] ($build/9_metal_eco.edits.txt)"
     }
 } else {
     close $report

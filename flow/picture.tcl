@@ -93,3 +93,69 @@ if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
         -stroke none -fill white -font DejaVu-Sans -pointsize 14 -annotate +26+[expr {$height + 4}] $legend \
         -colors 128 $png
 }
+
+# edited nets
+# Each net that the metal-only stage touched is drawn as lines from its
+# spare to every pin of the net, over a white box on the spare.
+if {[info exists ::env(PICTURE_EDITS)]} {
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign [split [exec identify -format %wx%h $png] x] width full_height
+    lassign $area left bottom right top
+    set pixels [expr {$width / ($right - $left)}]
+    set die_height [expr {($top - $bottom) * $pixels}]
+    proc pixel {x y} {
+        global units pixels left bottom die_height
+        return [format "%.0f,%.0f" [expr {($x / $units - $left) * $pixels}] [expr {$die_height - ($y / $units - $bottom) * $pixels}]]
+    }
+
+    set stream [open $::env(PICTURE_EDITS)]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set draws {}
+    set edits 0
+    foreach line $lines {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line verb path nets spare new_net
+        set inst [[ord::get_db_block] findInst $spare]
+        if {$inst eq "NULL"} {
+            error "edit '$line': no spare $spare in $::env(PICTURE_DEF)"
+        }
+        incr edits
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set names [split $nets ,]
+        if {$new_net ne "-"} {
+            lappend names $new_net
+        }
+        foreach name $names {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                error "edit '$line': no net $name in $::env(PICTURE_DEF)"
+            }
+            foreach iterm [$net getITerms] {
+                set pin_box [[$iterm getInst] getBBox]
+                set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                lappend draws -draw "line [pixel $cx $cy] [pixel $px $py]"
+            }
+            foreach bterm [$net getBTerms] {
+                set pin_box [$bterm getBBox]
+                set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                lappend draws -draw "line [pixel $cx $cy] [pixel $px $py]"
+            }
+        }
+        lassign [split [pixel $cx $cy] ,] sx sy
+        lappend draws -draw [format "rectangle %d,%d %d,%d" [expr {$sx - 4}] [expr {$sy - 4}] [expr {$sx + 4}] [expr {$sy + 4}]]
+    }
+
+    set legend [expr {$edits == 0 ? "no metal-only edits" : "metal-only edits ($edits): the spare used and its nets"}]
+    exec convert $png -fill none -stroke black -strokewidth 6 {*}$draws -stroke white -strokewidth 2 {*}$draws \
+        -background black -gravity south -splice 0x24 -gravity northwest \
+        -stroke white -strokewidth 2 -draw "line 6,[expr {$full_height + 12}] 18,[expr {$full_height + 12}]" \
+        -stroke none -fill white -font DejaVu-Sans -pointsize 14 -annotate +26+[expr {$full_height + 4}] $legend \
+        -colors 128 $png
+}

@@ -22,9 +22,10 @@ SIGNOFF_FILES = $(foreach run,$(SIGNOFF_SOLVER) $(SIGNOFF_TOP),$(run)/layout/fin
 FLAT_SIGNED = $(if $(filter-out $(wildcard $(SIGNOFF_FILES)),$(SIGNOFF_FILES)),,yes)
 
 .PHONY: checks check-reset check-reset-rtl check-reset-synth check-reset-gates check-scan check-flat-timing \
-    check-cells check-ir check-floorplan check-correlation check-base-layers
+    check-cells check-ir check-floorplan check-correlation check-base-layers check-eco-bounds eco-bounds
 
-checks: check-reset check-scan check-flat-timing check-cells check-ir check-floorplan check-correlation check-base-layers
+checks: check-reset check-scan check-flat-timing check-cells check-ir check-floorplan check-correlation check-base-layers \
+    check-eco-bounds
 
 # simulation models and netlists
 $(CHECKS)/cells.v: scripts/cell_models.sh
@@ -209,3 +210,79 @@ check-correlation: $(CORRELATION_LEVELS) $(CORRELATION_FLAT)
 	    --level $(CORRELATION_LEVELS) --flat $(CORRELATION_FLAT) --causes $(CORRELATION_CAUSES) \
 	    --csv $(CORRELATION)/table.csv --rst $(CORRELATION)/table.rst --summary $(CORRELATION)/summary.rst
 .PHONY: check-correlation
+
+# bounds of the metal-only stage, flat: each layout pair is given the same
+# netlist writer and the same extraction, then the end point slacks of the
+# flat check in each mode and corner are compared
+ECO_BOUNDS = $(CHECKS)/eco_bounds
+ECO_LISTS = eco/mud_solver.eco eco/mud_top.eco
+ECO_MISSING = $(filter-out $(wildcard $(ECO_LISTS)),$(ECO_LISTS))
+ECO_EDITS = $(strip $(if $(ECO_MISSING),,$(shell grep -h -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' $(ECO_LISTS))))
+ECO_ENDPOINTS ?= eco/endpoints.txt
+CHECK_EXTRACT = openroad -exit -no_splash -threads $(CHECK_THREADS)
+
+# one partition abstract for the top of both pairs, so that the extraction
+# differs only where the layouts do
+ECO_SOLVER_LEF ?= build/mud_solver/mud_solver.lef
+
+define eco_stage
+$(ECO_BOUNDS)/$(1)/mud_solver.v $(ECO_BOUNDS)/$(1)/mud_solver.chains &: build/mud_solver/$(1).odb scripts/level_netlist.tcl
+	$$(JUDGE) $(ECO_BOUNDS)/$(1)/mud_solver.netlist.log 'NETLIST PASS' env DATABASE=build/mud_solver/$(1).odb \
+	    NETLIST_OUT=$(ECO_BOUNDS)/$(1)/mud_solver.v CHAINS_OUT=$(ECO_BOUNDS)/$(1)/mud_solver.chains \
+	    $$(CHECK_LAYOUT) scripts/level_netlist.tcl
+
+$(ECO_BOUNDS)/$(1)/mud_top.v $(ECO_BOUNDS)/$(1)/mud_top.chains &: build/mud_top/$(1).odb $(ECO_BOUNDS)/$(1)/mud_solver.chains scripts/level_netlist.tcl
+	$$(JUDGE) $(ECO_BOUNDS)/$(1)/mud_top.netlist.log 'NETLIST PASS' env DATABASE=build/mud_top/$(1).odb \
+	    PARTITION_CHAINS=$(ECO_BOUNDS)/$(1)/mud_solver.chains \
+	    NETLIST_OUT=$(ECO_BOUNDS)/$(1)/mud_top.v CHAINS_OUT=$(ECO_BOUNDS)/$(1)/mud_top.chains \
+	    $$(CHECK_LAYOUT) scripts/level_netlist.tcl
+
+$(ECO_BOUNDS)/$(1)/mud_solver.spef: build/mud_solver/$(1).def flow/extract.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@; EXTRACT_DEF=$$< EXTRACT_SPEF=$$@.part $$(CHECK_EXTRACT) flow/extract.tcl > $(ECO_BOUNDS)/$(1)/mud_solver.extract.log 2>&1
+	test -s $$@.part && mv $$@.part $$@
+
+$(ECO_BOUNDS)/$(1)/mud_top.spef: build/mud_top/$(1).def $(ECO_SOLVER_LEF) flow/extract.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@; EXTRACT_DEF=$$< EXTRACT_LEFS=$(ECO_SOLVER_LEF) EXTRACT_SPEF=$$@.part \
+	    $$(CHECK_EXTRACT) flow/extract.tcl > $(ECO_BOUNDS)/$(1)/mud_top.extract.log 2>&1
+	test -s $$@.part && mv $$@.part $$@
+endef
+
+# A failed item of the flat check does not stop the comparison, since an
+# edit list may be meant to mend one; only a session that writes no end
+# point file does.
+define eco_flat
+$(ECO_BOUNDS)/$(1)/$(2).$(3).tsv: $(foreach file,mud_solver.v mud_top.v mud_solver.spef mud_top.spef,$(ECO_BOUNDS)/$(1)/$(file)) \
+    scripts/flat_timing.tcl constraints/mud_top.$(2).sdc
+	rm -f $$@; timeout $$$${CHECK_SECONDS:-1800} env MODE=$(2) CORNER=$(3) SDC=constraints/mud_top.$(2).sdc REPORTS=$(ECO_BOUNDS)/$(1)/$(2).$(3) \
+	    TOP_NETLIST=$(ECO_BOUNDS)/$(1)/mud_top.v SOLVER_NETLIST=$(ECO_BOUNDS)/$(1)/mud_solver.v \
+	    TOP_SPEF=$(ECO_BOUNDS)/$(1)/mud_top.spef SOLVER_SPEF=$(ECO_BOUNDS)/$(1)/mud_solver.spef REQUIRE_PARASITICS=1 \
+	    PARASITICS="extracted from the $(1) layouts' DEF" ENDPOINTS=$$@ \
+	    $$(CHECK_LAYOUT) scripts/flat_timing.tcl > $(ECO_BOUNDS)/$(1)/$(2).$(3).log 2>&1; \
+	status=$$$$?; verdict=$$$$(grep -E '^FLAT TIMING' $(ECO_BOUNDS)/$(1)/$(2).$(3).log); \
+	if [ -s $$@ ]; then \
+	    echo "eco_bounds/$(1).$(2).$(3): $$$$(tail -n +2 $$@ | wc -l) end points, $$$${verdict:-no flat verdict}"; \
+	else \
+	    echo "eco_bounds/$(1).$(2).$(3): FAIL (exit $$$$status, no end point file, see $(ECO_BOUNDS)/$(1)/$(2).$(3).log)"; exit 1; \
+	fi
+endef
+
+$(foreach stage,base final,$(eval $(call eco_stage,$(stage))))
+$(foreach stage,base final,$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call eco_flat,$(stage),$(mode),$(corner))))))
+
+ECO_DUMPS = $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_BOUNDS)/$(1)/$(mode).$(corner).tsv))
+
+eco-bounds: $(call ECO_DUMPS,base) $(call ECO_DUMPS,final)
+	$(JUDGE) $(CHECKS)/eco_bounds.log 'ECO BOUNDS PASS' scripts/eco_bounds.py \
+	    --base $(call ECO_DUMPS,base) --final $(call ECO_DUMPS,final) $(if $(wildcard $(ECO_ENDPOINTS)),--endpoints $(ECO_ENDPOINTS))
+
+ifneq ($(ECO_MISSING),)
+check-eco-bounds:
+	@echo "eco_bounds: FAIL (no edit list $(ECO_MISSING))"; exit 1
+else ifneq ($(ECO_EDITS),)
+check-eco-bounds: eco-bounds
+else
+check-eco-bounds:
+	@echo "eco_bounds: the edit lists hold no edit, so the final layouts equal their bases; the bounds were not computed"
+endif

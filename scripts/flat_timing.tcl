@@ -250,6 +250,7 @@ proc judge_slack {kind delay} {
     }
     set worst [lindex $paths 0]
     set slack [get_property $worst slack]
+    dict set ::judged $kind $slack
     set detail [format "%.1f ps, %s" $slack [describe $worst]]
     if {[through_memory $worst]} {
         append detail " (estimate: the memory's typical view)"
@@ -281,10 +282,79 @@ proc judge_slack {kind delay} {
 }
 
 # setup at the slow corner, hold at both
+set judged [dict create]
 if {$corner eq "SS"} {
     judge_slack setup max
 }
 judge_slack hold min
+
+# end point slacks, for the comparison of two layouts
+# Names lose the escapes that some netlist writers add, so that two runs and
+# a hand-written list of end points agree. The file is renamed into place
+# only once complete, and a file whose worst slack misses the judged worst
+# path stops the run, since an end point would then be missing from it.
+proc slack_field {value} {
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+        return $value
+    }
+    if {![string is double -strict $value]} {
+        give_up "unreadable slack '$value' in the end point list"
+    }
+    if {abs($value) >= 1e29} {
+        return [expr {$value > 0 ? "INF" : "-INF"}]
+    }
+    return [format %.3f $value]
+}
+
+if {[info exists ::env(ENDPOINTS)]} {
+    set endpoints [all_registers -data_pins]
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend endpoints $pin
+        }
+    }
+    lappend endpoints {*}[all_outputs]
+
+    # the timer's own end points add the clock gates' enables; its output
+    # pins are left out, as they are full adders' carry pins read inside
+    # the cell and not checked
+    foreach pin [sta::endpoints] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend endpoints $pin
+        }
+    }
+    set rows {}
+    set worst_dumped [dict create]
+    foreach pin $endpoints {
+        set setup [slack_field [get_property $pin slack_max]]
+        set hold [slack_field [get_property $pin slack_min]]
+        foreach kind {setup hold} {
+            set value [set $kind]
+            if {[string is double -strict $value] && (![dict exists $worst_dumped $kind] || $value < [dict get $worst_dumped $kind])} {
+                dict set worst_dumped $kind $value
+            }
+        }
+        lappend rows "[string map {\\ {}} [get_full_name $pin]]\t$setup\t$hold"
+    }
+    set rows [lsort -unique $rows]
+    set names [lsort -unique [lmap row $rows {lindex [split $row \t] 0}]]
+    if {[llength $names] != [llength $rows]} {
+        give_up "[expr {[llength $rows] - [llength $names]}] end point names repeat in the end point list"
+    }
+    dict for {kind slack} $judged {
+        if {![dict exists $worst_dumped $kind] || abs([dict get $worst_dumped $kind] - $slack) > 0.01} {
+            give_up [format "the end point list's worst %s slack is %s ps, the worst path's %.3f ps" \
+                $kind [expr {[dict exists $worst_dumped $kind] ? [dict get $worst_dumped $kind] : "missing"}] $slack]
+        }
+    }
+    file mkdir [file dirname $::env(ENDPOINTS)]
+    set file [open $::env(ENDPOINTS).part w]
+    puts $file "endpoint\tsetup_${mode}_${corner}_ps\thold_${mode}_${corner}_ps"
+    puts $file [join $rows \n]
+    close $file
+    file rename -force $::env(ENDPOINTS).part $::env(ENDPOINTS)
+    puts "note  endpoints  [llength $rows] end points with their setup and hold slack written to $::env(ENDPOINTS)"
+}
 
 # clock insertion and skew
 # insertion is the latest arrival at each flop's and memory's clock pin, from
@@ -328,6 +398,20 @@ if {$tree} {
         verdict skew/$mode/$corner [expr {$skew <= 100.0}] \
             [format "%.1f ps, from %.1f at %s to %.1f at %s, at most 100" $skew $earliest $earliest_pin $latest $latest_pin]
 
+        # the same spread over the flops alone, not judged
+        set flop_arrivals {}
+        foreach {name arrival} $ranked {
+            if {![is_memory [dict get $sink_names $name]]} {
+                lappend flop_arrivals $name $arrival
+            }
+        }
+        lassign [lrange $flop_arrivals 0 1] flop_earliest_pin flop_earliest
+        lassign [lrange $flop_arrivals end-1 end] flop_latest_pin flop_latest
+        set flop_skew [expr {$flop_latest - $flop_earliest}]
+        set flop_note [format "%.1f ps, from %.1f at %s to %.1f at %s, over %d flop clock pins without the %d memory clock pins" \
+            $flop_skew $flop_earliest $flop_earliest_pin $flop_latest $flop_latest_pin [expr {[llength $flop_arrivals] / 2}] [llength $memory_clocks]]
+        puts "note  skew_flops/$mode/$corner  $flop_note"
+
         # arrivals by level and kind of sink, then at every sink
         set groups [dict create]
         foreach {name arrival} $ranked {
@@ -338,6 +422,8 @@ if {$tree} {
         set file [open [open_report clock.txt "Clock insertion and skew of clk, from the clk port to every flop and memory clock pin"] a]
         puts $file [format "insertion %.1f ps at %s, at most 600" $latest $latest_pin]
         puts $file [format "skew %.1f ps, from %.1f ps at %s, at most 100" $skew $earliest $earliest_pin]
+        puts $file [format "skew over the flops alone %.1f ps, from %.1f ps at %s to %.1f ps at %s, not judged" \
+            $flop_skew $flop_earliest $flop_earliest_pin $flop_latest $flop_latest_pin]
         puts $file [format "clock pins %d, of which %d at memories" [dict size $sink_names] [llength $memory_clocks]]
         puts $file ""
         puts $file [format "%-22s  %6s  %14s  %14s  %11s" "sinks" "pins" "earliest (ps)" "latest (ps)" "spread (ps)"]

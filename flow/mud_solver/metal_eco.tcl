@@ -2,9 +2,10 @@ set corners {slow fast}
 source flow/mud_solver/setup.tcl
 
 # the settings of the metal-only stage (Architecture and floorplan, Spare
-# cells): the spare groups' reach, and the most that a setup end point may
-# lose against the base
+# cells): the spare groups' reach, and the bounds on setup against the base
 set edit_list eco/mud_solver.eco
 set spare_reach 25
+set worst_setup_fall_ps 2
 set setup_fall_ps 5
+set setup_floor_ps 200
 source flow/metal_eco.tcl
