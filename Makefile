@@ -321,7 +321,7 @@ test:
 	signoff run signoff/mud_solver.toml --early build/mud_solver/4_place_detail.def
 	signoff run signoff/mud_top.toml --early build/mud_top/4_place_detail.def
 	LEVEL=mud_solver DEF=build/mud_solver/4_place_detail.def $(FLOORPLAN_CHECK)
-	LEVEL=mud_top DEF=build/mud_top/4_place_detail.def $(FLOORPLAN_CHECK)
+	LEVEL=mud_top DEF=build/mud_top/4_place_detail.def BLOCK_LEF=build/mud_solver/base_views/mud_solver.lef $(FLOORPLAN_CHECK)
 
 # bench, coverage and mutants of each level, side by side with the layout steps
 ci-function-%:
