@@ -184,7 +184,7 @@ The edits of this release only raise hold, and each must keep the flat design wi
 
 When neither ``eco/mud_solver.eco`` nor ``eco/mud_top.eco`` holds a line other than a comment, the final layouts equal their bases, and ``check-eco-bounds`` prints a line saying so and passes without computing the bounds. A missing edit list fails it. ``make -f scripts/checks.mk eco-bounds`` computes them in either case.
 
-Each layout pair is given the same inputs. ``scripts/level_netlist.tcl`` writes the netlist of each level from ``base.odb`` or ``final.odb``, and ``flow/extract.tcl`` extracts each level's ``base.def`` or ``final.def`` as the flow extracts the final layouts, the top with the partition's LEF. The flat check then runs with ``ENDPOINTS`` in both modes at SS and FF, on each pair, with every output under ``build/checks/eco_bounds``. A failed item of the flat check does not stop the comparison, because an edit list may be meant to mend one, but a session that writes no end point file does.
+Each layout pair is given the same inputs. ``scripts/level_netlist.tcl`` writes the netlist of each level from ``base.odb`` or ``final.odb``, and ``flow/extract.tcl`` extracts each level's ``base.def`` or ``final.def`` as the flow extracts the final layouts, the top with the partition's LEF. The flat check then runs with ``ENDPOINTS`` in both modes at SS and FF, on each pair, with every output under ``build/checks/eco_bounds``. A failed item of the flat check does not stop the comparison, because an edit list may be meant to mend one, but a session that writes no end point file does. The final layouts are timed with the port budgets counted from the register that the base's session of the same mode and corner names in its ``reference`` note (``REFERENCE_REGISTER``), because the flat check's own choice, the top register nearest the mean clock arrival, can move to another register with a change of the mean by a thousandth of a picosecond and move every port path at once. A base log without that note, or a named register that the top does not hold, fails the final session.
 
 ``scripts/eco_bounds.py`` reads the eight files, each placed by its header, and prints one line for each item. A failed item names up to 20 end points, then a count. A missing or empty file, a line without three fields, an unreadable slack, a repeated end point and a missing mode or corner each fail. The metal-only stage adds and removes no instance, so any difference between the two sets of end points fails and is listed. Rows without a slack take no part in the bounds. When ``eco/endpoints.txt`` exists, one pin name on each line, each of its end points is printed with its setup at SS and its hold at SS and FF in both modes, before and after, and a name that neither layout has fails.
 
@@ -303,6 +303,12 @@ Each check was run once on a damaged input, and failed.
    * - metal-only bounds
      - a missing, an empty and a malformed final file, a final file with four end points fewer and one more, and a listed end point that neither layout has (``tests/eco_bounds/run.sh``)
      - ``FAIL input/final`` for each file, ``FAIL endpoints/shift/SS`` naming all five, ``FAIL endpoint_list``, ``ECO BOUNDS FAIL``
+   * - metal-only bounds
+     - a copy of the check's folder whose base log of ``func`` at FF lacks its ``reference`` note
+     - ``eco_bounds/final.func.FF: FAIL (no port budget reference in ...)``, make error, no flat session
+   * - flat timing
+     - ``REFERENCE_REGISTER`` naming a register that the top does not hold
+     - ``FAIL run the given reference register u_nonexistent.q$_DFF_P_/CLK is no top register of clk``, ``FLAT TIMING FAIL``, exit 1, no end point file
    * - metal-only bounds
      - the final partition's netlist cut short in the check's folder
      - ``FAIL (exit 1, no end point file ...)`` for ``final.func.SS``, make error, no comparison

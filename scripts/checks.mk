@@ -252,10 +252,23 @@ endef
 # A failed item of the flat check does not stop the comparison, since an
 # edit list may be meant to mend one; only a session that writes no end
 # point file does.
+#
+# The final layouts are timed with the port budgets counted from the
+# register that the base's session chose in the same mode and corner. The
+# flat check takes the top register nearest the mean clock arrival, and a
+# metal-only change that moves the mean by a thousandth of a picosecond can
+# hand that role to a register whose early and late arrivals differ from the
+# first one's by a picosecond or more, which moves every port budget at once
+# and is no effect of the edit on any path. A base log without the line
+# fails the comparison.
+eco_reference = $$$$(sed -n 's/^note  reference  port budgets count from \([^,]*\), .*/\1/p' $(ECO_BOUNDS)/base/$(1).$(2).log)
 define eco_flat
 $(ECO_BOUNDS)/$(1)/$(2).$(3).tsv: $(foreach file,mud_solver.v mud_top.v mud_solver.spef mud_top.spef,$(ECO_BOUNDS)/$(1)/$(file)) \
-    scripts/flat_timing.tcl constraints/mud_top.$(2).sdc
+    scripts/flat_timing.tcl constraints/mud_top.$(2).sdc $(if $(filter final,$(1)),$(ECO_BOUNDS)/base/$(2).$(3).tsv)
+	$(if $(filter final,$(1)),reference=$(call eco_reference,$(2),$(3)); \
+	if [ -z "$$$$reference" ]; then echo "eco_bounds/final.$(2).$(3): FAIL (no port budget reference in $(ECO_BOUNDS)/base/$(2).$(3).log)"; exit 1; fi;) \
 	rm -f $$@; timeout $$$${CHECK_SECONDS:-1800} env MODE=$(2) CORNER=$(3) SDC=constraints/mud_top.$(2).sdc REPORTS=$(ECO_BOUNDS)/$(1)/$(2).$(3) \
+	    $(if $(filter final,$(1)),REFERENCE_REGISTER="$$$$reference") \
 	    TOP_NETLIST=$(ECO_BOUNDS)/$(1)/mud_top.v SOLVER_NETLIST=$(ECO_BOUNDS)/$(1)/mud_solver.v \
 	    TOP_SPEF=$(ECO_BOUNDS)/$(1)/mud_top.spef SOLVER_SPEF=$(ECO_BOUNDS)/$(1)/mud_solver.spef REQUIRE_PARASITICS=1 \
 	    PARASITICS="extracted from the $(1) layouts' DEF" ENDPOINTS=$$@ \

@@ -117,6 +117,19 @@ proc top_mean_arrival {clock} {
     }
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
     set ranked [lsort -real -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] {*}[lrange $entry 1 2]}]]
+    # REFERENCE_REGISTER names the clock pin to count from instead, so that
+    # two layouts that differ by a metal-only change are timed against the
+    # same register: the nearest one can change with a shift of the mean by
+    # a thousandth of a picosecond, which moves every port budget at once
+    if {[info exists ::env(REFERENCE_REGISTER)]} {
+        set given [lsearch -exact -index 1 -inline $arrivals $::env(REFERENCE_REGISTER)]
+        if {![llength $given]} {
+            give_up "the given reference register $::env(REFERENCE_REGISTER) is no top register of [get_name $clock]"
+        }
+        puts [format "note  reference  port budgets count from %s, as given (nearest the mean of %d top registers (%.1f ps) is %s)" \
+            [lindex $given 1] [llength $arrivals] $mean [lindex $ranked 0 1]]
+        return [list -clock [get_name $clock] -reference_pin [lindex $given 2]]
+    }
     puts [format "note  reference  port budgets count from %s, nearest the mean of %d top registers (%.1f ps)" \
         [lindex $ranked 0 1] [llength $arrivals] $mean]
     return [list -clock [get_name $clock] -reference_pin [lindex $ranked 0 2]]
