@@ -424,7 +424,7 @@ A metal-only change must keep the setup margin that the design relies on and mus
    * - worst hold slack at SS and at FF, in each mode
      - does not fall
 
-The bounds serve edits that raise hold. A change of function asked for later states its own bounds in the stage's settings of its level, since a gate added in series delays every end point behind it. The stage checks hold over every hold end point of its level after the edits, not only at the edited ones, and stops naming each end point that lies below the base's worst. The flat check compares every end point of the base and the final layouts in both modes at both corners, each timed on the flow's extraction. The requirement for hold stays 0 ps, and the goal for hold of the layouts with spares stays +5 ps at SS and at FF, in both modes, at each level and flat.
+The bounds serve edits that raise hold. A change of function asked for later states its own bounds in the stage's settings of its level, since a gate added in series delays every end point behind it. The stage checks hold over every hold end point of its level after the edits, not only at the edited ones, and stops naming each end point that lies below the base's worst. The flat check compares every end point of the base and the final layouts in both modes at both corners, each timed on the flow's extraction. It times the final layouts with the port budgets counted from the register that it chose for the base in the same mode and corner. Both sign-off and the flat check count the budgets from the top register nearest the mean clock arrival, and a metal-only change that moves that mean by a thousandth of a picosecond can hand the role to another register with other early and late arrivals. Every port path then moves at once, by an amount that no wire of the change caused: the release's edits at the top moved the flat check's reference at both corners, which took 1.3 ps from every ingress register's hold at FF and 12.8 ps from every output's setup at SS. At each level's own sign-off the bounds are read as sign-off times the two layouts, each with its own reference register. The requirement for hold stays 0 ps, and the goal for hold of the layouts with spares stays +5 ps at SS and at FF, in both modes, at each level and flat.
 
 Slack above 200 ps is not margin that the design relies on. The figures that could make a path's slack read better than it is are all smaller. The 5% OCV on the longest insertion, 425 ps at SS, costs about 21 ps on each side of a path, 42 ps in all, and the setup uncertainty is 30 ps. The largest difference between two timers in the correlation record is 49 ps, on the top's outputs, where sign-off times the budget's clock more optimistically than the router. The SRAM figures rest on a typical view derated by 10%, about 22 ps on the 218 ps read. Together these are 143 ps, so a path that keeps 200 ps after an edit is met with them all against it. The first bound, of 5 ps against every end point, held such paths too and shut out every hold edit on an end point fed by one path, since a delay there costs setup at SS 2.2 to 6.9 times the hold that it gives at FF (see the run record of the spare cells).
 
@@ -456,19 +456,53 @@ The top's tree starts at the ``clk`` pin and reaches its own flops, both reorder
    * - limit
      - 600
 
-.. list-table:: Skew across both levels
+Skew budget
+~~~~~~~~~~~
+
+Skew is the spread of the latest clock arrivals over every flop and memory clock pin of both levels, flat, and the requirement holds it to 100 ps at each corner. The flat check measures it twice: over every clock pin, which it holds to the limit, and over the flops alone, which it prints without judging, so that the share of the memory clock pins stands apart. Every arrival at a memory clock pin rests on the abstract SRAM models and is an estimate.
+
+.. list-table:: Skew budget across both levels, flat, with the figures of the release's layouts at SS and FF (ps)
    :header-rows: 1
 
    * - part
-     - plan (ps)
-   * - inside a partition, flops and SRAM clock pins
+     - budget
+     - SS
+     - FF
+   * - register spread inside one partition
      - 50
-   * - between the four partition clock pins
+     - 45.5
+     - 29.7
+   * - offset between the partitions, from the earliest to the latest partition's registers
      - 25
-   * - difference between corners and on-chip variation
+     - 15.6
+     - 13.7
+   * - the top's registers, balanced to the partitions' mean
+     - within the partitions' span
+     - 379.8 to 418.4, inside 364.0 to 425.1
+     - 220.0 to 250.8, inside 218.8 to 262.2
+   * - register spread over both levels (flat check, flops alone)
+     - 75
+     - 61.1
+     - 43.4
+   * - memory clock lead beyond the earliest register
      - 25
-   * - limit
+     - 26.2
+     - 16.7
+   * - skew over every clock pin (flat check)
      - 100
+     - 87.3
+     - 60.1
+   * - left of the limit
+     -
+     - 12.7
+     - 39.9
+
+The partition's memory clocks are taken from the register tree through chains of one to three buffers, aimed 40 ps ahead of the registers' mean arrival at SS, and land 23 to 37 ps ahead of it (run record *Spare cells and the metal-only stage*). The top's reorder memories are aimed at the mean and land about 33 ps ahead of it, but at 349 ps they stay later than the partitions' earliest memory pin and do not set the skew. The lead buys two things:
+
+- Hold on the memories' inputs. An SRAM input needs about 50 ps of hold at every corner, counted against the memory's clock, while the registers that write it are clocked at the mean. Each picosecond of lead is a picosecond of hold that no delay cell has to give. With leads of only 1 to 8 ps, release 1.2's partition took 104 delay cells more on the memories' write data than release 1.1's, whose leads were 16 to 23 ps, and the layouts with spares, at 23 to 37 ps, took 339 hold buffers fewer than release 1.2's partition.
+- Setup on the read paths. Read data leaves a memory after its access time of about 218 ps at SS (an estimate), counted from its own clock, so a memory clocked ahead gives each read path the lead as setup.
+
+It costs setup on the memories' inputs, which kept 84 ps or more at SS before the lead. The 25 ps that the first plan kept for the difference between corners went to the lead, since the flat check measures each corner on its own. At SS the lead takes 26.2 ps, 1.2 ps over its share, which the register spread and the offset, 4.5 and 9.4 ps under theirs, make up. What is left of 100 ps is 12.7 ps at SS and 39.9 ps at FF. A metal-only change leaves the tree as it is, so it does not spend any of it, and any later change that leads the memories further, or spreads the registers, must fit within those 12.7 ps at SS.
 
 Every top-to-partition signal is registered on both sides and gets one full cycle, which includes the trunk skew. The port registers of a partition lie in its north rows close to its mean clock arrival, so one set of port budgets holds for all four instances.
 
