@@ -699,3 +699,69 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 31,834 / 27,084
      - 52.6% / 6,582.9 cell area
      - :doc:`spare_cells`
+   * - 65
+     - both
+     - timing sign-off of the base layouts in a clean checkout of 4b97241, whose edit lists are empty (``--only timing``): 36 of 36 items at each level, the base of the metal-only bounds
+     - +30.4 / +75.0
+     - 0
+     - +7.3 / +6.6
+     - 0
+     - 
+     - 31,834 / 27,084
+     - 
+     - :doc:`metal_edits`
+   * - 66
+     - both
+     - ``make signoff`` on the working build with ten loads in the partition and eleven delay cells at the top on spares: SIGNOFF PASS at both levels with the ECO configurations (frozen 7 of 7), every own check passed, the flat bounds check with the base's port budget reference among them
+     - +30.4 / +74.7
+     - 0
+     - +11.2 / +7.7
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 52.6% / 6,582.9 cell area
+     - :doc:`metal_edits`
+   * - 67
+     - both
+     - release 1.3: ``make signoff`` from a clean checkout of 7fe5e13: the base layouts, the committed edit lists, SIGNOFF PASS at both levels with the ECO configurations, every own check passed; GDS equal to run 66's (mud_solver 2f32f7d31203, mud_top 4456f65cc9c3)
+     - +30.4 / +74.7
+     - 0
+     - +11.2 / +7.7
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 52.6% / 6,582.9 cell area
+     - :doc:`release`
+   * - 68
+     - ``mud_solver``
+     - release 1.3: ``signoff run signoff/mud_solver.eco.toml --release``: SIGNOFF PASS, 30 checks
+     - +30.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 31,834
+     - 52.6%
+     - :doc:`release`
+   * - 69
+     - ``mud_top``
+     - release 1.3: ``signoff run signoff/mud_top.eco.toml --release``: SIGNOFF PASS, 31 checks; ``levels`` took run 67's partition run
+     - +74.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 27,084
+     - 6,582.9 cell area
+     - :doc:`release`
+   * - 70 to 73
+     - both
+     - release 1.3: DRC at ``--seed 1`` and ``--seed 2`` at each level: every draw PASS (partition runs 70 and 71, top runs 72 and 73), 53 of 264 and 341 of 1,705 windows a draw
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release`

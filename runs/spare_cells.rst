@@ -372,6 +372,8 @@ The delay cell on ``g_entry[2].value[99]`` joined the port net at a spare 25 um 
 
 The least setup that any edit took, with hold still raised, was 11.5 ps (``value[118]``, +2.5 ps of hold). No edit met both bounds, so the edit lists stay empty, and the final layouts equal their bases. The ten end points keep a setup slack of 260 ps or more in every attempt, and the requirement of 0 ps for hold is met by the base without edits.
 
+The 5 ps bound was then restated as a bound on the worst setup slack and a floor of 200 ps for any end point that falls further, and hold became bounded over every end point. The edits made under the restated bounds are recorded in *The metal-only stage's first edits*.
+
 Not checked
 -----------
 
