@@ -263,6 +263,14 @@ Other figures against the base
      - +13.1
      - +16.8
      - the edit on ``in_gram_data[27]``
+   * - hold at SS, top's sign-off (ps)
+     - +13.8
+     - +16.4
+     - the edit on ``in_gram_data[27]``, the base's worst
+   * - hold at TT, partition / top sign-off (ps)
+     - +20.1 / +12.5
+     - +21.8 / +13.9
+     - the worst end points at TT, ``u_ports.beat_data[113]`` and ``g_entry[2].value[27]``, are edited; the next worst lead now
    * - setup at SS: partition / top / flat (ps)
      - +30.4 / +75.0 / +30.3
      - +30.4 / +74.7 / +30.3
