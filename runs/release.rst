@@ -100,6 +100,8 @@ Sign-off's DRC runs the deck on a sample of 10 um windows, a fifth of each die. 
 
 The draws overlap, so together they cover less than three fifths of each die, and not every window has been checked.
 
+``.ci/run`` passed on a clean clone of c7ada95, which adds only documents and records to the release commit, with an empty home folder in 533 s.
+
 ``make handoff`` in the same checkout then wrote all 22 views in 1.5 minutes, from the edited layouts: the GDS in the hand-off equals each level's final GDS, and the netlists hold the used spares on their new nets (``spare_25_hb11`` on ``_10611_`` in the partition, ``eco_net_1`` to ``eco_net_11`` at the top). ``make pictures`` drew the pictures in ``doc/images`` pixel for pixel as the working build had; the routed picture of each level marks the spare groups and joins each used spare to the pins of its nets.
 
 The base of the record
