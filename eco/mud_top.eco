@@ -19,3 +19,11 @@ buffer input213/A hb2
 # reference register by 0.001 ps of mean arrival to one whose early clock is
 # 0.5 ps earlier, and every ingress hold at SS with it
 buffer input48/A hb2
+
+# the flat check's own reading: with these edits the mean top register
+# arrival at FF moves to another register 1.3 ps earlier, so the flat check
+# read +7.5 ps of hold at FF against the base's +7.7; the three ingress end
+# points below the base's worst are delayed at their own data pins
+buffer u_mf_ingress.g_entry[0].value[144]$_DFF_P_/D hb1
+buffer u_mf_ingress.g_entry[1].value[181]$_DFF_P_/D hb1
+buffer u_mf_ingress.g_entry[2].value[189]$_DFF_P_/D hb1
