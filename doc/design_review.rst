@@ -208,4 +208,4 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - A delay cell in series with ``u_gram_ingress.g_entry[2].value[99]/D`` took the port net ``in_gram_data[99]`` to a spare 25 um away. The rerouted net brought the data earlier to the neighbouring entry ``g_entry[1].value[99]``, and the flat check's worst hold at FF fell from +7.7 to +5.8 ps, the top's own from +6.6 to +5.7 ps. The stage judged setup over every end point but hold only at the edited ones. Its setup bound of 5 ps on every end point also refused every hold edit on an end point fed by one path, though such end points kept 260 ps or more.
      - major
      - The stage compares the worst hold slack at each corner, over every end point of its level, with the base's and stops naming each end point below it. The flat check compares every end point of the base and final layouts in both modes at both corners. The setup bound is restated: the worst slack falls by 2 ps at most, and an end point that falls by more than 5 ps keeps 200 ps. Hold edits at the top delay a port bit at its input buffer, so that all its entries move together.
-     - the stage's stop on a copy of the partition, with a load on ``_61269_/A`` (``u_ports.beat_data[113]`` from 8.2 to 8.1 ps); the flat bounds check of runs 66 and 67 (release 1.3), over every end point of both layouts in both modes at SS and FF, where ``g_entry[1].value[99]`` rose with its bit from +9.1 to +34.4 ps at FF
+     - the stage's stop on a copy of the partition, with a load on ``_61269_/A`` (``u_ports.beat_data[113]`` from 8.2 to 8.1 ps); the flat bounds check of runs 66, 67 and 74 (release 1.3), over every end point of both layouts in both modes at SS and FF, where ``g_entry[1].value[99]`` rose with its bit from +9.1 to +34.4 ps at FF; in run 74 three delays on single pins moved the other entries of their bits, ``g_entry[0].value[181]`` and ``g_entry[2].value[181]`` from +11.1 and +11.5 to +9.6 and +9.9 ps at FF, above the base's worst of +7.7

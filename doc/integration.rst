@@ -151,7 +151,7 @@ The port budgets count from the mean clock arrival at the detector's registers, 
 
 Sign-off holds the port registers of each level within 5% of the period (50.9 ps) of that level's mean. The partition budgets count that much, and also up to 100 ps of skew between a band register and the partition that it feeds. The measured figures lie well inside both.
 
-.. list-table:: Clock skew and insertion against the budgets' assumptions, measured in release 1.2 (runs 49 and 50) and, over both levels, in release 1.3 (run 67)
+.. list-table:: Clock skew and insertion against the budgets' assumptions, measured in release 1.2 (runs 49 and 50) and, over both levels, in release 1.3 (run 74)
    :header-rows: 1
 
    * - item
@@ -177,28 +177,28 @@ Sign-off holds the port registers of each level within 5% of the period (50.9 ps
    * - insertion, latest flop or memory clock pin of both levels, SS
      - at most 600
      - 425.1
-     - 67
+     - 74
    * - insertion, latest flop or memory clock pin of both levels, FF
      - at most 600
      - 262.2
-     - 67
+     - 74
    * - skew over both levels, flops and memory clock pins, SS
      - at most 100
      - 87.3 (estimate), 61.1 over flops alone
-     - 67
+     - 74
    * - skew over both levels, flops and memory clock pins, FF
      - at most 100
      - 60.1 (estimate), 43.4 over flops alone
-     - 67
+     - 74
 
-In release 1.3 the latest arrival lies at a flop of a partition at both corners (``u_solver0/u_ports.res_tag[7]`` at SS, ``u_solver3/u_update.p_new[148]`` at FF), so neither insertion rests on an SRAM model. The memories of each partition are clocked 23 to 37 ps ahead of its registers' mean at SS, to give their inputs hold and their read paths setup, and the earliest arrival at both corners lies at the clock pin of a context macro in ``u_solver2`` (``u_context.u_ctx_x``). The skew over all clock pins is therefore an estimate at both corners, and the skew over flops alone is given beside it; *Architecture and floorplan*, section Clock, splits it into a budget. The flat run also meets setup and hold at both corners in both modes, with a worst setup slack of 30.3 ps at SS and a worst hold slack of 7.5 ps at FF. In release 1.2 the flat hold at FF was 2.9 ps, in the top's SINR merge (``u_sinr.partial[1][30]`` to ``u_sinr.merge_sum[30]``), a path through full adders whose joint inputs the flat run's timer reads as faster than sign-off does; release 1.3's edit raises that end point to 37.0 ps on the flow's extraction.
+In release 1.3 the latest arrival lies at a flop of a partition at both corners (``u_solver0/u_ports.res_tag[7]`` at SS, ``u_solver3/u_update.p_new[148]`` at FF), so neither insertion rests on an SRAM model. The memories of each partition are clocked 23 to 37 ps ahead of its registers' mean at SS, to give their inputs hold and their read paths setup, and the earliest arrival at both corners lies at the clock pin of a context macro in ``u_solver2`` (``u_context.u_ctx_x``). The skew over all clock pins is therefore an estimate at both corners, and the skew over flops alone is given beside it; *Architecture and floorplan*, section Clock, splits it into a budget. The flat run also meets setup and hold at both corners in both modes, with a worst setup slack of 30.3 ps at SS and a worst hold slack of 7.9 ps at FF. In release 1.2 the flat hold at FF was 2.9 ps, in the top's SINR merge (``u_sinr.partial[1][30]`` to ``u_sinr.merge_sum[30]``), a path through full adders whose joint inputs the flat run's timer reads as faster than sign-off does; release 1.3's edit raises that end point to 38.0 ps on the flow's extraction (flat bounds check, run 74).
 
 Hold
 ----
 
-Hold is repaired at each level with delay cells, which the cell mix check counts as hold buffers. Because the scan chains are stitched by clock leaf once the tree is built (see Scan), most scan connections join two flops of one leaf net and need no delay cell. Release 1.2's layouts hold 5,150 hold buffers flat, 1.24% of the standard-cell area. Release 1.3's layouts, with spare cells, hold 3,596, 0.84%, the 55 spare HB cells that its edits use among them, and every level holds at least +5 ps of hold at SS and FF in both modes, flat too.
+Hold is repaired at each level with delay cells, which the cell mix check counts as hold buffers. Because the scan chains are stitched by clock leaf once the tree is built (see Scan), most scan connections join two flops of one leaf net and need no delay cell. Release 1.2's layouts hold 5,150 hold buffers flat, 1.24% of the standard-cell area. Release 1.3's layouts, with spare cells, hold 3,599, 0.84%, the 58 spare HB cells that its edits use among them, and every level holds at least +5 ps of hold at SS and FF in both modes, flat too.
 
-.. list-table:: Hold buffers, cell mix check of runs 49 (release 1.2) and 67 (release 1.3)
+.. list-table:: Hold buffers, cell mix check of runs 49 (release 1.2) and 74 (release 1.3)
    :header-rows: 1
 
    * - level
@@ -209,18 +209,18 @@ Hold is repaired at each level with delay cells, which the cell mix check counts
      - 689
    * - ``mud_top``, its own logic
      - 1,074
-     - 840
+     - 843
    * - detector, flat
      - 5,150
-     - 3,596
+     - 3,599
    * - share of the standard-cell area, flat
      - 1.24%
-     - 0.83%
+     - 0.84%
 
 Spare cells and late changes
 ----------------------------
 
-Both levels hold groups of spare cells, which a late change can take into use with new wires and vias alone. They are physical cells like taps and fillers, and stand in neither the RTL nor the synthesized netlist. A partition holds 39 groups and the top 100, 3,840 cells and 279.9 um\ :sup:`2` flat, in release 1.3; release 1.2 has none. Release 1.3's own edits used 11 of them in each partition and 11 at the top, which leaves 3,785 unused flat. Every point of the rows, and every signal pin of a macro or partition, lies within 25 um of a group, counted along x plus along y. *Architecture and floorplan*, section Spare cells, gives the mix of a group and the rules of placement.
+Both levels hold groups of spare cells, which a late change can take into use with new wires and vias alone. They are physical cells like taps and fillers, and stand in neither the RTL nor the synthesized netlist. A partition holds 39 groups and the top 100, 3,840 cells and 279.9 um\ :sup:`2` flat, in release 1.3; release 1.2 has none. Release 1.3's own edits used 11 of them in each partition and 14 at the top, which leaves 3,782 unused flat. Every point of the rows, and every signal pin of a macro or partition, lies within 25 um of a group, counted along x plus along y. *Architecture and floorplan*, section Spare cells, gives the mix of a group and the rules of placement.
 
 In the netlists and the GDS a spare is an instance named ``spare_<group>_<kind><index>``. While unused, its inputs sit on the tie net ``spare_<group>_lo`` of its group and its outputs are open. A timer sees no path through an unused spare, and an equivalence check of the netlist sees dead logic. The hand-off views contain the spares of both levels.
 
@@ -228,8 +228,8 @@ A change at chip level that needs the detector to change follows these steps:
 
 #. The change is written as netlist edits of the level concerned in ``eco/mud_solver.eco`` or ``eco/mud_top.eco``, one edit a line (``buffer``, ``load``, ``gate``, ``connect``, ``disconnect``), named by the instance pins and nets of the routed netlist.
 #. ``make`` rebuilds the base layouts from the committed scripts, and the metal-only stage maps each added gate onto the nearest unused spare of its kind, rewires it and routes only the nets it touched. It stops and names the gate when no spare of that kind lies within 25 um, and stops on any violation of the detailed route or on negative slack.
-#. The stage also stops when the change breaks a bound against the base: the worst setup slack at SS may fall by 2 ps at most, an end point whose setup slack falls by more than 5 ps must keep 200 ps, and the worst hold slack at SS and FF may not fall at all. It names every hold end point below the base's worst. The flat check holds every end point of both levels to the same bounds, with the port budgets of both layouts counted from the base's reference register, and ``make signoff`` runs it whenever an edit list holds an edit. These bounds serve edits that raise hold; a change of function states its own setup bounds in the stage's settings of its level, since a gate in series delays every end point behind it.
-#. An edit that raises hold at a port register adds delay on the register's only path; in release 1.3 each such edit cost 2.2 to 3.7 times as much setup at SS as it gave hold at FF. Release 1.3 raised the partition's port registers by loads alone (a spare's input on the data net, 3.4 to 8.4 ps of hold for 10.1 to 19.2 ps of setup), since they keep only about 225 ps of setup, and the top's ingress registers by a delay cell at the bit's input buffer, so that all three entries of the bit move together (19.5 to 36.2 ps of hold for 49.5 to 98.8 ps of setup). A delay on one register's pin alone can reroute a port net and bring the data earlier to a neighbour.
+#. The stage also stops when the change breaks a bound against the base: the worst setup slack at SS may fall by 2 ps at most, an end point whose setup slack falls by more than 5 ps must keep 200 ps, and the worst hold slack at SS and FF may not fall at all. It names every hold end point below the base's worst. The flat check holds every end point of both levels to the same bounds, with the port budgets of both layouts counted from the base's reference register, and ``make signoff`` runs it whenever an edit list holds an edit. The flat check proper, and each level's sign-off, count the budgets from the register nearest the mean clock arrival, which an edit can move to another register; in release 1.3 that moved the ports' hold at FF by up to 1.3 ps, and each end point that it took below the base's worst was given an edit of its own. These bounds serve edits that raise hold; a change of function states its own setup bounds in the stage's settings of its level, since a gate in series delays every end point behind it.
+#. An edit that raises hold at a port register adds delay on the register's only path; in release 1.3 each such edit cost 2.2 to 3.7 times as much setup at SS as it gave hold at FF. Release 1.3 raised the partition's port registers by loads alone (a spare's input on the data net, 3.4 to 8.4 ps of hold for 10.1 to 19.2 ps of setup), since they keep only about 225 ps of setup, and the top's ingress registers by a delay cell at the bit's input buffer, so that all three entries of the bit move together (about 20 to 36 ps of hold for 50 to 100 ps of setup). A delay on one register's pin alone can reroute a port net and bring the data earlier to a neighbour. Release 1.3's last three edits are of that kind, on bits whose other entries had margin; they moved those entries by -1.8 to +5.6 ps at FF in sign-off, above the base's worst.
 #. Sign-off's frozen table compares the result with the base layout of the same build, and the base-layer check compares the two GDS files. Only wires and vias may differ. An edit to the partition changes all four instances, so a fix for one instance is made at the top, on that instance's side of the pins.
 #. The top is laid out on the views of the partition's base layout, so an edit to the partition leaves the top's layout as it is, and only the top's sign-off and the flat check see the partition's final views. The hand-off's partition views are those of the final layout.
 #. A change of function also needs its RTL as a patch in ``eco/``, its own sign-off configuration and its equivalence proved against the resynthesized patch.

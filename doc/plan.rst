@@ -424,11 +424,11 @@ A metal-only change must keep the setup margin that the design relies on and mus
    * - worst hold slack at SS and at FF, in each mode
      - does not fall
 
-The bounds serve edits that raise hold. A change of function asked for later states its own bounds in the stage's settings of its level, since a gate added in series delays every end point behind it. The stage checks hold over every hold end point of its level after the edits, not only at the edited ones, and stops naming each end point that lies below the base's worst. The flat check compares every end point of the base and the final layouts in both modes at both corners, each timed on the flow's extraction. It times the final layouts with the port budgets counted from the register that it chose for the base in the same mode and corner. Both sign-off and the flat check count the budgets from the top register nearest the mean clock arrival, and a metal-only change that moves that mean by a thousandth of a picosecond can hand the role to another register with other early and late arrivals. Every port path then moves at once, by an amount that no wire of the change caused: release 1.3's edits moved the flat check's reference at both corners, which on the flow's extraction took 1.3 ps from every ingress register's hold at FF and 12.8 ps from every output's setup at SS. At each level's own sign-off the bounds are read as sign-off times the two layouts, each with its own reference register, so an edit there must also cover such a move: the top's sign-off moved its reference at SS, and release 1.3 delays one more port bit, the base's worst at SS, for it. The requirement for hold stays 0 ps, and the goal for hold of the layouts with spares stays +5 ps at SS and at FF, in both modes, at each level and flat.
+The bounds serve edits that raise hold. A change of function asked for later states its own bounds in the stage's settings of its level, since a gate added in series delays every end point behind it. The stage checks hold over every hold end point of its level after the edits, not only at the edited ones, and stops naming each end point that lies below the base's worst. The flat check compares every end point of the base and the final layouts in both modes at both corners, each timed on the flow's extraction. It times the final layouts with the port budgets counted from the register that it chose for the base in the same mode and corner. Both sign-off and the flat check count the budgets from the top register nearest the mean clock arrival, and a metal-only change that moves that mean by a thousandth of a picosecond can hand the role to another register with other early and late arrivals. Every port path then moves at once, by an amount that no wire of the change caused: release 1.3's edits moved the flat check's reference at both corners, which on the flow's extraction took 1.3 ps from every ingress register's hold at FF and 12.8 ps from every output's setup at SS. At each level's own sign-off and in the flat check proper the bounds are read as each times the two layouts, each with its own reference register, so the edits must also cover such a move: the top's sign-off moved its reference at SS, and release 1.3 delays one more port bit, the base's worst at SS, for it; the flat check moved its reference at FF to a register whose clock arrives 1.3 ps earlier, and release 1.3 delays the three ingress data pins that this took below the base's worst. The requirement for hold stays 0 ps, and the goal for hold of the layouts with spares stays +5 ps at SS and at FF, in both modes, at each level and flat.
 
 Slack above 200 ps is not margin that the design relies on. The figures that could make a path's slack read better than it is are all smaller. The 5% OCV on the longest insertion, 425 ps at SS, costs about 21 ps on each side of a path, 42 ps in all, and the setup uncertainty is 30 ps. The largest difference between two timers in the correlation record is 49 ps, on the top's outputs, where sign-off times the budget's clock more optimistically than the router. The SRAM figures rest on a typical view derated by 10%, about 22 ps on the 218 ps read. Together these are 143 ps, so a path that keeps 200 ps after an edit is met with them all against it. The first bound, of 5 ps against every end point, held such paths too and shut out every hold edit on an end point fed by one path, since a delay there costs setup at SS 2.2 to 6.9 times the hold that it gives at FF (run record *Spare cells and the metal-only stage*).
 
-A delay in series with an end point costs its setup at SS more than twice the hold that it gives at FF. On a port register of the partition an HB1xp67 25 um away gave 38 ps of hold and took 96 ps of setup. The partition's port registers keep only 220 to 243 ps of setup at SS, so they are raised by loads alone: the input of an unused HB1xp67 or HB2xp67 on the register's data net, which in release 1.3 gave 3.4 to 8.4 ps of hold at FF for 10.1 to 19.2 ps of setup at SS in the partition's sign-off. At the top the ingress registers keep 355 to 390 ps in sign-off, and a delay cell in series with the input buffer of a port bit delays all three entries of that bit together, so no entry is left earlier than the others. A delay on one entry's pin alone rerouted the port net and brought the data earlier to its neighbour, whose hold then fell below the base's worst (*Design review*, row H9). A flat miss at a partition input that one instance alone shows is mended on the top's side of the pin, in that instance's net.
+A delay in series with an end point costs its setup at SS more than twice the hold that it gives at FF. On a port register of the partition an HB1xp67 25 um away gave 38 ps of hold and took 96 ps of setup. The partition's port registers keep only 220 to 243 ps of setup at SS, so they are raised by loads alone: the input of an unused HB1xp67 or HB2xp67 on the register's data net, which in release 1.3 gave 3.4 to 8.4 ps of hold at FF for 10.1 to 19.2 ps of setup at SS in the partition's sign-off. At the top the ingress registers keep 355 to 390 ps in sign-off, and a delay cell in series with the input buffer of a port bit delays all three entries of that bit together, so no entry is left earlier than the others. A delay on one entry's pin alone rerouted the port net and brought the data earlier to its neighbour, whose hold then fell below the base's worst (*Design review*, row H9). Where the other entries of a bit keep a few picoseconds above the base's worst, a delay on one entry's pin serves, and the bound over every end point holds the neighbours: release 1.3's last three edits are of that kind. A flat miss at a partition input that one instance alone shows is mended on the top's side of the pin, in that instance's net.
 
 Base layers
 ~~~~~~~~~~~

@@ -4,7 +4,113 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is commit 7fe5e13. It was cloned into an empty folder with an empty build folder, and ``make signoff`` was run once (run 67). The partition and the top were then each run through ``signoff run --release`` on their ECO configurations in the same checkout (runs 68 and 69), DRC was drawn at two further seeds at each level (runs 70 to 73), and ``make handoff`` and ``make pictures`` were run.
+Release 1.3 is commit e5c3d51. It was cloned into an empty folder with an empty build folder, and ``make signoff`` was run once (run 74). The partition and the top were then each run through ``signoff run --release`` on their ECO configurations in the same checkout (runs 75 and 78), DRC was drawn at two further seeds at each level (runs 76, 77, 79 and 80), and ``make handoff`` and ``make pictures`` were run.
+
+It replaces a first cut at commit 7fe5e13 (runs 67 to 73, below), which was withdrawn. That cut passed sign-off and every own check, but its flat check read +7.5 ps of hold at FF against the base's +7.7 ps, and the bound on hold allows no fall in the flat check. The cause was the register that the port budgets count from, which the edits had moved to one whose clock arrives 1.3 ps earlier. Release 1.3 adds three edits at the top, on the three end points that read below the base's worst; the partition's edit list and every script are the first cut's (*The metal-only stage's first edits*, section The flat check's own reading).
+
+``make signoff`` took 52.7 minutes, while the partition's release run and its DRC draws ran beside it from the 19th minute on, and exited 0::
+
+   SIGNOFF PASS mud_solver: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_top: 31 passed; not applicable: antenna, rebuilt, faults
+   summary  mud_solver  PASS  SIGNOFF PASS, exit 0
+   summary  mud_top     PASS  SIGNOFF PASS, exit 0
+   summary  checks      PASS  every check passed
+   summary  signed off
+
+The GDS of both levels came out identical to the working build's (SHA-256 2f32f7d31203 for ``mud_solver``, as in the first cut, and e548354786e6 for ``mud_top``), and ``base.def`` of the top is again 35a7768c5dee. The frozen comparison passed its seven items at both levels, with no cell added, removed, resized or moved, and 16 nets rerouted in the partition and 37 at the top. The own checks' lines::
+
+   func.SS: PASS  setup/func/SS  30.3 ps, u_solver3/u_recip.product_first$_SDFFE_PP0P_/QN to u_solver3/u_recip.dot[28]$_SDFFE_PP0P_/D
+   func.SS: PASS  hold/func/SS  16.1 ps, in_gram_data[21] to u_gram_ingress.g_entry[2].value[21]$_DFF_P_/D
+   func.FF: PASS  hold/func/FF  7.9 ps, in_mf_data[200] to u_mf_ingress.g_entry[2].value[200]$_DFF_P_/D
+   shift.FF: PASS  hold/shift/FF  7.9 ps, in_mf_data[200] to u_mf_ingress.g_entry[2].value[200]$_DFF_P_/D
+   func.SS: PASS  insertion/func/SS  425.1 ps at u_solver0/u_ports.res_tag[7]$_SDFF_PP0_/CLK, at most 600, over 32763 clock pins
+   func.SS: PASS  skew/func/SS  87.3 ps, from 337.8 at u_solver2/u_context.u_ctx_x.u_macro/clk to 425.1 at u_solver0/u_ports.res_tag[7]$_SDFF_PP0_/CLK, at most 100
+   func.FF: PASS  skew/func/FF  60.1 ps, from 202.1 at u_solver2/u_context.u_ctx_x.u_macro/clk to 262.2 at u_solver3/u_update.p_new[148]$_SDFF_PP0_/CLK, at most 100
+   cells: PASS  hold_area  0.84% flat (at most 10%), 3599 hold buffers of 239.5 um2 in 28532.5 um2 of standard cells
+   cells: PASS  slvt  0.58% flat (at most 28%), 1080 of 185337 cells
+   cells: PASS  hold_cells_goal  3599 hold buffers flat (at most 11109)
+   ir: PASS  total/VDD  1.276% partition and top together (at most 3%)
+   ir: PASS  total/VSS  1.332% partition and top together (at most 3%)
+   scan: SCAN PASS
+   reset_rtl: RESET-X PASS    reset_synth: RESET-X PASS    reset_gates: RESET-X PASS
+   floorplan.mud_solver: FLOORPLAN PASS    floorplan.mud_top: FLOORPLAN PASS
+   table: CORRELATE PASS
+   base_layers.mud_solver: BASE LAYERS PASS    base_layers.mud_top: BASE LAYERS PASS
+   eco_bounds: PASS  setup_worst/func  fell 0.000 ps, from 30.332 to 30.332 ps, at most 2
+   eco_bounds: PASS  setup_endpoints/func  fallen by more than 5 ps: 74 (the least left 256.867 ps), of them below 200 ps: 0
+   eco_bounds: PASS  hold/func/SS  worst 13.110 ps in the base, 16.233 ps final, 0 end points below the base's worst
+   eco_bounds: PASS  hold/func/FF  worst 7.747 ps in the base, 8.990 ps final, 0 end points below the base's worst
+   eco_bounds: ECO BOUNDS PASS
+
+Skew at SS and every figure of a path or clock pin at an SRAM rest on the abstract memory models and are estimates, as are power and IR drop. Every hold figure of the flat check, at SS and FF in both modes, now lies at or above the base's: +16.1 against +13.1 ps at SS, +7.9 against +7.7 ps at FF.
+
+In the same checkout, after run 74, each level was run with the release bars, under which no item may be open, on the configuration that signs it off (``signoff run signoff/mud_solver.eco.toml --release``, run 75, and ``signoff run signoff/mud_top.eco.toml --release``, run 78). The partition's release run wrote its report outside ``build/signoff``, so that the top's ``levels`` check took run 74's partition run. ``lock`` compared the locked limits, bench and cases in both, and ``frozen`` held each level to its base again::
+
+   SIGNOFF PASS mud_solver: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both noted that nothing fails under their 'tool:' rows. The rows were tried again on these runs. Sign-off is still version 1.6d, and run 74's report of the partition (``shift/SS/setup.rpt``) still times ``res_tag[8]`` against the reference register's late clock arrival with no reconvergence credit::
+
+   0.0396    0.0025   10.2499 ^ u_update.x_new[63]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                      0.0000   10.2199   clock reconvergence pessimism
+                     -4.0000    6.2199   output external delay
+
+The fault is therefore not mended, and both rows stay listed.
+
+Besides the default draw of runs 74, 75 and 78, each level was drawn at ``--seed 1`` and ``--seed 2`` on its ECO configuration (``signoff run ... --only drc --seed N``), and every draw passed. The top's three release draws ran side by side, in 42, 38 and 38 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - draw
+     - windows
+     - verdict
+   * - 74
+     - ``mud_solver``
+     - default
+     - 53 of 264
+     - PASS, 26,135 markers in 12 rules that stock blocks break too
+   * - 76
+     - ``mud_solver``
+     - seed 1
+     - 53 of 264
+     - PASS, 27,060 markers in 12 such rules
+   * - 77
+     - ``mud_solver``
+     - seed 2
+     - 53 of 264
+     - PASS, 29,673 markers in 12 such rules
+   * - 74
+     - ``mud_top``
+     - default
+     - 341 of 1,705
+     - PASS, 317,625 markers in 14 such rules
+   * - 79
+     - ``mud_top``
+     - seed 1
+     - 341 of 1,705
+     - PASS, 308,440 markers in 14 such rules
+   * - 80
+     - ``mud_top``
+     - seed 2
+     - 341 of 1,705
+     - PASS, 313,651 markers in 14 such rules
+
+The partition's draws gave the first cut's marker counts, as its GDS is the same. The draws overlap, so together they cover less than three fifths of each die, and not every window has been checked.
+
+``make handoff`` in the same checkout then wrote all 22 views in 1.2 minutes, from the edited layouts: the GDS in the hand-off equals each level's final GDS, and the top's netlist holds the used spares on their new nets, ``eco_net_1`` to ``eco_net_14``. ``make pictures`` drew the pictures in ``doc/images``; against the first cut's, only the top's routed picture, which marks the 14 edits, and its reorder picture differ, and the others are the same pixel for pixel. The reorder picture differs by scattered pixels over its whole window (18,312 of 419,328), though of the 22 nets whose wiring differs from the first cut's only ``eco_net_3`` lies in that window; the cause was not traced.
+
+The base of the record
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures against the base are those of run 65, which signed off the timing of the base layouts in a clean checkout of commit 4b97241, and of run 64 for the rest. Every move of more than 2% or 5 ps against the base is explained in *The metal-only stage's first edits*, section Other figures against the base; moves against release 1.2 are explained in *Spare cells and the metal-only stage*.
+
+Release 1.3, first cut at 7fe5e13 (withdrawn)
+---------------------------------------------
+
+The first cut of release 1.3 is commit 7fe5e13. It was cloned into an empty folder with an empty build folder, and ``make signoff`` was run once (run 67). The partition and the top were then each run through ``signoff run --release`` on their ECO configurations in the same checkout (runs 68 and 69), DRC was drawn at two further seeds at each level (runs 70 to 73), and ``make handoff`` and ``make pictures`` were run.
 
 Its base layouts are those of the main branch after release 1.2, with spares, rebuilt by the same scripts (``base.def`` of the top has SHA-256 35a7768c5dee, as in the working build). The metal-only stage then applied the committed edit lists ``eco/mud_solver.eco`` (ten loads) and ``eco/mud_top.eco`` (eleven delay cells), and both levels were signed off by their ECO configurations, with the frozen comparison against the base (*The metal-only stage's first edits* gives each edit with its figures).
 
@@ -103,11 +209,6 @@ The draws overlap, so together they cover less than three fifths of each die, an
 ``.ci/run`` passed on a clean clone of c7ada95, which adds only documents and records to the release commit, with an empty home folder in 533 s.
 
 ``make handoff`` in the same checkout then wrote all 22 views in 1.5 minutes, from the edited layouts: the GDS in the hand-off equals each level's final GDS, and the netlists hold the used spares on their new nets (``spare_25_hb11`` on ``_10611_`` in the partition, ``eco_net_1`` to ``eco_net_11`` at the top). ``make pictures`` drew the pictures in ``doc/images`` pixel for pixel as the working build had; the routed picture of each level marks the spare groups and joins each used spare to the pins of its nets.
-
-The base of the record
-~~~~~~~~~~~~~~~~~~~~~~
-
-Figures against the base are those of run 65, which signed off the timing of the base layouts in a clean checkout of commit 4b97241, and of run 64 for the rest. Every move of more than 2% or 5 ps against the base is explained in *The metal-only stage's first edits*, section Other figures against the base; moves against release 1.2 are explained in *Spare cells and the metal-only stage*.
 
 Main branch after release 1.2, not released
 --------------------------------------------

@@ -723,7 +723,7 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - :doc:`metal_edits`
    * - 67
      - both
-     - release 1.3: ``make signoff`` from a clean checkout of 7fe5e13: the base layouts, the committed edit lists, SIGNOFF PASS at both levels with the ECO configurations, every own check passed; GDS equal to run 66's (mud_solver 2f32f7d31203, mud_top 4456f65cc9c3)
+     - release 1.3, first cut, withdrawn because its flat check read +7.5 ps of hold at FF against the base's +7.7 ps: ``make signoff`` from a clean checkout of 7fe5e13: the base layouts, the committed edit lists, SIGNOFF PASS at both levels with the ECO configurations, every own check passed; GDS equal to run 66's (mud_solver 2f32f7d31203, mud_top 4456f65cc9c3)
      - +30.4 / +74.7
      - 0
      - +11.2 / +7.7
@@ -757,6 +757,61 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
    * - 70 to 73
      - both
      - release 1.3: DRC at ``--seed 1`` and ``--seed 2`` at each level: every draw PASS (partition runs 70 and 71, top runs 72 and 73), 53 of 264 and 341 of 1,705 windows a draw
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release`
+   * - 74
+     - both
+     - release 1.3: ``make signoff`` from a clean checkout of e5c3d51, the first cut with three more edits at the top: SIGNOFF PASS at both levels with the ECO configurations, every own check passed, flat hold +7.9 ps at FF (base +7.7); GDS equal to the working build's (mud_solver 2f32f7d31203, mud_top e548354786e6)
+     - +30.4 / +74.7
+     - 0
+     - +11.2 / +7.8
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 52.6% / 6,582.9 cell area
+     - :doc:`release`, :doc:`metal_edits`
+   * - 75
+     - ``mud_solver``
+     - release 1.3: ``signoff run signoff/mud_solver.eco.toml --release``: SIGNOFF PASS, 30 checks
+     - +30.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 31,834
+     - 52.6%
+     - :doc:`release`
+   * - 76, 77
+     - ``mud_solver``
+     - release 1.3: DRC at ``--seed 1`` and ``--seed 2``: both PASS, 53 of 264 windows a draw
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release`
+   * - 78
+     - ``mud_top``
+     - release 1.3: ``signoff run signoff/mud_top.eco.toml --release``: SIGNOFF PASS, 31 checks; ``levels`` took run 74's partition run
+     - +74.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 27,084
+     - 6,582.9 cell area
+     - :doc:`release`
+   * - 79, 80
+     - ``mud_top``
+     - release 1.3: DRC at ``--seed 1`` and ``--seed 2``: both PASS, 341 of 1,705 windows a draw
      - 
      - 
      - 
