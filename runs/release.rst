@@ -100,6 +100,8 @@ Besides the default draw of runs 74, 75 and 78, each level was drawn at ``--seed
 
 The partition's draws gave the first cut's marker counts, as its GDS is the same. The draws overlap, so together they cover less than three fifths of each die, and not every window has been checked.
 
+``.ci/run`` passed on a clean clone of 0d8704a, which adds only records, documents and two pictures to the release commit, with an empty home folder in 605 s.
+
 ``make handoff`` in the same checkout then wrote all 22 views in 1.2 minutes, from the edited layouts: the GDS in the hand-off equals each level's final GDS, and the top's netlist holds the used spares on their new nets, ``eco_net_1`` to ``eco_net_14``. ``make pictures`` drew the pictures in ``doc/images``; against the first cut's, only the top's routed picture, which marks the 14 edits, and its reorder picture differ, and the others are the same pixel for pixel. The reorder picture differs by scattered pixels over its whole window (18,312 of 419,328), though of the 22 nets whose wiring differs from the first cut's only ``eco_net_3`` lies in that window; the cause was not traced.
 
 The base of the record
