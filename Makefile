@@ -193,7 +193,7 @@ handoff_views = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v \
     $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).spef) \
     $(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc)
 
-handoff: $(call handoff_views,mud_solver) $(call handoff_views,mud_top)
+handoff: $(call handoff_views,mud_solver) $(call handoff_views,mud_top) $(HANDOFF_WORK)/monitor_lef.ok
 
 define copy_view
 	@mkdir -p $(@D)
@@ -222,13 +222,20 @@ endef
 
 $(foreach corner,$(CORNERS),$(eval $(call spef_view,$(corner))))
 
-# the top's abstract, with the monitor keep-out left open
+# the top's abstract, with the monitor's keep-out and corridor left open
 $(HANDOFF_WORK)/mud_top.lef.sha: build/mud_top/final.odb $(SOLVER_VIEWS) FORCE
 	$(call stamp,$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,mud_top) flow/handoff_lef.tcl build/mud_top/final.odb $(SOLVER_VIEWS))
 
 $(HANDOFF)/mud_top.lef: $(HANDOFF_WORK)/mud_top.lef.sha
 	rm -f $(HANDOFF_WORK)/mud_top.lef.log; LEVEL=mud_top LEF_OUT=$@ \
 	    $(LAYOUT) -log $(HANDOFF_WORK)/mud_top.lef.log flow/handoff_lef.tcl > /dev/null
+
+# the monitor's keep-out, corridor and supply pins, read from the written
+# abstract
+$(HANDOFF_WORK)/monitor_lef.ok: $(HANDOFF)/mud_top.lef scripts/check_monitor_lef.py
+	scripts/judge.sh $(HANDOFF_WORK)/monitor_lef.log 'MONITOR LEF PASS' scripts/check_monitor_lef.py $< \
+	    --tech $(PLATFORM)/lef/asap7_tech_1x_201209.lef --tracks $(PLATFORM)/openRoad/make_tracks.tcl
+	touch $@
 
 # the top's timing view, one session for each corner
 define handoff_corner

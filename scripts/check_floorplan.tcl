@@ -489,6 +489,40 @@ if {$level eq "mud_top"} {
     verdict keep_out [expr {[llength $problems] == 0}] \
         [expr {[llength $problems] ? [join $problems "; "] : [format "25 x 25 um at (%.1f, %.1f), empty, M1 to M4 blocked" $centre_x $centre_y]}]
 
+    # monitor corridor: m5 to m7 kept clear over the keep-out and in a
+    # corridor from its north edge to the die's, at least 16 m7 tracks wide
+    set problems {}
+    if {$found eq ""} {
+        lappend problems "no keep-out"
+    } else {
+        foreach layer {M5 M6 M7} {
+            set over 0
+            set corridor ""
+            foreach obstruction [$block getObstructions] {
+                set box [$obstruction getBBox]
+                if {[[$box getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                lassign [box_um $box] x0 y0 x1 y1
+                if {$x0 <= $kx0 + 0.01 && $y0 <= $ky0 + 0.01 && $x1 >= $kx1 - 0.01 && $y1 >= $ky1 - 0.01} {
+                    set over 1
+                }
+                if {$x0 >= $kx0 - 0.01 && $x1 <= $kx1 + 0.01 && [near $y0 $ky1 0.01] && [near $y1 $die_y1 0.01]
+                    && $x1 - $x0 >= 16 * 0.064} {
+                    set corridor [format "%.3f to %.3f um" $x0 $x1]
+                }
+            }
+            if {!$over} {
+                lappend problems "$layer is open over the keep-out"
+            }
+            if {$corridor eq ""} {
+                lappend problems "no $layer corridor from the keep-out to the north edge"
+            }
+        }
+    }
+    verdict monitor_corridor [expr {[llength $problems] == 0}] \
+        [expr {[llength $problems] ? [join $problems "; "] : "M5 to M7 blocked over the keep-out and in a corridor at $corridor to the north edge"}]
+
     pin_group ingress {in_*} west {M4 M6} $band_y0 $core_y1
     pin_group egress {out_*} east {M4 M6} $band_y0 $core_y1
     set third [expr {$core_width / 6.0}]

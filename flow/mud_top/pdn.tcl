@@ -58,4 +58,105 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+# monitor corridor
+# the monitor's readout climbs out of the keep-out and runs north to the
+# die edge on m5 to m7. The corridor takes the widest window over the
+# keep-out that no m5 or m7 strap runs along, so its tracks are free from
+# end to end and only the m6 straps cross it. The top's signal wiring is
+# kept off m5 to m7 over the keep-out and in the corridor; the obstructions
+# go in after the grid, which would otherwise cut its straps at them.
+set keepout {}
+foreach obstruction [[block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M4"} {
+        set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {$keepout eq ""} {
+    error "no keep-out obstruction on M4"
+}
+lassign $keepout keepout_left keepout_bottom keepout_right keepout_top
+set die_top [[[block] getDieArea] yMax]
+
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[[block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                continue
+            }
+            set layer [$wire getTechLayer]
+            if {[$layer getName] ni {M5 M7} || [$wire yMax] <= $keepout_top || [$wire yMin] >= $die_top} {
+                continue
+            }
+            set spacing [$layer getSpacing]
+            lappend straps [list [expr {[$wire xMin] - $spacing}] [expr {[$wire xMax] + $spacing}]]
+        }
+    }
+}
+set corridor {}
+set edge $keepout_left
+foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap left right
+    if {$left > $edge && $left <= $keepout_right} {
+        if {$corridor eq "" || $left - $edge > [lindex $corridor 1] - [lindex $corridor 0]} {
+            set corridor [list $edge $left]
+        }
+    }
+    set edge [expr {max($edge, $right)}]
+}
+if {$edge < $keepout_right && ($corridor eq "" || $keepout_right - $edge > [lindex $corridor 1] - [lindex $corridor 0])} {
+    set corridor [list $edge $keepout_right]
+}
+lassign $corridor corridor_left corridor_right
+
+set summary {}
+foreach name {M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set half [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    set grid [[block] findTrackGrid $layer]
+    set tracks 0
+    if {[$layer getDirection] eq "VERTICAL"} {
+        foreach x [$grid getGridX] {
+            if {$x - $half >= $corridor_left && $x + $half <= $corridor_right} {
+                incr tracks
+            }
+        }
+    } else {
+        set crossing {}
+        foreach net {VDD VSS} {
+            foreach swire [[[block] findNet $net] getSWires] {
+                foreach wire [$swire getWires] {
+                    if {![$wire isVia] && [[$wire getTechLayer] getName] eq $name
+                        && [$wire xMin] < $corridor_right && [$wire xMax] > $corridor_left} {
+                        lappend crossing [list [$wire yMin] [$wire yMax]]
+                    }
+                }
+            }
+        }
+        foreach y [$grid getGridY] {
+            if {$y - $half < $keepout_top || $y + $half > $die_top} {
+                continue
+            }
+            set free 1
+            foreach strap $crossing {
+                if {$y + $half > [lindex $strap 0] && $y - $half < [lindex $strap 1]} {
+                    set free 0
+                }
+            }
+            incr tracks $free
+        }
+    }
+    if {$tracks < 16} {
+        error "the monitor corridor holds $tracks tracks of $name"
+    }
+    lappend summary "$name $tracks"
+    foreach area [list $keepout [list $corridor_left $keepout_top $corridor_right $die_top]] {
+        odb::dbObstruction_create [block] $layer {*}$area
+    }
+}
+puts [format "monitor corridor %.3f to %.3f um, %.3f um wide, north of %.3f um; tracks %s" \
+    [microns $corridor_left] [microns $corridor_right] [microns [expr {$corridor_right - $corridor_left}]] \
+    [microns $keepout_top] [join $summary ", "]]
+
 save_stage 2_power
