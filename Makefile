@@ -347,17 +347,17 @@ trial-route: build/mud_top/4_place_detail.odb
 PICTURE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x256,$(PLATFORM)/lef/$(macro).lef)
 
-doc/images/%_placed.png: build/%/4_place_detail.odb flow/picture.tcl
+doc/images/%_placed.png: build/%/4_place_detail.odb flow/picture.tcl flow/picture_monitor.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter mud_top,$*),build/mud_solver/mud_solver.lef)" \
 	PICTURE_DEF=build/$*/4_place_detail.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
-	PICTURE_SHADE=cells PICTURE_FINE=build/$*/picture_placed_fine.png PICTURE_SPARES=1 \
+	PICTURE_SHADE=cells PICTURE_FINE=build/$*/picture_placed_fine.png PICTURE_SPARES=1 PICTURE_MONITOR=$(if $(filter mud_top,$*),1,0) \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture_placed.log 2>&1
 
-doc/images/%_routed.png: build/%/final.def flow/picture.tcl
+doc/images/%_routed.png: build/%/final.def flow/picture.tcl flow/picture_monitor.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter mud_top,$*),build/mud_solver/mud_solver.lef)" \
 	PICTURE_DEF=build/$*/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(if $(filter mud_top,$*),800,480) \
 	PICTURE_SHADE=wires PICTURE_FINE=build/$*/picture_routed_fine.png \
-	PICTURE_SPARES=1 PICTURE_EDITS=build/$*/9_metal_eco.edits.txt \
+	PICTURE_SPARES=1 PICTURE_EDITS=build/$*/9_metal_eco.edits.txt PICTURE_MONITOR=$(if $(filter mud_top,$*),1,0) \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > build/$*/picture_routed.log 2>&1
 
 # congestion of each level's global route, from the router's own tile grid;
@@ -382,9 +382,9 @@ view_head = PICTURE_RESOLUTION=0.91 PICTURE_LAYERS="M1 M2 M3 M4" PICTURE_NAMES=0
 
 # Display controls and highlights work only in the GUI, so these views run it
 # offscreen rather than in batch mode.
-$(TOP_VIEWS:%=doc/images/mud_top_%.png): doc/images/mud_top_%.png: build/mud_top/final.def flow/picture_view.tcl
+$(TOP_VIEWS:%=doc/images/mud_top_%.png): doc/images/mud_top_%.png: build/mud_top/final.def flow/picture_view.tcl flow/picture_monitor.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) build/mud_solver/mud_solver.lef" PICTURE_DEF=build/mud_top/final.def PICTURE_PNG=$@ \
-	PICTURE_AREA= PICTURE_LAYERS= PICTURE_NETS= PICTURE_CLOCK=0 PICTURE_NAMES=1 PICTURE_LABELS= $(view_$*) \
+	PICTURE_AREA= PICTURE_LAYERS= PICTURE_NETS= PICTURE_CLOCK=0 PICTURE_NAMES=1 PICTURE_LABELS= PICTURE_MONITOR=1 $(view_$*) \
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(THREADS) flow/picture_view.tcl \
 	    > build/mud_top/picture_$*.log 2>&1
 

@@ -159,3 +159,9 @@ if {[info exists ::env(PICTURE_EDITS)]} {
         -stroke none -fill white -font DejaVu-Sans -pointsize 14 -annotate +26+[expr {$full_height + 4}] $legend \
         -colors 128 $png
 }
+
+if {[info exists ::env(PICTURE_MONITOR)] && $::env(PICTURE_MONITOR)} {
+    source flow/picture_monitor.tcl
+    lassign $area left bottom right top
+    mark_monitor $png $left $top [expr {[exec identify -format %w $png] / ($right - $left)}]
+}

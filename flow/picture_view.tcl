@@ -62,3 +62,9 @@ if {[info exists ::env(PICTURE_CELLS)]} {
 } else {
     exec convert $::env(PICTURE_PNG) -colors 128 $::env(PICTURE_PNG)
 }
+
+if {[info exists ::env(PICTURE_MONITOR)] && $::env(PICTURE_MONITOR)} {
+    source flow/picture_monitor.tcl
+    lassign $area left bottom right top
+    mark_monitor $::env(PICTURE_PNG) $left $top [expr {1.0 / $resolution}]
+}
