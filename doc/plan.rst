@@ -240,6 +240,9 @@ The partitions share one pin plan, with the pins spread over the middle of the n
    * - monitor keep-out
      - 169.372 to 194.372
      - 245.62 to 270.62
+   * - monitor corridor, M5 to M7
+     - 188.764 to 191.952
+     - 270.62 to 302.4
 
 The top's die is 164,472 um\ :sup:`2` and its core 1.80:1. Between its two macro columns a partition has about 68 um of width for its logic. The cells take about 30% of the core outside the macros, which leaves room for scan flops, the clock tree and hold buffers.
 
@@ -297,6 +300,15 @@ Spread evenly at three M5 tracks (144 nm) a pin, they take 99.5 um in the middle
      - M5
 
 The band's west and east edges are each 86.4 um long. With pins on two tracks, M4 (48 nm) holds about 880 pins and M6 (64 nm) about 660 there. The 393 ingress pins (``in_mf_*`` on M4, ``in_gram_*`` on M6) use about a third of that, and the 323 egress pins about half of M6.
+
+Monitor corridor
+~~~~~~~~~~~~~~~~
+
+The monitor's readout nets and supply must leave the keep-out. A corridor on M5, M6 and M7 runs from the keep-out's north edge to the die's north edge, and the top keeps its signal wiring off these three layers in the corridor and over the keep-out. A net of the monitor climbs from M4 to M5 anywhere in the keep-out and runs north on M5 or M7, with M6 for a jog between them.
+
+The width follows from the straps. The M5 strap pairs of the band stand 4.32 um apart and the M7 straps 5 um apart, and both run north along the corridor, so each strap inside it would take its width and spacing from the corridor's tracks. The corridor therefore takes the widest window over the keep-out that no M5 or M7 strap runs along, from the spacing edge of the M5 pair at x = 188.68 um to that of the M7 ``VDD`` strap at 192.256 um. This gives 188.764 to 191.952 um, 3.188 um wide, which holds 65 M5 tracks (48 nm) and 49 M7 tracks (64 nm), three to four times the 16 free tracks that the chip needs on each layer. Only the M6 straps cross it, four pairs between y = 270.62 and 302.4 um, and 448 M6 tracks run across it between them. Over the keep-out the same three layers are clear of signal wiring, and the straps that cross it stay: six M5 pairs, three M6 pairs and five M7 straps.
+
+The monitor's supply is taken from the M5 straps over the keep-out, six of ``VDD`` and six of ``VSS``, 0.12 um wide and 25 um long, which the top's abstract offers as pins of its ``VDD`` and ``VSS``. The power stage places the corridor from the straps that it has just drawn, and stops with an error when a layer would hold fewer than 16 free tracks. The corridor costs the band 3.2 x 31.8 um of M5 to M7, and the keep-out 25 x 25 um more of them. Cells still stand under the corridor, wired on M1 to M4.
 
 Spare cells
 -----------
@@ -426,7 +438,7 @@ A metal-only change must keep the setup margin that the design relies on and mus
 
 The bounds serve edits that raise hold. A change of function asked for later states its own bounds in the stage's settings of its level, since a gate added in series delays every end point behind it. The stage checks hold over every hold end point of its level after the edits, not only at the edited ones, and stops naming each end point that lies below the base's worst. The flat check compares every end point of the base and the final layouts in both modes at both corners, each timed on the flow's extraction. It times the final layouts with the port budgets counted from the register that it chose for the base in the same mode and corner. Both sign-off and the flat check count the budgets from the top register nearest the mean clock arrival, and a metal-only change that moves that mean by a thousandth of a picosecond can hand the role to another register with other early and late arrivals. Every port path then moves at once, by an amount that no wire of the change caused: release 1.3's edits moved the flat check's reference at both corners, which on the flow's extraction took 1.3 ps from every ingress register's hold at FF and 12.8 ps from every output's setup at SS. At each level's own sign-off and in the flat check proper the bounds are read as each times the two layouts, each with its own reference register, so the edits must also cover such a move: the top's sign-off moved its reference at SS, and release 1.3 delays one more port bit, the base's worst at SS, for it; the flat check moved its reference at FF to a register whose clock arrives 1.3 ps earlier, and release 1.3 delays the three ingress data pins that this took below the base's worst. The requirement for hold stays 0 ps, and the goal for hold of the layouts with spares stays +5 ps at SS and at FF, in both modes, at each level and flat.
 
-Slack above 200 ps is not margin that the design relies on. The figures that could make a path's slack read better than it is are all smaller. The 5% OCV on the longest insertion, 425 ps at SS, costs about 21 ps on each side of a path, 42 ps in all, and the setup uncertainty is 30 ps. The largest difference between two timers in the correlation record is 49 ps, on the top's outputs, where sign-off times the budget's clock more optimistically than the router. The SRAM figures rest on a typical view derated by 10%, about 22 ps on the 218 ps read. Together these are 143 ps, so a path that keeps 200 ps after an edit is met with them all against it. The first bound, of 5 ps against every end point, held such paths too and shut out every hold edit on an end point fed by one path, since a delay there costs setup at SS 2.2 to 6.9 times the hold that it gives at FF (run record *Spare cells and the metal-only stage*).
+Slack above 200 ps is not margin that the design relies on. Sign-off's slack already contains the 5% OCV of both clock paths and of the data path, and the 30 ps setup uncertainty, so neither adds to the floor. Two things are not in it. The first is the difference between two timers. The largest in the correlation record is 49 ps, on the top's outputs, where sign-off times the budget's clock more optimistically than the router (run record *Timing correlation*). The second is the SRAM views, which are typical only and taken 10% slower at SS. The kit's own cells are 1.24 to 1.60 times slower at SS than at TT (``BUFx2`` and ``DFFHQNx1``, every entry of their delay tables), so a memory that scales as they do could read up to 0.5 x 218 ps = 109 ps later than timed, and its 50 ps setup could grow by 25 ps. A path that starts at a memory and ends at a port would carry both, 158 ps. The floor stays at 200 ps, which covers that with 42 ps for the difference between the router's extraction and sign-off's. The first bound, of 5 ps against every end point, held such paths too and shut out every hold edit on an end point fed by one path, since a delay there costs setup at SS 2.2 to 6.9 times the hold that it gives at FF (run record *Spare cells and the metal-only stage*).
 
 A delay in series with an end point costs its setup at SS more than twice the hold that it gives at FF. On a port register of the partition an HB1xp67 25 um away gave 38 ps of hold and took 96 ps of setup. The partition's port registers keep only 220 to 243 ps of setup at SS, so they are raised by loads alone: the input of an unused HB1xp67 or HB2xp67 on the register's data net, which in release 1.3 gave 3.4 to 8.4 ps of hold at FF for 10.1 to 19.2 ps of setup at SS in the partition's sign-off. At the top the ingress registers keep 355 to 390 ps in sign-off, and a delay cell in series with the input buffer of a port bit delays all three entries of that bit together, so no entry is left earlier than the others. A delay on one entry's pin alone rerouted the port net and brought the data earlier to its neighbour, whose hold then fell below the base's worst (*Design review*, row H9). Where the other entries of a bit keep a few picoseconds above the base's worst, a delay on one entry's pin serves, and the bound over every end point holds the neighbours: release 1.3's last three edits are of that kind. A flat miss at a partition input that one instance alone shows is mended on the top's side of the pin, in that instance's net.
 
