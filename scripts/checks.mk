@@ -103,10 +103,15 @@ endif
 # the release's hold goal in ps, above the requirement's 0 ps
 HOLD_GOAL = 5
 
+# the partition's constraints, whose budgets of mode shift the scan hops
+# between partitions are held to
+PARTITION_SDC_func = constraints/mud_solver.func.sdc
+PARTITION_SDC_shift ?= constraints/mud_solver.shift.sdc
+
 define flat_timing
 check-flat-timing-$(1)-$(2): $(FLAT_DEPENDS)
 	$$(JUDGE) $$(CHECKS)/flat/$(1).$(2).log 'FLAT TIMING PASS' env MODE=$(1) CORNER=$(2) SDC=constraints/mud_top.$(1).sdc \
-	    HOLD_GOAL=$(HOLD_GOAL) REPORTS=$$(CHECKS)/flat/$(1).$(2) $(FLAT_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
+	    PARTITION_SDC=$$(PARTITION_SDC_$(1)) HOLD_GOAL=$(HOLD_GOAL) REPORTS=$$(CHECKS)/flat/$(1).$(2) $(FLAT_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
 
 check-flat-timing: check-flat-timing-$(1)-$(2)
 .PHONY: check-flat-timing-$(1)-$(2)
@@ -121,7 +126,7 @@ FLAT_REPORTS = build/flat
 define flat_report
 flat-report-$(1)-$(2):
 	$$(JUDGE) $(FLAT_REPORTS)/$(1).$(2).log 'FLAT TIMING PASS' env MODE=$(1) CORNER=$(2) SDC=constraints/mud_top.$(1).sdc \
-	    HOLD_GOAL=$(HOLD_GOAL) REPORTS=$(FLAT_REPORTS)/$(1).$(2) REQUIRE_PARASITICS=1 $(SIGNED_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
+	    PARTITION_SDC=$$(PARTITION_SDC_$(1)) HOLD_GOAL=$(HOLD_GOAL) REPORTS=$(FLAT_REPORTS)/$(1).$(2) REQUIRE_PARASITICS=1 $(SIGNED_INPUTS) $$(CHECK_LAYOUT) scripts/flat_timing.tcl
 
 flat-reports: flat-report-$(1)-$(2)
 .PHONY: flat-report-$(1)-$(2)
@@ -264,10 +269,11 @@ endef
 eco_reference = $$$$(sed -n 's/^note  reference  port budgets count from \([^,]*\), .*/\1/p' $(ECO_BOUNDS)/base/$(1).$(2).log)
 define eco_flat
 $(ECO_BOUNDS)/$(1)/$(2).$(3).tsv: $(foreach file,mud_solver.v mud_top.v mud_solver.spef mud_top.spef,$(ECO_BOUNDS)/$(1)/$(file)) \
-    scripts/flat_timing.tcl constraints/mud_top.$(2).sdc $(if $(filter final,$(1)),$(ECO_BOUNDS)/base/$(2).$(3).tsv)
+    scripts/flat_timing.tcl scripts/scan_budgets.tcl constraints/mud_top.$(2).sdc $$(PARTITION_SDC_$(2)) $(if $(filter final,$(1)),$(ECO_BOUNDS)/base/$(2).$(3).tsv)
 	$(if $(filter final,$(1)),reference=$(call eco_reference,$(2),$(3)); \
 	if [ -z "$$$$reference" ]; then echo "eco_bounds/final.$(2).$(3): FAIL (no port budget reference in $(ECO_BOUNDS)/base/$(2).$(3).log)"; exit 1; fi;) \
-	rm -f $$@; timeout $$$${CHECK_SECONDS:-1800} env MODE=$(2) CORNER=$(3) SDC=constraints/mud_top.$(2).sdc REPORTS=$(ECO_BOUNDS)/$(1)/$(2).$(3) \
+	rm -f $$@; timeout $$$${CHECK_SECONDS:-1800} env MODE=$(2) CORNER=$(3) SDC=constraints/mud_top.$(2).sdc \
+	    PARTITION_SDC=$$(PARTITION_SDC_$(2)) REPORTS=$(ECO_BOUNDS)/$(1)/$(2).$(3) \
 	    $(if $(filter final,$(1)),REFERENCE_REGISTER="$$$$reference") \
 	    TOP_NETLIST=$(ECO_BOUNDS)/$(1)/mud_top.v SOLVER_NETLIST=$(ECO_BOUNDS)/$(1)/mud_solver.v \
 	    TOP_SPEF=$(ECO_BOUNDS)/$(1)/mud_top.spef SOLVER_SPEF=$(ECO_BOUNDS)/$(1)/mud_solver.spef REQUIRE_PARASITICS=1 \

@@ -34,6 +34,17 @@ foreach name {SDC TOP_NETLIST SOLVER_NETLIST} {
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# the scan hops between partitions are held to the partition's own budgets
+# of mode shift, so that mode needs its constraints
+if {$mode eq "shift"} {
+    if {![info exists ::env(PARTITION_SDC)]} {
+        give_up "PARTITION_SDC is not set"
+    }
+    if {![file isfile $::env(PARTITION_SDC)]} {
+        give_up "no file $::env(PARTITION_SDC) for PARTITION_SDC"
+    }
+}
+
 # libraries of one corner, the same files as sign-off reads
 # one corner a session, as sign-off times them, so that no figure mixes two
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -460,6 +471,15 @@ if {$tree} {
 } else {
     verdict insertion/$mode/$corner 0 "not measured: no clock tree"
     verdict skew/$mode/$corner 0 "not measured: no clock tree"
+}
+
+# scan paths across the partition pins against the partition's budgets
+if {$mode eq "shift"} {
+    if {$tree} {
+        source [file join [file dirname [info script]] scan_budgets.tcl]
+    } else {
+        verdict scan_budgets/$mode/$corner 0 "not measured: no clock tree"
+    }
 }
 
 if {$failures} {
