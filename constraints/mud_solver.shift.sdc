@@ -27,8 +27,9 @@ set_max_transition 320 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port 40% of the cycle outside
-set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
+# a scan hop between two partitions has no register, so the output and the
+# input budget together must exceed the period by the top's wire and skew
+set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -max 6000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -39,8 +39,8 @@ load_ff = 10.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
