@@ -27,9 +27,9 @@ Sign-off judges each level on its own. The targets that it does not measure are 
      - the netlists of both levels and their chain table
      - every chain delivers its pattern after its length
    * - ``check-flat-timing``
-     - ``scripts/flat_timing.tcl``, one run for each mode and corner
-     - the netlists and parasitics of both levels, the top's SDC
-     - setup at SS and hold at SS and FF at least 0, insertion at most 600 ps, skew at most 100 ps, and hold at least the release's goal of 5 ps
+     - ``scripts/flat_timing.tcl``, one run for each mode and corner, with ``scripts/scan_budgets.tcl`` in mode ``shift``
+     - the netlists and parasitics of both levels, the top's SDC, the partition's SDC of mode ``shift``
+     - setup at SS and hold at SS and FF at least 0, insertion at most 600 ps, skew at most 100 ps, hold at least the release's goal of 5 ps, and in mode ``shift`` every scan path across a partition's pins within the partition's budgets
    * - ``check-cells``
      - ``scripts/cell_mix.py``
      - the netlists of both levels
@@ -84,6 +84,35 @@ A slack whose path starts or ends at a memory rests on that memory's typical-onl
 Insertion is the latest arrival of the clock at any flop's or memory's clock pin, from ``clk``, with the late derate. Skew is the spread of those arrivals over both levels, from the earliest to the latest. The spread over the flops' clock pins alone, without the SRAM clock pins, is printed beside it as a note and in ``clock.txt``. It is not judged, and it shows how much of the skew lies in the memory clock chains, which the partition's tree runs ahead of its registers. Until both levels have a tree (the ``clk`` port then drives at most 64 pins), clocks are ideal, and the insertion and skew items fail as not measured.
 
 The port delays of the top's SDC count from the register nearest the mean clock arrival. Sign-off of the top takes the mean over the top's own registers, which is the mean that the integration notes give the chip team. The flat check takes the same mean, over the top's registers and not the partitions', and reads the parasitics before the constraints so that the register is chosen on extracted wires. It may still pick another register nearest the same mean than sign-off, which moves a port path by under 1 ps.
+
+In mode ``shift`` the run also times every scan path that crosses a partition's pins against the partition's own budgets (*Timing constraints*, section Scan hops). ``scripts/scan_budgets.tcl`` reads them from the file that ``PARTITION_SDC`` names, ``constraints/mud_solver.shift.sdc`` by default, and a budget line other than one ``-max`` and one ``-min`` for all inputs and for all outputs fails the run. It takes the mean clock arrival of each partition instance over the registers that ``at_mean_arrival`` counts, rising-edge flops without the memories and clock gates, each midway between its early and late arrival. For each of the eight chains it reads the arrival at ``u_solver0/scan_in``, at both pins of each hop from one instance's ``scan_out`` to the next one's ``scan_in``, and at ``u_solver3/scan_out``, counted from the mean of the instance that owns the pin. A hierarchical pin has no arrival of its own, so the late arrival is read at the first cells beyond the pin and the early one at the cell that drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - pin or hop
+     - bound
+   * - ``scan_budget_setup``
+     - a partition's input pin
+     - late arrival at most the input's ``-max``
+   * - ``scan_budget_setup``
+     - a partition's output pin
+     - late arrival at most the period less the output's ``-max``
+   * - ``scan_budget_hold``
+     - a partition's input pin
+     - early arrival at least the input's ``-min``
+   * - ``scan_budget_hold``
+     - a partition's output pin
+     - early arrival at least the negated output's ``-min``
+   * - ``scan_hop_setup``
+     - each hop between two partitions
+     - the two ``-max`` together at least the period plus the hop's worst late wire and the sender's mean less the receiver's
+   * - ``scan_hop_hold``
+     - each hop between two partitions
+     - the two ``-min`` together at most the hop's least early wire plus the sender's mean less the receiver's
+
+Each side of a hop prints one item for each bound, named by its worst chain (``scan_budget_setup/shift/SS/u_solver0/scan_in``), and ``scan_budgets.txt`` lists every pin. A pin that is missing, that has no driver or no load beyond it, or a hop that is not one timed path fails its items. On release 1.3's layouts every item passes at SS and FF. The least room is at ``u_solver0``'s scan inputs, whose late arrival is 4205.9 ps against 5000 ps at SS, and on the hop from ``u_solver0`` to ``u_solver1``, which needs 10,259.0 ps of the 11,000 ps that the two budgets give. The items took no measurable time, 7 to 9 s a session with and without them.
 
 When ``ENDPOINTS`` names a file, the run also writes every end point of the session to it as a table separated by tabs, with its worst setup and worst hold slack in ps. The end points are the data pins of the registers (``D``, ``SI`` and ``SE``), the clock gates' enables, the SRAMs' inputs other than ``clk`` and the output ports. The header line names the mode and corner (``endpoint``, ``setup_func_SS_ps``, ``hold_func_SS_ps``), and a slack that the timer does not compute, such as that of a pin held constant by the mode, is written as ``INF``. Names are full hierarchical pin names without escapes, in sorted order, so two runs on layouts with the same instances give the same rows. The file is written only when complete, and the run fails when its worst setup or hold slack differs from the worst path's by more than 0.01 ps, since an end point would then be missing. On the flat design (189,145 cells, 103,545 end points) the file added about 1 s to a session of 4.5 to 5 s with 4 threads.
 
@@ -315,5 +344,14 @@ Each check was run once on a damaged input, and failed.
    * - flat timing
      - a copy of the check whose end point file leaves out the registers' data pins and the timer's own end points
      - ``FAIL run the end point list's worst setup slack is 129.089 ps, the worst path's 30.332 ps``, no file written
+   * - flat timing
+     - the partition's shift budgets of release 1.3, 4000 ps each way, on release 1.3's layouts
+     - ``FAIL scan_budget_setup/shift/SS/u_solver0/scan_in 4205.9 ps ... at most 4000.0`` and ``FAIL scan_hop_setup`` on each of the three hops (``8000.0 in all, at least 10259.0`` for ``u_solver0-u_solver1``), ``FLAT TIMING FAIL (4)``, and the same four at FF
+   * - flat timing
+     - a copy of the partition's shift SDC whose input budget names ``[get_ports scan_in*]``
+     - ``FAIL run unparsed port budget in ...``, ``FLAT TIMING FAIL``
+   * - flat timing
+     - ``u_solver2/scan_in[3]`` tied low in a copy of the top's netlist
+     - ``FAIL scan_budget_setup/shift/SS/u_solver1/scan_out no timed path from u_solver1/scan_out[3] to u_solver2/scan_in[3]``, the same for hold and for ``u_solver2/scan_in``, ``FAIL scan_hop_setup ... 1 of 8 chains not measured`` and its hold item, ``FLAT TIMING FAIL (6)``
 
 The insertion and skew items have failed only as not measured so far. Their measured path was first run on the routed partition alone, where it gave 269.8 ps and 43.5 ps at SS, the same latest arrival as the router's own clock report. On the layouts with spares the flat skew is 87.2 ps at SS and 60.1 ps at FF, and over the flops alone it is 61.0 ps and 43.4 ps, so the earliest SRAM clock pin adds 26.2 ps and 16.7 ps.
