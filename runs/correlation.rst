@@ -183,7 +183,52 @@ On the late side it adds 3.7 ps to an AO32 gate with one signal on two inputs (`
 Partition port budgets
 ----------------------
 
-The partition's own run times its ports against its budgets, 4,000 ps each way in mode ``shift``. The flat design times the real paths through the top instead, so these rows differ by up to 3,972 ps and need no mending. One budget is not met by its real path: the top's scan inputs reach ``u_solver0`` about 220 ps after the partition's 4,000 ps allows, because the top's own port takes 4,000 ps outside as well, with 5,528 ps of slack left.
+The partition's own run times its ports against its budgets. The flat design times the real paths through the top instead, so these rows differ by up to 3,972 ps and need no mending. With the budgets of release 1.3, 4,000 ps each way in mode ``shift``, one budget was not met by its real path. The top's scan inputs reached ``u_solver0`` about 220 ps after the partition's 4,000 ps allowed, because the top's own port takes 4,000 ps outside as well, with 5,528 ps of slack left. The same budgets gave a scan hop between two partitions, which has no register, 8,000 ps outside the two partitions in a 10 ns cycle.
+
+The shift-budget trial on release 1.3's layouts measured every scan path across the partition pins in the flat design and derived the partition's shift budgets again (*Timing constraints*, section Scan hops). Inputs now take 5,000 ps outside and outputs 6,000 ps, both with a minimum of 0. The flat check holds each scan pin and each hop to them (``scripts/scan_budgets.tcl``), and with the old budgets it fails four items at SS::
+
+   FAIL  scan_budget_setup/shift/SS/u_solver0/scan_in  4205.9 ps after u_solver0's mean arrival (367.4 ps) at u_solver0/scan_in[4], at most 4000.0, data from scan_in
+   FAIL  scan_hop_setup/shift/SS/u_solver0-u_solver1  output 4000 and input 4000 ps outside, 8000.0 in all, at least 10259.0: period 10000, wire 250.3, skew 8.7 (chain 3)
+
+The other two are the hops from ``u_solver1`` and ``u_solver2``. The trial reads the late arrival at the first cells inside ``u_solver0``, counted from that instance's own mean, which gives 205.9 ps over the top's 4,000 ps on release 1.3 against about 220 ps above.
+
+The partition's timing was signed off again on its release 1.3 layout with the new SDC (``signoff run signoff/mud_solver.eco.toml --only timing``). All eight timing checks passed. Only setup in mode ``shift`` moved, at the ports and by exactly the change of budget. The final DEF, database and GDS of the partition are unchanged, byte for byte, since no layout stage reads the shift SDC.
+
+.. list-table:: Shift-budget trial on release 1.3's layouts (ps)
+   :header-rows: 1
+
+   * - figure
+     - 4,000 / 4,000
+     - 5,000 / 6,000
+   * - flat, ``u_solver0`` scan inputs, late arrival at SS against the input budget
+     - 4205.9 / 4000, fails
+     - 4205.9 / 5000
+   * - flat, worst hop (``u_solver0`` to ``u_solver1``), need against the two budgets at SS
+     - 10,259.0 / 8000, fails
+     - 10,259.0 / 11,000
+   * - flat, least early wire and skew at FF, against minimums of 0
+     - 35.0
+     - 35.0
+   * - partition sign-off, setup ``shift`` at SS, ``res_tag[8]``
+     - +5638.1
+     - +3638.1
+   * - partition sign-off, setup ``shift`` at SS from an input, ``rst_n``
+     - +5699.3
+     - +4699.3
+   * - partition sign-off, setup ``shift`` at FF
+     - +5790.8
+     - +3790.8
+   * - partition sign-off, hold ``shift`` at SS / FF
+     - +32.9 / +11.2
+     - +32.9 / +11.2
+   * - partition sign-off, hold ``shift`` at FF from ``scan_in[0]``
+     - +12.0
+     - +12.0
+   * - partition sign-off, setup and hold ``func`` at SS / FF
+     - +30.4, +32.9 / +285.2, +11.2
+     - +30.4, +32.9 / +285.2, +11.2
+
+The old column's sign-off figures are those of release 1.3's own run, the new column's those of the trial's timing run. ``make check-correlation`` on the trial's partition run and release 1.3's top run passes, with 83 of its 279 end points more than 2 ps from sign-off and each explained by a cause. The partition's scan inputs read 803.6 to 832.8 ps more flat than in its own run (worst +4722.5 ps at SS), the room that the new input budget leaves the top's wire. The top's constraints and layout are unchanged, so its sign-off was not run again. Its timing views of the partition are written from the partition's SDC of mode ``func`` and are unchanged too. The hand-off copy of the partition's shift SDC will be written again from the new file at the next build.
 
 Candidates without effect
 -------------------------
@@ -297,3 +342,4 @@ Not checked
 - The boundary sweep over all 5,468 end points at the partition pins and the sweep of every output were made on release 1.0 in mode ``func`` and the level context only. The lists of ``make check-correlation`` cover about 300 end points.
 - Which timer is right about joint inputs was not settled. No SPICE run of the adder was made.
 - Every figure of a path at a memory rests on its typical view derated by 10% and is an estimate.
+- The shift-budget trial ran the partition's timing sign-off at SS, TT and FF and the flat check in mode ``shift`` at SS and FF. The top's sign-off and the hand-off were not run again, and the scan pins were not measured flat at TT.
