@@ -1,5 +1,9 @@
 # edits of mud_top in the metal layers alone, applied in order by flow/metal_eco.tcl
 
+# made on the base layout before the monitor corridor; on the base with the
+# corridor they still hold the stage's bounds in the flat bounds check, so
+# they stay
+
 # hold at the flat check's ten worst end points at FF
 # the ingress bits are delayed at their input buffers, so that all three
 # entries of a bit move together; the hb1 spares near the west edge run out
