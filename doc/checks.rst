@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, and the timing bounds of that stage in the flat design. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
+Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, the timing bounds of that stage in the flat design, and the monitor's keep-out, corridor and supply pins in the top's abstract. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +170,9 @@ Floorplan
    * - keep-out
      - top
      - 25 x 25 um placement blockage at its place, M1 to M4 blocked, empty
+   * - monitor corridor
+     - top
+     - M5 to M7 blocked over the keep-out, and on each of them a blockage from the keep-out's north edge to the die's, within the keep-out's width and at least 16 M7 tracks (1.024 um) wide
    * - pins
      - both
      - edges, spans and layers of the plan
@@ -181,6 +184,11 @@ Floorplan
      - every flop a scan flop, every SE pin on ``scan_en``, eight chains, each flop on one chain, lengths within one, and at the top every partition ahead of the top's own flops
 
 Sign-off records the digests of its inputs when a run ends, so a layout that the flow rewrites during a run would match the report without being the layout judged. The comparison therefore also requires the DEF to be older than the run's ``.signoff`` marker. On the routed partition of release 1.2, the same DEF as sign-off's own copy, the script gave 52.31% (5481 um2 of cells), against sign-off's 52.31%.
+
+Monitor abstract
+----------------
+
+``make handoff`` reads the top's written abstract with ``scripts/check_monitor_lef.py``, which takes the layers' pitch, width and spacing from the kit's technology LEF and their track offsets from the platform's track script. The keep-out is the area that M1 leaves open, which must be one 25 x 25 um rectangle, open on M2 to M4 exactly as on M1. On M5 and M7 it counts the tracks inside the keep-out's width that are free, with their width and spacing, from the keep-out's south edge to the die's north edge, and on M6 the tracks free across the keep-out and across the corridor that those tracks span. Each count must reach 16. Every other layer must be blocked outside the keep-out, and M5 to M7 outside the keep-out and the corridor, within one track. ``VDD`` and ``VSS`` must each have an M5 pin inside the keep-out, of use ``POWER`` and ``GROUND``. A rectangle that is not a plain ``RECT`` line, or a missing layer or size, fails. On release 1.4's abstract it counts 65 M5, 49 M7 and 448 M6 tracks in the corridor, 353 M6 tracks across the keep-out, and six M5 pins of each net.
 
 Base layers
 -----------
@@ -284,6 +292,12 @@ Each check was run once on a damaged input, and failed.
    * - floorplan
      - the last channel widened to 14 um and M3 opened over the keep-out in a copy of the placed top
      - ``FAIL partitions ... channel of 14.06 um``, ``FAIL keep_out M3 is open over the keep-out``
+   * - floorplan
+     - release 1.3's placed top, without the monitor corridor
+     - ``FAIL monitor_corridor M5 is open over the keep-out; no M5 corridor from the keep-out to the north edge`` and the same for M6 and M7
+   * - monitor abstract
+     - release 1.3's hand-off LEF of the top
+     - ``FAIL corridor_M5 0 tracks free``, ``FAIL corridor_M7 0 tracks free``, ``FAIL supply_VDD 0 M5 rectangles``, ``FAIL supply_VSS 0 M5 rectangles``, ``MONITOR LEF FAIL``
    * - floorplan
      - a sign-off report without the figure, and one of another layout
      - ``FAIL utilization/signoff``
