@@ -106,25 +106,64 @@ Within a group the pins follow the order of their names. ``u_rob_bank0`` stands 
 
 Signals are routed on M1 to M7 and the supply mesh takes M7 to M9, so the detector uses all layers over its whole outline and the chip cannot route across it.
 
-Monitor keep-out
-----------------
+Monitor keep-out and corridor
+-----------------------------
 
-The chip's process and thermal monitor gets a 25 x 25 um keep-out in the band.
+The chip's process and thermal monitor gets a 25 x 25 um keep-out in the band and a corridor from it to the detector's north edge. The keep-out holds no cells of the detector and no rails, and the detector has no signal wiring in it on M1 to M7. The corridor holds no signal wiring of the detector on M5 to M7, and the detector's cells below it are wired on M1 to M4 only. The supply straps that cross both areas stay, and the M5 straps over the keep-out are the monitor's supply pins.
 
-.. list-table:: Keep-out, as built in release 1.2
+.. list-table:: Keep-out and corridor of ``mud_top``
    :header-rows: 1
 
-   * - item
+   * - area
      - x (um)
      - y (um)
+     - open layers in ``mud_top.lef``
    * - keep-out
      - 169.372 to 194.372
      - 245.62 to 270.62
-   * - centre
-     - 181.872
-     - 258.12
+     - M1 to M7, and the implant and well layers
+   * - corridor
+     - 188.764 to 191.952
+     - 270.62 to 302.4
+     - M5 to M7
 
-The centre lies 0.576 um east of one third of the die width and in the middle of the band. The keep-out holds no cells of the detector, and the detector has no wiring in it on M1 to M4, which are left to the monitor and its sense wiring. Above M4 the detector's signal wiring and supply mesh may cross it.
+The keep-out's centre (181.872, 258.12 um) lies 0.576 um east of one third of the die width and in the middle of the band. The corridor is the widest window over the keep-out that no M5 or M7 strap of the detector runs along, so every track in it is free from the keep-out's south edge to the die's north edge.
+
+.. list-table:: Free tracks for the monitor
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - pitch (um)
+     - free tracks
+     - straps that stay, as obstructions of the LEF
+   * - M5
+     - vertical
+     - 0.048
+     - 65 in the corridor, from the keep-out's south edge to the north edge
+     - none in the corridor; over the keep-out six ``VDD`` and six ``VSS`` straps, which are supply pins
+   * - M6
+     - horizontal
+     - 0.064
+     - 448 across the corridor, 353 across the keep-out
+     - four pairs across the corridor and three across the keep-out, 0.288 um wide, at a pitch of 8.64 um
+   * - M7
+     - vertical
+     - 0.064
+     - 49 in the corridor, from the keep-out's south edge to the north edge
+     - none in the corridor; five straps over the keep-out, 0.544 um wide
+
+.. list-table:: Supply pins of the monitor, M5, each 0.12 x 25 um from y = 245.62 to 270.62 um
+   :header-rows: 1
+
+   * - net
+     - strap centres (um)
+   * - ``VDD``
+     - x = 171.4, 175.72, 180.04, 184.36, 188.68, 193.0
+   * - ``VSS``
+     - x = 171.208, 175.528, 179.848, 184.168, 188.488, 192.808
+
+The chip team places the monitor and its sense wiring in the keep-out on M1 to M4, takes its supply from the M5 pins with vias from M4, and routes its readout nets up from M4 in the keep-out and north through the corridor on M5 or M7, with M6 for a jog between them, to the die's north edge at y = 302.4 um. The corridor reaches the north edge 70 um west of the detector's own pins there. No net of the chip may cross the detector elsewhere, because the abstract blocks every other part of M1 to M9. A check of the written abstract, run by ``make handoff``, holds the keep-out, the corridor's free tracks and both supply pins (*Own checks*).
 
 Clock
 -----
