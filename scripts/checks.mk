@@ -22,10 +22,10 @@ SIGNOFF_FILES = $(foreach run,$(SIGNOFF_SOLVER) $(SIGNOFF_TOP),$(run)/layout/fin
 FLAT_SIGNED = $(if $(filter-out $(wildcard $(SIGNOFF_FILES)),$(SIGNOFF_FILES)),,yes)
 
 .PHONY: checks check-reset check-reset-rtl check-reset-synth check-reset-gates check-scan check-flat-timing \
-    check-cells check-ir check-floorplan check-correlation check-base-layers check-eco-bounds eco-bounds
+    check-cells check-ir check-floorplan check-correlation check-base-layers check-eco-bounds eco-bounds check-handoff-sdc
 
 checks: check-reset check-scan check-flat-timing check-cells check-ir check-floorplan check-correlation check-base-layers \
-    check-eco-bounds
+    check-eco-bounds check-handoff-sdc
 
 # simulation models and netlists
 $(CHECKS)/cells.v: scripts/cell_models.sh
@@ -305,3 +305,37 @@ else
 check-eco-bounds:
 	@echo "eco_bounds: the edit lists hold no edit, so the final layouts equal their bases; the bounds were not computed"
 endif
+
+# port slacks of the top's hand-off constraints against those of its own
+# constraints, in each mode and corner of the top's sign-off run, on that
+# run's netlist and parasitics with the partition's hand-off timing views;
+# the session with the own constraints must first give sign-off's slack at
+# every end point that the run lists on a port path
+#
+# Both sessions run in OpenROAD, the timer of sign-off. The router's timer
+# picks another register nearest the mean clock arrival and times output
+# budgets and gates with joint inputs its own way, so on release 1.3 it
+# missed sign-off's listed slacks by up to 50 ps.
+SIGNOFF_TIMER = openroad -exit -no_splash -threads $(CHECK_THREADS)
+PORT_SLACKS ?= $(CHECKS)/port_slacks
+HANDOFF ?= build/handoff
+PORT_MODES = func shift
+PORT_CORNERS = SS TT FF
+handoff_sdc_of = $(HANDOFF)/mud_top.$(1).sdc
+
+define port_slack_session
+$(PORT_SLACKS)/$(1)/$(2).$(3).tsv: scripts/port_slacks.tcl $(4)
+	@mkdir -p $$(@D)
+	rm -f $$@; $$(JUDGE) $(PORT_SLACKS)/$(1)/$(2).$(3).log 'PORT SLACKS DONE' env MODE=$(2) CORNER=$(3) SDC=$(4) \
+	    SIGNOFF_TOP=$(SIGNOFF_TOP) VIEWS=$(HANDOFF) RESULTS=$$@ $$(SIGNOFF_TIMER) scripts/port_slacks.tcl
+endef
+
+$(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(eval $(call port_slack_session,reference,$(mode),$(corner),constraints/mud_top.$(mode).sdc))))
+$(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(eval $(call port_slack_session,handoff,$(mode),$(corner),$(call handoff_sdc_of,$(mode),$(corner))))))
+
+PORT_SESSIONS = $(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(mode).$(corner).tsv))
+
+check-handoff-sdc: $(addprefix $(PORT_SLACKS)/reference/,$(PORT_SESSIONS)) $(addprefix $(PORT_SLACKS)/handoff/,$(PORT_SESSIONS))
+	$(JUDGE) $(PORT_SLACKS)/compare.log 'HANDOFF SDC PASS' scripts/compare_port_slacks.py \
+	    --reference $(addprefix $(PORT_SLACKS)/reference/,$(PORT_SESSIONS)) \
+	    --handoff $(addprefix $(PORT_SLACKS)/handoff/,$(PORT_SESSIONS)) --table $(PORT_SLACKS)/ports.tsv
