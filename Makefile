@@ -191,7 +191,7 @@ MODES = func shift
 SDC_HELPER = /opt/signoff/sdc.tcl
 handoff_views = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v \
     $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).spef) \
-    $(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc)
+    $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(1).$(mode).$(corner).sdc))
 
 handoff: $(call handoff_views,mud_solver) $(call handoff_views,mud_top) $(HANDOFF_WORK)/monitor_lef.ok
 
@@ -249,18 +249,25 @@ endef
 
 $(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(corner))))
 
-# the constraints of each mode, in a form that reads without sign-off's helper
-define handoff_sdc
-$(HANDOFF_WORK)/$(1).$(2).sdc.sha: build/$(1)/final.odb constraints/$(1).$(2).sdc $(3) FORCE
-	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/handoff_sdc.tcl constraints/$(1).$(2).sdc $(SDC_HELPER) build/$(1)/final.odb $(3))
+# the constraints of each mode and corner, in a form that reads without
+# sign-off's helper; they are written in OpenROAD, the timer of sign-off,
+# because the router's own timer takes another register as nearest the mean
+# clock arrival at every corner
+HANDOFF_TIMER = openroad -exit -no_splash -threads $(THREADS)
+HANDOFF_TIMER_VERSION := $(shell openroad -version 2>/dev/null)
 
-$(HANDOFF)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1).$(2).sdc.sha
-	rm -f $(HANDOFF_WORK)/$(1).$(2).sdc.log; LEVEL=$(1) MODE_SDC=constraints/$(1).$(2).sdc SDC_OUT=$$@ \
-	    $$(LAYOUT) -log $(HANDOFF_WORK)/$(1).$(2).sdc.log flow/handoff_sdc.tcl > /dev/null
+define handoff_sdc
+$(HANDOFF_WORK)/$(1).$(2).$(3).sdc.sha: build/$(1)/final.def build/$(1)/extracted.spef constraints/$(1).$(2).sdc $(4) FORCE
+	$$(call stamp,$$(HANDOFF_TIMER_VERSION),flow/handoff_sdc.tcl constraints/$(1).$(2).sdc $(SDC_HELPER) \
+	    build/$(1)/final.def build/$(1)/extracted.spef $(4))
+
+$(HANDOFF)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).sdc.sha
+	LEVEL=$(1) CORNER=$(3) MODE_SDC=constraints/$(1).$(2).sdc SDC_OUT=$$@ WORK=$(HANDOFF_WORK) \
+	    $$(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1).$(2).$(3).sdc.log 2>&1
 endef
 
-$(foreach mode,$(MODES),$(eval $(call handoff_sdc,mud_solver,$(mode),)))
-$(foreach mode,$(MODES),$(eval $(call handoff_sdc,mud_top,$(mode),$(SOLVER_VIEWS))))
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc,mud_solver,$(mode),$(corner),))))
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc,mud_top,$(mode),$(corner),build/mud_solver/mud_solver.lef build/mud_solver/mud_solver_$(corner).lib))))
 
 # sign-off of both levels from the layouts, the partition first, one at a
 # time, the top even where the partition fails, then every own check on past
@@ -280,7 +287,13 @@ CHECKS ?= build/checks
 edits_of = $(strip $(shell grep -v -e '^[[:space:]]*\#' -e '^[[:space:]]*$$' eco/$(1).eco))
 config_of = signoff/$(1)$(if $(call edits_of,$(1)),.eco).toml
 SIGNOFF_STATUS = $(CHECKS)/signoff
-signoff: gds abstract
+
+# the hand-off check times the top's hand-off constraints with the
+# partition's hand-off views
+HANDOFF_CHECKED = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/mud_top.$(mode).$(corner).sdc)) \
+    $(HANDOFF)/mud_solver.lef $(foreach corner,$(CORNERS),$(HANDOFF)/mud_solver_$(corner).lib)
+
+signoff: gds abstract $(HANDOFF_CHECKED)
 	@mkdir -p $(SIGNOFF_STATUS)
 	@date +%s > $(SIGNOFF_STATUS)/start
 	signoff run $(call config_of,mud_solver) --out $(SIGNOFF_SOLVER) $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)/mud_solver.status

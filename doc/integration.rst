@@ -655,7 +655,7 @@ The SRAMs are abstract models. Sign-off counts each macro with the power of its 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff`` from their final layouts. Each view is written again only when the content of its sources changes. The views of ``mud_solver`` are needed only to time or check the detector flat, with the partition's netlist and parasitics under each of ``u_solver0`` to ``u_solver3``.
+``make handoff`` writes the 30 views of both levels into ``build/handoff`` from their final layouts. Each view is written again only when the content of its sources changes. The views of ``mud_solver`` are needed only to time or check the detector flat, with the partition's netlist and parasitics under each of ``u_solver0`` to ``u_solver3``.
 
 .. list-table::
    :header-rows: 1
@@ -672,9 +672,9 @@ Hand-off views
      - routed netlist without tap and fill cells, the partitions as instances of ``mud_solver``, for gate-level simulation and equivalence checks at the chip
    * - ``mud_top_slow.spef``, ``mud_top_typical.spef``, ``mud_top_fast.spef``
      - parasitics of the detector's own routing, with couplings. The kit has one extraction model, so the three files are copies of one extraction.
-   * - ``mud_top.func.sdc``, ``mud_top.shift.sdc``
-     - constraints of the two modes, with the clock propagated. The port budgets count from the register clock pin that lies nearest the mean clock arrival at all three corners, which the file names. Sign-off takes the mean of each corner on its own, so a port slack timed with these files can differ from sign-off's by a picosecond or two.
-   * - ``mud_solver.gds``, ``.lef``, ``.v``, ``_slow.lib`` to ``_fast.lib``, ``_slow.spef`` to ``_fast.spef``, ``.func.sdc``, ``.shift.sdc``
+   * - ``mud_top.func.slow.sdc``, ``.func.typical.sdc``, ``.func.fast.sdc``, ``.shift.slow.sdc``, ``.shift.typical.sdc``, ``.shift.fast.sdc``
+     - constraints of each mode at SS, TT and FF, with the clock propagated. Sign-off times each corner in a session of its own and counts the port budgets from the register clock pin nearest the mean clock arrival at that corner, and each file names the pin of its corner. The files of one mode differ only in that pin, so a timer that loads several corners in one session must take each corner's budgets from its own file. Timed on the netlist and parasitics of the top's sign-off run, every port's setup and hold slack equals sign-off's within 0.001 ps, where one file for all three corners, as up to release 1.3, moved them by up to 2.3 ps (the hand-off SDC trial on release 1.3's views).
+   * - ``mud_solver.gds``, ``.lef``, ``.v``, ``_slow.lib`` to ``_fast.lib``, ``_slow.spef`` to ``_fast.spef``, ``.func.slow.sdc`` to ``.shift.fast.sdc``
      - the same set for the partition. Its LEF and timing models are the views that the top was built with.
 
 Times in the SDC files are in ps and capacitances in fF, as in the ASAP7 cell libraries, so a timer must read a cell library before the memories' views, which are in ns. The logs and content stamps of the views are kept in ``build/handoff/work``.

@@ -321,7 +321,7 @@ PORT_SLACKS ?= $(CHECKS)/port_slacks
 HANDOFF ?= build/handoff
 PORT_MODES = func shift
 PORT_CORNERS = SS TT FF
-handoff_sdc_of = $(HANDOFF)/mud_top.$(1).sdc
+handoff_sdc_of = $(HANDOFF)/mud_top.$(1).$(word 2,$(subst :, ,$(filter $(2):%,SS:slow TT:typical FF:fast))).sdc
 
 define port_slack_session
 $(PORT_SLACKS)/$(1)/$(2).$(3).tsv: scripts/port_slacks.tcl $(4)
