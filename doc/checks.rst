@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, the timing bounds of that stage in the flat design, and the monitor's keep-out, corridor and supply pins in the top's abstract. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
+Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, the timing bounds of that stage in the flat design, the port slacks of the top's hand-off constraints against sign-off's, and the monitor's keep-out, corridor and supply pins in the top's abstract. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +54,10 @@ Sign-off judges each level on its own. The targets that it does not measure are 
      - ``scripts/flat_timing.tcl`` on the base and on the final layouts in each mode and corner, then ``scripts/eco_bounds.py``
      - the base and final databases and DEF of both levels, ``eco/endpoints.txt`` if present
      - the bounds of the metal-only stage below, computed only when an edit list holds an edit
+   * - ``check-handoff-sdc``
+     - ``scripts/port_slacks.tcl`` with the top's own and with its hand-off constraints in each mode at SS, TT and FF, then ``scripts/compare_port_slacks.py``
+     - the top's sign-off run, the hand-off constraints and the partition's hand-off views
+     - every end point of sign-off's list on a port path within 0.01 ps of sign-off in the own session, and every port's setup and hold slack within 2 ps of it in the hand-off session, with no port missing from either
 
 ``make -k checks`` runs them all and goes on past a failed one. The rules are in ``scripts/checks.mk`` and the simulator and router command lines in ``tools/checks.mk``.
 
@@ -125,6 +129,13 @@ Timing correlation
 ------------------
 
 ``scripts/correlate.py lists`` takes each level's 20 worst setup end points at SS and 20 worst hold end points at SS and FF in both modes from sign-off's ``sta.tsv``, with the three worst at the memories and the flat check's ten worst. ``scripts/correlate.tcl`` times them again in a session of the level, read as sign-off reads it with sign-off's reference register for the port budgets, and in the flat design, read as the flat check reads it, and writes each end point's slack, clock arrivals, data delay, reconvergence credit and derates. ``scripts/correlate.py table`` joins them with sign-off's slack and fails on a missing end point, an unparsed line, or a difference over 2 ps that no row of ``runs/correlation_causes.tsv`` explains. Each row of that file names its cause, whether it lies with a timer or with the context, and the end points it covers.
+
+Hand-off constraints
+--------------------
+
+The top's port budgets count from the register that sign-off's helper finds nearest the mean clock arrival, and the hand-off constraints name that register instead (*Integration notes*, section Hand-off views). ``scripts/port_slacks.tcl`` times the top as its sign-off run does: the libraries listed in the run's own script for the mode and corner, with the partition's hand-off view in place of the partition's, the run's netlist and parasitics, the constraints read behind the tree, every clock propagated and the parasitics read again. It writes each port's worst setup and hold slack, at an output its own and at an input that of the paths that start there. A port held by case analysis (``scan_en``) starts no path and is written as ``untimed``.
+
+Sign-off's ``sta.tsv`` lists every output, but an input only where it starts an end point's worst path, so the session with the top's own constraints stands for sign-off. It must first give sign-off's slack within 0.01 ps at every listed end point whose path starts or ends at a port. The comparison then prints, for each mode, corner and check, the largest difference of the hand-off session from it and the port where it lies, and fails over 2 ps, on a port missing from either session, or on a port timed in one only. Both sessions run in OpenROAD, the timer of sign-off, because the router's own timer takes another register as nearest the mean and times output budgets differently (``tools/README.rst``).
 
 IR split
 --------
@@ -367,5 +378,17 @@ Each check was run once on a damaged input, and failed.
    * - flat timing
      - ``u_solver2/scan_in[3]`` tied low in a copy of the top's netlist
      - ``FAIL scan_budget_setup/shift/SS/u_solver1/scan_out no timed path from u_solver1/scan_out[3] to u_solver2/scan_in[3]``, the same for hold and for ``u_solver2/scan_in``, ``FAIL scan_hop_setup ... 1 of 8 chains not measured`` and its hold item, ``FLAT TIMING FAIL (6)``
+   * - hand-off constraints
+     - release 1.3's hand-off constraints, one file for each mode
+     - ``FAIL func.TT hold 737 ports, largest difference -2.321 ps at in_mf_data[89]``, the same in mode ``shift``, ``HANDOFF SDC FAIL``
+   * - hand-off constraints
+     - a hand-off session cut short, and one without ``out_data[17]`` whose end line counts the ports left
+     - ``FAIL port slacks ... is cut short: no end line``, ``FAIL func.SS setup out_data[17] is missing from the hand-off session``, ``HANDOFF SDC FAIL``
+   * - hand-off constraints
+     - a reference session timed in the router
+     - ``FAIL func.SS reference 3056 end points of sign-off's list at ports, largest distance 50.168 ps``, ``HANDOFF SDC FAIL``
+   * - hand-off constraints
+     - a hand-off file that does not exist
+     - ``FAIL port_slacks no file build/handoff/mud_top.func.slow.sdc``, ``PORT SLACKS FAIL``, exit 1
 
 The insertion and skew items have failed only as not measured so far. Their measured path was first run on the routed partition alone, where it gave 269.8 ps and 43.5 ps at SS, the same latest arrival as the router's own clock report. On the layouts with spares the flat skew is 87.2 ps at SS and 60.1 ps at FF, and over the flops alone it is 61.0 ps and 43.4 ps, so the earliest SRAM clock pin adds 26.2 ps and 16.7 ps.
