@@ -79,6 +79,7 @@ foreach line $text {
             set pin [get_full_name [dict get $reference -reference_pin]]
             lappend words -reference_pin "\[get_pins \{$pin\}\]"
             puts "handoff: port budgets of $clock at $corner count from $pin"
+            puts [format "handoff: mean arrival of %s at %s %.2f ps" $clock $corner [mean_clock_arrival $clock]]
         }
         puts $copy "set_propagated_clock \[get_clocks \{$clock\}\]"
         set line "set $name \[list [join $words]\]"
