@@ -191,7 +191,7 @@ In mode ``shift`` the chains run from ``scan_in`` through ``u_solver0`` to ``u_s
 
 The scan inputs are bounded from the top's side instead. The top's ``scan_*`` ports take 4000 ps outside, and the top's wire from ``scan_in`` to ``u_solver0`` comes on top of that, so ``d_in >= 4000 + w + s``, with ``s`` the offset of the top's mean arrival against the partition's. The last partition's outputs feed the top's own segment, whose first flops the top times against the partition's views.
 
-Wires and skews were measured in the flat design, on release 1.3's sign-off netlists and parasitics, in the shift-budget trial on release 1.3's layouts. Each arrival counts from the mean clock arrival of the instance that owns the pin, over the registers that ``at_mean_arrival`` counts. A hierarchical pin is no node of the timing graph, so a late arrival is read at the first cells beyond the pin and an early one at the cell that drives it. Both readings err toward failing by one short wire.
+Wires and skews were measured in the flat design, on release 1.3's sign-off netlists and parasitics, in the shift-budget trial on release 1.3's layouts (run 83). Each arrival counts from the mean clock arrival of the instance that owns the pin, over the registers that ``at_mean_arrival`` counts. A hierarchical pin is no node of the timing graph, so a late arrival is read at the first cells beyond the pin and an early one at the cell that drives it. Both readings err toward failing by one short wire.
 
 .. list-table:: Scan paths across the partition pins, worst of the eight chains
    :header-rows: 1

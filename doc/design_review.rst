@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Rows J1 to J5 are from a reading of release 1.3's hand-off as chip integration reads it. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
 
 Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
 
@@ -209,3 +209,29 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - major
      - The stage compares the worst hold slack at each corner, over every end point of its level, with the base's and stops naming each end point below it. The flat check compares every end point of the base and final layouts in both modes at both corners. The setup bound is restated: the worst slack falls by 2 ps at most, and an end point that falls by more than 5 ps keeps 200 ps. Hold edits at the top delay a port bit at its input buffer, so that all its entries move together.
      - the stage's stop on a copy of the partition, with a load on ``_61269_/A`` (``u_ports.beat_data[113]`` from 8.2 to 8.1 ps); the flat bounds check of runs 66, 67 and 74 (release 1.3), over every end point of both layouts in both modes at SS and FF, where ``g_entry[1].value[99]`` rose with its bit from +9.1 to +34.4 ps at FF; in run 74 three delays on single pins moved the other entries of their bits, ``g_entry[0].value[181]`` and ``g_entry[2].value[181]`` from +11.1 and +11.5 to +9.6 and +9.9 ps at FF, above the base's worst of +7.7
+   * - J1
+     - The top's abstract opened M1 to M4 over the monitor keep-out and blocked every layer elsewhere, M5 and above over the keep-out included, and the keep-out had no rails and no supply pin. The monitor could be placed, but neither its readout nets nor its supply could leave or enter the hole.
+     - serious
+     - A corridor on M5 to M7 runs from the keep-out to the north edge in the widest window that no M5 or M7 strap runs along, 3.188 um with 65 M5, 448 M6 and 49 M7 free tracks. The top keeps its signal wiring off M5 to M7 there and over the keep-out, and the abstract opens both and offers the M5 straps over the keep-out as ``VDD`` and ``VSS`` pins (*Architecture and floorplan*, section Monitor corridor).
+     - the floorplan check's corridor item in CI, and the check of the written abstract in ``make handoff``, both seen to fail on release 1.3's views (runs 81 and 86)
+   * - J2
+     - The partition's shift budgets took 4000 ps outside on every input and output. The top's own ``scan_*`` ports take 4000 ps too, so the top's scan inputs reached ``u_solver0`` 205.9 ps after the partition's budget allowed. A hop between two partitions has no register, and the sender and the receiver each kept 6000 ps inside, 12,000 ps plus wire in a 10,000 ps cycle. *Timing constraints* counted this as 4000, 4000 and 2000 ps for the top, which read the SDC backwards.
+     - major
+     - Inputs take 5000 ps and outputs 6000 ps outside in mode ``shift``, minimums 0. The input budget covers the top's 4000 ps and its wire to ``u_solver0``, and on each hop the two outside parts give 11,000 ps against the period plus the hop's wire and skew, at most 10,259.0 ps.
+     - the flat check's scan budget items at SS and FF, which fail on release 1.3's budgets (run 83) and pass in run 86; the partition's sign-off of run 86
+   * - J3
+     - The integration notes described release 1.2, not the views handed off. They gave release 1.2's mean arrivals, said that the partition's views handed off were those that the top was built with, said that every stream port was registered with no logic before the flop, though ``out_ready`` reaches the egress clock gate's enable through logic and release 1.3 put delay cells at eight ingress input buffers, and named one reference register for all corners in the hand-off SDC, which moved port slacks by up to 2.3 ps at TT against sign-off.
+     - moderate
+     - The notes are written again from release 1.4's runs, with the mean arrival of each corner as sign-off takes it, the views that the top's layout read and those handed off, ``out_ready`` and the delay cells named. The hand-off holds one constraints file for each mode and corner, each naming sign-off's register of that corner.
+     - the hand-off check in ``make signoff``, which fails on release 1.3's files (run 84) and passes in run 86 within 0.001 ps
+   * - J4
+     - The hand-off's counts disagreed with the runs. The 3,599 hold buffers were said to include the 58 used spares, though the flat count rose by 50 (9 in each partition and 14 at the top) and 58 counts the BUF and INV loads too. The partition's eleven loads (on ten end points) were called ten, and the top's hold buffers 840 against 843 in run 74. Both pending rows quoted release 1.1's report lines.
+     - minor
+     - The counts are restated from release 1.4's cell mix check and edit lists, and both pending rows quote release 1.4's reports.
+     - cell mix check and sign-off of release 1.4 (run 86)
+   * - J5
+     - The argument for the 200 ps setup floor of the metal-only stage counted the 5% OCV and the 30 ps setup uncertainty, which sign-off's slack already subtracts.
+     - minor
+     - Restated from what the slack does not contain: the largest difference between two timers, 49 ps, and the SRAM views, whose typical delays are taken only 10% slower at SS while the kit's cells are up to 1.60 times slower, up to 109 ps on a read and 25 ps on a setup. A path with both carries 158 ps, so the floor stays at 200 ps.
+     - *Architecture and floorplan*, section Bounds; the flat bounds check of release 1.4 (run 86)
+

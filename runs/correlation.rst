@@ -185,7 +185,7 @@ Partition port budgets
 
 The partition's own run times its ports against its budgets. The flat design times the real paths through the top instead, so these rows differ by up to 3,972 ps and need no mending. With the budgets of release 1.3, 4,000 ps each way in mode ``shift``, one budget was not met by its real path. The top's scan inputs reached ``u_solver0`` about 220 ps after the partition's 4,000 ps allowed, because the top's own port takes 4,000 ps outside as well, with 5,528 ps of slack left. The same budgets gave a scan hop between two partitions, which has no register, 8,000 ps outside the two partitions in a 10 ns cycle.
 
-The shift-budget trial on release 1.3's layouts measured every scan path across the partition pins in the flat design and derived the partition's shift budgets again (*Timing constraints*, section Scan hops). Inputs now take 5,000 ps outside and outputs 6,000 ps, both with a minimum of 0. The flat check holds each scan pin and each hop to them (``scripts/scan_budgets.tcl``), and with the old budgets it fails four items at SS::
+The shift-budget trial on release 1.3's layouts (run 83) measured every scan path across the partition pins in the flat design and derived the partition's shift budgets again (*Timing constraints*, section Scan hops). Inputs now take 5,000 ps outside and outputs 6,000 ps, both with a minimum of 0. The flat check holds each scan pin and each hop to them (``scripts/scan_budgets.tcl``), and with the old budgets it fails four items at SS::
 
    FAIL  scan_budget_setup/shift/SS/u_solver0/scan_in  4205.9 ps after u_solver0's mean arrival (367.4 ps) at u_solver0/scan_in[4], at most 4000.0, data from scan_in
    FAIL  scan_hop_setup/shift/SS/u_solver0-u_solver1  output 4000 and input 4000 ps outside, 8000.0 in all, at least 10259.0: period 10000, wire 250.3, skew 8.7 (chain 3)
@@ -194,7 +194,7 @@ The other two are the hops from ``u_solver1`` and ``u_solver2``. The trial reads
 
 The partition's timing was signed off again on its release 1.3 layout with the new SDC (``signoff run signoff/mud_solver.eco.toml --only timing``). All eight timing checks passed. Only setup in mode ``shift`` moved, at the ports and by exactly the change of budget. The final DEF, database and GDS of the partition are unchanged, byte for byte, since no layout stage reads the shift SDC.
 
-.. list-table:: Shift-budget trial on release 1.3's layouts (ps)
+.. list-table:: Shift-budget trial on release 1.3's layouts, run 83 (ps)
    :header-rows: 1
 
    * - figure

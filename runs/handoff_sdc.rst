@@ -28,7 +28,7 @@ The partition's hand-off file named ``u_update.u_scale_p.scaled[0][6]$_SDFF_PP0_
 The trial
 ---------
 
-The hand-off SDC trial on release 1.3's views ran ``check-handoff-sdc`` of ``scripts/checks.mk`` on copies of release 1.3's build folder and of its sign-off of both levels (run 74). Sign-off gives per-port slacks only in ``timing/MODE/CORNER/sta.tsv``, which holds the worst slack of every end point with its start point. It lists all 336 outputs, but an input only where it starts some end point's worst path, and ``report.json`` holds the worst of each kind alone. The top was therefore timed a second time with its own constraints, sourcing the helper as they do, and that session had to give sign-off's slack at the 3,056 listed end points on port paths in each mode and corner before standing in for sign-off at every port. In OpenROAD it did so within 0.001 ps in each mode at SS, TT and FF, and took sign-off's register at each corner. In the router it took ``u_sinr_fifo.g_entry[5].value[68]`` at SS and missed the listed slacks by up to 50.2 ps at the outputs and 7.4 ps at register end points, the known differences of the router's timer in the *Timing correlation* record, so both sessions run in OpenROAD.
+The hand-off SDC trial on release 1.3's views (run 84) ran ``check-handoff-sdc`` of ``scripts/checks.mk`` on copies of release 1.3's build folder and of its sign-off of both levels (run 74). Sign-off gives per-port slacks only in ``timing/MODE/CORNER/sta.tsv``, which holds the worst slack of every end point with its start point. It lists all 336 outputs, but an input only where it starts some end point's worst path, and ``report.json`` holds the worst of each kind alone. The top was therefore timed a second time with its own constraints, sourcing the helper as they do, and that session had to give sign-off's slack at the 3,056 listed end points on port paths in each mode and corner before standing in for sign-off at every port. In OpenROAD it did so within 0.001 ps in each mode at SS, TT and FF, and took sign-off's register at each corner. In the router it took ``u_sinr_fifo.g_entry[5].value[68]`` at SS and missed the listed slacks by up to 50.2 ps at the outputs and 7.4 ps at register end points, the known differences of the router's timer in the *Timing correlation* record, so both sessions run in OpenROAD.
 
 Release 1.3's hand-off files failed the comparison at TT::
 
@@ -42,7 +42,7 @@ Fix
 
 ``make handoff`` now writes one file for each mode and corner (``mud_top.func.slow.sdc`` to ``mud_top.shift.fast.sdc``, and the same six for the partition), each in a session of that corner alone on the extraction that sign-off makes of the final layout. Written in the router, the files named another register than sign-off at every corner and moved the top's ports by up to 1.65 ps in mode ``func``. They are therefore written in OpenROAD. There, with the stock SEQ libraries, mode ``shift`` of the top took other registers than sign-off at every corner, because sign-off reads the clock gates' falling arc without its condition on the enables. ``flow/handoff_sdc.tcl`` reads each SEQ library from a copy without that condition, and all twelve files then name sign-off's register of their level, mode and corner.
 
-.. list-table:: Largest port slack difference of the hand-off files from sign-off, ps (the hand-off SDC trial on release 1.3's views)
+.. list-table:: Largest port slack difference of the hand-off files from sign-off, ps (the hand-off SDC trial on release 1.3's views, run 84)
    :header-rows: 1
 
    * - corner, check

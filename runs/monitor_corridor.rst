@@ -77,6 +77,42 @@ Release 1.3's 14 top edits name the pins of the routed netlist, which the new la
 
 Every figure meets its limit and the +5 ps hold goal at each level and flat, in both modes. The top's worst setup path is still in the SINR merge, whose registers were placed anew. Its worst hold at SS lies at the Gram ingress registers in both layouts (``in_gram_data[21]`` in release 1.3, ``in_gram_data[0]`` now) and rose by 9.2 ps with their new placement; that rise was not traced further. The release's own runs repeat these figures (*Releases*, section Release 1.4).
 
+Hold buffers and the new clock tree
+-----------------------------------
+
+The new layout's clock tree reaches the top's flops about 9 ps later at SS on average (latest arrivals, flat check) and the reorder macros 83 ps later, so the macros are now clocked after the result chain that writes them. ``make signoff`` of the working build (run 85, the same figures as the release's run 86) counted 1,154 hold buffers at the top against 843 in release 1.3 (run 74), 3,910 flat against 3,599, 0.94% of the standard-cell area against 0.84%. Counted by the end point that each chain of hold repair's buffers feeds, the rise lies at the reorder macros' write data and at the ingress registers:
+
+.. list-table:: Clock arrivals (latest, SS, flat check) and hold repair's buffers at the top, run 74 against run 85
+   :header-rows: 1
+
+   * - group
+     - mean arrival, release 1.3 (ps)
+     - mean arrival, release 1.4 (ps)
+     - hold buffers, release 1.3
+     - hold buffers, release 1.4
+   * - the top's flops
+     - 398.4
+     - 407.8
+     - 749 in all
+     - 1,098 in all
+   * - ``u_rob_bank0`` and ``u_rob_bank1`` clock pins, and their write data
+     - 349.0 and 349.9
+     - 432.1 and 433.1
+     - 0
+     - 152
+   * - ``u_mf_ingress`` registers
+     - 393.4
+     - 407.8
+     - 112 at entry 0
+     - 261 at entry 0
+   * - ``u_gram_ingress`` registers
+     - 397.8
+     - 410.1
+     - 27
+     - 108
+
+The ingress registers are held from the mean clock arrival by the port budgets' minimum of 0, so a register clocked later than before needs more delay on its input. Other end points needed fewer buffers. The workload power of the top's hold cells rose from 0.028 to 0.051 mW (estimate), and the detector's total stayed at 237.72 mW. Why the tree now clocks the reorder macros late was not traced; both their clock pins lie at the top of the channel between them, as before.
+
 Not checked
 -----------
 

@@ -1,6 +1,155 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 324e85f. It was cloned into an empty folder with an empty build folder, and ``make signoff`` was run once (run 86). The partition and the top were then each run through ``signoff run --release`` on their ECO configurations in the same checkout (runs 87 and 90), DRC was drawn at two further seeds at each level (runs 88, 89, 91 and 92), and ``make handoff`` and ``make pictures`` were run. It adds the monitor corridor and a new base layout of the top (*The monitor corridor*), the partition's shift budgets of *Timing constraints*, section Scan hops, with the flat check's scan items (run 83), and one hand-off constraints file for each mode and corner with the check that compares them with sign-off (run 84). The partition's layout and both edit lists are release 1.3's.
+
+``make signoff`` took 90.5 minutes, while the partition's release run and its DRC draws ran beside it from the 22nd minute on and the top's DRC draws from the 61st, and exited 0::
+
+   SIGNOFF PASS mud_solver: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_top: 31 passed; not applicable: antenna, rebuilt, faults
+   summary  mud_solver  PASS  SIGNOFF PASS, exit 0
+   summary  mud_top     PASS  SIGNOFF PASS, exit 0
+   summary  checks      PASS  every check passed
+   summary  signed off
+
+The partition's GDS is release 1.3's, SHA-256 2efcfd9a1c01 for its base and 2f32f7d31203 for its final layout: its layout stages read only the constraints of mode ``func``, and the budgets of mode ``shift`` change its sign-off and its hand-off constraints alone. The top's GDS is c527b443db3d and its ``base.def`` f245a3dcca8d, both equal to the working build's of run 85. The frozen comparison passed its seven items at both levels, with 16 nets rerouted in the partition and 37 at the top. The own checks' lines::
+
+   func.SS: PASS  setup/func/SS  30.3 ps, u_solver3/u_recip.product_first$_SDFFE_PP0P_/QN to u_solver3/u_recip.dot[28]$_SDFFE_PP0P_/D
+   func.SS: PASS  hold/func/SS  27.3 ps, in_gram_data[0] to u_gram_ingress.g_entry[0].value[0]$_DFF_P_/D
+   func.FF: PASS  hold/func/FF  5.9 ps, u_result_chain.stage_payload[808]$_DFF_P_/QN to u_reorder.u_rob_bank0.u_macro/wd_in[13] (estimate: the memory's typical view); clear of memories 6.7 ps, in_mf_data[139] to u_mf_ingress.g_entry[0].value[139]$_DFF_P_/D
+   func.SS: PASS  insertion/func/SS  433.1 ps at u_reorder.u_rob_bank1.u_macro/clk, at most 600, over 32763 clock pins
+   func.SS: PASS  skew/func/SS  85.3 ps, from 347.8 at u_solver1/u_context.u_ctx_x.u_macro/clk to 433.1 at u_reorder.u_rob_bank1.u_macro/clk, at most 100
+   func.FF: PASS  skew/func/FF  58.0 ps, from 211.0 at u_solver1/u_context.u_ctx_x.u_macro/clk to 269.0 at u_solver3/u_update.p_new[148]$_SDFF_PP0_/CLK, at most 100
+   shift.SS: PASS  scan_budget_setup/shift/SS/u_solver0/scan_in  4225.8 ps after u_solver0's mean arrival (369.0 ps) at u_solver0/scan_in[3], at most 5000.0, data from scan_in
+   shift.SS: PASS  scan_hop_setup/shift/SS/u_solver2-u_solver3  output 6000 and input 5000 ps outside, 11000.0 in all, at least 10258.2: period 10000, wire 263.4, skew -5.2 (chain 4)
+   cells: PASS  hold_area  0.94% flat (at most 10%), 3910 hold buffers of 267.7 um2 in 28565.6 um2 of standard cells
+   cells: PASS  slvt  0.59% flat (at most 28%), 1089 of 186082 cells
+   ir: PASS  total/VDD  1.276% partition and top together (at most 3%)
+   ir: PASS  total/VSS  1.332% partition and top together (at most 3%)
+   scan: SCAN PASS
+   reset_rtl: RESET-X PASS    reset_synth: RESET-X PASS    reset_gates: RESET-X PASS
+   floorplan.mud_solver: FLOORPLAN PASS    floorplan.mud_top: FLOORPLAN PASS
+   table: CORRELATE PASS
+   base_layers.mud_solver: BASE LAYERS PASS    base_layers.mud_top: BASE LAYERS PASS
+   eco_bounds: PASS  setup_endpoints/func  fallen by more than 5 ps: 75 (the least left 212.459 ps), of them below 200 ps: 0
+   eco_bounds: PASS  hold/func/FF  worst 5.880 ps in the base, 5.880 ps final, 0 end points below the base's worst
+   eco_bounds: ECO BOUNDS PASS
+   compare: HANDOFF SDC PASS
+
+Every scan budget item passed at SS and FF, and every port's setup and hold slack with the hand-off constraints equals sign-off's within 0.001 ps in both modes at SS, TT and FF. Skew at SS and every figure of a path or clock pin at an SRAM rest on the abstract memory models and are estimates, as are power and IR drop.
+
+In the same checkout, after run 86, each level was run with the release bars on the configuration that signs it off (``signoff run signoff/mud_solver.eco.toml --release``, run 87, and ``signoff run signoff/mud_top.eco.toml --release``, run 90). The partition's release run wrote its report outside ``build/signoff``, so that the top's ``levels`` check took run 86's partition run::
+
+   SIGNOFF PASS mud_solver: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mud_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both noted that nothing fails under their 'tool:' rows, which were tried again on these runs. Sign-off is still version 1.6d, and run 86's report of the partition (``shift/SS/setup.rpt``) still times ``res_tag[8]`` against the reference register's late clock arrival with no reconvergence credit, now against the 6000 ps output budget::
+
+   0.0396    0.0025   10.2499 ^ u_update.x_new[63]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                      0.0000   10.2199   clock reconvergence pessimism
+                     -6.0000    4.2199   output external delay
+
+The top's reports of run 86 print no output path among their worst, so its row now quotes its end point table. The fault is not mended, and both rows stay listed.
+
+Besides the default draw of runs 86, 87 and 90, each level was drawn at ``--seed 1`` and ``--seed 2`` on its ECO configuration (``signoff run ... --only drc --seed N``), and every draw passed. The top's two seeded draws ran side by side, in 26 and 27 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - draw
+     - windows
+     - verdict
+   * - 86
+     - ``mud_solver``
+     - default
+     - 53 of 264
+     - PASS, 26,135 markers in 12 rules that stock blocks break too
+   * - 88
+     - ``mud_solver``
+     - seed 1
+     - 53 of 264
+     - PASS, 27,060 markers in 12 such rules
+   * - 89
+     - ``mud_solver``
+     - seed 2
+     - 53 of 264
+     - PASS, 29,673 markers in 12 such rules
+   * - 86
+     - ``mud_top``
+     - default
+     - 341 of 1,705
+     - PASS, 318,899 markers in 14 such rules
+   * - 91
+     - ``mud_top``
+     - seed 1
+     - 341 of 1,705
+     - PASS, 309,248 markers in 14 such rules
+   * - 92
+     - ``mud_top``
+     - seed 2
+     - 341 of 1,705
+     - PASS, 315,396 markers in 14 such rules
+
+The partition's draws gave release 1.3's marker counts, as its GDS is the same. The top's draws differ from release 1.3's by under 0.5% each, as its wiring does. The draws overlap, so together they cover less than three fifths of each die, and not every window has been checked.
+
+``make handoff`` in the same checkout then wrote all 30 views in 5.3 minutes, from the edited layouts, and the check of the written abstract passed: the keep-out open on M1 to M7, 65 M5, 49 M7 and 448 M6 free tracks in the corridor, 353 M6 tracks across the keep-out, every other area blocked, and six M5 pins of each of ``VDD`` and ``VSS`` in the keep-out. The GDS in the hand-off equals each level's final GDS. The twelve constraints files name sign-off's register of each level, mode and corner, and log the mean arrival it stands for: 377.68, 279.02 and 224.22 ps at the top and 229.35, 170.74 and 138.22 ps at the partition, at SS, TT and FF. ``make pictures`` drew the pictures in ``doc/images`` pixel for pixel as the working build had: the partition's as in release 1.3, and the top's with the new layout, the keep-out and the corridor marked.
+
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of the partition's own sign-off equals release 1.3's, but for the setup of its ports in mode ``shift``, which moved with the budgets by exactly their change (outputs by 2000 ps, inputs by 1000 ps; run 83). The figures of the top and of the flat design that moved by more than 2% or 5 ps, and their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 74)
+     - release 1.4 (run 86)
+     - cause
+   * - top sign-off, setup at SS
+     - +74.7 ps
+     - +91.1 ps
+     - the top was placed and routed again; its worst path is still in the SINR merge (``merge_sum[1]`` to ``low_sum[15]``, before ``high_sum[0]`` to ``product[30]``)
+   * - top sign-off, hold at FF
+     - +7.8 ps
+     - +5.9 ps (estimate)
+     - the new clock tree clocks both reorder macros 83 ps later at SS, after the result chain that writes them, and the worst hold is now at their write data (*The monitor corridor*, section Hold buffers and the new clock tree)
+   * - top sign-off, hold at SS; flat hold at SS
+     - +16.9 ps; +16.1 ps
+     - +26.1 ps; +27.3 ps
+     - the Gram ingress registers, which hold the worst hold at SS in both, were placed again; not traced further
+   * - flat hold at FF
+     - +7.9 ps
+     - +5.9 ps (estimate), +6.7 ps clear of the memories
+     - as the top's hold at FF
+   * - flat insertion at SS and FF
+     - 425.1 and 262.2 ps
+     - 433.1 (estimate) and 269.0 ps
+     - at SS the latest pin is now a reorder macro's; at FF the same flop of ``u_solver3``, which the top's new tree reaches 6.8 ps later
+   * - flat skew at SS and FF
+     - 87.3 and 60.1 ps
+     - 85.3 and 58.0 ps (estimates)
+     - the latest pin moved as above, and the earliest is now ``u_solver1``'s context macro rather than ``u_solver2``'s
+   * - hold buffers at the top and flat
+     - 843 and 3,599 (0.84%)
+     - 1,154 and 3,910 (0.94%)
+     - 152 more at the reorder macros' write data and 230 more at the ingress registers, whose clock now arrives at the top's mean or later (*The monitor corridor*)
+   * - hold cells' workload power at the top
+     - 0.028 mW
+     - 0.051 mW (estimate)
+     - the added hold buffers; the detector's total stays at 237.72 mW
+   * - DRC markers of the top's default draw
+     - 317,625
+     - 318,899
+     - the new wiring, in the rules that stock blocks break too
+
+The top's wire length rose by 1.1% (612,675 to 619,260 um) and its cell area by 0.5%, within the record's 2%; ``runs/signoff.csv`` was renewed from the working build's final layout, whose GDS equals the release's, with ``signoff run signoff/mud_top.eco.toml --only slack,placement,routing,power --record`` (run 93).
+
 Release 1.3
 -----------
 

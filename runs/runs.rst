@@ -820,3 +820,124 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 
      - :doc:`release`
+   * - 81
+     - ``mud_top``
+     - layout with the monitor corridor on the working build, through the metal-only stage with release 1.3's 14 edits; ``signoff run signoff/mud_top.eco.toml --only timing``: 8 checks passed, SIGNOFF PARTIAL
+     - +91.1
+     - 0
+     - +5.9
+     - 0
+     - 0 (33 shorts of supply straps at blockages not counted by the router)
+     - 27,084
+     - 6,616.0 cell area
+     - :doc:`monitor_corridor`
+   * - 82
+     - both
+     - flat check and flat bounds check on run 81 with the partition's run of the working build: FLAT TIMING PASS in both modes at SS and FF, ECO BOUNDS PASS
+     - +30.3
+     - 0
+     - +5.9
+     - 
+     - 
+     - 
+     - 
+     - :doc:`monitor_corridor`
+   * - 83
+     - both
+     - shift-budget trial on release 1.3's layouts: the flat check's scan budget items fail on the 4000/4000 ps budgets and pass on 5000/6000 ps; the partition's timing sign-off with the new budgets, 8 checks passed
+     - +30.4
+     - 0
+     - +11.2
+     - 
+     - 
+     - 
+     - 
+     - :doc:`correlation`
+   * - 84
+     - ``mud_top``
+     - hand-off SDC trial on release 1.3's views: one file for each mode differs from sign-off by up to 2.321 ps (TT hold), one file for each mode and corner by 0.000 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff_sdc`
+   * - 85
+     - both
+     - ``make signoff`` on the working build with the corridor, the shift budgets and the hand-off check: SIGNOFF PASS at both levels, every own check passed
+     - +30.4 / +91.1
+     - 0
+     - +11.2 / +5.9
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 52.6% / 6,616.0 cell area
+     - :doc:`monitor_corridor`
+   * - 86
+     - both
+     - release 1.4: ``make signoff`` from a clean checkout of 324e85f: SIGNOFF PASS at both levels with the ECO configurations, every own check passed, the scan budget items and the hand-off check among them; GDS equal to the working build's (mud_solver 2f32f7d31203, as in release 1.3, mud_top c527b443db3d)
+     - +30.4 / +91.1
+     - 0
+     - +11.2 / +5.9
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 52.6% / 6,616.0 cell area
+     - :doc:`release`, :doc:`monitor_corridor`
+   * - 87
+     - ``mud_solver``
+     - release 1.4: ``signoff run signoff/mud_solver.eco.toml --release``: SIGNOFF PASS, 30 checks
+     - +30.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 31,834
+     - 52.6%
+     - :doc:`release`
+   * - 88, 89
+     - ``mud_solver``
+     - release 1.4: DRC at ``--seed 1`` and ``--seed 2``: both PASS, 53 of 264 windows a draw
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release`
+   * - 90
+     - ``mud_top``
+     - release 1.4: ``signoff run signoff/mud_top.eco.toml --release``: SIGNOFF PASS, 31 checks; ``levels`` took run 86's partition run
+     - +91.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 27,084
+     - 6,616.0 cell area
+     - :doc:`release`
+   * - 91, 92
+     - ``mud_top``
+     - release 1.4: DRC at ``--seed 1`` and ``--seed 2``: both PASS, 341 of 1,705 windows a draw
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release`
+   * - 93
+     - ``mud_top``
+     - ``signoff run signoff/mud_top.eco.toml --only slack,placement,routing,power --record`` on the working build's final layout, whose GDS equals run 86's: 4 checks passed, 8 figures written to ``runs/signoff.csv``
+     - +91.1
+     - 0
+     - +5.9
+     - 
+     - 
+     - 27,084
+     - 6,616.0 cell area
+     - :doc:`release`
