@@ -99,6 +99,8 @@ The partition's draws gave release 1.3's marker counts, as its GDS is the same. 
 
 ``make handoff`` in the same checkout then wrote all 30 views in 5.3 minutes, from the edited layouts, and the check of the written abstract passed: the keep-out open on M1 to M7, 65 M5, 49 M7 and 448 M6 free tracks in the corridor, 353 M6 tracks across the keep-out, every other area blocked, and six M5 pins of each of ``VDD`` and ``VSS`` in the keep-out. The GDS in the hand-off equals each level's final GDS. The twelve constraints files name sign-off's register of each level, mode and corner, and log the mean arrival it stands for: 377.68, 279.02 and 224.22 ps at the top and 229.35, 170.74 and 138.22 ps at the partition, at SS, TT and FF. ``make pictures`` drew the pictures in ``doc/images`` pixel for pixel as the working build had: the partition's as in release 1.3, and the top's with the new layout, the keep-out and the corridor marked.
 
+``.ci/run`` passed on a clean clone of e7e3e5e, which adds only records, documents, ``signoff/pending`` and ``runs/signoff.csv`` to the release commit, with an empty home folder in 528 s; its floorplan check of the placed top passed the corridor item.
+
 Figures against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
