@@ -306,11 +306,11 @@ check-eco-bounds:
 	@echo "eco_bounds: the edit lists hold no edit, so the final layouts equal their bases; the bounds were not computed"
 endif
 
-# port slacks of the top's hand-off constraints against those of its own
-# constraints, in each mode and corner of the top's sign-off run, on that
-# run's netlist and parasitics with the partition's hand-off timing views;
-# the session with the own constraints must first give sign-off's slack at
-# every end point that the run lists on a port path
+# port slacks of each level's hand-off constraints against those of its own
+# constraints, in each mode and corner of that level's sign-off run, on the
+# run's netlist and parasitics, at the top with the partition's hand-off
+# timing views; the session with the own constraints must first give
+# sign-off's slack at every end point that the run lists on a port path
 #
 # Both sessions run in OpenROAD, the timer of sign-off. The router's timer
 # picks another register nearest the mean clock arrival and times output
@@ -321,21 +321,39 @@ PORT_SLACKS ?= $(CHECKS)/port_slacks
 HANDOFF ?= build/handoff
 PORT_MODES = func shift
 PORT_CORNERS = SS TT FF
-handoff_sdc_of = $(HANDOFF)/mud_top.$(1).$(word 2,$(subst :, ,$(filter $(2):%,SS:slow TT:typical FF:fast))).sdc
+handoff_sdc_of = $(HANDOFF)/$(1).$(2).$(word 2,$(subst :, ,$(filter $(3):%,SS:slow TT:typical FF:fast))).sdc
+
+# the top's sessions keep their names of release 1.4; the partition's
+# carry its name in front
+session_of = $(if $(filter mud_top,$(1)),,$(1).)$(2).$(3)
 
 define port_slack_session
-$(PORT_SLACKS)/$(1)/$(2).$(3).tsv: scripts/port_slacks.tcl $(4)
+$(PORT_SLACKS)/$(2)/$(call session_of,$(1),$(3),$(4)).tsv: scripts/port_slacks.tcl $(5)
 	@mkdir -p $$(@D)
-	rm -f $$@; $$(JUDGE) $(PORT_SLACKS)/$(1)/$(2).$(3).log 'PORT SLACKS DONE' env MODE=$(2) CORNER=$(3) SDC=$(4) \
-	    SIGNOFF_TOP=$(SIGNOFF_TOP) VIEWS=$(HANDOFF) RESULTS=$$@ $$(SIGNOFF_TIMER) scripts/port_slacks.tcl
+	rm -f $$@; $$(JUDGE) $(PORT_SLACKS)/$(2)/$(call session_of,$(1),$(3),$(4)).log 'PORT SLACKS DONE' \
+	    env LEVEL=$(1) MODE=$(3) CORNER=$(4) SDC=$(5) SIGNOFF_RUN=$(6) VIEWS=$(HANDOFF) RESULTS=$$@ \
+	    $$(SIGNOFF_TIMER) scripts/port_slacks.tcl
 endef
 
-$(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(eval $(call port_slack_session,reference,$(mode),$(corner),constraints/mud_top.$(mode).sdc))))
-$(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(eval $(call port_slack_session,handoff,$(mode),$(corner),$(call handoff_sdc_of,$(mode),$(corner))))))
+signoff_run_of = $(if $(filter mud_top,$(1)),$(SIGNOFF_TOP),$(SIGNOFF_SOLVER))
 
-PORT_SESSIONS = $(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(mode).$(corner).tsv))
+$(foreach level,mud_solver mud_top,$(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(eval $(call port_slack_session,$(level),reference,$(mode),$(corner),constraints/$(level).$(mode).sdc,$(call signoff_run_of,$(level)))))))
+$(foreach level,mud_solver mud_top,$(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(eval $(call port_slack_session,$(level),handoff,$(mode),$(corner),$(call handoff_sdc_of,$(level),$(mode),$(corner)),$(call signoff_run_of,$(level)))))))
 
-check-handoff-sdc: $(addprefix $(PORT_SLACKS)/reference/,$(PORT_SESSIONS)) $(addprefix $(PORT_SLACKS)/handoff/,$(PORT_SESSIONS))
+port_sessions_of = $(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(call session_of,$(1),$(mode),$(corner)).tsv))
+PORT_SESSIONS = $(call port_sessions_of,mud_top)
+SOLVER_PORT_SESSIONS = $(call port_sessions_of,mud_solver)
+
+.PHONY: check-handoff-sdc-solver check-handoff-sdc-top
+
+check-handoff-sdc: check-handoff-sdc-solver check-handoff-sdc-top
+
+check-handoff-sdc-solver: $(addprefix $(PORT_SLACKS)/reference/,$(SOLVER_PORT_SESSIONS)) $(addprefix $(PORT_SLACKS)/handoff/,$(SOLVER_PORT_SESSIONS))
+	$(JUDGE) $(PORT_SLACKS)/mud_solver.compare.log 'HANDOFF SDC PASS' scripts/compare_port_slacks.py \
+	    --reference $(addprefix $(PORT_SLACKS)/reference/,$(SOLVER_PORT_SESSIONS)) \
+	    --handoff $(addprefix $(PORT_SLACKS)/handoff/,$(SOLVER_PORT_SESSIONS)) --table $(PORT_SLACKS)/mud_solver.ports.tsv
+
+check-handoff-sdc-top: $(addprefix $(PORT_SLACKS)/reference/,$(PORT_SESSIONS)) $(addprefix $(PORT_SLACKS)/handoff/,$(PORT_SESSIONS))
 	$(JUDGE) $(PORT_SLACKS)/compare.log 'HANDOFF SDC PASS' scripts/compare_port_slacks.py \
 	    --reference $(addprefix $(PORT_SLACKS)/reference/,$(PORT_SESSIONS)) \
 	    --handoff $(addprefix $(PORT_SLACKS)/handoff/,$(PORT_SESSIONS)) --table $(PORT_SLACKS)/ports.tsv

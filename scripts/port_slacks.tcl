@@ -11,14 +11,24 @@ proc need_file {path} {
     return $path
 }
 
-foreach name {MODE CORNER SDC SIGNOFF_TOP VIEWS RESULTS} {
+proc need_variable {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "$name is not set"
     }
+    return $::env($name)
 }
-set mode $::env(MODE)
-set corner $::env(CORNER)
-set run $::env(SIGNOFF_TOP)
+
+set level [need_variable LEVEL]
+set mode [need_variable MODE]
+set corner [need_variable CORNER]
+set run [need_variable SIGNOFF_RUN]
+need_variable SDC
+need_variable RESULTS
+if {$level eq "mud_top"} {
+    need_variable VIEWS
+} elseif {$level ne "mud_solver"} {
+    give_up "no level $level"
+}
 if {$corner ni {SS TT FF}} {
     give_up "no corner $corner in sign-off's runs"
 }
@@ -26,8 +36,8 @@ set view_corner [dict get {SS slow TT typical FF fast} $corner]
 
 # libraries
 # the list that sign-off's own script read at this mode and corner, with its
-# rewritten SEQ libraries taken from the run folder and the partition's
-# timing view from VIEWS
+# rewritten SEQ libraries taken from the run folder and, at the top, the
+# partition's timing view from VIEWS
 set listing [need_file $run/timing/$mode/$corner/sta.tcl]
 set file [open $listing]
 set script [read $file]
@@ -40,6 +50,9 @@ if {![regexp {set ::so::here "([^"]*)/timing/} $script -> signoff_folder]} {
 }
 foreach library $signoff_libraries {
     if {[string match */mud_solver_*.lib $library]} {
+        if {$level ne "mud_top"} {
+            give_up "$listing reads the partition view $library, so it is no run of $level"
+        }
         set library $::env(VIEWS)/mud_solver_$view_corner.lib
     } elseif {[string first $signoff_folder/ $library] == 0} {
         set library $run/[string range $library [string length $signoff_folder/] end]
@@ -56,10 +69,15 @@ foreach vt {R L SL} {
 foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256} {
     read_lef $platform/lef/$macro.lef
 }
-read_lef [need_file $::env(VIEWS)/mud_solver.lef]
+if {$level eq "mud_top"} {
+    read_lef [need_file $::env(VIEWS)/mud_solver.lef]
+}
 read_verilog [need_file $run/layout/final.v]
-if {[catch {link_design mud_top} message] || [llength [get_cells -quiet -filter "ref_name == mud_solver" *]] != 4} {
-    give_up "mud_top does not link with four partitions: $message"
+if {[catch {link_design $level} message]} {
+    give_up "$level does not link: $message"
+}
+if {$level eq "mud_top" && [llength [get_cells -quiet -filter "ref_name == mud_solver" *]] != 4} {
+    give_up "mud_top does not link with four partitions"
 }
 set spef [need_file $run/parasitics/$corner.spef]
 read_spef $spef
@@ -112,6 +130,6 @@ while {[gets $facts line] >= 0} {
 close $facts
 puts $results "end\t$count"
 close $results
-puts "note  port_slacks  $count ports timed in mode $mode at $corner"
+puts "note  port_slacks  $count ports of $level timed in mode $mode at $corner"
 puts "PORT SLACKS DONE"
 exit 0
