@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, the timing bounds of that stage in the flat design, the port slacks of the top's hand-off constraints against sign-off's, and the monitor's keep-out, corridor and supply pins in the top's abstract. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
+Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, the timing bounds of that stage in the flat design, the port slacks of each level's hand-off constraints against sign-off's, and the monitor's keep-out, corridor and supply pins in the top's abstract. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +55,8 @@ Sign-off judges each level on its own. The targets that it does not measure are 
      - the base and final databases and DEF of both levels, ``eco/endpoints.txt`` if present
      - the bounds of the metal-only stage below, computed only when an edit list holds an edit
    * - ``check-handoff-sdc``
-     - ``scripts/port_slacks.tcl`` with the top's own and with its hand-off constraints in each mode at SS, TT and FF, then ``scripts/compare_port_slacks.py``
-     - the top's sign-off run, the hand-off constraints and the partition's hand-off views
+     - ``scripts/port_slacks.tcl`` with each level's own and with its hand-off constraints in each mode at SS, TT and FF, then ``scripts/compare_port_slacks.py`` once for each level (``check-handoff-sdc-solver``, ``check-handoff-sdc-top``)
+     - the sign-off run of each level, the hand-off constraints of both levels and, at the top, the partition's hand-off views
      - every end point of sign-off's list on a port path within 0.01 ps of sign-off in the own session, and every port's setup and hold slack within 2 ps of it in the hand-off session, with no port missing from either
 
 ``make -k checks`` runs them all and goes on past a failed one. The rules are in ``scripts/checks.mk`` and the simulator and router command lines in ``tools/checks.mk``.
@@ -133,9 +133,9 @@ Timing correlation
 Hand-off constraints
 --------------------
 
-The top's port budgets count from the register that sign-off's helper finds nearest the mean clock arrival, and the hand-off constraints name that register instead (*Integration notes*, section Hand-off views). ``scripts/port_slacks.tcl`` times the top as its sign-off run does: the libraries listed in the run's own script for the mode and corner, with the partition's hand-off view in place of the partition's, the run's netlist and parasitics, the constraints read behind the tree, every clock propagated and the parasitics read again. It writes each port's worst setup and hold slack, at an output its own and at an input that of the paths that start there. A port held by case analysis (``scan_en``) starts no path and is written as ``untimed``.
+The port budgets of each level count from the register that sign-off's helper finds nearest that level's mean clock arrival, and the hand-off constraints name that register instead (*Integration notes*, section Hand-off views). ``scripts/port_slacks.tcl`` times one level (``LEVEL``) as its sign-off run does: the libraries listed in the run's own script for the mode and corner, the run's netlist and parasitics, the constraints read behind the tree, every clock propagated and the parasitics read again. At the top the partition's hand-off view stands in place of the partition's. The partition is linked on its own and reads no partition view, and a run whose library list holds one is refused as the top's. The script writes each port's worst setup and hold slack, at an output its own and at an input that of the paths that start there. A port held by case analysis (``scan_en``) starts no path and is written as ``untimed``.
 
-Sign-off's ``sta.tsv`` lists every output, but an input only where it starts an end point's worst path, so the session with the top's own constraints stands for sign-off. It must first give sign-off's slack within 0.01 ps at every listed end point whose path starts or ends at a port. The comparison then prints, for each mode, corner and check, the largest difference of the hand-off session from it and the port where it lies, and fails over 2 ps, on a port missing from either session, or on a port timed in one only. Both sessions run in OpenROAD, the timer of sign-off, because the router's own timer takes another register as nearest the mean and times output budgets differently (``tools/README.rst``).
+Sign-off's ``sta.tsv`` lists every output, but an input only where it starts an end point's worst path, so the session with the level's own constraints stands for sign-off. It must first give sign-off's slack within 0.01 ps at every listed end point whose path starts or ends at a port. The comparison then prints, for each mode, corner and check, the largest difference of the hand-off session from it and the port where it lies, and fails over 2 ps, on a port missing from either session, or on a port timed in one only. Each level is compared on its own, so a failure at one does not hide the other's verdict under ``make -k``. The top's sessions are named by mode and corner (``func.SS``) and the partition's carry its name in front (``mud_solver.func.SS``), in ``reference/`` and ``handoff/`` of ``build/checks/port_slacks``, with ``compare.log`` and ``ports.tsv`` for the top and ``mud_solver.compare.log`` and ``mud_solver.ports.tsv`` for the partition. Both sessions run in OpenROAD, the timer of sign-off, because the router's own timer takes another register as nearest the mean and times output budgets differently (``tools/README.rst``).
 
 IR split
 --------
@@ -390,5 +390,11 @@ Each check was run once on a damaged input, and failed.
    * - hand-off constraints
      - a hand-off file that does not exist
      - ``FAIL port_slacks no file build/handoff/mud_top.func.slow.sdc``, ``PORT SLACKS FAIL``, exit 1
+   * - hand-off constraints
+     - release 1.4's partition file of mode ``func`` at SS with the input budget raised by 5 ps (564.49 ps)
+     - ``FAIL mud_solver.func.SS setup 690 ports, largest difference -5.000 ps at rst_n``, ``HANDOFF SDC FAIL``; the other eleven sessions of the partition pass
+   * - hand-off constraints
+     - the partition's session given the top's sign-off run
+     - ``FAIL port_slacks ... reads the partition view ... so it is no run of mud_solver``, exit 1, no session file
 
 The insertion and skew items have failed only as not measured so far. Their measured path was first run on the routed partition alone, where it gave 269.8 ps and 43.5 ps at SS, the same latest arrival as the router's own clock report. On the layouts with spares the flat skew is 87.2 ps at SS and 60.1 ps at FF, and over the flops alone it is 61.0 ps and 43.4 ps, so the earliest SRAM clock pin adds 26.2 ps and 16.7 ps.
