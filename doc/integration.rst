@@ -667,7 +667,7 @@ Hand-off views
    * - ``mud_top.func.slow.sdc``, ``.func.typical.sdc``, ``.func.fast.sdc``, ``.shift.slow.sdc``, ``.shift.typical.sdc``, ``.shift.fast.sdc``
      - constraints of each mode at SS, TT and FF, with the clock propagated. Sign-off times each corner in a session of its own and counts the port budgets from the register clock pin nearest the mean clock arrival at that corner, and each file names the pin of its corner. The files of one mode differ only in that pin, so a timer that loads several corners in one session must take each corner's budgets from its own file. Timed on the netlist and parasitics of the top's sign-off run, every port's setup and hold slack equals sign-off's within 0.001 ps in both modes at all three corners (hand-off check of run 86).
    * - ``mud_solver.gds``, ``.lef``, ``.v``, ``_slow.lib`` to ``_fast.lib``, ``_slow.spef`` to ``_fast.spef``, ``.func.slow.sdc`` to ``.shift.fast.sdc``
-     - the same set for the partition, from its final layout. The top's layout stages read the views of the partition's base layout, and release 1.4's partition has eleven metal-only edits, so its base and final timing views differ. The top's sign-off, the flat check and the hand-off read the final views, so the top is signed off against the partition views that are handed off.
+     - the same set for the partition, from its final layout. The top's layout stages read the views of the partition's base layout, and release 1.4's partition has eleven metal-only edits, so its base and final timing views differ. The top's sign-off, the flat check and the hand-off read the final views, so the top is signed off against the partition views that are handed off. The partition's constraints files name ``u_update.x_new[63]``, ``x_new[67]`` and ``x_new[50]`` at SS, TT and FF, the registers of its own sign-off, and on that run's netlist and parasitics every port's setup and hold slack equals the one that the partition's own constraints give, within 0.001 ps in both modes at all three corners (hand-off check of run 94).
 
 Times in the SDC files are in ps and capacitances in fF, as in the ASAP7 cell libraries, so a timer must read a cell library before the memories' views, which are in ns. The logs and content stamps of the views are kept in ``build/handoff/work``.
 

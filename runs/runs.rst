@@ -941,3 +941,14 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 27,084
      - 6,616.0 cell area
      - :doc:`release`
+   * - 94
+     - both
+     - hand-off check of both levels on release 1.4's views (run 86): every port of the partition and of the top within 0.000 ps of its own constraints in both modes at SS, TT and FF; a partition budget raised by 5 ps fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`handoff_partition_sdc`
