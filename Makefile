@@ -1,4 +1,6 @@
 include tools/tools.mk
+include tools/checks.mk
+CHECK_THREADS ?= 4
 
 PICTURE = openroad -exit -no_splash -threads $(THREADS)
 EXTRACT = openroad -exit -no_splash -threads $(THREADS)
@@ -193,7 +195,8 @@ handoff_views = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v \
     $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).spef) \
     $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(1).$(mode).$(corner).sdc))
 
-handoff: $(call handoff_views,mud_solver) $(call handoff_views,mud_top) $(HANDOFF_WORK)/monitor_lef.ok
+handoff: $(call handoff_views,mud_solver) $(call handoff_views,mud_top) $(HANDOFF_WORK)/monitor_lef.ok \
+    $(HANDOFF_WORK)/monitor_route.ok
 
 define copy_view
 	@mkdir -p $(@D)
@@ -235,6 +238,16 @@ $(HANDOFF)/mud_top.lef: $(HANDOFF_WORK)/mud_top.lef.sha
 $(HANDOFF_WORK)/monitor_lef.ok: $(HANDOFF)/mud_top.lef scripts/check_monitor_lef.py
 	scripts/judge.sh $(HANDOFF_WORK)/monitor_lef.log 'MONITOR LEF PASS' scripts/check_monitor_lef.py $< \
 	    --tech $(PLATFORM)/lef/asap7_tech_1x_201209.lef --tracks $(PLATFORM)/openRoad/make_tracks.tcl
+	touch $@
+
+# a trial route of the monitor's readout through the written abstract: the
+# top as a macro, 16 nets from M4 pins in the keep-out to the die's north
+# edge, which must all route with no violation
+MONITOR_ROUTE_CASE = tests/cases/monitor_route/monitor_route.def
+
+$(HANDOFF_WORK)/monitor_route.ok: $(HANDOFF)/mud_top.lef $(MONITOR_ROUTE_CASE) scripts/check_monitor_route.tcl
+	scripts/judge.sh $(HANDOFF_WORK)/monitor_route.log 'MONITOR ROUTE PASS' env TOP_LEF=$< CASE=$(MONITOR_ROUTE_CASE) \
+	    REPORTS=$(HANDOFF_WORK)/monitor_route $(CHECK_LAYOUT) scripts/check_monitor_route.tcl
 	touch $@
 
 # the top's timing view, one session for each corner
