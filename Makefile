@@ -250,6 +250,22 @@ $(HANDOFF_WORK)/monitor_route.ok: $(HANDOFF)/mud_top.lef $(MONITOR_ROUTE_CASE) s
 	    REPORTS=$(HANDOFF_WORK)/monitor_route $(CHECK_LAYOUT) scripts/check_monitor_route.tcl
 	touch $@
 
+# every violation of the router's own check in the top's final layout,
+# those that routing leaves uncounted included, each compared with the
+# final DEF and GDS for metal of another object
+MARKER_LAYOUT ?= build/mud_top
+MARKER_SOLVER_LEF ?= build/mud_solver/mud_solver.lef
+SUPPLY_MARKERS ?= build/mud_top/supply_markers
+
+supply-markers: $(MARKER_LAYOUT)/final.odb $(MARKER_LAYOUT)/final.def $(MARKER_LAYOUT)/final.gds $(MARKER_SOLVER_LEF)
+	@mkdir -p $(SUPPLY_MARKERS)
+	DATABASE=$(MARKER_LAYOUT)/final.odb MARKERS_OUT=$(SUPPLY_MARKERS)/markers.tsv $(CHECK_MARKERS) > $(SUPPLY_MARKERS)/markers.log 2>&1
+	scripts/judge.sh $(SUPPLY_MARKERS)/compare.log 'SUPPLY MARKERS PASS' scripts/supply_markers.py $(SUPPLY_MARKERS)/markers.tsv \
+	    --def $(MARKER_LAYOUT)/final.def --gds $(MARKER_LAYOUT)/final.gds --lef $(GDS_LEFS) $(MARKER_SOLVER_LEF) \
+	    --table $(SUPPLY_MARKERS)/table.tsv
+
+.PHONY: supply-markers
+
 # the top's timing view, one session for each corner
 define handoff_corner
 $(HANDOFF_WORK)/mud_top.$(1).sha: build/mud_top/final.odb build/mud_top/extracted.spef $(TOP_SDC) $(SOLVER_VIEWS) FORCE
