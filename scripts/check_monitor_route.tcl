@@ -66,6 +66,7 @@ verdict violations [expr {$violations == 0}] "$violations in $drc_report"
 # every wire segment, via and pin of a net becomes a set of rectangles by
 # layer, and a net is routed when its pins end up in one group of touching
 # rectangles; the router's patches are left out, as they join nothing
+# the decoder's constructor has another name in some OpenROAD builds
 proc wire_decoder {} {
     if {[info commands odb::new_dbWireDecoder] ne ""} {
         return [odb::new_dbWireDecoder]
