@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, the timing bounds of that stage in the flat design, the port slacks of each level's hand-off constraints against sign-off's, and the monitor's keep-out, corridor and supply pins in the top's abstract. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
+Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, the timing bounds of that stage in the flat design, the port slacks of each level's hand-off constraints against sign-off's, the monitor's keep-out, corridor and supply pins in the top's abstract, and a route of the monitor's nets through that abstract. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +201,16 @@ Monitor abstract
 
 ``make handoff`` reads the top's written abstract with ``scripts/check_monitor_lef.py``, which takes the layers' pitch, width and spacing from the kit's technology LEF and their track offsets from the platform's track script. The keep-out is the area that M1 leaves open, which must be one 25 x 25 um rectangle, open on M2 to M4 exactly as on M1. On M5 and M7 it counts the tracks inside the keep-out's width that are free, with their width and spacing, from the keep-out's south edge to the die's north edge, and on M6 the tracks free across the keep-out and across the corridor that those tracks span. Each count must reach 16. Every other layer must be blocked outside the keep-out, and M5 to M7 outside the keep-out and the corridor, within one track. ``VDD`` and ``VSS`` must each have an M5 pin inside the keep-out, of use ``POWER`` and ``GROUND``. A rectangle that is not a plain ``RECT`` line, or a missing layer or size, fails. On release 1.4's abstract it counts 65 M5, 49 M7 and 448 M6 tracks in the corridor, 353 M6 tracks across the keep-out, and six M5 pins of each net.
 
+Monitor route
+-------------
+
+``make handoff`` also routes nets through the top's written abstract. The test design ``tests/cases/monitor_route/monitor_route.def`` places ``mud_top`` as a macro at the origin of a die 4.8 um taller than the top. It holds 16 nets, each from a 0.192 um M4 pin inside the keep-out to an M5 pin on the die's north edge above the corridor. ``scripts/check_monitor_route.tcl`` reads the kit's technology LEF, the abstract and the design, makes the platform's tracks, and runs global and detailed routing on M2 to M7. The design must hold at least 16 nets, the router's violation report must exist and be empty, and every net's wires and vias must join its pins. A net's wire segments, widened by half the layer's width, its vias as points on both layers and its pin shapes are grouped where they touch on one layer, and the pins must fall into one group. The router's patches are left out, because they join nothing. A failed global or detailed route, a missing input and a missing report fail the check. On release 1.4's abstract the 16 nets route with 0 violations in under a second, 15 of them north on M5 and one on M7.
+
+Supply wiring at blockages
+--------------------------
+
+Detailed routing does not count a violation between supply wiring and a blockage, and names only the first in its log. ``make supply-markers`` lists every violation of the router's own check in the top's final database, with its layer, box and both objects, and ``scripts/supply_markers.py`` then reads the final DEF and GDS around each box. The DEF gives the metal of each net within 0.072 um of the box, the widest spacing of M5 to M7, and via shapes count as the strap's where they lie inside it. The GDS must hold the same metal as the DEF there. A short fails when metal of another net, or a via outside the strap, lies in its box, and a spacing report fails when any metal lies in its gap. ``MARKER_LAYOUT`` and ``MARKER_SOLVER_LEF`` name another layout folder and the partition's abstract. On release 1.4's top all 33 reports lie between a supply strap and the monitor's obstructions, and none is an overlap of metal.
+
 Base layers
 -----------
 
@@ -309,6 +319,15 @@ Each check was run once on a damaged input, and failed.
    * - monitor abstract
      - release 1.3's hand-off LEF of the top
      - ``FAIL corridor_M5 0 tracks free``, ``FAIL corridor_M7 0 tracks free``, ``FAIL supply_VDD 0 M5 rectangles``, ``FAIL supply_VSS 0 M5 rectangles``, ``MONITOR LEF FAIL``
+   * - monitor route
+     - release 1.3's hand-off LEF of the top
+     - global routing ends with congestion, ``FAIL global_route``, ``MONITOR ROUTE FAIL``
+   * - monitor route
+     - the M4 run of ``sense[0]`` to the corridor cut from the routed DEF, and one violation in the report
+     - ``FAIL violations  1``, ``FAIL nets  15 of 16 nets join their pins, open: sense[0]``
+   * - supply wiring at blockages
+     - a short box across both the ``VSS`` and ``VDD`` M5 straps at x 171.148 to 171.460 um, and a spacing gap over the ``VDD`` strap at x 188.620 um
+     - ``FAIL marker_1 ... metal of VDD,VSS in the box``, ``FAIL marker_2 ... metal in the gap``, ``SUPPLY MARKERS FAIL``
    * - floorplan
      - a sign-off report without the figure, and one of another layout
      - ``FAIL utilization/signoff``

@@ -116,4 +116,4 @@ The ingress registers are held from the mean clock arrival by the port budgets' 
 Not checked
 -----------
 
-The 33 shorts at blockages were not listed one by one, since the router's listing command is not part of the flow. The corridor's free tracks were counted in the abstract and in the power stage, and no trial route of a monitor net through it was made.
+The 33 shorts at blockages were not listed one by one, since the router's listing command is not part of the flow. The corridor's free tracks were counted in the abstract and in the power stage, and no trial route of a monitor net through it was made. Both were done later (``runs/monitor_route.rst``).

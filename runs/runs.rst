@@ -952,3 +952,25 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 
      - :doc:`handoff_partition_sdc`
+   * - 95
+     - ``mud_top``
+     - trial route of 16 monitor nets through the top's abstract: release 1.4's (run 86) routed, ``MONITOR ROUTE PASS``; release 1.3's (run 74) stopped at global routing, ``MONITOR ROUTE FAIL``
+     - not timed
+     - not timed
+     - not timed
+     - 0 (release 1.4), 896 edges (release 1.3)
+     - 0 (release 1.4)
+     - 
+     - 
+     - :doc:`monitor_route`
+   * - 96
+     - ``mud_top``
+     - the router's 33 uncounted reports in run 86's final layout listed and compared with its DEF and GDS: every one a strap under the monitor's obstructions, none an overlap of metal, ``SUPPLY MARKERS PASS``
+     - 
+     - 
+     - 
+     - 
+     - 33 uncounted, 0 of metal
+     - 
+     - 
+     - :doc:`monitor_route`
