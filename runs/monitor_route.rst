@@ -40,7 +40,7 @@ Both runs went through ``make build/handoff/work/monitor_route.ok`` with the rel
 The 33 reports
 --------------
 
-Every routing stage of the top (route, ECO round, metal-only stage) ends with 0 violations and a warning that 33 violations of supply wiring at blockages are not counted. They appeared with the monitor's obstructions in release 1.4. ``make supply-markers`` lists them with the router's own check on run 86's ``mud_top/final.odb`` (run 95) and compares each box with ``final.def`` and ``final.gds``.
+Every routing stage of the top (route, ECO round, metal-only stage) ends with 0 violations and a warning that 33 violations of supply wiring at blockages are not counted. They appeared with the monitor's obstructions in release 1.4. ``make supply-markers`` lists them with the router's own check on run 86's ``mud_top/final.odb`` (run 96) and compares each box with ``final.def`` and ``final.gds``.
 
 The power stage draws the grid first and then adds the obstructions on M5 to M7 over the keep-out and the corridor, because the grid generator would cut its straps at an obstruction. Every strap that crosses the keep-out or the corridor therefore lies under an obstruction, and the router's check reports each one as a short between the supply net and the obstruction: 12 M5, 6 M6 and 5 M7 straps over the keep-out, and 8 M6 straps across the corridor. The other two reports are spacing between a wide strap and the corridor's edge. The power stage puts that edge at the layer's minimum spacing from the nearest strap (0.024 um on M5, 0.032 um on M7), while the spacing table asks 0.072 um beside metal wider than the minimum, and the straps are 0.12 um wide on M5 and 0.544 um on M7.
 
