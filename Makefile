@@ -86,7 +86,7 @@ build/$(1)/4_place_detail.v: build/$(1)/4_place_detail.odb
 	rm -f build/$(1)/netlist.log; LEVEL=$(1) STAGE=4_place_detail NETLIST_OUT=$$@ $$(LAYOUT) -log build/$(1)/netlist.log flow/netlist.tcl > /dev/null
 
 build/$(1)/5_cts.sha: build/$(1)/4_place_detail.odb FORCE
-	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/cts.tcl flow/clock_sinks.tcl flow/scan_chains.tcl $(2) build/$(1)/4_place_detail.odb $(4))
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/cts.tcl flow/clock_sinks.tcl flow/scan_chains.tcl $(CTS_INPUTS_$(1)) $(2) build/$(1)/4_place_detail.odb $(4))
 
 build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
 	rm -f build/$(1)/5_cts.log; $(LAYOUT_ENV_$(1)) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/5_cts.log flow/$(1)/cts.tcl > /dev/null
@@ -99,7 +99,7 @@ build/$(1)/7_detail_route.odb: build/$(1)/7_detail_route.sha
 
 # the eco round on the routed database writes the base layout
 build/$(1)/base.sha: build/$(1)/7_detail_route.odb FORCE
-	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/eco.tcl flow/eco.tcl $(2) build/$(1)/7_detail_route.odb $(4))
+	$$(call stamp,$$(LAYOUT_TOOL_VERSION),$(call FLOW_COMMON,$(1)) flow/$(1)/eco.tcl flow/eco.tcl $(ECO_INPUTS_$(1)) $(2) build/$(1)/7_detail_route.odb $(4))
 
 build/$(1)/base.odb build/$(1)/base.def &: build/$(1)/base.sha
 	rm -f build/$(1)/8_eco.log; $(LAYOUT_ENV_$(1)) PNR_SDC=$(2) $$(LAYOUT) -log build/$(1)/8_eco.log flow/$(1)/eco.tcl > /dev/null
@@ -134,6 +134,12 @@ final: final-$(1)
 gds: gds-$(1)
 .PHONY: floorplan-$(1) power-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1)
 endef
+
+# the top's memory clock chains are built to the memory clock table and
+# trimmed on the routed layout; the partition's layout predates them and
+# keeps its own stage
+CTS_INPUTS_mud_top = flow/memory_clock.tcl flow/memory_clocks.txt
+ECO_INPUTS_mud_top = flow/clock_sinks.tcl flow/memory_clock.tcl flow/memory_clocks.txt
 
 # cells for the layouts, and the partition's views for the top
 GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -1,6 +1,7 @@
 set corners {slow fast}
 source flow/mud_top/setup.tcl
 source flow/clock_sinks.tcl
+source flow/memory_clock.tcl
 source flow/scan_chains.tcl
 
 read_db $build/4_place_detail.odb
@@ -17,9 +18,26 @@ set detached [detach_memory_clocks]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 40
-# the reorder memories are clocked with the registers' mean: aimed 40 ps
-# earlier, they saved no hold cells and took 43 ps of setup after the tree
-attach_memory_clocks $detached 0
+# partitions' clock pins within 3 ps of their mean
+balance_partition_clocks 3
+
+# the port budgets hold the port bits from the registers' mean, so the
+# ingress registers are clocked ahead of it by the table's ingress lead on
+# placement parasitics; the lead moves hold from the port bits to the
+# registers that the ingress registers drive, and is not pushed further
+set groups {}
+foreach gate [instances_of_master ICG*] {
+    if {[regexp {^(u_(mf|gram)_ingress)\.} [$gate getName] -> group]} {
+        dict lappend groups $group $gate
+    }
+}
+lead_gated_registers $groups [memory_clock_entry mud_top ingress_lead] 5
+
+# the reorder memories lead the registers by the table's lead; routing
+# read the chains 8 to 9 ps earlier against the mean than placement did in
+# releases 1.3 and 1.4, so they are chosen 8 ps later here, within 3 ps,
+# and the ECO stage trims them on the routed layout
+build_memory_clocks $detached [expr {[memory_clock_entry mud_top lead] - 8}] 3
 
 # chains again, now that each flop's leaf is known
 set scan_blocks [lmap inst [instances_of_master mud_solver] {$inst getName}]
@@ -45,10 +63,10 @@ report_clock_insertion $build/5_cts.before_repair.insertion.txt
 # repair behind the tree
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 free_hold_cells
-# placement estimates read hold better than sign-off at FF by up to 9.4 ps
-# on 90% of the endpoints under 40 ps (release 1.0's final layout); the
-# rest is left to the repair on the global routes
-repair_hold 10
+# hold is left to the repair on the global routes; with a margin of 10 ps
+# here the placement estimates took 132 more delay cells at the top than
+# with none, and sign-off's worst hold at FF was 1.3 ps lower
+repair_hold 0
 detailed_placement
 check_placement
 

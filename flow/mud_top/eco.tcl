@@ -5,3 +5,39 @@ source flow/mud_top/setup.tcl
 # (release 1.0's final layout), so hold is repaired up to 9 ps
 set hold_floor 9
 source flow/eco.tcl
+
+# memory clock trim
+# the routed chains are held within 2 ps of the aim on the flow's
+# extraction, whose lead read within 0.5 ps of sign-off's on the trial
+# layouts of release 1.5
+source flow/clock_sinks.tcl
+source flow/memory_clock.tcl
+set lead [memory_clock_entry mud_top lead]
+set trimmed [trim_memory_clocks $lead 2]
+if {[llength $trimmed]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach buffer $trimmed {
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    free_hold_cells
+    repair_hold $hold_floor
+    detailed_placement
+    global_route -end_incremental
+    filler_placement [fill_cells]
+    global_connect
+    check_placement
+    detailed_route -output_drc $build/8_eco.trim.drc.rpt -droute_time_limit 1800
+    save_stage 8_eco
+    write_db $build/base.odb
+    write_def $build/base.def
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_clocked_constraints
+    report_clocked_timing $build/8_eco
+}
+check_memory_clocks $lead [memory_clock_entry mud_top tolerance]
