@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, the timing bounds of that stage in the flat design, the port slacks of each level's hand-off constraints against sign-off's, the monitor's keep-out, corridor and supply pins in the top's abstract, and a route of the monitor's nets through that abstract. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
+Sign-off judges each level on its own. The targets that it does not measure are held by the project's own checks: the four-state reset, scan shift through every chain, timing and clocks across both levels flat, the hold-buffer count and area and SLVT share of the flat design, the static drop of both levels together, the floorplan, the correlation of each level's sign-off timing with the flat design, the base layers of the metal-only stage's GDS, the timing bounds of that stage in the flat design, the port slacks of each level's hand-off constraints against sign-off's, the memory clock pins and the ingress registers against their aim, the monitor's keep-out, corridor and supply pins in the top's abstract, and a route of the monitor's nets through that abstract. Each check prints one ``PASS`` or ``FAIL`` line per item and a verdict line at the end. ``scripts/judge.sh`` keeps its log under ``build/checks`` and passes only when the command ends with 0 and the log holds the verdict line, so a check that stops early, prints nothing or cannot read an input fails.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +136,11 @@ Hand-off constraints
 The port budgets of each level count from the register that sign-off's helper finds nearest that level's mean clock arrival, and the hand-off constraints name that register instead (*Integration notes*, section Hand-off views). ``scripts/port_slacks.tcl`` times one level (``LEVEL``) as its sign-off run does: the libraries listed in the run's own script for the mode and corner, the run's netlist and parasitics, the constraints read behind the tree, every clock propagated and the parasitics read again. At the top the partition's hand-off view stands in place of the partition's. The partition is linked on its own and reads no partition view, and a run whose library list holds one is refused as the top's. The script writes each port's worst setup and hold slack, at an output its own and at an input that of the paths that start there. A port held by case analysis (``scan_en``) starts no path and is written as ``untimed``.
 
 Sign-off's ``sta.tsv`` lists every output, but an input only where it starts an end point's worst path, so the session with the level's own constraints stands for sign-off. It must first give sign-off's slack within 0.01 ps at every listed end point whose path starts or ends at a port. The comparison then prints, for each mode, corner and check, the largest difference of the hand-off session from it and the port where it lies, and fails over 2 ps, on a port missing from either session, or on a port timed in one only. Each level is compared on its own, so a failure at one does not hide the other's verdict under ``make -k``. The top's sessions are named by mode and corner (``func.SS``) and the partition's carry its name in front (``mud_solver.func.SS``), in ``reference/`` and ``handoff/`` of ``build/checks/port_slacks``, with ``compare.log`` and ``ports.tsv`` for the top and ``mud_solver.compare.log`` and ``mud_solver.ports.tsv`` for the partition. Both sessions run in OpenROAD, the timer of sign-off, because the router's own timer takes another register as nearest the mean and times output budgets differently (``tools/README.rst``).
+
+Memory clocks
+-------------
+
+``scripts/memory_clocks.tcl`` reads one level's sign-off run at one corner as sign-off's timing session does, with the level's own constraints in mode ``func``, and takes the mean rising arrival of the level's own flops, each midway between its early and late arrival, which is the mean that the port budgets count from. Memories, partitions, clock gates and lockup latches are left out of the mean. Each memory's aim is that mean less the level's lead in the memory clock table (``flow/memory_clocks.txt``). At SS every memory's clock pin must lie within the table's tolerance of its aim. At FF the arrivals are written for the record and not judged, because the lead is stated at SS. At the top the registers of each of the six ingress entries (``u_mf_ingress.g_entry[0]`` to ``u_gram_ingress.g_entry[2]``), which take the port bits against the mean with a hold budget of 0, must also arrive no later than the mean, at both corners. Each memory's row in ``build/checks/memory_clocks`` also gives the worst slack of its write and read paths. A missing table entry, file or arrival, a line of the table that is not three words, or a level without a memory fails. ``check-memory-clocks`` runs both levels at SS and FF.
 
 IR split
 --------
@@ -298,6 +303,9 @@ Each check was run once on a damaged input, and failed.
    * - cell mix
      - every combinational cell of the partition made SLVT
      - ``FAIL slvt 69.57% flat (at most 28%)``
+   * - memory clocks
+     - release 1.4's top (run 86), whose reorder memories lag the registers' mean
+     - ``FAIL memory_clocks u_reorder.u_rob_bank0.u_macro at 404.33 ps, aim 347.68 ps, miss +56.64 ps, beyond 10 ps``, ``FAIL ingress_clock u_gram_ingress.g_entry[1]`` at SS and every ``u_mf_ingress`` entry at FF, ``MEMORY CLOCKS FAIL``
    * - cell mix
      - every buffer and inverter of the partition named as a hold buffer
      - ``FAIL hold_area 10.59% flat (at most 10%)``

@@ -22,10 +22,10 @@ SIGNOFF_FILES = $(foreach run,$(SIGNOFF_SOLVER) $(SIGNOFF_TOP),$(run)/layout/fin
 FLAT_SIGNED = $(if $(filter-out $(wildcard $(SIGNOFF_FILES)),$(SIGNOFF_FILES)),,yes)
 
 .PHONY: checks check-reset check-reset-rtl check-reset-synth check-reset-gates check-scan check-flat-timing \
-    check-cells check-ir check-floorplan check-correlation check-base-layers check-eco-bounds eco-bounds check-handoff-sdc
+    check-cells check-ir check-floorplan check-correlation check-base-layers check-eco-bounds eco-bounds check-handoff-sdc check-memory-clocks
 
 checks: check-reset check-scan check-flat-timing check-cells check-ir check-floorplan check-correlation check-base-layers \
-    check-eco-bounds check-handoff-sdc
+    check-eco-bounds check-handoff-sdc check-memory-clocks
 
 # simulation models and netlists
 $(CHECKS)/cells.v: scripts/cell_models.sh
@@ -357,3 +357,21 @@ check-handoff-sdc-top: $(addprefix $(PORT_SLACKS)/reference/,$(PORT_SESSIONS)) $
 	$(JUDGE) $(PORT_SLACKS)/compare.log 'HANDOFF SDC PASS' scripts/compare_port_slacks.py \
 	    --reference $(addprefix $(PORT_SLACKS)/reference/,$(PORT_SESSIONS)) \
 	    --handoff $(addprefix $(PORT_SLACKS)/handoff/,$(PORT_SESSIONS)) --table $(PORT_SLACKS)/ports.tsv
+
+# memory clock pins against their aim, the lead of the memory clock table
+# over the registers' mean arrival, at each level on its sign-off run's
+# parasitics; SS is judged against the table's tolerance, FF is recorded
+MEMORY_CLOCKS ?= $(CHECKS)/memory_clocks
+memory_clock_run = $(if $(filter mud_top,$(1)),$(SIGNOFF_TOP),$(SIGNOFF_SOLVER))
+
+define memory_clock_session
+$(MEMORY_CLOCKS)/$(1).$(2).tsv: scripts/memory_clocks.tcl flow/memory_clocks.txt
+	@mkdir -p $$(@D)
+	rm -f $$@; $$(JUDGE) $(MEMORY_CLOCKS)/$(1).$(2).log 'MEMORY CLOCKS PASS' env LEVEL=$(1) CORNER=$(2) \
+	    SIGNOFF_RUN=$(call memory_clock_run,$(1)) VIEWS=$(HANDOFF) AIMS=flow/memory_clocks.txt RESULTS=$$@ \
+	    $$(SIGNOFF_TIMER) scripts/memory_clocks.tcl
+endef
+
+$(foreach level,mud_solver mud_top,$(foreach corner,SS FF,$(eval $(call memory_clock_session,$(level),$(corner)))))
+
+check-memory-clocks: $(foreach level,mud_solver mud_top,$(foreach corner,SS FF,$(MEMORY_CLOCKS)/$(level).$(corner).tsv))
