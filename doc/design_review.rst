@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Rows J1 to J5 are from a reading of release 1.3's hand-off as chip integration reads it. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Rows J1 to J5 are from a reading of release 1.3's hand-off as chip integration reads it. Rows K1 to K6 are from a review of release 1.5's memory clock lead, ingress lead and partition pin balance against the requirements and the plan, before its layout. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
 
 Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
 
@@ -234,4 +234,33 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - minor
      - Restated from what the slack does not contain: the largest difference between two timers, 49 ps, and the SRAM views, whose typical delays are taken only 10% slower at SS while the kit's cells are up to 1.60 times slower, up to 109 ps on a read and 25 ps on a setup. A path with both carries 158 ps, so the floor stays at 200 ps.
      - *Architecture and floorplan*, section Bounds; the flat bounds check of release 1.4 (run 86)
-
+   * - K1
+     - The tolerance of 10 ps admits leads of 20 to 40 ps, wider than the bounds. At 20 ps the top's write hold at FF without delay cells is 21.4 - 0.57 x 22 = 8.9 ps, under the flow's 10 ps margin. The upper bound of about 40 ps first given assumed the earliest register 15 ps ahead of the mean, but the layouts put it about 10 ps ahead, so the bound is 35 ps, and a pin at 40 ps stands 30 ps beyond the earliest register, 5 ps over its share of the skew budget.
+     - moderate
+     - The bounds are restated as 22 and 35 ps. The tolerance stays at 10 ps as the check's bar, and the plan states what a pin costs at each edge: delay cells on the write data below 22 ps, skew that the flat check holds to 100 ps above 35 ps. The ECO stage trims the top's chains to 2 ps of the aim on the routed layout.
+     - ``check-memory-clocks`` in ``make signoff``, seen to fail on release 1.4's top (run 97); the flat timing check's skew item
+   * - K2
+     - The lower bound was taken from the top's paths alone. The partition's worst write hold, at ``u_context.u_ctx_r``, is 12.2 ps at FF with a lead of 31.2 ps at SS, and stays above 10 ps only down to about 27.5 ps.
+     - minor
+     - The partition's bound of 27.5 ps is stated. Its layout of release 1.3 is kept, because ``u_ctx_r`` leads by 31.2 ps and every pin is within the tolerance. A new partition layout is held to 27.5 to 35 ps.
+     - ``check-memory-clocks`` for the partition (misses -6.1 to +4.7 ps, run 97 and the release's run)
+   * - K3
+     - The clock stage aimed the chains 8 ps later than the table on placement parasitics, an offset that changed sign with the chosen source net. Nothing measured the chains after routing or corrected them, so a pin could land outside the tolerance and only the check after sign-off would show it.
+     - moderate
+     - The ECO stage times each memory pin on the routed layout with the flow's extraction, which read the leads within 0.5 ps of sign-off's in the trials, resizes the chain's buffers to the mix nearest the aim, routes the changed nets again, and stops with the miss named beyond the tolerance. The offset only seeds the first choice.
+     - the ECO stage's ``memory clock`` lines; ``check-memory-clocks`` on the release's sign-off run
+   * - K4
+     - The ingress check first judged each unit's mean at SS alone. On release 1.4's top it passed ``u_mf_ingress`` at 0.44 ps ahead at SS, though the unit is 2.68 ps behind the mean at FF, where port hold binds (``in_mf_data[139]`` keeps 6.5 ps), and a unit's mean could hide one entry's gate lagging.
+     - moderate
+     - The check judges the registers of each of the six entries at SS and at FF, and fails any that arrive after the mean. It does not judge them against the table's lead, which is stated on placement parasitics.
+     - ``check-memory-clocks``, which fails on release 1.4's top at three entries at SS and all six at FF (run 97)
+   * - K5
+     - No bound holds the ingress lead from above. On release 1.4's top, leads of 15, 20 and 25 ps at SS would leave 39, 161 and 238 end points driven by the ingress registers under 10 ps of hold at FF, so too much lead moves delay cells downstream instead of removing them.
+     - minor
+     - The plan states the trade with the trial layouts' hold buffers (1,102 with no lead, 860 at 23 to 25 ps with 222 at ``u_distributor``, 839 at 12 to 15 ps) and sets the lead at 13 ps. The check does not bound it from above, since sign-off's hold at FF and the hold-buffer goal judge the outcome.
+     - sign-off's timing at FF and the cell mix check
+   * - K6
+     - The partition pin stage stops only when a moved pin stays more than 6 ps from the four pins' mean, twice its 3 ps, and that mean includes the early pin. No check judges the pins after routing, and release 1.4's pins spread by 9.8 ps at SS.
+     - minor
+     - The plan states the 6 ps stop. The pins are judged after routing through the flat skew only; the 25 ps share of the offset between partitions is not judged by a check of its own.
+     - the flat timing check's skew item; none for the offset between partitions

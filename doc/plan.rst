@@ -452,7 +452,7 @@ A check of the project's own compares the streamed GDS of the two layouts, which
 Clock
 -----
 
-The top's tree starts at the ``clk`` pin and reaches its own flops, both reorder macros and the clock pin of every partition. Inside a partition a tree of its own starts at that pin, and the SRAMs are clocked from the same tree as the flops, not from a separate one for macros. ``clk`` enters near x = 272 um on the north edge. The routes to the partitions' clock pins are about 140 um to ``u_solver1``, 165 um to ``u_solver2``, 270 um to ``u_solver0`` and 295 um to ``u_solver3``, counting the 87 um through the band, and the trunk is balanced so that all four pins see the same arrival. ``u_solver3``'s clock pin lies under ``u_rob_bank0`` and is reached over the strip below the macro, about 12 um from the nearest row. Because the keep-out admits no buffers and no M1 to M4, the western branch is routed around it. The top's own flops are balanced to the mean arrival inside the partitions, and both reorder macros' clock pins are joined to the register tree once it is built, so that they are clocked with the flops around them. The reorder macros' clock pins lie at the top of the channel, 218 and 238 um from ``clk``.
+The top's tree starts at the ``clk`` pin and reaches its own flops, both reorder macros and the clock pin of every partition. Inside a partition a tree of its own starts at that pin, and the SRAMs are clocked from the same tree as the flops, not from a separate one for macros. ``clk`` enters near x = 272 um on the north edge. The routes to the partitions' clock pins are about 140 um to ``u_solver1``, 165 um to ``u_solver2``, 270 um to ``u_solver0`` and 295 um to ``u_solver3``, counting the 87 um through the band, and the trunk is balanced so that all four pins see the same arrival. ``u_solver3``'s clock pin lies under ``u_rob_bank0`` and is reached over the strip below the macro, about 12 um from the nearest row. Because the keep-out admits no buffers and no M1 to M4, the western branch is routed around it. The top's own flops are balanced to the mean arrival inside the partitions, and both reorder macros' clock pins are joined to the register tree once it is built, at a planned lead over the flops (see Memory clock). The reorder macros' clock pins lie at the top of the channel, 218 and 238 um from ``clk``.
 
 .. list-table:: Clock insertion at SS, from the ``clk`` pin
    :header-rows: 1
@@ -509,12 +509,55 @@ Skew is the spread of the latest clock arrivals over every flop and memory clock
      - 12.7
      - 39.9
 
-The partition's memory clocks are taken from the register tree through chains of one to three buffers, aimed 40 ps ahead of the registers' mean arrival at SS, and land 23 to 37 ps ahead of it (run record *Spare cells and the metal-only stage*). The top's reorder memories are aimed at the mean and land about 33 ps ahead of it, but at 349 ps they stay later than the partitions' earliest memory pin and do not set the skew. The lead buys two things:
+Memory clock
+~~~~~~~~~~~~
 
-- Hold on the memories' inputs. An SRAM input needs about 50 ps of hold at every corner, counted against the memory's clock, while the registers that write it are clocked at the mean. Each picosecond of lead is a picosecond of hold that no delay cell has to give. With leads of only 1 to 8 ps, release 1.2's partition took 104 delay cells more on the memories' write data than release 1.1's, whose leads were 16 to 23 ps, and the layouts with spares, at 23 to 37 ps, took 339 hold buffers fewer than release 1.2's partition.
-- Setup on the read paths. Read data leaves a memory after its access time of about 218 ps at SS (an estimate), counted from its own clock, so a memory clocked ahead gives each read path the lead as setup.
+Each memory's clock pin leads the mean rising arrival of its own level's flops at SS by 30 ps, and after routing it must lie within 10 ps of that aim on sign-off's parasitics. The lead and the tolerance stand in the memory clock table (``flow/memory_clocks.txt``), which the top's clock and ECO stages and the memory clock check read. The lead is argued from the memories' paths at both corners, with the slacks of the sign-off runs of releases 1.3 and 1.4 (the partition's are the same layout in both):
 
-It costs setup on the memories' inputs, which kept 84 ps or more at SS before the lead. The 25 ps that the first plan kept for the difference between corners went to the lead, since the flat check measures each corner on its own. At SS the lead takes 26.2 ps, 1.2 ps over its share, which the register spread and the offset, 4.5 and 9.4 ps under theirs, make up. What is left of 100 ps is 12.7 ps at SS and 39.9 ps at FF. A metal-only change leaves the tree as it is, so it does not spend any of it, and any later change that leads the memories further, or spreads the registers, must fit within those 12.7 ps at SS.
+.. list-table:: Worst slack of the memories' paths against the lead at SS (ps)
+   :header-rows: 1
+
+   * - layout
+     - lead at SS / FF
+     - write setup, SS
+     - write hold, FF
+     - read setup, SS
+     - read hold, FF
+   * - partition, releases 1.3 and 1.4
+     - 25.3 to 36.2 / 13.7 to 24.0
+     - 129.1
+     - 12.2
+     - 524.5
+     - 146.4
+   * - top, release 1.3
+     - 41.2 to 42.1 / 23.2 to 23.8
+     - 250.5
+     - 21.4
+     - 585.9
+     - 160.5
+   * - top, release 1.4
+     - -27.6 to -26.6 / -18.2 to -17.4
+     - 319.9
+     - 5.9, with 152 delay cells on the write data
+     - 526.1
+     - 200.9
+
+Write hold at FF sets the lower bound. The memory's hold time counts from its own clock, and the registers that write it are clocked at the mean, so each picosecond of lead at SS gives about 0.57 ps of write hold at FF (the ratio of the leads at FF and SS). The top's write data took no delay cell in release 1.3 with 21.4 ps of hold at a lead of 42 ps. Its hold without delay cells is therefore 21.4 - 0.57 (42 - L) ps, which reaches the 10 ps that the flow keeps above the hold goal at L = 22 ps. The partition's bound comes from ``u_context.u_ctx_r``, with 12.2 ps at a lead of 31.2 ps, and is 27.5 ps for that memory. Release 1.4's top, with the pins 27 ps late, needed 152 delay cells to hold its write data. Read setup at SS gains the lead as well, but it has more than 500 ps at every lead in the table and sets no bound.
+
+Skew sets the upper bound. Write setup at SS and read hold at FF lose the lead, but each keeps over 100 ps at 60 ps of lead. The memory pins, however, form the early end of the flat skew, and every further picosecond of lead is a picosecond of skew. The skew budget gives the memory lead 25 ps beyond the earliest register, which the layouts put about 10 ps ahead of the mean, so the lead must stay below about 35 ps.
+
+The aim of 30 ps lies between 22 and 35 ps. The tolerance of 10 ps is the check's bar and is wider than that window on both sides. A pin between 20 and 22 ps costs delay cells on its write data but no hold miss, since hold is repaired and checked after routing, and a pin between 35 and 40 ps takes skew that the flat check holds to its limit of 100 ps. The top's stages keep its pins well inside the tolerance, as described below. The partition's layout is release 1.3's. Its stage built the chains with a fixed estimate of 30 ps a buffer, aimed 40 ps ahead, and the pins land 25.3 to 36.2 ps ahead of the mean, 6.1 ps early to 4.7 ps late against the aim. This is within the tolerance, and ``u_ctx_r``, the memory that sets the partition's bound, leads by 31.2 ps, so the partition was not laid out again. A new partition layout is held to 27.5 to 35 ps.
+
+The top's clock stage hangs each reorder memory's clock pin on the register tree through a chain of one to three buffers, once the tree is built. It builds and times every chain from the eight nearest ungated tree nets, with each of three buffer sizes, keeps the one nearest the aim, and repeats the choice with every chain in place until each pin is within 3 ps. Routing read the chains 8 to 9 ps earlier against the mean than placement did in releases 1.3 and 1.4, so the stage aims 8 ps later than the table. That offset is not stable, so the ECO stage, on the routed layout and the flow's extraction, trims each chain whose pin is more than 2 ps off the aim. It tries every mix of the three sizes in LVT and RVT over the chain's buffers, keeps the nearest, routes the changed nets again, and stops with the miss named if a pin is still beyond the table's tolerance. On the trial layouts the flow's extraction read each pin's lead within 0.5 ps of sign-off's. A chain of one buffer that is already the fastest cannot be trimmed earlier, so a pin can remain a few picoseconds late.
+
+Ingress and partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the top's mean arrival with a hold budget of 0, so a port bit's hold depends on how far its ingress register is clocked after the mean. In release 1.4 the registers of every ingress entry arrived after the mean at FF, those of ``u_gram_ingress`` at SS as well, and the port bits and the ingress data pins took 656 delay cells. The clock stage therefore moves the clock gates of ``u_mf_ingress`` and of ``u_gram_ingress`` to an earlier tree net, the three gates of each unit together, directly or through one or two buffers, until their registers lead the mean by the table's ingress lead on placement parasitics. The memory clock check fails if the registers of any entry arrive after the mean at SS or FF.
+
+The lead is a trade. It takes hold from the registers that the ingress registers drive, above all ``u_distributor.out_payload``, whose hold at FF falls by about 0.57 ps for each picosecond of lead. On release 1.4's top, leads of 15, 20 and 25 ps would leave 39, 161 and 238 of those end points under 10 ps. In the trial layouts of this release the top took 1,102 hold buffers with no lead, 860 with leads of 23 to 25 ps at SS, of which 222 sat at ``u_distributor``, and 839 with the table's 13 ps, which lands 12.0 to 14.6 ps ahead at SS. The lead is set at 13 ps and no further.
+
+The tree builder balances the four partitions' clock pins against the insertion of their timing views, and left ``u_solver1``'s pin 7 to 9 ps ahead of the others in the first trial of this release. That partition's memories then formed the early end of the flat skew. The stage moves any partition pin that is more than 3 ps from the four pins' mean to the tree net, direct or through one or two buffers, that brings it nearest the mean, and stops if that still leaves it more than 6 ps off. The pins are judged after routing only through the flat skew.
 
 Every top-to-partition signal is registered on both sides and gets one full cycle, which includes the trunk skew. The port registers of a partition lie in its north rows close to its mean clock arrival, so one set of port budgets holds for all four instances.
 

@@ -974,3 +974,113 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 
      - :doc:`monitor_route`
+   * - 97
+     - both
+     - memory clock check on the sign-off runs of releases 1.3 (run 74) and 1.4 (run 86): the top fails at both (misses -12.1 and +57.6 ps at worst against a lead of 30 ps), with the ingress entries after the mean; the partition passes (-6.1 to +4.7 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`memory_clock`
+   * - 98
+     - ``mud_top``
+     - trial: memory chains timed on placement parasitics with a lead of 30 ps, empty edit list; ``--only timing`` and the flat check; 1,102 hold buffers, flat skew 86.8 ps
+     - +75.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`memory_clock`
+   * - 99
+     - ``mud_top``
+     - trial: and the ingress gates moved one by one; 812 hold buffers, flat skew 87.0 ps
+     - +91.2
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`memory_clock`
+   * - 100
+     - ``mud_top``
+     - trial: and the partition pins balanced; 1,044 hold buffers, flat skew 84.5 ps
+     - +78.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`memory_clock`
+   * - 101
+     - ``mud_top``
+     - trial: and the chains trimmed on the routed layout, ingress gates moved by unit (28 ps); 992 hold buffers, flat skew 80.2 ps
+     - +79.9
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`memory_clock`
+   * - 102
+     - ``mud_top``
+     - trial: ingress lead 24 ps; 911 hold buffers, flat skew 85.3 ps
+     - +76.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`memory_clock`
+   * - 103
+     - ``mud_top``
+     - trial: ingress lead 32 ps; 1,048 hold buffers, flat skew 82.9 ps
+     - +97.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`memory_clock`
+   * - 104
+     - ``mud_top``
+     - trial: run 101 with no hold repair behind the tree; 860 hold buffers, flat skew 79.4 ps
+     - +78.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`memory_clock`
+   * - 105
+     - ``mud_top``
+     - trial: run 101 with a hold margin of 5 ps behind the tree; 947 hold buffers, flat skew 80.5 ps
+     - +71.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`memory_clock`
+   * - 106
+     - ``mud_top``
+     - trial: run 104 with an ingress lead of 13 ps; 839 hold buffers (3,595 flat), flat skew 81.4 ps, flat hold at FF +8.3 ps; release 1.4's 14 edits refused on its base by the metal-only stage's setup bound
+     - +88.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`memory_clock`
