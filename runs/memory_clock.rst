@@ -1,7 +1,7 @@
 Memory clock, ingress lead and partition pins (runs 97 to 106)
 ===============================================================
 
-Release 1.4's top clocked both reorder memories about 27 ps after its registers' mean arrival at SS, where release 1.3's had clocked them 42 ps ahead, with the same clock script. *Clock paths of the top, releases 1.3 and 1.4* traces the cause to the memory chains: the stage chose a source net from placement estimates and a fixed 30 ps a buffer, and never timed what it built. The miss set the top's worst hold at FF (+5.9 ps at ``u_rob_bank0`` ``wd_in[13]``), 152 delay cells on the write data and the late end of the flat skew. The same trace found the ingress registers about 5 ps later against the mean than in release 1.3, through one more stage ahead of their clock gates.
+Release 1.4's top clocked both reorder memories about 27 ps after its registers' mean arrival at SS, where release 1.3's had clocked them 42 ps ahead, with the same clock script. *Clock paths of the top, release 1.3 against release 1.4* traces the cause to the memory chains: the stage chose a source net from placement estimates and a fixed 30 ps a buffer, and never timed what it built. The miss set the top's worst hold at FF (+5.9 ps at ``u_rob_bank0`` ``wd_in[13]``), 152 delay cells on the write data and the late end of the flat skew. The same trace found the ingress registers about 5 ps later against the mean than in release 1.3, through one more stage ahead of their clock gates.
 
 *Architecture and floorplan*, section Clock, now gives each level's memories a lead of 30 ps over the registers' mean at SS, within 10 ps after routing on sign-off's parasitics, and the subsections Memory clock and Ingress and partition pins give the arguments. This record gives the trials that led to the top's stages. Every figure is from sign-off's timing of the top (``--only timing``) and the flat check with the partition of run 86, whose layout is release 1.3's. Every arrival at a memory clock pin rests on the typical-only SRAM view and is an estimate.
 

@@ -984,7 +984,7 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 
      - 
-     - :doc:`memory_clock`
+     - :doc:`memory_clock`, :doc:`clock_trace`
    * - 98
      - ``mud_top``
      - trial: memory chains timed on placement parasitics with a lead of 30 ps, empty edit list; ``--only timing`` and the flat check; 1,102 hold buffers, flat skew 86.8 ps
