@@ -422,7 +422,7 @@ view_band = PICTURE_AREA="131.9 214.9 231.9 301.4" PICTURE_RESOLUTION=0.1 PICTUR
     PICTURE_CLOCK=1 PICTURE_LABELS="181.9 258.1 keep-out"
 view_reorder = PICTURE_AREA="380 200 543.888 302.4" PICTURE_RESOLUTION=0.2 PICTURE_LAYERS="M1 M2 M3 M4 M5 M6" \
     PICTURE_NETS="Signal Clock" PICTURE_LABELS="476 259 u_rob_bank0 525 259 u_rob_bank1 451 207 u_solver3"
-view_clock = PICTURE_RESOLUTION=0.3 PICTURE_CLOCK=1 PICTURE_CELLS=build/mud_top/picture_clock_cells.png
+view_clock = PICTURE_RESOLUTION=0.3 PICTURE_CLOCK=1 PICTURE_CLOCK_PATHS=1 PICTURE_CELLS=build/mud_top/picture_clock_cells.png
 view_grid = PICTURE_RESOLUTION=0.5 PICTURE_LAYERS="M7 M8 M9" PICTURE_NETS="Power Ground"
 view_head = PICTURE_RESOLUTION=0.91 PICTURE_LAYERS="M1 M2 M3 M4" PICTURE_NAMES=0 \
     PICTURE_LABELS="62 107 u_solver0 192 107 u_solver1 322 107 u_solver2 452 107 u_solver3" \
@@ -432,7 +432,7 @@ view_head = PICTURE_RESOLUTION=0.91 PICTURE_LAYERS="M1 M2 M3 M4" PICTURE_NAMES=0
 # offscreen rather than in batch mode.
 $(TOP_VIEWS:%=doc/images/mud_top_%.png): doc/images/mud_top_%.png: build/mud_top/final.def flow/picture_view.tcl flow/picture_monitor.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) build/mud_solver/mud_solver.lef" PICTURE_DEF=build/mud_top/final.def PICTURE_PNG=$@ \
-	PICTURE_AREA= PICTURE_LAYERS= PICTURE_NETS= PICTURE_CLOCK=0 PICTURE_NAMES=1 PICTURE_LABELS= PICTURE_MONITOR=1 $(view_$*) \
+	PICTURE_AREA= PICTURE_LAYERS= PICTURE_NETS= PICTURE_CLOCK=0 PICTURE_CLOCK_PATHS=0 PICTURE_NAMES=1 PICTURE_LABELS= PICTURE_MONITOR=1 $(view_$*) \
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(THREADS) flow/picture_view.tcl \
 	    > build/mud_top/picture_$*.log 2>&1
 

@@ -399,5 +399,5 @@ The ``pictures`` target draws these views of the top. The placed view is drawn f
 - ``images/mud_top_head.png`` shows the whole top, 600 pixels wide, with the four partitions, the reorder macros, the keep-out and the band's cells in blue.
 - ``images/mud_top_band.png`` shows the band's full height over 100 um of its width around the monitor keep-out, with the placed cells in grey and the clock nets.
 - ``images/mud_top_reorder.png`` shows the east end of the band from x = 380 um and y = 200 um, at 0.2 um a pixel: ``u_rob_bank0`` and ``u_rob_bank1`` upright, facing each other across the 20.52 um channel that holds the egress cells, the signal and clock wiring on M1 to M6, and the top of ``u_solver3`` below them with the empty strip to its east.
-- ``images/mud_top_clock.png`` shows the top's clock tree over the whole die, with its placed cells in blue.
+- ``images/mud_top_clock.png`` shows the top's clock tree over the whole die, with its placed cells in blue. The path from the ``clk`` port through the tree and its buffer chain to each reorder memory's clock pin is drawn over it in magenta and labelled with the memory, and the paths to the ingress clock gates are drawn in green, each traced back stage by stage from the sink's pin in the routed layout.
 - ``images/mud_top_grid.png`` shows the M7 straps and the M8 and M9 mesh over the whole die.
