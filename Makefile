@@ -325,7 +325,7 @@ SIGNOFF_STATUS = $(CHECKS)/signoff
 
 # the hand-off check times the top's hand-off constraints with the
 # partition's hand-off views
-HANDOFF_CHECKED = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/mud_top.$(mode).$(corner).sdc)) \
+HANDOFF_CHECKED = $(foreach level,mud_solver mud_top,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(level).$(mode).$(corner).sdc))) \
     $(HANDOFF)/mud_solver.lef $(foreach corner,$(CORNERS),$(HANDOFF)/mud_solver_$(corner).lib)
 
 signoff: gds abstract $(HANDOFF_CHECKED)
