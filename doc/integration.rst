@@ -3,14 +3,14 @@ Integration notes
 
 Jungfrau-MUD is one of four detectors in the baseband SoC, one for each 50 MHz carrier. Each detector sits between the combiner, which abuts its west edge and drives the Gram and MF streams, and the soft demapper, which lies across the die from its east edge and takes the egress stream. The detector is delivered as the hardened top ``mud_top`` with four placed copies of ``mud_solver``, on a die of 543.888 x 302.4 um. Ports, formats and behaviour are specified in *Interface and behaviour*, and the floorplan and budgets are derived in *Architecture and floorplan*.
 
-Release 1.4 keeps the RTL, the bench and the partition's layout of release 1.3. The top is laid out again with a corridor for the monitor's readout, the partition's budgets of mode ``shift`` are derived again, and the hand-off gains one constraints file for each mode and corner. Each partition is 119.88 x 213.84 um and the top's die is 543.888 x 302.4 um, with both reorder macros upright in the band above the partitions. Every figure below is that of release 1.4, from its ``make signoff`` on a clean checkout (run 86), which gave SIGNOFF PASS on ``mud_solver`` and on ``mud_top``, and from the own checks of the same run, unless a table names another run. Among those checks is the flat run, which times both levels together with the parasitics that sign-off extracted. The runs are numbered as in *Runs*. A figure that rests on the abstract SRAM models, on the power taken for them or on their typical-only timing view is marked as an estimate.
+Release 1.5 keeps the RTL and the bench, the partition's layout of release 1.3 with its eleven metal-only edits, and the top's floorplan and placement of release 1.4. The top is laid out again from that placement with a new clock stage, so the outline, the pins, the partitions, the keep-out and the corridor are unchanged. The reorder macros are now clocked ahead of the top's registers, the ingress registers lead the registers' mean, and the four partitions' clock pins are balanced. The top needs no metal-only edit, so its final layout is its base layout. The hand-off check now times the partition's constraints as well as the top's, and a trial route takes monitor nets through the top's abstract. Each partition is 119.88 x 213.84 um and the top's die is 543.888 x 302.4 um, with both reorder macros upright in the band above the partitions. Every figure below is that of release 1.5, from its ``make signoff`` on a clean checkout (run 108), which gave SIGNOFF PASS on ``mud_solver`` and on ``mud_top``, and from the own checks of the same run, unless a table names another run. Among those checks is the flat run, which times both levels together with the parasitics that sign-off extracted. The runs are numbered as in *Runs*. A figure that rests on the abstract SRAM models, on the power taken for them or on their typical-only timing view is marked as an estimate.
 
 Outline and pins
 ----------------
 
 The four partitions stand in a row along the south edge, and the top's own logic lies in the band above them, from y = 214.92 to 301.32 um. Both reorder macros stand upright at the east end of the band and face each other across a channel of 20.52 um, which holds the egress registers. The channels between the partitions and the 30.6 um strip east of ``u_solver3`` have no rows, so no cell of the top lies below the band.
 
-.. list-table:: Outline of ``mud_top``, release 1.4
+.. list-table:: Outline of ``mud_top``, release 1.5
    :header-rows: 1
 
    * - item
@@ -37,7 +37,7 @@ The four partitions stand in a row along the south edge, and the top's own logic
 
 Every pin lies on the die edge. The pin shapes and their exact positions are those of ``mud_top.lef``.
 
-.. list-table:: Signal pins of ``mud_top``, release 1.4
+.. list-table:: Signal pins of ``mud_top``, release 1.5
    :header-rows: 1
 
    * - interface
@@ -80,7 +80,7 @@ Both ingress groups and the egress group lie within the band. The egress pins ha
 
 Each partition has its 692 signal pins on M5 along its north edge, with centres 0.144 um apart, and its supply pins on its M6 straps. Its abstract blocks M1 to M6 over its whole outline.
 
-.. list-table:: Signal pins of ``mud_solver``, as in ``mud_solver.lef`` of release 1.4
+.. list-table:: Signal pins of ``mud_solver``, as in ``mud_solver.lef`` of release 1.5
    :header-rows: 1
 
    * - pins, west to east
@@ -163,7 +163,7 @@ The keep-out's centre (181.872, 258.12 um) lies 0.576 um east of one third of th
    * - ``VSS``
      - x = 171.208, 175.528, 179.848, 184.168, 188.488, 192.808
 
-The chip team places the monitor and its sense wiring in the keep-out on M1 to M4, takes its supply from the M5 pins with vias from M4, and routes its readout nets up from M4 in the keep-out and north through the corridor on M5 or M7, with M6 for a jog between them, to the die's north edge at y = 302.4 um. The corridor reaches the north edge 70 um west of the detector's own pins there. No net of the chip may cross the detector elsewhere, because the abstract blocks every other part of M1 to M9. A check of the written abstract, run by ``make handoff``, holds the keep-out, the corridor's free tracks and both supply pins (*Own checks*).
+The chip team places the monitor and its sense wiring in the keep-out on M1 to M4, takes its supply from the M5 pins with vias from M4, and routes its readout nets up from M4 in the keep-out and north through the corridor on M5 or M7, with M6 for a jog between them, to the die's north edge at y = 302.4 um. The corridor reaches the north edge 70 um west of the detector's own pins there. No net of the chip may cross the detector elsewhere, because the abstract blocks every other part of M1 to M9. A check of the written abstract, run by ``make handoff``, holds the keep-out, the corridor's free tracks and both supply pins (*Own checks*). A second one routes 16 trial nets from M4 pins in the keep-out through the corridor to the north edge on the abstract, and all of them route with no violation (hand-off check of run 108). The router reports 33 supply straps at the blockages of the keep-out and the corridor in the top's layout, which it does not count as violations. They are listed in the run record *Monitor nets through the top's abstract*, and none of them is an overlap of metal.
 
 Clock
 -----
@@ -172,27 +172,27 @@ Clock
 
 The port budgets count from the mean clock arrival at the detector's registers, taken at each corner on its own. That reference is the mean over the top's own registers, as sign-off of ``mud_top`` measures it with the ``clk`` pin driven by a BUFx4, and the top's port registers are placed near it. The combiner's launching registers and the demapper's capturing registers must be clocked at the same arrival, counted from the same edge of the chip's clock at the detector's ``clk`` pin.
 
-.. list-table:: Mean clock arrival at the top's registers, from the ``clk`` pin, as sign-off of ``mud_top`` takes it (run 86)
+.. list-table:: Mean clock arrival at the top's registers, from the ``clk`` pin, as sign-off of ``mud_top`` takes it (run 108)
    :header-rows: 1
 
    * - corner
      - mean arrival (ps)
      - farthest port register from the mean (ps)
    * - SS (0.63 V, 100 C)
-     - 377.7
-     - 11.2
+     - 380.6
+     - 17.6
    * - TT
-     - 279.0
-     - 11.3
+     - 281.4
+     - 14.9
    * - FF
-     - 224.2
-     - 11.2
+     - 226.2
+     - 13.1
 
-Sign-off counts the budgets of each corner from the register clock pin nearest that corner's mean, and the hand-off constraints name that pin for each mode and corner (``u_mf_chain.g_tap[1].u_tap.skid_payload[168]`` at SS, ``u_gram_chain.g_tap[3].u_tap.payload[91]`` at TT and ``u_decoder.out_payload[30]`` at FF). Timed with those files on sign-off's parasitics, every port's setup and hold slack equals sign-off's within 0.001 ps in both modes at all three corners (hand-off check of run 86).
+Sign-off counts the budgets of each corner from the register clock pin nearest that corner's mean, and the hand-off constraints name that pin for each mode and corner (``u_result_chain.capture[93]`` at SS, ``u_result_chain.capture[33]`` at TT and ``u_decoder.out_payload[29]`` at FF). Timed with those files on sign-off's parasitics, every port's setup and hold slack equals sign-off's within 0.001 ps in both modes at all three corners (hand-off check of run 108).
 
 Sign-off holds the port registers of each level within 5% of the period (50.9 ps) of that level's mean. The partition budgets count that much, and also up to 100 ps of skew between a band register and the partition that it feeds. The measured figures lie well inside both.
 
-.. list-table:: Clock skew and insertion against the budgets' assumptions (run 86)
+.. list-table:: Clock skew and insertion against the budgets' assumptions (run 108)
    :header-rows: 1
 
    * - item
@@ -200,40 +200,44 @@ Sign-off holds the port registers of each level within 5% of the period (50.9 ps
      - measured (ps)
    * - port registers of the top, from its mean, worst corner
      - 50.9
-     - 11.3 (sign-off, TT)
+     - 17.6 (sign-off, SS)
    * - port registers of the partition, from its mean, worst corner
      - 50.9
      - 27.8 (sign-off, SS)
    * - spread of the latest arrivals over the top's flops, flat, SS and FF
      -
-     - 29.4 and 23.9
+     - 33.2 and 26.5
    * - spread of the latest arrivals over one partition's flops, flat, SS and FF
      -
      - 45.5 and 29.7
    * - mean arrivals of the four partitions' flops against each other, flat, SS and FF
      - 100
-     - 11.2 and 11.0
+     - 9.3 and 10.3
    * - insertion, latest flop or memory clock pin of both levels, SS
      - at most 600
-     - 433.1 (estimate, ``u_rob_bank1``)
+     - 437.1
    * - insertion, latest flop or memory clock pin of both levels, FF
      - at most 600
-     - 269.0
+     - 273.7
    * - skew over both levels, flops and memory clock pins, SS
      - at most 100
-     - 85.3 (estimate), 57.1 over flops alone
+     - 81.4 (estimate), 55.3 over flops alone
    * - skew over both levels, flops and memory clock pins, FF
      - at most 100
-     - 58.0 (estimate), 41.9 over flops alone
+     - 57.4 (estimate), 45.2 over flops alone
 
-At SS the latest arrival lies at the clock pin of the reorder macro ``u_rob_bank1`` (433.1 ps) and at FF at a flop of a partition (``u_solver3/u_update.p_new[148]``, 269.0 ps). The earliest lies at both corners at a context macro of ``u_solver1`` (``u_context.u_ctx_x``), because the memories of each partition are clocked ahead of its registers' mean, to give their inputs hold and their read paths setup. The skew over all clock pins is therefore an estimate at both corners, and the skew over flops alone is given beside it; *Architecture and floorplan*, section Clock, splits it into a budget. The reorder macros are clocked about 25 ps after the top's flops at SS, and the write data into them hold 5.9 ps at FF, the flat run's worst hold (an estimate). The flat run meets setup and hold at both corners in both modes, with a worst setup slack of 30.3 ps at SS (in ``u_solver3``) and a worst hold slack of 27.3 ps at SS and 5.9 ps at FF, 6.7 ps at FF clear of the memories (``in_mf_data[139]``).
+The latest arrival lies at both corners at a flop of ``u_solver3`` (``u_ports.res_tag[7]`` at SS and ``u_update.p_new[148]`` at FF). The earliest lies at both corners at a context macro of ``u_solver2`` (``u_context.u_ctx_x``), because the memories of each partition are clocked ahead of its registers' mean, to give their inputs hold and their read paths setup. The skew over all clock pins is therefore an estimate at both corners, and the skew over flops alone is given beside it. *Architecture and floorplan*, section Clock, splits it into a budget.
+
+The top clocks both reorder macros ahead of its own registers in the same way, with a planned lead of 30 ps at SS. The memory clock check of run 108 puts their clock pins 26.7 and 27.6 ps ahead of the registers' mean at SS and 15.2 and 16.4 ps ahead at FF, and the write data into them hold at least 12.1 ps at FF with no delay cell (estimates). The registers of the six ingress entries are clocked 12.0 to 14.6 ps ahead of the mean at SS and 3.4 to 6.8 ps ahead at FF, which lowers the delay that the stream inputs need for the budgets' hold minimum of 0.
+
+The flat run meets setup and hold at both corners in both modes, with a worst setup slack of 30.3 ps at SS (in ``u_solver1``) and a worst hold slack of 30.2 ps at SS (``in_gram_valid``) and 8.3 ps at FF (a scan input of ``u_result_chain``), neither of them at a memory.
 
 Hold
 ----
 
-Hold is repaired at each level with delay cells, which the cell mix check counts as hold buffers. Because the scan chains are stitched by clock leaf once the tree is built (see Scan), most scan connections join two flops of one leaf net and need no delay cell. Release 1.4's layouts hold 3,910 hold buffers flat, 0.94% of the standard-cell area. Among them are 50 used spare HB cells, 9 in each partition and 14 at the top, which the metal-only edits put in series with a data pin or hang on a data net as a load. The edits use 58 spares in all, the two BUF and INV loads in each partition included. Every level holds at least +5 ps of hold at SS and FF in both modes, flat too.
+Hold is repaired at each level with delay cells, which the cell mix check counts as hold buffers. Because the scan chains are stitched by clock leaf once the tree is built (see Scan), most scan connections join two flops of one leaf net and need no delay cell. Release 1.5's layouts hold 3,595 hold buffers flat, 0.85% of the standard-cell area. Among them are 36 used spare HB cells, 9 in each partition, which the partition's metal-only edits put in series with a data pin or hang on a data net as a load. The edits use 44 spares in all, the two BUF and INV loads in each partition included. Every level holds at least +5 ps of hold at SS and FF in both modes, flat too.
 
-.. list-table:: Hold buffers, cell mix check of run 86
+.. list-table:: Hold buffers, cell mix check of run 108
    :header-rows: 1
 
    * - level
@@ -243,21 +247,41 @@ Hold is repaired at each level with delay cells, which the cell mix check counts
      - 689
      - 9
    * - ``mud_top``, its own logic
-     - 1,154
-     - 14
+     - 839
+     - 0
    * - detector, flat
-     - 3,910
-     - 50
+     - 3,595
+     - 36
    * - share of the standard-cell area, flat
-     - 0.94%
+     - 0.85%
      -
 
-Of the 1,098 hold buffers that the top's hold repair placed, 656 lie on the ingress paths, before the input buffers and the ingress registers, which the port budgets' minimum of 0 holds from the top's mean clock arrival, and 154 at the write data of both reorder macros, whose clock arrives after that of the result chain that feeds them. The run record *The monitor corridor* compares the count with release 1.3's.
+The top's 839 hold buffers are 739 delay cells that its hold repair placed and 100 input buffers that the repair sized to HB cells. Counted by the end points that each one feeds through the buffers behind it, in the layout of run 108, they lie as follows:
+
+.. list-table:: Hold buffers of ``mud_top`` by what they feed, run 108
+   :header-rows: 1
+
+   * - path
+     - hold buffers
+   * - stream input ports to the ``u_mf_ingress`` registers
+     - 641
+   * - stream input ports to the ``u_gram_ingress`` registers
+     - 92
+   * - ``u_distributor``
+     - 4
+   * - write data of both reorder macros
+     - 0
+   * - other scan inputs
+     - 59
+   * - other data inputs (30 of them in ``u_sinr``)
+     - 43
+
+The ingress paths take the most, because the port budgets' minimum of 0 holds each stream input from the top's mean clock arrival. The write data of the reorder macros need none, because the macros are clocked ahead of the result chain that writes them. The run record *Memory clock, ingress lead and partition pins* gives the trials behind these counts.
 
 Spare cells and late changes
 ----------------------------
 
-Both levels hold groups of spare cells, which a late change can take into use with new wires and vias alone. They are physical cells like taps and fillers, and stand in neither the RTL nor the synthesized netlist. A partition holds 39 groups and the top 100, 3,840 cells and 279.9 um\ :sup:`2` flat. The release's edits use 11 of them in each partition and 14 at the top, which leaves 3,782 unused flat (276.2 um\ :sup:`2`). Every point of the rows, and every signal pin of a macro or partition, lies within 25 um of a group, counted along x plus along y. *Architecture and floorplan*, section Spare cells, gives the mix of a group and the rules of placement.
+Both levels hold groups of spare cells, which a late change can take into use with new wires and vias alone. They are physical cells like taps and fillers, and stand in neither the RTL nor the synthesized netlist. A partition holds 39 groups and the top 100, 3,840 cells and 279.9 um\ :sup:`2` flat. The release's edits use 11 of them in each partition and none at the top, which leaves 3,796 unused flat (277.1 um\ :sup:`2`). Every point of the rows, and every signal pin of a macro or partition, lies within 25 um of a group, counted along x plus along y. *Architecture and floorplan*, section Spare cells, gives the mix of a group and the rules of placement.
 
 In the netlists and the GDS a spare is an instance named ``spare_<group>_<kind><index>``. While unused, its inputs sit on the tie net ``spare_<group>_lo`` of its group and its outputs are open. A timer sees no path through an unused spare, and an equivalence check of the netlist sees dead logic. The hand-off views contain the spares of both levels.
 
@@ -266,7 +290,7 @@ A change at chip level that needs the detector to change follows these steps:
 #. The change is written as netlist edits of the level concerned in ``eco/mud_solver.eco`` or ``eco/mud_top.eco``, one edit a line (``buffer``, ``load``, ``gate``, ``connect``, ``disconnect``), named by the instance pins and nets of the routed netlist.
 #. ``make`` rebuilds the base layouts from the committed scripts, and the metal-only stage maps each added gate onto the nearest unused spare of its kind, rewires it and routes only the nets it touched. It stops and names the gate when no spare of that kind lies within 25 um, and stops on any violation of the detailed route or on negative slack.
 #. The stage also stops when the change breaks a bound against the base: the worst setup slack at SS may fall by 2 ps at most, an end point whose setup slack falls by more than 5 ps must keep 200 ps, and the worst hold slack at SS and FF may not fall at all. It names every hold end point below the base's worst. The flat check holds every end point of both levels to the same bounds, with the port budgets of both layouts counted from the base's reference register, and ``make signoff`` runs it whenever an edit list holds an edit. The flat check proper, and each level's sign-off, count the budgets from the register nearest the mean clock arrival, which an edit can move to another register and so move every port path by a picosecond or so without an edit on it. These bounds serve edits that raise hold; a change of function states its own setup bounds in the stage's settings of its level, since a gate in series delays every end point behind it.
-#. An edit that raises hold at a port register adds delay on the register's only path, and costs more setup at SS than it gives hold at FF. The release raises the partition's port registers by loads alone (a spare's input on the data net, 4.2 to 9.7 ps of hold for 10.8 to 20.4 ps of setup on the flow's extraction), since they keep only about 225 ps of setup, and the top's ingress registers mostly by a delay cell at the bit's input buffer, so that all three entries of the bit move together. The top's 14 delay cells give 16 to 39 ps of hold for 40 to 96 ps of setup on the flow's extraction of release 1.4. A delay on one register's pin alone can reroute a port net and bring the data earlier to a neighbour, so the bound over every end point holds the neighbours of the three edits of that kind.
+#. An edit that raises hold at a port register adds delay on the register's only path, and costs more setup at SS than it gives hold at FF. The release raises the partition's port registers by loads alone (a spare's input on the data net, 4.2 to 9.7 ps of hold for 10.8 to 20.4 ps of setup on the flow's extraction), since they keep only about 225 ps of setup. At the top a delay cell at a bit's input buffer moves all three entries of the bit together, but release 1.4's 14 such edits, applied to release 1.5's base, took six ingress end points below 200 ps of setup at SS and were stopped by the stage's bound (run record *Memory clock, ingress lead and partition pins*). Release 1.5's base meets its hold goals without them, so the top has no edit. A delay on one register's pin alone can reroute a port net and bring the data earlier to a neighbour, which the bound over every end point catches.
 #. Sign-off's frozen table compares the result with the base layout of the same build, and the base-layer check compares the two GDS files. Only wires and vias may differ. An edit to the partition changes all four instances, so a fix for one instance is made at the top, on that instance's side of the pins.
 #. The top is laid out on the views of the partition's base layout, so an edit to the partition leaves the top's layout as it is, and only the top's sign-off and the flat check see the partition's final views. The hand-off's partition views are those of the final layout, which are the views that the top's sign-off timed.
 #. A change of function also needs its RTL as a patch in ``eco/``, its own sign-off configuration and its equivalence proved against the resynthesized patch.
@@ -312,14 +336,14 @@ Every budget below counts from the mean arrival of the Clock section, at each co
      - 0
      - BUFx4, 4 fF
 
-A maximum is the part of the period that the outside logic and wire may take. For an input, a minimum of 0 means that the outside may change the data as early as the mean clock arrival and the detector still holds it. For an output, it means that the outside may ask for no hold time beyond that arrival. In mode ``shift`` every port gets 40% of the 10 ns period (4000 ps). All port paths meet these budgets in the top's sign-off of run 86, at all three corners and in both modes.
+A maximum is the part of the period that the outside logic and wire may take. For an input, a minimum of 0 means that the outside may change the data as early as the mean clock arrival and the detector still holds it. For an output, it means that the outside may ask for no hold time beyond that arrival. In mode ``shift`` every port gets 40% of the 10 ns period (4000 ps). All port paths meet these budgets in the top's sign-off of run 108, at all three corners and in both modes.
 
-Every stream input reaches its port registers through an input buffer and, where hold repair needed it, delay cells, with no logic on the way. The release's metal-only edits add one HB delay cell in series with the input buffer of eight ingress bits (``in_gram_data[27]``, ``[99]``, ``[118]``, ``in_mf_data[81]``, ``[89]``, ``[92]``, ``[104]`` and ``[174]``) and one at the data pin of three single port registers (``u_mf_ingress`` ``g_entry[0].value[144]``, ``g_entry[1].value[181]`` and ``g_entry[2].value[189]``). Every stream output is driven by a register through an output buffer. The one exception is ``out_ready``, which reaches the enable of the egress output clock gate (``u_egress.u_out_gate``) through logic as well as its registers. A clock gate is clocked at the head of its branch and its enable needs about 90 ps of setup, so this path keeps less margin than the other inputs, +93.2 ps at SS in the top's sign-off of run 86, and the combiner's side must not take more than the 510 ps budget there.
+Every stream input reaches its port registers through an input buffer and, where hold repair needed it, delay cells, with no logic on the way. Every stream output is driven by a register through an output buffer. The one exception is ``out_ready``, which reaches the enable of the egress output clock gate (``u_egress.u_out_gate``) through logic as well as its registers. A clock gate is clocked at the head of its branch and its enable needs about 90 ps of setup, so this path keeps less margin than the other inputs, +89.2 ps at SS in the top's sign-off of run 108, and the combiner's side must not take more than the 510 ps budget there.
 
 Partition port budgets
 ----------------------
 
-The chip does not drive the partitions, but a flat timing run or an ECO at the chip sees their ports. Every signal between the top and a partition is registered on both sides and gets one full cycle, which includes the skew of the clock trunk. The partition's SDC view splits that cycle at the partition's pins, and one set of budgets holds for all four instances. The budgets count from the partition's own mean clock arrival, 229.3, 170.7 and 138.2 ps from its ``clk`` pin at SS, TT and FF as its sign-off takes them (run 86), and the partition's hand-off constraints name the register nearest that mean at each corner.
+The chip does not drive the partitions, but a flat timing run or an ECO at the chip sees their ports. Every signal between the top and a partition is registered on both sides and gets one full cycle, which includes the skew of the clock trunk. The partition's SDC view splits that cycle at the partition's pins, and one set of budgets holds for all four instances. The budgets count from the partition's own mean clock arrival, 229.3, 170.7 and 138.2 ps from its ``clk`` pin at SS, TT and FF as its sign-off takes them (run 108), and the partition's hand-off constraints name the register nearest that mean at each corner.
 
 .. list-table:: ``mud_solver`` budgets, from its mean clock arrival
    :header-rows: 1
@@ -374,9 +398,9 @@ Each side of a port path is costed at the slow corner with the derates of sign-o
      - 268 + 491 / 2, about 514, set to 508.63
      - 251 and 241
 
-The trunk skew is counted at its limit, so an instance whose trunk arrives later than the others only moves within that allowance, and the budgets are the same for ``u_solver0`` to ``u_solver3``. In the flat run of run 86 the mean arrivals of the four partitions' registers lie within 11.2 ps of each other at SS and 11.0 ps at FF, ``u_solver1`` being the earliest. The derivation assumes that an input reaches only the data pins of its port registers, with no clock gate enabled straight from a port.
+The trunk skew is counted at its limit, so an instance whose trunk arrives later than the others only moves within that allowance, and the budgets are the same for ``u_solver0`` to ``u_solver3``. In the flat run of run 108 the mean arrivals of the four partitions' registers lie within 9.3 ps of each other at SS and 10.3 ps at FF, ``u_solver2`` being the earliest. The derivation assumes that an input reaches only the data pins of its port registers, with no clock gate enabled straight from a port.
 
-In mode ``shift`` the chains pass from one partition to the next with no register between them, so the budgets of the sending output and the receiving input share one 10 ns cycle with the top's wire and the skew between the two instances. The outside parts add up to 11,000 ps, 1,000 ps more than the period, and the worst hop needs 258.2 ps of them at SS for wire and skew (``u_solver2`` to ``u_solver3``). The input budget also covers the top's own 4000 ps at ``scan_in`` and its wire to ``u_solver0``, which arrives 4225.8 ps after ``u_solver0``'s mean at SS. The flat check of run 86 holds every hop and every scan pin to both partitions' budgets at SS and FF (*Timing constraints*, section Scan hops).
+In mode ``shift`` the chains pass from one partition to the next with no register between them, so the budgets of the sending output and the receiving input share one 10 ns cycle with the top's wire and the skew between the two instances. The outside parts add up to 11,000 ps, 1,000 ps more than the period, and the worst hop needs 256.7 ps of them at SS for wire and skew (``u_solver2`` to ``u_solver3``). The input budget also covers the top's own 4000 ps at ``scan_in`` and its wire to ``u_solver0``, which arrives 4208.0 ps after ``u_solver0``'s mean at SS. The flat check of run 108 holds every hop and every scan pin to both partitions' budgets at SS and FF (*Timing constraints*, section Scan hops).
 
 Reset
 -----
@@ -434,7 +458,7 @@ Scan
 
 ``scan_en`` selects shift for every scan flop and is also the test enable of every clock gate. There are eight chains. Chain i enters at ``scan_in[i]``, passes chain i of ``u_solver0``, ``u_solver1``, ``u_solver2`` and ``u_solver3`` in that order, then segment i of the top, and leaves at ``scan_out[i]``. All flops of both levels are on the chains. At each level the chains are stitched by clock leaf once the clock tree is built, so that most scan connections join two flops of one leaf net. The order of the flops along a chain is therefore that of the layout's netlist and not that of the RTL. The chains of each level are balanced to within one flop. Mode ``shift`` clocks the chains at 100 MHz, so the longest chain, 4,096 flops, loads in 40.96 us. Capture runs at the functional clock with ``scan_en`` low, which mode ``func`` times.
 
-.. list-table:: Chains, counted by the checks of run 86
+.. list-table:: Chains, counted by the checks of run 108
    :header-rows: 1
 
    * - chain
@@ -488,14 +512,14 @@ Scan
      - 32,741
      -
 
-Where the table says so, a chain delivers the complement of its input at ``scan_out[i]``, because the number of inverting stages along it is odd. The scan shift check of run 86 passed 128 bits through each of the eight chains of the flat netlist and read all of them back.
+Where the table says so, a chain delivers the complement of its input at ``scan_out[i]``, because the number of inverting stages along it is odd. The scan shift check of run 108 passed 128 bits through each of the eight chains of the flat netlist and read all of them back.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` enter on M9 straps, which are the detector's supply pins. Each strap is 1.6 um wide and runs the full core height, from y = 1.071 to 301.329 um. The straps of each net are 40 um apart, matching the bump pitch, and the two nets alternate 20 um apart.
 
-.. list-table:: M9 supply pins, release 1.4
+.. list-table:: M9 supply pins, release 1.5
    :header-rows: 1
 
    * - net
@@ -555,7 +579,7 @@ The M9 pattern starts 15 um east of the core's west edge (x = 1.728 um), and the
 
 A partition has its supply in the M1 and M2 rails and in straps on M5 and M6, and its M6 straps are its supply pins, which the top's M7 straps meet. The static drop limit of 3% of the supply is shared between the levels, because their drops add. A partition gets 1% and the top 2%.
 
-.. list-table:: Static IR drop at the workload's power (estimate), run 86
+.. list-table:: Static IR drop at the workload's power (estimate), run 108
    :header-rows: 1
 
    * - level
@@ -582,7 +606,7 @@ Power
 
 Power is that of the sustained workload of the testbench, at TT in mode ``func`` with ``clk`` at 1.018 ns. The activity comes from a run without cell delays, so glitch power is left out. The top's run counts each of the four partitions with the power of the partition's own run, which is that of ``u_solver0`` under the top's workload, the partition that carries the most PRBs.
 
-.. list-table:: Power at the workload (estimate), run 86
+.. list-table:: Power at the workload (estimate), run 108
    :header-rows: 1
 
    * - item
@@ -592,15 +616,15 @@ Power is that of the sustained workload of the testbench, at TT in mode ``func``
      - 51.90
      - 41.01
    * - ``mud_top``, its own logic and the two reorder macros
-     - 30.14
+     - 30.15
      - 25.55
    * - detector, the top with four partitions
-     - 237.72
+     - 237.73
      - 189.57
 
 The instance power is broken down below by kind of cell (``scripts/power_breakdown.py``, which meets sign-off's totals to 0.000%). The clock network holds the clock gates, the tree buffers and the memories' clock chains, and the hold cells are the delay cells of hold repair. The memories take about 80% of the total.
 
-.. list-table:: Workload power by kind of cell (estimate), run 86
+.. list-table:: Workload power by kind of cell (estimate), run 108
    :header-rows: 1
 
    * - kind
@@ -609,34 +633,34 @@ The instance power is broken down below by kind of cell (``scripts/power_breakdo
      - detector (mW)
      - share of the detector
    * - clock network
-     - 1.706
+     - 1.733
      - 1.762
-     - 8.755
+     - 8.782
      - 3.7%
    * - registers
-     - 2.272
+     - 2.273
      - 4.604
      - 20.688
      - 8.7%
    * - combinational
-     - 0.563
+     - 0.558
      - 4.504
-     - 18.580
+     - 18.575
      - 7.8%
    * - hold cells
-     - 0.051
+     - 0.039
      - 0.018
-     - 0.122
-     - 0.1%
+     - 0.110
+     - under 0.1%
    * - memories
      - 25.548
      - 41.006
      - 189.573
      - 79.7%
    * - total
-     - 30.140
+     - 30.151
      - 51.895
-     - 237.718
+     - 237.729
      - 100%
 
 Estimates
@@ -665,9 +689,9 @@ Hand-off views
    * - ``mud_top_slow.spef``, ``mud_top_typical.spef``, ``mud_top_fast.spef``
      - parasitics of the detector's own routing, with couplings. The kit has one extraction model, so the three files are copies of one extraction.
    * - ``mud_top.func.slow.sdc``, ``.func.typical.sdc``, ``.func.fast.sdc``, ``.shift.slow.sdc``, ``.shift.typical.sdc``, ``.shift.fast.sdc``
-     - constraints of each mode at SS, TT and FF, with the clock propagated. Sign-off times each corner in a session of its own and counts the port budgets from the register clock pin nearest the mean clock arrival at that corner, and each file names the pin of its corner. The files of one mode differ only in that pin, so a timer that loads several corners in one session must take each corner's budgets from its own file. Timed on the netlist and parasitics of the top's sign-off run, every port's setup and hold slack equals sign-off's within 0.001 ps in both modes at all three corners (hand-off check of run 86).
+     - constraints of each mode at SS, TT and FF, with the clock propagated. Sign-off times each corner in a session of its own and counts the port budgets from the register clock pin nearest the mean clock arrival at that corner, and each file names the pin of its corner. The files of one mode differ only in that pin, so a timer that loads several corners in one session must take each corner's budgets from its own file. Timed on the netlist and parasitics of the top's sign-off run, every port's setup and hold slack equals sign-off's within 0.001 ps in both modes at all three corners (hand-off check of run 108).
    * - ``mud_solver.gds``, ``.lef``, ``.v``, ``_slow.lib`` to ``_fast.lib``, ``_slow.spef`` to ``_fast.spef``, ``.func.slow.sdc`` to ``.shift.fast.sdc``
-     - the same set for the partition, from its final layout. The top's layout stages read the views of the partition's base layout, and release 1.4's partition has eleven metal-only edits, so its base and final timing views differ. The top's sign-off, the flat check and the hand-off read the final views, so the top is signed off against the partition views that are handed off. The partition's constraints files name ``u_update.x_new[63]``, ``x_new[67]`` and ``x_new[50]`` at SS, TT and FF, the registers of its own sign-off, and on that run's netlist and parasitics every port's setup and hold slack equals the one that the partition's own constraints give, within 0.001 ps in both modes at all three corners (hand-off check of run 94).
+     - the same set for the partition, from its final layout. The top's layout stages read the views of the partition's base layout, and the partition keeps release 1.3's eleven metal-only edits, so its base and final timing views differ. The top's sign-off, the flat check and the hand-off read the final views, so the top is signed off against the partition views that are handed off. The partition's constraints files name ``u_update.x_new[63]``, ``x_new[67]`` and ``x_new[50]`` at SS, TT and FF, the registers of its own sign-off, and on that run's netlist and parasitics every port's setup and hold slack equals the one that the partition's own constraints give, to 0.000 ps in both modes at all three corners (hand-off check of run 108).
 
 Times in the SDC files are in ps and capacitances in fF, as in the ASAP7 cell libraries, so a timer must read a cell library before the memories' views, which are in ns. The logs and content stamps of the views are kept in ``build/handoff/work``.
 
