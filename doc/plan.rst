@@ -473,7 +473,7 @@ Skew budget
 
 Skew is the spread of the latest clock arrivals over every flop and memory clock pin of both levels, flat, and the requirement holds it to 100 ps at each corner. The flat check measures it twice: over every clock pin, which it holds to the limit, and over the flops alone, which it prints without judging, so that the share of the memory clock pins stands apart. Every arrival at a memory clock pin rests on the abstract SRAM models and is an estimate.
 
-.. list-table:: Skew budget across both levels, flat, with the figures of the release's layouts at SS and FF (ps)
+.. list-table:: Skew budget across both levels, flat, with the figures of release 1.5 at SS and FF (ps, flat check of run 108)
    :header-rows: 1
 
    * - part
@@ -486,28 +486,30 @@ Skew is the spread of the latest clock arrivals over every flop and memory clock
      - 29.7
    * - offset between the partitions, from the earliest to the latest partition's registers
      - 25
-     - 15.6
-     - 13.7
+     - 9.8
+     - 11.0
    * - the top's registers, balanced to the partitions' mean
      - within the partitions' span
-     - 379.8 to 418.4, inside 364.0 to 425.1
-     - 220.0 to 250.8, inside 218.8 to 262.2
+     - 392.3 to 425.5, inside 381.8 to 437.1
+     - 228.5 to 255.1, against 233.0 to 273.7
    * - register spread over both levels (flat check, flops alone)
      - 75
-     - 61.1
-     - 43.4
+     - 55.3
+     - 45.2
    * - memory clock lead beyond the earliest register
      - 25
-     - 26.2
-     - 16.7
+     - 26.1
+     - 12.2
    * - skew over every clock pin (flat check)
      - 100
-     - 87.3
-     - 60.1
+     - 81.4
+     - 57.4
    * - left of the limit
      -
-     - 12.7
-     - 39.9
+     - 18.6
+     - 42.6
+
+At SS the memory lead takes 26.1 ps, 1.1 ps over its share, which the register spread, 19.7 ps under its share, makes up. At FF the top's earliest register (in ``u_sinr_fifo``) arrives 4.5 ps before the partitions' earliest, which the flops' spread of 45.2 ps includes. A metal-only change leaves the tree as it is and spends none of the 18.6 ps left at SS.
 
 Memory clock
 ~~~~~~~~~~~~

@@ -1084,3 +1084,80 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 
      - 
      - :doc:`memory_clock`
+   * - 107
+     - both
+     - release 1.5, first attempt: ``make signoff`` from a clean checkout of 879c673: SIGNOFF PASS at both levels, but the hand-off check found no rule for the partition's constraints files and the correlation check met ``u_distributor.out_payload[151]`` without a cause; not a release
+     - +30.4 / +88.7
+     - 0
+     - +11.2 / +7.9
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 
+     - :doc:`release`
+   * - 108
+     - both
+     - release 1.5: ``make signoff`` from a clean checkout of d1f11b5: SIGNOFF PASS at ``mud_solver`` (ECO configuration) and ``mud_top``, every own check passed, the memory clock check and the hand-off check of both levels among them; GDS equal to run 106's (mud_solver 2f32f7d31203, mud_top c521cf7051fa)
+     - +30.4 / +88.7
+     - 0
+     - +11.2 / +7.9
+     - 0
+     - 0
+     - 31,834 / 27,084
+     - 52.6% / 6,525.2 cell area
+     - :doc:`release`, :doc:`memory_clock`
+   * - 109
+     - ``mud_solver``
+     - release 1.5: ``signoff run signoff/mud_solver.eco.toml --release``: SIGNOFF PASS, 30 checks
+     - +30.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`release`
+   * - 110, 111
+     - ``mud_solver``
+     - release 1.5: DRC at ``--seed 1`` and ``--seed 2``: PASS, 27,060 and 29,673 markers in rules that stock blocks break too
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release`
+   * - 112, 113
+     - ``mud_top``
+     - release 1.5: DRC at ``--seed 1`` and ``--seed 2``: PASS, 308,428 and 314,483 markers in rules that stock blocks break too
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release`
+   * - 114
+     - ``mud_top``
+     - release 1.5: ``signoff run signoff/mud_top.toml --release``: SIGNOFF PASS, 30 checks
+     - +88.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`release`
+   * - 115
+     - ``mud_top``
+     - ``signoff run signoff/mud_top.toml --only slack,placement,routing,power --record`` on the working build, whose GDS equals run 108's: 4 checks passed, figures written to ``runs/signoff.csv``
+     - +88.7
+     - 0
+     - +7.9
+     - 
+     - 
+     - 27,084
+     - 6,525.2 cell area
+     - :doc:`release`
