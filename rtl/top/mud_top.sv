@@ -56,12 +56,8 @@ module mud_top (
   logic                room;
   logic                reserve;
   logic                malformed;
-  logic                candidate_valid;
-  logic [1:0]          candidate_slot;
-  logic                candidate_drop;
-  logic                busy;
-  logic                flush_request;
-  logic                flush_done;
+  logic                gap;
+  logic                blocked;
 
   logic                beat_valid;
   logic [127:0]        beat_data;
@@ -73,15 +69,14 @@ module mud_top (
   logic                packet_first;
   logic [1:0]          packet_slot;
   logic [1:0]          packet_partition;
+  logic                packet_configured;
 
   logic                sinr_write;
-  logic                sinr_done;
-  logic [71:0]         sinr_entry;
+  logic [73:0]         sinr_entry;
   logic                pending;
   logic                pair_valid;
-  logic [7:0]          pair_fields;
+  logic [9:0]          pair_fields;
   logic                pair_advance;
-  logic                fifo_clear;
   logic [67:0]         head_entry;
   logic [2:0]          next_symbols;
   logic                release_head;
@@ -91,13 +86,12 @@ module mud_top (
   logic [8:0]          drop_tag;
 
   logic                gram_valid;
-  logic                gram_broadcast;
   logic [1:0]          gram_dest;
-  logic [136:0]        gram_payload;
+  logic [135:0]        gram_payload;
   logic                gram_ready;
   logic [3:0]          gram_port_valid;
   logic [3:0]          gram_port_ready;
-  logic [3:0][136:0]   gram_port_payload;
+  logic [3:0][135:0]   gram_port_payload;
 
   logic                mf_valid;
   logic [1:0]          mf_dest;
@@ -198,12 +192,8 @@ module mud_top (
     .room             (room),
     .reserve          (reserve),
     .malformed        (malformed),
-    .candidate_valid  (candidate_valid),
-    .candidate_slot   (candidate_slot),
-    .candidate_drop   (candidate_drop),
-    .busy             (busy),
-    .flush_request    (flush_request),
-    .flush_done       (flush_done),
+    .gap              (gap),
+    .blocked          (blocked),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_index       (beat_index),
@@ -214,8 +204,8 @@ module mud_top (
     .packet_first     (packet_first),
     .packet_slot      (packet_slot),
     .packet_partition (packet_partition),
+    .packet_configured (packet_configured),
     .out_valid        (gram_valid),
-    .out_broadcast    (gram_broadcast),
     .out_dest         (gram_dest),
     .out_payload      (gram_payload),
     .out_ready        (gram_ready)
@@ -237,8 +227,8 @@ module mud_top (
     .packet_first     (packet_first),
     .packet_slot      (packet_slot),
     .packet_partition (packet_partition),
+    .packet_configured (packet_configured),
     .write            (sinr_write),
-    .done             (sinr_done),
     .entry            (sinr_entry)
   );
 
@@ -248,14 +238,12 @@ module mud_top (
     .scan_en      (scan_en),
     .reserve      (reserve),
     .write        (sinr_write),
-    .done         (sinr_done),
     .write_entry  (sinr_entry),
     .room         (room),
     .pending      (pending),
     .pair_valid   (pair_valid),
     .pair_fields  (pair_fields),
     .pair_advance (pair_advance),
-    .clear        (fifo_clear),
     .head_entry   (head_entry),
     .next_symbols (next_symbols),
     .release_head (release_head)
@@ -273,16 +261,11 @@ module mud_top (
     .pair_fields      (pair_fields),
     .pair_advance     (pair_advance),
     .pending          (pending),
-    .fifo_clear       (fifo_clear),
     .accept           (accept),
     .malformed        (malformed),
+    .gap              (gap),
+    .blocked          (blocked),
     .clear            (clear),
-    .candidate_valid  (candidate_valid),
-    .candidate_slot   (candidate_slot),
-    .candidate_drop   (candidate_drop),
-    .busy             (busy),
-    .flush_request    (flush_request),
-    .flush_done       (flush_done),
     .tag_release      (tag_release),
     .drop_valid       (drop_valid),
     .drop_tag         (drop_tag),
@@ -298,13 +281,12 @@ module mud_top (
 
   // ingress chains
   mud_top_ingress_chain #(
-    .WIDTH (137)
+    .WIDTH (136)
   ) u_gram_chain (
     .clk          (clk),
     .rst_n        (logic_rst_n),
     .scan_en      (scan_en),
     .in_valid     (gram_valid),
-    .in_broadcast (gram_broadcast),
     .in_dest      (gram_dest),
     .in_payload   (gram_payload),
     .in_ready     (gram_ready),
@@ -320,7 +302,6 @@ module mud_top (
     .rst_n        (logic_rst_n),
     .scan_en      (scan_en),
     .in_valid     (mf_valid),
-    .in_broadcast (1'b0),
     .in_dest      (mf_dest),
     .in_payload   (mf_payload),
     .in_ready     (mf_ready),
@@ -340,7 +321,7 @@ module mud_top (
     .gram_layers  (gram_port_payload[0][131:128]),
     .gram_symbols (gram_port_payload[0][134:132]),
     .gram_last    (gram_port_payload[0][135]),
-    .gram_flush   (gram_port_payload[0][136]),
+    .gram_flush   (1'b0),
     .gram_valid   (gram_port_valid[0]),
     .gram_ready   (gram_port_ready[0]),
     .mf_data      (mf_port_payload[0][255:0]),
@@ -363,7 +344,7 @@ module mud_top (
     .gram_layers  (gram_port_payload[1][131:128]),
     .gram_symbols (gram_port_payload[1][134:132]),
     .gram_last    (gram_port_payload[1][135]),
-    .gram_flush   (gram_port_payload[1][136]),
+    .gram_flush   (1'b0),
     .gram_valid   (gram_port_valid[1]),
     .gram_ready   (gram_port_ready[1]),
     .mf_data      (mf_port_payload[1][255:0]),
@@ -386,7 +367,7 @@ module mud_top (
     .gram_layers  (gram_port_payload[2][131:128]),
     .gram_symbols (gram_port_payload[2][134:132]),
     .gram_last    (gram_port_payload[2][135]),
-    .gram_flush   (gram_port_payload[2][136]),
+    .gram_flush   (1'b0),
     .gram_valid   (gram_port_valid[2]),
     .gram_ready   (gram_port_ready[2]),
     .mf_data      (mf_port_payload[2][255:0]),
@@ -409,7 +390,7 @@ module mud_top (
     .gram_layers  (gram_port_payload[3][131:128]),
     .gram_symbols (gram_port_payload[3][134:132]),
     .gram_last    (gram_port_payload[3][135]),
-    .gram_flush   (gram_port_payload[3][136]),
+    .gram_flush   (1'b0),
     .gram_valid   (gram_port_valid[3]),
     .gram_ready   (gram_port_ready[3]),
     .mf_data      (mf_port_payload[3][255:0]),

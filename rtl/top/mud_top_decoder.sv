@@ -24,12 +24,8 @@ module mud_top_decoder (
   input  logic         room,
   output logic         reserve,
   output logic         malformed,
-  output logic         candidate_valid,
-  output logic [1:0]   candidate_slot,
-  input  logic         candidate_drop,
-  output logic         busy,
-  input  logic         flush_request,
-  output logic         flush_done,
+  output logic         gap,
+  output logic         blocked,
 
   // sinr estimator
   output logic         beat_valid,
@@ -42,12 +38,12 @@ module mud_top_decoder (
   output logic         packet_first,
   output logic [1:0]   packet_slot,
   output logic [1:0]   packet_partition,
+  output logic         packet_configured,
 
-  // gram chain, payload is {flush, last, symbols, layers, data}
+  // gram chain, payload is {last, symbols, layers, data}
   output logic         out_valid,
-  output logic         out_broadcast,
   output logic [1:0]   out_dest,
-  output logic [136:0] out_payload,
+  output logic [135:0] out_payload,
   input  logic         out_ready
 );
 
@@ -56,7 +52,6 @@ module mud_top_decoder (
     GRAM,
     PAD,
     CONFIG,
-    SKIP,
     DROP
   } state_t;
 
@@ -75,12 +70,11 @@ module mud_top_decoder (
   logic         config_header;
   logic         header_first;
   logic         final_beat;
-  logic         candidate;
   logic         accepting;
   logic         bad;
+  logic         missing;
   logic         out_free;
   logic         push;
-  logic         push_flush;
   logic         push_last;
   logic         push_good;
   logic [127:0] push_data;
@@ -105,25 +99,20 @@ module mud_top_decoder (
   assign final_beat = beat == 5'd16;
   assign out_free = !out_valid | out_ready;
 
-  assign busy = state == GRAM | state == PAD;
+  assign blocked = state == HEAD & head_valid & gram_header & !room;
 
-  // the candidate marker and malformed packets reach the distributor a cycle
-  // late, so a gram packet right after a malformed one waits for that cycle
-  assign candidate = state == HEAD & head_valid & gram_header & !accept & header_first & configured;
-  assign accepting = accept & !malformed;
+  // a packet with no fifo entry reaches the distributor a cycle late, so a
+  // gram packet right after it waits for that cycle
+  assign accepting = accept & !gap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate_valid <= 1'b0;
       malformed <= 1'b0;
+      gap <= 1'b0;
     end else begin
-      candidate_valid <= candidate & !candidate_drop;
       malformed <= bad;
+      gap <= missing;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    candidate_slot <= head_data[13:12];
   end
 
   // packet state machine
@@ -136,6 +125,7 @@ module mud_top_decoder (
     push_data = head_data[127:0];
     reserve = 1'b0;
     bad = 1'b0;
+    missing = 1'b0;
     take_header = 1'b0;
     take_config = 1'b0;
     stage_low = 1'b0;
@@ -148,16 +138,11 @@ module mud_top_decoder (
         beat_next = 5'd1;
         if (head_valid) begin
           if (gram_header) begin
-            if (accept) begin
-              if (room & accepting) begin
-                pop = 1'b1;
-                reserve = 1'b1;
-                take_header = 1'b1;
-                state_next = GRAM;
-              end
-            end else if (!candidate | candidate_valid & candidate_drop) begin
+            if (room & accepting) begin
               pop = 1'b1;
-              state_next = SKIP;
+              reserve = 1'b1;
+              take_header = 1'b1;
+              state_next = GRAM;
             end
           end else if (config_header) begin
             pop = 1'b1;
@@ -166,6 +151,7 @@ module mud_top_decoder (
           end else begin
             pop = 1'b1;
             bad = 1'b1;
+            missing = 1'b1;
             state_next = last ? HEAD : DROP;
           end
         end
@@ -189,7 +175,7 @@ module mud_top_decoder (
         end
       end
 
-      // a packet cut short still reaches its partition as 16 beats, to be flushed
+      // a packet cut short still reaches its partition as 16 beats, to be discarded there
       PAD: begin
         push_data = '0;
         if (out_free) begin
@@ -208,27 +194,15 @@ module mud_top_decoder (
           if (beat == 5'd3) begin
             apply = last;
             bad = !last;
+            missing = !last;
             state_next = last ? HEAD : DROP;
           end else if (last) begin
             bad = 1'b1;
+            missing = 1'b1;
             state_next = HEAD;
           end else begin
             stage_low = beat == 5'd1;
             stage_high = beat == 5'd2;
-          end
-        end
-      end
-
-      SKIP: begin
-        if (head_valid) begin
-          pop = 1'b1;
-          beat_next = beat + 5'd1;
-          if (final_beat) begin
-            bad = !last;
-            state_next = last ? HEAD : DROP;
-          end else if (last) begin
-            bad = 1'b1;
-            state_next = HEAD;
           end
         end
       end
@@ -253,10 +227,6 @@ module mud_top_decoder (
       beat <= beat_next;
     end
   end
-
-  // flush beat, only between forwarded packets
-  assign push_flush = flush_request & !busy & out_free;
-  assign flush_done = push_flush;
 
   // configuration packet
   mud_clock_gate u_config_gate (
@@ -314,6 +284,7 @@ module mud_top_decoder (
     packet_symbols <= symbols;
     packet_first <= header_first;
     packet_slot <= head_data[13:12];
+    packet_configured <= configured;
     prb <= head_data[7:0];
   end
 
@@ -340,35 +311,23 @@ module mud_top_decoder (
   // output register, the first stage of the gram chain
   mud_clock_gate u_out_gate (
     .clk     (clk),
-    .en      (push | push_flush),
+    .en      (push),
     .test_en (scan_en),
     .rst     (1'b0),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_broadcast <= push_flush;
     out_dest <= partition;
-    out_payload <= {push_flush, push_last | push_flush, packet_symbols, packet_layers, push_data};
+    out_payload <= {push_last, packet_symbols, packet_layers, push_data};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
-      out_valid <= push | push_flush;
+      out_valid <= push;
     end
   end
-
-  // assertions wait for the first reset, since flops hold any value at power-up
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && push_flush));
 
 endmodule

@@ -10,21 +10,16 @@ module mud_top_distributor (
 
   // sinr fifo
   input  logic         pair_valid,
-  input  logic [7:0]   pair_fields,
+  input  logic [9:0]   pair_fields,
   output logic         pair_advance,
   input  logic         pending,
-  output logic         fifo_clear,
 
   // decoder
   output logic         accept,
   input  logic         malformed,
+  input  logic         gap,
+  input  logic         blocked,
   input  logic         clear,
-  input  logic         candidate_valid,
-  input  logic [1:0]   candidate_slot,
-  output logic         candidate_drop,
-  input  logic         busy,
-  output logic         flush_request,
-  input  logic         flush_done,
 
   // reorder buffer
   input  logic         tag_release,
@@ -43,11 +38,9 @@ module mud_top_distributor (
   output logic         stat_resync
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     RUN,
     PAD,
-    DRAIN,
-    FLUSH,
     SYNC
   } mode_t;
 
@@ -64,6 +57,12 @@ module mud_top_distributor (
   logic [5:0] burst_final_next;
   logic [1:0] burst_dest;
   logic [1:0] burst_dest_next;
+  logic       blind;
+  logic       blind_next;
+  logic signed [5:0] credit;
+  logic signed [5:0] credit_next;
+  logic signed [6:0] credit_sum;
+  logic       credit_hold;
   logic [8:0] tag;
   logic [9:0] outstanding;
   logic       issued;
@@ -75,9 +74,15 @@ module mud_top_distributor (
   logic       entry_first;
   logic [1:0] entry_slot;
   logic [1:0] entry_dest;
+  logic       entry_good;
+  logic       entry_configured;
   logic [5:0] entry_final;
   logic       entry_match;
   logic [1:0] distance;
+  logic       held;
+  logic       discard;
+  logic       ended;
+  logic       overdue;
   logic       out_free;
   logic       can_issue;
   logic       issue;
@@ -93,8 +98,12 @@ module mud_top_distributor (
   assign entry_first = pair_fields[3];
   assign entry_slot = pair_fields[5:4];
   assign entry_dest = pair_fields[7:6];
+  assign entry_good = pair_fields[8];
+  assign entry_configured = pair_fields[9];
   assign entry_match = first == entry_first & (!first | slot == entry_slot);
-  assign distance = candidate_slot - slot;
+  // slot of the next first-of-slot packet from the pairing head on, less the marker's
+  assign distance = entry_slot + {1'b0, !entry_first} - slot;
+  assign held = head_valid & first;
 
   // last index of a burst, 12 S - 1
   always_comb begin
@@ -110,11 +119,20 @@ module mud_top_distributor (
   assign tag_free = outstanding < 10'd511 | outstanding == 10'd511 & !issued;
   assign can_issue = out_free & tag_free;
 
+  // A first-of-slot packet waits at the pairing head for its marker until the
+  // mf stream has ended more bursts than the head can be ahead of it: one
+  // after an error (a long burst's tail), 16 after a reset. With the fifo full
+  // and the next header offered, 16 already counts, or a combiner that sends
+  // each packet before its burst would wait for good. Once a marker has been
+  // missed, the mf stream is known to be ahead, and the bound of an error holds.
+  assign overdue = blind ? credit >= 6'sd17 | credit == 6'sd16 & blocked : credit >= 6'sd2;
+
   // pairing, burst checks and recovery
   always_comb begin
     mode_next = mode;
     accept_next = accept;
     marker_next = marker;
+    blind_next = blind;
     burst_active_next = burst_active;
     burst_count_next = burst_count;
     burst_final_next = burst_final;
@@ -125,9 +143,7 @@ module mud_top_distributor (
     issue_dest = burst_dest;
     pair_advance = 1'b0;
     burst_error = 1'b0;
-    candidate_drop = 1'b0;
-    flush_request = 1'b0;
-    fifo_clear = 1'b0;
+    discard = 1'b0;
 
     // outside a burst, REs are discarded up to a slot marker, which is held
     if (mode != RUN & head_valid & !first) begin
@@ -149,18 +165,26 @@ module mud_top_distributor (
                 burst_active_next = 1'b0;
                 pair_advance = 1'b1;
                 burst_error = !last;
-                mode_next = last ? RUN : DRAIN;
+                mode_next = last ? RUN : SYNC;
               end else if (last) begin
                 burst_error = 1'b1;
                 mode_next = PAD;
               end
             end
           end
+        end else if (pair_valid & !entry_good) begin
+          // a malformed packet acts at its place in pairing order
+          mode_next = SYNC;
         end else if (pair_valid & head_valid) begin
           issue_dest = entry_dest;
           if (!entry_match) begin
+            // the packet is not started, so it never stands against a marker
             burst_error = 1'b1;
-            mode_next = DRAIN;
+            discard = 1'b1;
+            burst_count_next = 6'd0;
+            burst_final_next = entry_final;
+            burst_dest_next = entry_dest;
+            mode_next = PAD;
           end else if (can_issue) begin
             pop = 1'b1;
             issue = 1'b1;
@@ -174,12 +198,12 @@ module mud_top_distributor (
             end
           end
         end else if (!pair_valid & marker & !pending) begin
-          // a malformed packet acts at its place in pairing order
-          mode_next = DRAIN;
+          // so does one that never reached the fifo
+          mode_next = SYNC;
         end
       end
 
-      // padding REs complete the burst in the partition and are dropped
+      // padding REs complete a burst in the partition and are dropped
       PAD: begin
         if (can_issue) begin
           issue = 1'b1;
@@ -188,53 +212,73 @@ module mud_top_distributor (
           if (burst_count == burst_final) begin
             burst_active_next = 1'b0;
             pair_advance = 1'b1;
-            mode_next = DRAIN;
+            mode_next = SYNC;
           end
         end
       end
 
-      DRAIN: begin
-        if (outstanding == 10'd0 & !issued & !busy & !pending) begin
-          mode_next = FLUSH;
-        end
-      end
-
-      FLUSH: begin
-        flush_request = 1'b1;
-        if (flush_done) begin
-          fifo_clear = 1'b1;
-          mode_next = SYNC;
-        end
-      end
-
+      // the packet at the pairing head is paired, discarded or kept waiting
       default: begin
-        if (candidate_valid & head_valid & first) begin
-          if (distance == 2'd0) begin
-            mode_next = RUN;
-            accept_next = 1'b1;
-          end else if (distance == 2'd3) begin
-            candidate_drop = 1'b1;
-          end else begin
-            pop = 1'b1;
+        if (pair_valid) begin
+          if (held) begin
+            if (distance == 2'd0 & entry_first & entry_good & entry_configured) begin
+              mode_next = RUN;
+              blind_next = 1'b0;
+            end else if (distance == 2'd0 & entry_first) begin
+              discard = 1'b1;
+              pop = 1'b1;
+            end else if (distance == 2'd1 | distance == 2'd2 | distance == 2'd3 & !entry_first & blind) begin
+              pop = 1'b1;
+            end else begin
+              discard = 1'b1;
+            end
+          end else if (entry_first ? overdue : credit >= 6'sd1) begin
+            discard = 1'b1;
+            blind_next = blind & !entry_first;
           end
+        end
+
+        if (discard) begin
+          burst_count_next = 6'd0;
+          burst_final_next = entry_final;
+          burst_dest_next = entry_dest;
+          mode_next = PAD;
         end
       end
     endcase
 
-    if (burst_error | mode == RUN & mode_next == DRAIN) begin
-      accept_next = 1'b0;
+    if (mode == RUN & mode_next != RUN) begin
+      accept_next = 1'b1;
       marker_next = 1'b0;
-    end else if (malformed & accept) begin
+    end else if (mode == RUN & gap) begin
       accept_next = 1'b0;
       marker_next = 1'b1;
+    end
+  end
+
+  // credit: bursts the mf stream ended in recovery less packets discarded at
+  // the pairing head, so how far the mf stream is ahead of that head
+  assign ended = mode != RUN & pop & last;
+  assign credit_hold = mode != RUN | marker;
+  assign credit_sum = (credit_hold ? 7'(credit) : 7'sd0) + (ended ? 7'sd1 : 7'sd0) - (discard ? 7'sd1 : 7'sd0) - (gap ? 7'sd1 : 7'sd0);
+
+  always_comb begin
+    if (credit_sum > 7'sd31) begin
+      credit_next = 6'sd31;
+    end else if (credit_sum < -7'sd32) begin
+      credit_next = 6'(-7'sd32);
+    end else begin
+      credit_next = 6'(credit_sum);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= SYNC;
-      accept <= 1'b0;
+      accept <= 1'b1;
       marker <= 1'b0;
+      blind <= 1'b1;
+      credit <= 6'sd0;
       burst_active <= 1'b0;
       burst_count <= 6'd0;
       burst_final <= 6'd0;
@@ -243,6 +287,8 @@ module mud_top_distributor (
       mode <= mode_next;
       accept <= accept_next;
       marker <= marker_next;
+      blind <= blind_next;
+      credit <= credit_next;
       burst_active <= burst_active_next;
       burst_count <= burst_count_next;
       burst_final <= burst_final_next;
@@ -339,5 +385,6 @@ module mud_top_distributor (
 
   tag_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) outstanding + {9'd0, issued} <= 10'd512);
   tag_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(tag_release && outstanding == 10'd0));
+  pair_present: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pair_advance && !pair_valid));
 
 endmodule

@@ -5,7 +5,6 @@ module mud_top_ingress_chain #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
-  input  logic             in_broadcast,
   input  logic [1:0]       in_dest,
   input  logic [WIDTH-1:0] in_payload,
   output logic             in_ready,
@@ -15,13 +14,11 @@ module mud_top_ingress_chain #(
 );
 
   logic [4:0]            link_valid;
-  logic [4:0]            link_broadcast;
   logic [4:0][1:0]       link_dest;
   logic [4:0][WIDTH-1:0] link_payload;
   logic [4:0]            link_ready;
 
   assign link_valid[0] = in_valid;
-  assign link_broadcast[0] = in_broadcast;
   assign link_dest[0] = in_dest;
   assign link_payload[0] = in_payload;
   assign in_ready = link_ready[0];
@@ -38,7 +35,6 @@ module mud_top_ingress_chain #(
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .in_valid      (link_valid[k]),
-      .in_broadcast  (link_broadcast[k]),
       .in_dest       (link_dest[k]),
       .in_payload    (link_payload[k]),
       .in_ready      (link_ready[k]),
@@ -46,7 +42,6 @@ module mud_top_ingress_chain #(
       .port_ready    (port_ready[k]),
       .payload       (link_payload[k + 1]),
       .out_valid     (link_valid[k + 1]),
-      .out_broadcast (link_broadcast[k + 1]),
       .out_dest      (link_dest[k + 1]),
       .out_ready     (link_ready[k + 1])
     );

@@ -6,16 +6,14 @@ module mud_top_sinr_fifo (
   // decoder and estimator
   input  logic        reserve,
   input  logic        write,
-  input  logic        done,
-  input  logic [71:0] write_entry,
+  input  logic [73:0] write_entry,
   output logic        room,
   output logic        pending,
 
   // distributor
   output logic        pair_valid,
-  output logic [7:0]  pair_fields,
+  output logic [9:0]  pair_fields,
   input  logic        pair_advance,
-  input  logic        clear,
 
   // reorder buffer
   output logic [67:0] head_entry,
@@ -23,7 +21,7 @@ module mud_top_sinr_fifo (
   input  logic        release_head
 );
 
-  logic [15:0][71:0] entries;
+  logic [15:0][73:0] entries;
   logic [4:0]  write_pointer;
   logic [4:0]  pair_pointer;
   logic [4:0]  head_pointer;
@@ -31,8 +29,8 @@ module mud_top_sinr_fifo (
   logic [3:0]  pair_next;
   logic        stay_written;
   logic        next_written;
-  logic [7:0]  stay_fields;
-  logic [7:0]  next_fields;
+  logic [9:0]  stay_fields;
+  logic [9:0]  next_fields;
   logic [1:0]  reserved;
   logic [15:0] entry_clk;
 
@@ -41,7 +39,7 @@ module mud_top_sinr_fifo (
     if (!rst_n) begin
       reserved <= 2'd0;
     end else begin
-      reserved <= reserved + {1'b0, reserve} - {1'b0, done};
+      reserved <= reserved + {1'b0, reserve} - {1'b0, write};
     end
   end
 
@@ -50,7 +48,7 @@ module mud_top_sinr_fifo (
   assign pending = reserved != 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       write_pointer <= 5'd0;
       pair_pointer <= 5'd0;
       head_pointer <= 5'd0;
@@ -77,7 +75,7 @@ module mud_top_sinr_fifo (
       .gclk    (entry_clk[e])
     );
 
-    logic [71:0] value;
+    logic [73:0] value;
 
     always_ff @(posedge entry_clk[e]) begin
       value <= write_entry;
@@ -93,8 +91,8 @@ module mud_top_sinr_fifo (
   assign pair_next = pair_pointer[3:0] + 4'd1;
   assign stay_written = write & write_pointer[3:0] == pair_pointer[3:0];
   assign next_written = write & write_pointer[3:0] == pair_next;
-  assign stay_fields = stay_written ? write_entry[71:64] : entries[pair_pointer[3:0]][71:64];
-  assign next_fields = next_written ? write_entry[71:64] : entries[pair_next][71:64];
+  assign stay_fields = stay_written ? write_entry[73:64] : entries[pair_pointer[3:0]][73:64];
+  assign next_fields = next_written ? write_entry[73:64] : entries[pair_next][73:64];
 
   always_ff @(posedge clk) begin
     pair_fields <= pair_advance ? next_fields : stay_fields;

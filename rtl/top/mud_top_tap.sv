@@ -7,7 +7,6 @@ module mud_top_tap #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
-  input  logic             in_broadcast,
   input  logic [1:0]       in_dest,
   input  logic [WIDTH-1:0] in_payload,
   output logic             in_ready,
@@ -15,19 +14,16 @@ module mud_top_tap #(
   input  logic             port_ready,
   output logic [WIDTH-1:0] payload,
   output logic             out_valid,
-  output logic             out_broadcast,
   output logic [1:0]       out_dest,
   input  logic             out_ready
 );
 
   logic             skid_valid;
-  logic             skid_broadcast;
   logic [1:0]       skid_dest;
   logic [WIDTH-1:0] skid_payload;
   logic             take;
   logic             free;
   logic             load_valid;
-  logic             load_broadcast;
   logic [1:0]       load_dest;
   logic [WIDTH-1:0] load_payload;
   logic             main_clk;
@@ -41,7 +37,6 @@ module mud_top_tap #(
   assign free = (!port_valid | port_ready) & (!out_valid | out_ready);
 
   assign load_valid = skid_valid | take;
-  assign load_broadcast = skid_valid ? skid_broadcast : in_broadcast;
   assign load_dest = skid_valid ? skid_dest : in_dest;
   assign load_payload = skid_valid ? skid_payload : in_payload;
 
@@ -51,8 +46,8 @@ module mud_top_tap #(
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (free) begin
-      port_valid <= load_valid & (load_broadcast | load_dest == INDEX);
-      out_valid <= load_valid & FORWARD & (load_broadcast | load_dest != INDEX);
+      port_valid <= load_valid & load_dest == INDEX;
+      out_valid <= load_valid & FORWARD & load_dest != INDEX;
       skid_valid <= 1'b0;
     end else begin
       port_valid <= port_valid & !port_ready;
@@ -80,13 +75,11 @@ module mud_top_tap #(
 
   always_ff @(posedge main_clk) begin
     payload <= load_payload;
-    out_broadcast <= load_broadcast;
     out_dest <= load_dest;
   end
 
   always_ff @(posedge skid_clk) begin
     skid_payload <= in_payload;
-    skid_broadcast <= in_broadcast;
     skid_dest <= in_dest;
   end
 
