@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Rows J1 to J5 are from a reading of release 1.3's hand-off as chip integration reads it. Rows K1 to K6 are from a review of release 1.5's memory clock lead, ingress lead and partition pin balance against the requirements and the plan, before its layout. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Rows J1 to J5 are from a reading of release 1.3's hand-off as chip integration reads it. Rows K1 to K6 are from a review of release 1.5's memory clock lead, ingress lead and partition pin balance against the requirements and the plan, before its layout. Rows L1 to L3 record faults of release 1.5 found by following legal combiners through the recovery and by reading the partition's clock stage against the plan. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
 
 Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
 
@@ -82,12 +82,12 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
    * - S1
      - If the Gram stream is ahead when a reset or burst error occurs, the next Gram marker can belong to a later slot than the next MF marker. Resuming at both then solves one slot's REs with the matrices of the following slot.
      - serious
-     - A 2-bit slot number is carried in the Gram header and on ``in_mf_slot``. The detector resumes only at markers with equal numbers, and the stream that is behind is discarded up to its next marker.
+     - A 2-bit slot number is carried in every Gram header and on ``in_mf_slot``. In recovery the detector compares each MF marker with the next slot start in its SINR FIFO, resumes only where the numbers are equal, and discards the stream that is behind (L1, L2).
      - ``+test=errors`` (slot number mismatch, Gram stream 16 packets ahead at a burst error), ``+test=reset_mid``
    * - S2
      - A short MF burst leaves stale entries in the Gram rings and the SINR FIFO, and the detector can hang waiting for REs that never come.
      - serious
-     - After an error a short burst is completed with padding REs whose results are dropped. Once every issued RE has left, packets without a burst are removed from the SINR FIFO, and a flush beat empties each partition's ring.
+     - After an error a short burst is completed with padding REs whose results are dropped, and so is every Gram packet that leaves the SINR FIFO without its burst, so each ring keeps its pairing and needs no flush.
      - ``+test=errors`` (short burst with the Gram stream ahead), ``+test=gram_ahead``
    * - S3
      - During recovery a configuration packet is thrown away with the Gram packets, and after a reset the detector runs on its reset values instead of the combiner's configuration.
@@ -264,3 +264,18 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - minor
      - The plan states the 6 ps stop. The pins are judged after routing through the flat skew only; the 25 ps share of the offset between partitions is not judged by a check of its own.
      - the flat timing check's skew item; none for the offset between partitions
+   * - L1
+     - Recovery held a first-of-slot Gram header unconsumed and an MF marker, each waiting for the other. A combiner that sends a burst only after its packet, or keeps its Gram stream within 16 packets, then stopped for good after a reset (the first packet's 17 beats never accepted), after a missing marker, and after a long burst with the next slot's packets already accepted.
+     - serious
+     - The Gram stream is accepted in recovery as in normal operation, and packets leave the SINR FIFO in order, paired or discarded with padding REs. A packet that is not first of slot is discarded for each burst that the MF stream ends, and a first-of-slot packet waits for its marker until the MF stream has ended 2 bursts (17 after a reset, 16 with the FIFO full and a header offered) more than packets were discarded.
+     - ``+test=errors``, the tests of the recovery cases with the error and with a reset, and the combiner modes that send each burst after its packet and hold the Gram stream within 16 packets
+   * - L2
+     - The flush dropped every accepted first-of-slot packet, so the next Gram marker could lie three slot starts after the MF marker in slots of six or seven packets, which a 2-bit difference reads as the Gram stream behind. One slot's REs were then solved with another slot's matrices, with no flag raised. The same followed when the Gram stream ran past slot starts while a marker was held, such as before a configuration after a reset.
+     - serious
+     - No packet leaves the SINR FIFO unseen. Each marker is compared with the next slot start from the FIFO's pairing head on, using the slot number that every Gram packet carries, and the credit keeps that head within 16 packets of the MF stream after a reset and two after an error. A difference of 3 against a packet that is not first of slot reads as the marker two slots behind until the first resumption after a reset.
+     - the same tests, each checking every word against its own RE's packet and that no port stands still with work left
+   * - L3
+     - The plan held a new partition layout to a memory clock lead of 27.5 to 35 ps, but the partition's clock stage aims at 40 ps without reading the memory clock table, and the memory clock check passes any pin within 10 ps of the table's 30 ps.
+     - minor
+     - The plan states that no check holds that window and that the partition's stage must aim by the table before the partition is laid out again. The delivered partition and the flat skew are not affected.
+     - none; listed as open in the README

@@ -412,12 +412,12 @@ The combiner need not be reset with the detector. It keeps sending, and the dete
 Configuration every slot
 ------------------------
 
-The combiner must send a configuration packet at the start of every slot, ahead of the slot's first Gram packet. After a reset the detector solves nothing until it has accepted a configuration packet, and it resumes only at a slot marker that follows one. A configuration packet is also decoded and applied during recovery from an error, while Gram packets are discarded. Sending it every slot therefore limits the loss after a reset or an error to the rest of that slot, and to the next slot as well when the Gram stream had already run ahead past its start.
+The combiner must send a configuration packet at the start of every slot, ahead of the slot's first Gram packet. After a reset the detector solves nothing until it has accepted a configuration packet, and it resumes only at a slot marker that follows one. A configuration packet is also decoded and applied during recovery from an error, while Gram packets are discarded. Sending it every slot therefore limits the loss after an error to the rest of that slot, and after a reset to the rest of that slot and to every slot whose first Gram packet the detector had already accepted before the reset.
 
 Slot numbers and markers
 ------------------------
 
-The first Gram packet of a slot carries the first-of-slot flag and a 2-bit slot number, and the first RE of the slot carries ``in_mf_first`` with the same number on ``in_mf_slot``. The combiner must advance the number by one each slot, modulo 4. The detector resumes only at a Gram marker and an MF marker with equal numbers, so it never pairs one slot's REs with another slot's matrices. The Gram stream may run ahead of the MF stream by up to 16 Gram packets.
+Every Gram packet carries its slot's 2-bit number, and the first Gram packet of a slot also carries the first-of-slot flag. The first RE of the slot carries ``in_mf_first`` with the same number on ``in_mf_slot``. The combiner must advance the number by one each slot, modulo 4, and every slot must hold at least six Gram packets. During recovery the detector compares each MF marker with the number of the next slot start in its SINR FIFO and resumes only where they are equal, so it never pairs one slot's REs with another slot's matrices. The Gram stream may run ahead of the MF stream by up to 16 Gram packets, and the detector never needs it to run further ahead, nor the MF stream to run ahead of it, to recover.
 
 Egress and ``out_first``
 ------------------------
@@ -448,7 +448,7 @@ Status flags
      - bit 32 of a configuration packet
    * - ``stat_resync``
      - live
-     - discarding the streams up to a matching pair of slot markers
+     - discarding REs and Gram packets up to a slot start on which both streams agree
      - leaving resynchronization
 
 The flags are synchronous to ``clk``. The chip can collect the sticky flags in a status register and raise an interrupt on them. ``stat_resync`` is high for as long as data are being discarded.

@@ -108,7 +108,7 @@ Top-level ports
      - 8
      - scan chain outputs
 
-All three streams are valid/ready streams. A beat is transferred in a cycle in which valid and ready are both high. Valid must not depend on ready, and data and sideband must stay stable while valid is high and ready is low. Ready may fall without a transfer.
+All three streams are valid/ready streams. A beat is transferred in a cycle in which valid and ready are both high. Valid must not depend on ready, and data and sideband must stay stable while valid is high and ready is low. Valid and ready may fall without a transfer.
 
 Number formats
 --------------
@@ -320,39 +320,57 @@ Reset is synchronous. ``rst_n`` enters a pipeline of three registers in the top.
    * - E4
      - first transfer on either input stream can be accepted
 
-Every ready output of both levels is low in every cycle in which a reset stage behind that port is asserted: ``in_gram_ready`` and ``in_mf_ready`` while any of the three stages is, a partition's ``gram_ready`` and ``mf_ready`` while its own registered stage is or ``rst_n`` is sampled low. A partition sees only stage 2, so its ready may be high in the first cycle of a reset; a transfer at that edge is cleared on the next edge on both sides. A reset clears the reorder buffer, the SINR FIFO, the configuration (back to its reset values, not yet configured), every partition's Gram ring and context store state, and sets ``stat_reset``. It clears ``stat_gram_error`` and ``stat_burst_error``. Results in flight are lost and produce no egress word. The detector then resynchronizes as below. The combiner is not expected to be reset with it.
+Every ready output of both levels is low in every cycle in which a reset stage behind that port is asserted: ``in_gram_ready`` and ``in_mf_ready`` while any of the three stages is, a partition's ``gram_ready`` and ``mf_ready`` while its own registered stage is or ``rst_n`` is sampled low. A partition sees only stage 2, so its ready may be high in the first cycle of a reset; a transfer at that edge is cleared on the next edge on both sides. A reset clears the reorder buffer, the SINR FIFO, the configuration (back to its reset values, not yet configured), every partition's Gram ring and context store state, and sets ``stat_reset``. It clears ``stat_gram_error`` and ``stat_burst_error``. Results in flight are lost and produce no egress word. The detector then resynchronizes as below. The combiner is not expected to be reset with it. After a reset the decoder reads the next beat as a header, so the rest of a packet cut by the reset is decoded as packets of its own and may set ``stat_gram_error``.
 
 Resynchronization
 -----------------
 
-The detector is in resynchronization after a reset and after every error, and ``stat_resync`` is high meanwhile. It leaves resynchronization only at a first-of-slot Gram packet and a first-of-slot MF burst that carry the same slot number, and only once a configuration packet has been accepted since the last reset. Until then:
+The detector is in resynchronization after a reset and after every error, and ``stat_resync`` is high meanwhile. Both streams keep moving. The Gram stream is accepted as in normal operation, as far as the 16-entry SINR FIFO allows, and configuration packets take effect as usual. The MF stream is discarded RE by RE, except that an RE with ``in_mf_first`` (a marker) is held. Gram packets leave the FIFO in stream order, each either paired with its burst or discarded, and the oldest one that has been neither is the head packet. A discarded packet is completed in its partition with 12 S padding REs, whose results produce no word.
 
-- Configuration packets are decoded and take effect as usual.
-- Gram packets are discarded. A first-of-slot Gram packet seen while configured is held as the candidate marker.
-- MF REs are discarded. An RE with ``in_mf_first`` is held as the candidate marker.
-- When both candidates are present and their slot numbers g and m differ, the stream that is behind is discarded up to its next marker: the MF stream when (g - m) mod 4 is 1 or 2, the Gram stream when it is 3.
+The head packet and a held marker are compared by slot number. Every Gram packet carries the number of its own slot. Let g be the slot number of the next first-of-slot packet from the head on, which is the head packet's own number when the head packet is first of slot and one more otherwise, and let m be the marker's number.
 
-A burst error is found on the MF stream, at a definite RE. On a burst error in normal operation, the detector:
+.. list-table:: Marker held, d = (g - m) mod 4
+   :header-rows: 1
 
-1. ends the current burst: a short burst is padded with zero REs, whose results are dropped, and a long burst ends at its 12 S-th RE,
-2. stops issuing REs and discards both input streams as above,
-3. waits until every issued RE has left the egress or been dropped,
-4. drops the Gram packets that it had accepted but not yet paired with a burst, in the SINR FIFO and in every partition's Gram ring,
-5. then resumes at the next pair of matching markers.
+   * - d
+     - head packet
+     - action
+   * - 0
+     - first of slot, well formed and accepted after a configuration packet since the last reset
+     - the detector resumes, and the burst is paired with the head packet
+   * - 0
+     - first of slot, malformed or accepted before any configuration packet
+     - the head packet and the marker are discarded
+   * - 0
+     - not first of slot
+     - the head packet is discarded
+   * - 1 or 2
+     - any
+     - the marker is discarded, as the MF stream is behind
+   * - 3
+     - first of slot
+     - the head packet is discarded, as the Gram stream is behind
+   * - 3
+     - not first of slot
+     - the head packet is discarded, except after a reset before the detector has resumed, when the marker is discarded
 
-A malformed packet takes effect at its own place in the pairing order, so that what is returned never depends on how far the Gram stream ran ahead. The Gram packets accepted before it are paired with their bursts and solved as usual. The MF burst that would pair with the malformed packet starts the recovery above at its first RE, as if that RE had not matched: it is discarded unless it carries ``in_mf_first``.
+While no marker is held, the detector counts a credit: the bursts that the MF stream has ended in resynchronization (REs with ``in_mf_last``) less the Gram packets discarded at the head, from the error or reset on. A head packet that is not first of slot is discarded whenever the credit is at least 1, so the head never runs ahead of the MF stream. A first-of-slot head packet waits for its marker. It is discarded as one whose marker is missing once the credit reaches 2 after an error, or 17 after a reset. After a reset it is also discarded at a credit of 16 while the SINR FIFO is full and the Gram stream offers another header, since the MF stream of a combiner that sends each packet before its burst cannot move then. Once a packet has been discarded so after a reset, the MF stream is known to be ahead, and the bound of 2 applies until the detector resumes. The detector resumes, and ``stat_resync`` falls, only at a head packet that has arrived whole.
+
+A burst error is found on the MF stream, at a definite RE. On a burst error in normal operation, the detector ends the current burst and enters resynchronization with a credit of 0. A short burst is padded with zero REs, whose results are dropped, and a long burst ends at its 12 S-th RE. When the first RE of a burst does not match its Gram packet (``in_mf_first`` or the slot number is wrong), the burst is not started, its Gram packet is discarded at once and counts against the credit, and the RE is then discarded or held by the rules above.
+
+A malformed packet takes effect at its own place in the pairing order, so that what is returned never depends on how far the Gram stream ran ahead. The Gram packets accepted before it are paired with their bursts and solved as usual. A Gram packet whose header was good but whose length is wrong reaches its partition and keeps its place as a malformed head packet. Any other malformed packet stops the acceptance of the Gram stream until pairing has reached its place, and the recovery then starts with a credit of -1. This recovery does not set ``stat_burst_error``. In resynchronization a malformed packet sets ``stat_gram_error``, and one that reaches no partition lowers the credit by one. A packet that no burst pairs with (a configuration packet, or a packet of unknown kind) takes effect where the next Gram packet would pair.
 
 The burst rules in detail:
 
 - A short burst is one in which ``in_mf_last`` comes before the 12 S-th RE. Its REs up to and including that one are solved and returned, and the padding REs produce no word.
 - A long burst is one whose 12 S-th RE lacks ``in_mf_last``. Its 12 S REs are solved and returned, and the MF stream is discarded from the next RE on.
-- An RE with ``in_mf_first`` inside a burst ends that burst as a short one before it, and becomes the MF candidate marker.
-- When the first RE of a burst does not match its Gram packet (``in_mf_first`` or the slot number is wrong), the burst is not started and its Gram packet is dropped with the other unpaired ones, so it never becomes the Gram candidate marker. An RE with ``in_mf_first`` becomes the MF candidate marker, and any other is discarded.
-- The Gram stream is accepted at most 16 packets ahead of the packet being paired, so a slot whose first-of-slot Gram packet lies more than 16 packets after a burst error is always resumed at; the ones in between may be skipped whole.
+- An RE with ``in_mf_first`` inside a burst ends that burst as a short one before it, and becomes a held marker.
+
+After an error the detector resumes at the first slot after the error whose first Gram packet is well formed and whose first burst carries its marker. After a reset it resumes at the first slot whose first Gram packet, accepted after a configuration packet, and whose first MF RE both arrive after the reset. When the Gram stream was exactly 16 packets ahead of the MF stream at the reset and filled the SINR FIFO before that slot's marker arrived, that slot may be discarded and the next one resumed at.
 
 The warm start x0 is masked like b, so inactive layers stay zero.
 
-Slot numbers have two bits, so resynchronization can tell slots apart only while the 16-packet Gram lead spans at most three slot starts. Every slot must therefore carry at least six Gram packets, which a carrier of 133 PRBs always does. The clear bit of a configuration packet acts when the packet is accepted, which can be up to 16 Gram packets ahead of pairing, so a flag set by an error that pairing reaches later is not cleared by it. With noise scaling 0 every SINR code is 0. A malformed configuration packet is discarded whole, so its clear bit never acts. A malformed packet seen while the streams are already being discarded sets ``stat_gram_error`` and changes nothing else. A packet that no burst pairs with (a configuration packet, or a packet of unknown kind) takes effect where the next Gram packet would pair.
+Slot numbers have two bits, so the comparison tells slots apart only while the head packet and the marker are less than three slot starts apart. The head runs at most 16 packets ahead of the MF stream after a reset and two after an error, and a missing marker is found before the MF stream is 17 bursts past it, so every slot must carry at least six Gram packets, which a carrier of 133 PRBs always does. The clear bit of a configuration packet acts when the packet is accepted, which can be up to 16 Gram packets ahead of pairing, so a flag set by an error that pairing reaches later is not cleared by it. With noise scaling 0 every SINR code is 0. A malformed configuration packet is discarded whole, so its clear bit never acts.
 
 So REs are never paired with the wrong Gram packet, a configuration sent during recovery is kept, and ``out_first`` tells the demapper where the next slot begins.
 
@@ -429,4 +447,4 @@ Partition ports
      - 1, 8, 8
      - scan
 
-The partition pairs its REs with its Gram packets in order: the first 12 S REs with the oldest unpaired packet, where S is that packet's ``gram_symbols``. It may return results in any order. The top sends a flush beat only when no RE is outstanding in the partition.
+The partition pairs its REs with its Gram packets in order: the first 12 S REs with the oldest unpaired packet, where S is that packet's ``gram_symbols``. It may return results in any order. A flush beat may come only when no RE is outstanding in the partition. The top holds ``gram_flush`` low.

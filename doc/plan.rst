@@ -548,7 +548,7 @@ Write hold at FF sets the lower bound. The memory's hold time counts from its ow
 
 Skew sets the upper bound. Write setup at SS and read hold at FF lose the lead, but each keeps over 100 ps at 60 ps of lead. The memory pins, however, form the early end of the flat skew, and every further picosecond of lead is a picosecond of skew. The skew budget gives the memory lead 25 ps beyond the earliest register, which the layouts put about 10 ps ahead of the mean, so the lead must stay below about 35 ps.
 
-The aim of 30 ps lies between 22 and 35 ps. The tolerance of 10 ps is the check's bar and is wider than that window on both sides. A pin between 20 and 22 ps costs delay cells on its write data but no hold miss, since hold is repaired and checked after routing, and a pin between 35 and 40 ps takes skew that the flat check holds to its limit of 100 ps. The top's stages keep its pins well inside the tolerance, as described below. The partition's layout is release 1.3's. Its stage built the chains with a fixed estimate of 30 ps a buffer, aimed 40 ps ahead, and the pins land 25.3 to 36.2 ps ahead of the mean, 6.1 ps early to 4.7 ps late against the aim. This is within the tolerance, and ``u_ctx_r``, the memory that sets the partition's bound, leads by 31.2 ps, so the partition was not laid out again. A new partition layout is held to 27.5 to 35 ps.
+The aim of 30 ps lies between 22 and 35 ps. The tolerance of 10 ps is the check's bar and is wider than that window on both sides. A pin between 20 and 22 ps costs delay cells on its write data but no hold miss, since hold is repaired and checked after routing, and a pin between 35 and 40 ps takes skew that the flat check holds to its limit of 100 ps. The top's stages keep its pins well inside the tolerance, as described below. The partition's layout is release 1.3's. Its stage built the chains with a fixed estimate of 30 ps a buffer, aimed 40 ps ahead, and the pins land 25.3 to 36.2 ps ahead of the mean, 6.1 ps early to 4.7 ps late against the aim. This is within the tolerance, and ``u_ctx_r``, the memory that sets the partition's bound, leads by 31.2 ps, so the partition was not laid out again. The partition's stage still aims at 40 ps and does not read the table, and the memory clock check passes any pin within the tolerance, so no check holds a new partition layout to the window of 27.5 to 35 ps. That stage must aim by the table before the partition is laid out again.
 
 The top's clock stage hangs each reorder memory's clock pin on the register tree through a chain of one to three buffers, once the tree is built. It builds and times every chain from the eight nearest ungated tree nets, with each of three buffer sizes, keeps the one nearest the aim, and repeats the choice with every chain in place until each pin is within 3 ps. Routing read the chains 8 to 9 ps earlier against the mean than placement did in releases 1.3 and 1.4, so the stage aims 8 ps later than the table. That offset is not stable, so the ECO stage, on the routed layout and the flow's extraction, trims each chain whose pin is more than 2 ps off the aim. It tries every mix of the three sizes in LVT and RVT over the chain's buffers, keeps the nearest, routes the changed nets again, and stops with the miss named if a pin is still beyond the table's tolerance. On the trial layouts the flow's extraction read each pin's lead within 0.5 ps of sign-off's. A chain of one buffer that is already the fastest cannot be trimmed earlier, so a pin can remain a few picoseconds late.
 

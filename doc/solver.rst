@@ -208,14 +208,14 @@ An accepted RE gets the sequence number of its arrival (modulo 128), and its slo
 Chains and warm start
 ~~~~~~~~~~~~~~~~~~~~~
 
-REs start in order of arrival. The sequencer keeps a cursor on the burst (ring entry, subcarrier, symbol) and, when a chain slot is free, starts the next RE if it has arrived, its Gram packet is complete in the ring, and, past subcarrier 0, its predecessor (the RE S places earlier) is finished. The starting vector is the predecessor's final x, read from the predecessor's slot. A slot is released once its result has been read and its successor's residual pass has read that x, or at once after the result where the RE is on subcarrier 11. Since REs start in order and all take three rounds, they also finish in order, and results leave in arrival order.
+REs start in order of arrival. The sequencer keeps a cursor on the burst (ring entry, subcarrier, symbol) and, when a chain slot is free, starts the next RE if it has arrived, its Gram packet is complete in the ring, and, past subcarrier 0, its predecessor (the RE S places earlier) is finished. The starting vector is the predecessor's final x, read from the predecessor's slot. A slot is released once its result has been read into the result register, before ``res_ready`` takes it, and its successor's residual pass has read that x, or at once after the result where the RE is on subcarrier 11. Since REs start in order and all take three rounds, they also finish in order, and results leave in arrival order.
 
 With S >= L every chain slot is busy in steady state. With fewer symbols than lanes (S < L) the REs of a burst wait for their predecessors and the lanes are partly idle, so such bursts run at S/L of the full rate.
 
 Gram ring
 ~~~~~~~~~
 
-Packet e of the ring is held in bank e mod 2 at addresses 16 (e div 2) to 16 (e div 2) + 15. Word w is the packet's beat w, with entries 4 (w mod 2) to 4 (w mod 2) + 3 of row w div 2. Its layer count and S are kept in a 32-entry table. The ring pointer advances on the beat with ``gram_last``, and an entry is freed when the last RE of its burst finishes. A flush beat sets the write pointer back to the read pointer and drops a partly written packet. The top sends it only when no RE is outstanding, so no chain is using the ring then.
+Packet e of the ring is held in bank e mod 2 at addresses 16 (e div 2) to 16 (e div 2) + 15. Word w is the packet's beat w, with entries 4 (w mod 2) to 4 (w mod 2) + 3 of row w div 2. Its layer count and S are kept in a 32-entry table. The ring pointer advances on the beat with ``gram_last``, and an entry is freed when the last RE of its burst finishes. A flush beat sets the write pointer back to the read pointer and drops a partly written packet. The top holds ``gram_flush`` low and never sends one, so a flush must only come while no RE is outstanding and no chain is using the ring.
 
 Meeting requests
 ----------------

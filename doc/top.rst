@@ -17,7 +17,7 @@ Top level micro-architecture
      - three-entry buffers written straight from the ports, registered ready
    * - packet decoder
      - ``mud_top_decoder``
-     - splits configuration and Gram packets, checks them, forwards matrix beats, pads cut packets, sends the flush beat
+     - splits configuration and Gram packets, checks them, forwards matrix beats, pads cut packets
    * - configuration registers
      - ``mud_top_config``
      - map, layer count, noise scaling, configured flag
@@ -75,7 +75,7 @@ Reset
 
 ``mud_top_reset`` registers ``rst_n`` three times. Stage 2 drives ``rst_n`` of all four partitions, which register it once more, and stage 3 is the synchronous reset of every flop of the top, so both levels leave reset on the same edge. Every ready flop of the top (``in_gram_ready``, ``in_mf_ready`` and the four ``res_ready``) takes the AND of the port ``rst_n`` and the three stages into its next value. Ready therefore falls in the cycle after ``rst_n`` is first sampled low and rises at E3, and no transfer is accepted while any stage is asserted. Data registers that are qualified by a valid flag have no reset. The partition map is the only gated register with a reset value, so its clock gate is the only one that opens while stage 3 is asserted, and every other clock gate has its local reset tied low.
 
-After reset the configuration is back at its reset values and unconfigured, the SINR FIFO, tags and reorder flags are empty, ``stat_reset`` is set, the other sticky flags are clear, and the distributor waits in SYNC for a configuration packet and a pair of matching slot markers.
+After reset the configuration is back at its reset values and unconfigured, the SINR FIFO, tags and reorder flags are empty, ``stat_reset`` is set, the other sticky flags are clear, and the distributor is in SYNC, with a credit of 0 and its bounds for a reset (blind).
 
 Ingress registers
 -----------------
@@ -95,7 +95,7 @@ Packet decoder
      - behaviour
    * - HEAD
      - after a packet
-     - checks the header and accepts a good Gram header, holds it as the candidate marker or discards it, moves to CONFIG on a good configuration header, and discards a malformed packet through its next beat with last
+     - checks the header and accepts a good Gram header when the SINR FIFO has room and the distributor accepts, moves to CONFIG on a good configuration header, and discards a malformed packet through its next beat with last
    * - GRAM
      - Gram header accepted
      - forwards matrix beats 1 to 16 into the Gram chain
@@ -105,18 +105,15 @@ Packet decoder
    * - CONFIG
      - configuration header
      - stages the map beats, applies the packet at beat 3
-   * - SKIP
-     - Gram header not accepted
-     - consumes the 16 matrix beats and checks the position of last
    * - DROP
      - malformed packet
      - discards through the next beat with last
 
 A Gram header is good when its kind is 1, the PRB index is at most 132, S is 1 to 4 and last is low. A configuration header is good when its kind is 2, n is 1 to 8 and last is low. The map beats are staged in two 128-bit registers, and the configuration registers are written only when beat 3 arrives with last, so a cut configuration packet changes nothing. Bit 32 of a configuration header clears the sticky flags when that packet is applied, in stream order, and a flag set in the same cycle wins over the clear.
 
-A packet found malformed while it is being forwarded has already reached its partition in part. It is completed with zero beats (PAD) or, when last is missing on beat 16, ends there as forwarded, and it gets no SINR FIFO entry. The ring entry that it holds is dropped by the flush of the recovery that follows.
+A packet found malformed while it is being forwarded has already reached its partition in part. It is completed with zero beats (PAD) or, when last is missing on beat 16, ends there as forwarded. It still gets its SINR FIFO entry, marked malformed, so that the distributor finds it at its place and discards it with padding REs like any other packet.
 
-A malformed packet is reported to the distributor one cycle after it is found. In that cycle the decoder accepts no Gram header, so no packet after a malformed one is ever accepted before recovery.
+Every malformed packet sets ``stat_gram_error``. One that leaves no SINR FIFO entry (a bad header or a bad configuration packet) is also reported to the distributor as a gap one cycle after it is found. In that cycle the decoder accepts no Gram header, and in RUN the distributor then withholds its accept until pairing has reached the gap's place, so no packet after the gap is accepted before the recovery starts. The decoder holds the Gram stream meanwhile and decodes no further header but a configuration or a malformed one.
 
 Configuration registers
 -----------------------
@@ -172,7 +169,7 @@ The noise scaling is read from the configuration register at stage 2 rather than
 SINR FIFO
 ---------
 
-.. list-table:: SINR FIFO entry, 72 bits
+.. list-table:: SINR FIFO entry, 74 bits
    :header-rows: 1
 
    * - bits
@@ -193,12 +190,16 @@ SINR FIFO
    * - [71:70]
      - partition
      - distributor
+   * - [72]
+     - well formed
+     - distributor
+   * - [73]
+     - accepted after a configuration packet since the last reset
+     - distributor
 
-Each entry is a register behind its own clock gate. Three 5-bit pointers walk the entries: write, pair (the oldest entry not yet paired with a burst) and head (the oldest entry whose burst is not yet released). A Gram header is accepted only while the count of entries from head to write plus the packets still being forwarded or estimated (at most two) is below 16. A Gram packet therefore holds its entry from acceptance until its last tag is released, and the Gram stream runs at most 16 packets ahead of the oldest burst in the reorder buffer.
+Each entry is a register behind its own clock gate. Three 5-bit pointers walk the entries: write, pair (the oldest entry neither paired with a burst nor discarded) and head (the oldest entry whose burst is not yet released). A Gram header is accepted only while the count of entries from head to write plus the packets still being forwarded or estimated (at most two) is below 16. A Gram packet therefore holds its entry from acceptance until its last tag is released, and the Gram stream runs at most 16 packets ahead of the oldest burst in the reorder buffer.
 
-This bound also keeps every partition's 32-entry Gram ring from filling. A ring entry is freed when its burst's last RE finishes in the partition, which is before that RE's result reaches the reorder buffer, so a ring holds no more packets than the SINR FIFO, plus at most one cut packet, which has no entry and after which no packet is accepted before the flush. The rings therefore need no credit count of their own, and ``gram_ready`` stalls only the Gram chain.
-
-The recovery clears all three pointers at the flush, when every paired entry has been released and only unpaired ones remain.
+This bound also keeps every partition's 32-entry Gram ring from filling. A ring entry is freed when its burst's last RE finishes in the partition, which is before that RE's result reaches the reorder buffer, so a ring holds no more packets than the SINR FIFO, in which every packet sent to a partition has an entry. The rings therefore need no credit count of their own, and ``gram_ready`` stalls only the Gram chain.
 
 Ingress distributor
 -------------------
@@ -211,23 +212,33 @@ Ingress distributor
      - leaves to
    * - RUN
      - pairs and issues bursts, checks every RE
-     - PAD or DRAIN on a burst error, DRAIN at a malformed packet's place in pairing order
+     - PAD or SYNC on a burst error, SYNC at a malformed packet's place in pairing order
    * - PAD
-     - issues zero REs with the drop flag up to the burst's 12 S-th tag
-     - DRAIN after the last padding tag
-   * - DRAIN
-     - waits for every issued tag to be released, for the decoder to finish forwarding and for pending SINR entries
-     - FLUSH
-   * - FLUSH
-     - has the decoder send one flush beat into the Gram chain, clears the SINR FIFO
-     - SYNC once the flush beat is sent
+     - issues zero REs with the drop flag up to the 12 S-th tag of the burst at the pair pointer, then advances the pair pointer
+     - SYNC after the last padding tag
    * - SYNC
-     - compares the candidate markers
-     - RUN on matching slot numbers
+     - compares the packet at the pair pointer with a held marker, or discards it on the credit
+     - RUN on a match, PAD to discard the packet
 
-In every mode but RUN, the distributor discards each MF RE that lacks ``in_mf_first`` and holds one that has it as the MF candidate marker. The decoder holds a first-of-slot Gram header as the Gram candidate marker once a configuration has been applied since reset. In SYNC, with both candidates present, the distributor resumes when g = m, discards the MF candidate when (g - m) mod 4 is 1 or 2, and has the decoder discard the Gram candidate when it is 3. Configuration packets are applied in every mode.
+In PAD and SYNC the distributor discards each MF RE that lacks ``in_mf_first`` and holds one that has it. The decoder goes on accepting Gram packets, so the Gram stream never waits for a marker, and the MF stream waits only while its marker is held against a packet that has not yet arrived. Every Gram packet that leaves the pair pointer without a burst is discarded through PAD, so each partition still sees 12 S REs for each ring entry, and the top drops their results. The rules for the comparison and the credit are those of *Interface and behaviour*, section Resynchronization.
 
-The Gram side and the MF side of an error are kept apart. A burst error stops the acceptance of Gram packets at once, and the Gram packets that were accepted but not paired are dropped at the flush. A malformed packet also stops acceptance at once, but sets a marker instead of changing the mode, and the distributor goes on pairing the entries accepted before it. When the marker is set, no burst is open, every accepted entry has been paired and no entry is pending, the distributor enters DRAIN. The RE that would have started the next burst is then discarded or held by the rule above, as the specification requires.
+.. list-table:: Recovery registers of the distributor
+   :header-rows: 1
+
+   * - register
+     - bits
+     - meaning
+   * - credit
+     - 6, signed, saturating at -32 and 31
+     - MF bursts ended (REs with ``in_mf_last`` discarded) less packets discarded at the pair pointer, and less gaps, from the start of the recovery
+   * - blind
+     - 1
+     - set by reset, cleared when the distributor resumes or when a first-of-slot packet is discarded as overdue. It selects the bounds of a reset (17, or 16 while the decoder has a header and the FIFO has no room) for an overdue first-of-slot packet, and the reading of a difference of 3 against a packet that is not first of slot
+   * - accept, gap marker
+     - 1 each
+     - accept is low from a gap in RUN until pairing has reached the gap's place, and the marker records that place
+
+The Gram side and the MF side of an error are kept apart. A burst error changes the mode at the RE where it is found, and the Gram packets already accepted stay in the SINR FIFO to be paired or discarded in turn. A malformed packet that reached its partition keeps its FIFO entry, marked malformed, and the distributor enters SYNC when that entry reaches the pair pointer. A gap instead withholds accept, and the distributor goes on pairing the entries accepted before it. When accept is low, no burst is open, every accepted entry has been paired and no entry is pending, the distributor enters SYNC with a credit of -1, since the gap's burst will end without a packet. The RE that would have started the next burst is then discarded or held by the rules above.
 
 .. list-table:: Burst checks in RUN, RE number i of a burst of N = 12 S
    :header-rows: 1
@@ -235,13 +246,13 @@ The Gram side and the MF side of an error are kept apart. A burst error stops th
    * - condition
      - action
    * - i = 0, ``in_mf_first`` or slot differs from the entry
-     - burst error, not started, RE left for the recovery, to DRAIN
+     - burst error, not started, entry discarded through PAD (credit -1), RE left for SYNC
    * - i > 0 with ``in_mf_first``
-     - burst error, padding from i, RE held as the MF candidate, to PAD
+     - burst error, padding from i, RE held as a marker, to PAD
    * - ``in_mf_last`` with i < N - 1
      - RE issued, burst error, padding from i + 1, to PAD
    * - i = N - 1 without ``in_mf_last``
-     - RE issued, burst error, to DRAIN
+     - RE issued, burst error, to SYNC
    * - i = N - 1 with ``in_mf_last``
      - RE issued, entry paired
 
@@ -250,9 +261,9 @@ A tag is issued only while fewer than 512 are outstanding. Issues are counted in
 Ingress chains
 --------------
 
-Each chain has four taps, one in the band above each partition, and the decoder's or distributor's output register as its first stage. A tap is a two-entry register slice: the main entry drives the partition's ports and the next tap's input, and the skid entry takes the beat that arrives in the cycle in which the main entry cannot move. Every valid and data output and every ready towards the west is a register. The partition's ``gram_ready`` or ``mf_ready`` is the only signal that enters logic before a register: it frees the main entry and enables its clock gate. A beat is offered to partition k when its destination is k, and passed east otherwise. The flush beat is offered to every partition and passed east, and leaves a tap when both have taken it.
+Each chain has four taps, one in the band above each partition, and the decoder's or distributor's output register as its first stage. A tap is a two-entry register slice: the main entry drives the partition's ports and the next tap's input, and the skid entry takes the beat that arrives in the cycle in which the main entry cannot move. Every valid and data output and every ready towards the west is a register. The partition's ``gram_ready`` or ``mf_ready`` is the only signal that enters logic before a register: it frees the main entry and enables its clock gate. A beat is offered to partition k when its destination is k, and passed east otherwise.
 
-.. list-table:: Gram chain payload, 137 bits
+.. list-table:: Gram chain payload, 136 bits
    :header-rows: 1
 
    * - bits
@@ -265,12 +276,8 @@ Each chain has four taps, one in the band above each partition, and the decoder'
      - ``gram_symbols``
    * - [135]
      - ``gram_last``
-   * - [136]
-     - ``gram_flush``
 
-The MF chain carries ``mf_data`` in [255:0] and ``mf_tag`` in [264:256].
-
-The first RE after a flush reaches partition k at least ten cycles after partition k has accepted the flush beat. The recovery's first burst belongs to a packet whose 16 beats follow the flush beat on the chain, and the chain from the decoder to tap k holds at most 2k + 3 beats, so the 16th beat enters the chain only after the flush beat has been taken at tap k. The SINR estimator and the distributor add eight cycles and the MF chain k + 2 more before the RE arrives.
+The MF chain carries ``mf_data`` in [255:0] and ``mf_tag`` in [264:256]. The top holds every partition's ``gram_flush`` low, because the recovery discards packets with padding REs and never empties a ring.
 
 Result chain
 ------------
@@ -309,7 +316,7 @@ A tag is released when its valid flag is set and, unless it is a padding RE, whe
 Egress registers
 ----------------
 
-A read is issued in the release cycle, the bank's output is written into one of three FIFO entries one cycle later, and the ``out_*`` register loads from the FIFO. The reads in flight and the words in the FIFO never exceed three, so a read is issued only while fewer than three are counted, and the egress still runs at one word per cycle. ``out_ready`` is the only input of the top that enters logic before a register: it decides whether the ``out_*`` register loads the next word, because a valid/ready stream without ready latency cannot hold its word otherwise.
+A read is issued in the release cycle, the bank's output is written into one of three FIFO entries one cycle later, and the ``out_*`` register loads from the FIFO. The reads in flight and the words in the FIFO never exceed three, so a read is issued only while fewer than three are counted, and the egress runs at one word per cycle except in a cycle in which a result is written into the bank of the next word. ``out_ready`` is the only input of the top that enters logic before a register: it decides whether the ``out_*`` register loads the next word, because a valid/ready stream without ready latency cannot hold its word otherwise.
 
 Where requests meet
 -------------------
@@ -323,12 +330,9 @@ Where requests meet
    * - reorder bank t[0]
      - result write and release read in one cycle
      - the write goes first, and the read and its release wait a cycle
-   * - Gram chain first register
-     - a forwarded beat and the flush beat
-     - cannot meet: the flush is sent only in FLUSH, after the decoder has finished forwarding, and no Gram packet is accepted in recovery
    * - MF chain first register
      - a burst's RE and a padding RE
-     - cannot meet: padding is issued only in PAD, when no RE is read from the stream
+     - cannot meet: padding is issued only in PAD, when no RE is issued from the stream
    * - result chain slot
      - results of two partitions
      - cannot meet: every slot belongs to one partition
@@ -368,9 +372,7 @@ Every register of more than a few bits that is loaded only on an event sits behi
    * - ``mud_top_sinr_fifo``
      - no write into a full FIFO, reservations and entries never exceed 16, pair and release never pass the write and pair pointers
    * - ``mud_top_distributor``
-     - outstanding tags never exceed 512, no tag returns while none is outstanding
-   * - ``mud_top_decoder``
-     - a forwarded beat and the flush beat are never sent together
+     - outstanding tags never exceed 512, no tag returns while none is outstanding, the pair pointer advances only over a written entry
    * - ``mud_top_result_chain``
      - a captured result always meets an empty slot
    * - ``mud_top_reorder``
@@ -381,13 +383,13 @@ Every register of more than a few bits that is loaded only on an event sits behi
 Points settled here
 -------------------
 
-The slot number has two bits. After a burst error the top may have accepted up to 16 Gram packets, so the Gram candidate can be up to as many packets ahead of the burst's own. The rule on (g - m) mod 4 resolves that distance correctly only while it is at most two slots, which holds when every slot carries at least six Gram packets. A real slot carries 399, and test cases with shorter slots must respect that minimum around an error.
+The slot number has two bits. No Gram packet leaves the SINR FIFO unseen. The credit keeps the packet at the pair pointer within 16 packets ahead of the MF stream after a reset and two after an error, and a missing marker is found within 17 bursts, so the rule on the slot difference resolves the distance while every slot carries at least six Gram packets. A real slot carries 399, and test cases with shorter slots must respect that minimum around an error.
 
-Padding REs are sent to the partition so that its pairing of 12 S REs per packet is kept, and the top drops their results. A partition sees only whole 16-beat packets and flush beats, because the top completes every cut packet that it had started to forward.
+Padding REs are sent to the partition so that its pairing of 12 S REs per packet is kept, and the top drops their results. A partition sees only whole 16-beat packets, because the top completes every cut packet that it had started to forward. Discarding a packet takes 12 S cycles of the MF chain, and in SYNC a packet that is not first of slot is discarded only against a held marker or for a burst that the MF stream has ended, so recovery runs at the pace of the MF stream.
 
 The clear bit of a configuration packet acts when that packet is applied, in stream order, which can be up to 16 Gram packets ahead of the pairing. A burst error that is found later on an earlier packet therefore still sets ``stat_burst_error``.
 
-The reset values of the map, n and s are held as the specification gives them, but they are never used, because no Gram packet is accepted before a configuration packet has been applied.
+The reset values of the map, n and s are held as the specification gives them. They apply only to Gram packets accepted before a configuration packet, which the recovery always discards.
 
 Layout pictures
 ---------------
