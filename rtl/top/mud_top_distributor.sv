@@ -44,6 +44,16 @@ module mud_top_distributor (
     SYNC
   } mode_t;
 
+  // how far the pairing head can be from the mf stream in recovery: up to
+  // 16 packets ahead after a reset (BLIND), level after an error (LEVEL), or
+  // up to 16 packets behind once a marker has been missed after a reset
+  // (LAGGING)
+  typedef enum logic [1:0] {
+    BLIND,
+    LEVEL,
+    LAGGING
+  } lead_t;
+
   mode_t      mode;
   mode_t      mode_next;
   logic       accept_next;
@@ -57,8 +67,9 @@ module mud_top_distributor (
   logic [5:0] burst_final_next;
   logic [1:0] burst_dest;
   logic [1:0] burst_dest_next;
-  logic       blind;
-  logic       blind_next;
+  lead_t      lead;
+  lead_t      lead_next;
+  logic       missed;
   logic signed [5:0] credit;
   logic signed [5:0] credit_next;
   logic signed [6:0] credit_sum;
@@ -123,16 +134,18 @@ module mud_top_distributor (
   // mf stream has ended more bursts than the head can be ahead of it: one
   // after an error (a long burst's tail), 16 after a reset. With the fifo full
   // and the next header offered, 16 already counts, or a combiner that sends
-  // each packet before its burst would wait for good. Once a marker has been
-  // missed, the mf stream is known to be ahead, and the bound of an error holds.
-  assign overdue = blind ? credit >= 6'sd17 | credit == 6'sd16 & blocked : credit >= 6'sd2;
+  // each packet before its burst would wait for good. A marker missed after a
+  // reset leaves the mf stream between 0 and 16 packets further ahead than
+  // the credit, so the credit drops by 16 and the head is taken as lagging.
+  assign overdue = lead == BLIND ? credit >= 6'sd17 | credit == 6'sd16 & blocked : credit >= 6'sd2;
 
   // pairing, burst checks and recovery
   always_comb begin
     mode_next = mode;
     accept_next = accept;
     marker_next = marker;
-    blind_next = blind;
+    lead_next = lead;
+    missed = 1'b0;
     burst_active_next = burst_active;
     burst_count_next = burst_count;
     burst_final_next = burst_final;
@@ -223,18 +236,19 @@ module mud_top_distributor (
           if (held) begin
             if (distance == 2'd0 & entry_first & entry_good & entry_configured) begin
               mode_next = RUN;
-              blind_next = 1'b0;
+              lead_next = LEVEL;
             end else if (distance == 2'd0 & entry_first) begin
               discard = 1'b1;
               pop = 1'b1;
-            end else if (distance == 2'd1 | distance == 2'd2 | distance == 2'd3 & !entry_first & blind) begin
+            end else if (distance == 2'd1 | distance == 2'd2 & lead != LAGGING | distance == 2'd3 & !entry_first & lead == BLIND) begin
               pop = 1'b1;
             end else begin
               discard = 1'b1;
             end
           end else if (entry_first ? overdue : credit >= 6'sd1) begin
             discard = 1'b1;
-            blind_next = blind & !entry_first;
+            missed = entry_first & lead == BLIND;
+            lead_next = missed ? LAGGING : lead;
           end
         end
 
@@ -250,6 +264,7 @@ module mud_top_distributor (
     if (mode == RUN & mode_next != RUN) begin
       accept_next = 1'b1;
       marker_next = 1'b0;
+      lead_next = LEVEL;
     end else if (mode == RUN & gap) begin
       accept_next = 1'b0;
       marker_next = 1'b1;
@@ -260,7 +275,8 @@ module mud_top_distributor (
   // the pairing head, so how far the mf stream is ahead of that head
   assign ended = mode != RUN & pop & last;
   assign credit_hold = mode != RUN | marker;
-  assign credit_sum = (credit_hold ? 7'(credit) : 7'sd0) + (ended ? 7'sd1 : 7'sd0) - (discard ? 7'sd1 : 7'sd0) - (gap ? 7'sd1 : 7'sd0);
+  assign credit_sum = (credit_hold ? 7'(credit) : 7'sd0) + (ended ? 7'sd1 : 7'sd0) - (discard ? 7'sd1 : 7'sd0) - (gap ? 7'sd1 : 7'sd0)
+                    - (missed ? 7'sd16 : 7'sd0);
 
   always_comb begin
     if (credit_sum > 7'sd31) begin
@@ -277,7 +293,7 @@ module mud_top_distributor (
       mode <= SYNC;
       accept <= 1'b1;
       marker <= 1'b0;
-      blind <= 1'b1;
+      lead <= BLIND;
       credit <= 6'sd0;
       burst_active <= 1'b0;
       burst_count <= 6'd0;
@@ -287,7 +303,7 @@ module mud_top_distributor (
       mode <= mode_next;
       accept <= accept_next;
       marker <= marker_next;
-      blind <= blind_next;
+      lead <= lead_next;
       credit <= credit_next;
       burst_active <= burst_active_next;
       burst_count <= burst_count_next;
