@@ -3,6 +3,14 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_clocked_constraints
 report_clocked_timing $build/8_eco.before
 
+# input ports that sign-off reads worse than the flow take a hold margin of
+# their own, as an earlier minimum input delay, until the constraints are
+# read again for the final reports
+if {[info exists port_hold_margin]} {
+    lassign $port_hold_margin margin ports
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports $ports]
+}
+
 # a round on the routed database, only where something is left to repair,
 # with the hold floor that the level's own file sets
 set electrical [llength [split [string trim [read [open $build/8_eco.before.electrical.txt]]] "\n"]]

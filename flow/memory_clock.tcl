@@ -455,8 +455,17 @@ proc balance_partition_clocks {tolerance} {
         set arrival [rising_arrival $iterm $corner]
         puts [format "partition clock: %s from %s through %d buffers at %.1f ps, %+.1f ps from the mean" \
             $name [$net getName] $stages $arrival [expr {$arrival - $aim}]]
-        if {abs($arrival - $aim) > 2 * $tolerance} {
-            error [format "partition clock: %s %+.1f ps from the mean, beyond twice the %s ps tolerance" $name [expr {$arrival - $aim}] $tolerance]
+    }
+
+    # a pin that no tree net within reach clocks earlier moves the mean once
+    # the others have moved, so the stop is judged on the mean after the moves
+    set arrivals [dict map {name iterm} $pins {rising_arrival $iterm $corner}]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    dict for {name arrival} $arrivals {
+        puts [format "partition clock: %s at %.1f ps, %+.1f ps from the partitions' mean %.1f ps after the moves" \
+            $name $arrival [expr {$arrival - $mean}] $mean]
+        if {abs($arrival - $mean) > 2 * $tolerance} {
+            error [format "partition clock: %s %+.1f ps from the mean, beyond twice the %s ps tolerance" $name [expr {$arrival - $mean}] $tolerance]
         }
     }
 }

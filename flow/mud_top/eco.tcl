@@ -4,6 +4,12 @@ source flow/mud_top/setup.tcl
 # the flow's extraction reads hold at most 9.0 ps better than sign-off at FF
 # (release 1.0's final layout), so hold is repaired up to 9 ps
 set hold_floor 9
+
+# sign-off times the port bits against one register near the mean, which sat
+# 17 ps before the mean at FF on the layout of the mended recovery, and read
+# the ingress bits' hold 5.3 ps under the flow's floor there (3.9 ps against
+# the 5 ps goal), so they are repaired 6 ps further
+set port_hold_margin {6 {in_gram_data* in_gram_valid in_gram_last in_mf_data* in_mf_valid in_mf_first in_mf_last in_mf_slot*}}
 source flow/eco.tcl
 
 # memory clock trim
