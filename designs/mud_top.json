@@ -38,13 +38,13 @@
       "+test=errors",
       "+test=degenerate",
       "+test=reset_mid",
-      "+test=reset_pulse",
-      "+test=reset_stall",
-      "+test=egress_stall",
+      "+test=reset_pulse,reset_stall,egress_stall",
       "+test=gram_ahead",
-      "+test=mf_ahead",
-      "+test=mf_behind",
-      "+test=random"
+      "+test=mf_ahead,mf_behind,random",
+      "+test=packet_first,missing_marker,reset_missing,reset_missing_short",
+      "+test=lead_long_burst,lead_reset,lead_reset_sparse,reset_slots",
+      "+test=short_slots_long_burst,short_slots_reset,second_marker,second_marker_sparse,reset_lagging",
+      "+test=recovery_packet_first,recovery_lead"
     ]
   },
   "spec": "doc/interface.rst",

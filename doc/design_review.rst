@@ -33,7 +33,7 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - The partitions come out of reset after the top. A result that was in flight is written into the freshly cleared reorder buffer, the egress then runs one tag lap behind for good, and the input streams report ready before the partitions can take anything.
      - serious
      - A reset pipeline releases both levels on one edge, and no ready output is high while any of its stages is asserted.
-     - ``+test=reset_mid``, ``+test=reset_pulse`` (one cycle), ``+test=reset_stall``, each with an access in the first cycle after the reset
+     - ``+test=reset_mid`` and ``+test=reset_pulse,reset_stall,egress_stall`` (a reset of one cycle, and one while the egress stalls), each with an access in the first cycle after the reset
    * - R5
      - A synchronous reset does not reach flops behind a closed clock gate, so for example the reorder buffer's valid bits can keep old or unknown values.
      - serious
@@ -93,7 +93,7 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - During recovery a configuration packet is thrown away with the Gram packets, and after a reset the detector runs on its reset values instead of the combiner's configuration.
      - serious
      - Configuration packets are still applied while Gram packets are dropped. After a reset, solving restarts only at a slot marker that comes after an accepted configuration, and the combiner repeats its configuration at the start of every slot.
-     - ``+test=errors`` (configuration sent during recovery), ``+test=reset_pulse`` (reset at a configuration packet)
+     - ``+test=errors`` (configuration sent during recovery), ``+test=reset_pulse,reset_stall,egress_stall`` (reset at a configuration packet)
    * - S4
      - After REs are discarded the demapper cannot tell where the next slot begins.
      - serious

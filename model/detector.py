@@ -2,8 +2,9 @@
 
 Gram beats are (data, last) pairs, MF REs are (data, first, last, slot)
 tuples. The model runs the Gram stream no further ahead than the MF stream
-needs, and marks as optional every slot that the detector may skip when the
-Gram stream ran ahead of a burst error.
+needs. After an error it resumes at the first slot start after the error
+whose marker matches, as the detector does however far the Gram stream ran
+ahead.
 """
 
 import sys
@@ -19,7 +20,6 @@ CONFIG_BEATS = 4
 PRB_COUNT = 133
 SUBCARRIERS = 12
 PARTITIONS = 4
-GRAM_LEAD = 16
 SLOT_MODULUS = 4
 
 RESET_LAYERS = 8
@@ -37,7 +37,6 @@ class Config:
 
 @dataclass
 class GramPacket:
-    ordinal: int
     beat: int
     prb: int
     symbols: int
@@ -65,7 +64,6 @@ class ConfigPacket:
 class Malformed:
     beat: int
     reason: str
-    ordinal: int
 
 
 @dataclass
@@ -73,7 +71,6 @@ class Word:
     data: int
     first: bool
     slot: int
-    optional: bool
 
 
 @dataclass
@@ -127,7 +124,6 @@ def decode_gram_stream(beats):
     """Split the Gram stream into configuration, Gram and malformed packets."""
     items = []
     config = Config()
-    ordinal = 0
     position = 0
 
     while position < len(beats):
@@ -138,7 +134,7 @@ def decode_gram_stream(beats):
 
         # a malformed packet is discarded through its next beat with last
         if reason is not None:
-            items.append(Malformed(position, reason, ordinal))
+            items.append(Malformed(position, reason))
             while position < len(beats) and not beats[position][1]:
                 position += 1
             position += 1
@@ -154,11 +150,10 @@ def decode_gram_stream(beats):
             items.append(ConfigPacket(position, config, fields["clear"]))
         else:
             matrix = cg.unpack_gram_beats([data for data, _ in packet[1:]])
-            items.append(GramPacket(ordinal, position, fields["prb"], fields["symbols"],
+            items.append(GramPacket(position, fields["prb"], fields["symbols"],
                                     fields["first"], fields["slot"], matrix, config.layers,
                                     config.scaling, config.partition_map[fields["prb"]],
                                     config.configured))
-            ordinal += 1
         position += length
 
     return items
@@ -197,8 +192,6 @@ class Detector:
         self.mf_index = 0
         self.flags = {"gram_error": False, "burst_error": False, "reset": True}
         self.result = Result()
-        self.error_ordinal = None
-        self.slot_optional = False
 
         # slot index of an RE: count of MF markers up to it, less one
         self.marker_index = []
@@ -228,13 +221,7 @@ class Detector:
 
     def burst_error(self, packet, text):
         self.flags["burst_error"] = True
-        self.error_ordinal = packet.ordinal
         self.log(f"mf re {self.mf_index}, prb {packet.prb}: {text}")
-
-    def start_slot(self, packet):
-        window_open = self.error_ordinal is not None
-        self.slot_optional = (window_open and self.error_ordinal < packet.ordinal
-                              <= self.error_ordinal + GRAM_LEAD)
 
     def run_burst(self, packet):
         """Pair one burst with its packet and return how the burst ended."""
@@ -243,8 +230,6 @@ class Detector:
             self.burst_error(packet, "first RE does not match its Gram packet")
             return "error"
 
-        if packet.first:
-            self.start_slot(packet)
         codes = packet.codes()
         length = SUBCARRIERS * packet.symbols
         solutions = []
@@ -264,7 +249,7 @@ class Detector:
             x, _ = cg.solve_re(packet.matrix, b, x0, packet.layers)
             solutions.append(x)
             self.result.words.append(Word(egress_word(x, codes), index == 0 and packet.first,
-                                          self.marker_index[self.mf_index], self.slot_optional))
+                                          self.marker_index[self.mf_index]))
             self.mf_index += 1
 
             if last and index < length - 1:
@@ -325,9 +310,7 @@ class Detector:
                 if not isinstance(packet, Malformed):
                     continue
 
-            # a malformed packet takes effect at its place in pairing order, and
-            # the slots whose markers lie within the Gram lead after it may be skipped
-            self.error_ordinal = packet.ordinal - 1
+            # a malformed packet takes effect at its place in pairing order
             packet = self.resynchronize()
 
         # flags seen in the rest of the Gram stream
@@ -359,7 +342,7 @@ def read_case(folder):
 
 
 def expected_line(word):
-    return (word.data | (word.first << 320) | (word.optional << 321) | (word.slot << 324))
+    return word.data | (word.first << 320) | (word.slot << 324)
 
 
 def flags_word(flags):

@@ -1,5 +1,6 @@
 module mud_tb_combiner (
   input  logic         clk,
+  input  logic         restart,
   input  logic         start,
   output logic [127:0] gram_data,
   output logic         gram_valid,
@@ -12,14 +13,24 @@ module mud_tb_combiner (
   output logic [1:0]   mf_slot,
   input  logic         mf_ready,
   input  logic         egress_valid,
-  input  logic         egress_ready
+  input  logic         egress_ready,
+  output int           gram_marker,
+  output int           mf_marker,
+  output logic         bench_hold
 );
   timeunit 1ns;
   timeprecision 1ps;
   import mud_tb_pkg::*;
 
-  logic [131:0] gram_beats [GRAM_DEPTH];
-  logic [262:0] mf_beats [MF_DEPTH];
+  // gram.hex: data, last in bit 128 and, in annotated cases, packet start in bit 133,
+  // Gram packet in bit 134, the Gram packet that the beat is or follows plus one in
+  // [151:136] and the MF marker of a first-of-slot packet plus one in [163:152]
+  logic [163:0] gram_beats [GRAM_DEPTH];
+
+  // mf.hex: data, first, last, slot, the fill mark in [262:260] and, in annotated cases,
+  // the RE's Gram packet plus one in [279:264], a packet to wait for plus one in [295:280]
+  // and a reset after the RE in bit 296
+  logic [296:0] mf_beats [MF_DEPTH];
   logic [31:0] counts [3];
 
   int gram_count = 0;
@@ -29,6 +40,13 @@ module mud_tb_combiner (
   int marker_config [$];
   int missed_config = -1;
   bit irregular [MF_DEPTH];
+  int beat_packet [GRAM_DEPTH];
+  int beat_marker [GRAM_DEPTH];
+  int re_packet [MF_DEPTH];
+  int re_marker [MF_DEPTH];
+  int re_hold [MF_DEPTH];
+  int packet_header [$];
+  int packet_end [$];
   bit loaded = 0;
 
   int gram_sent = 0;
@@ -38,6 +56,9 @@ module mud_tb_combiner (
   bit mf_done = 0;
   bit capacity_check = 0;
   bit capacity_flag = 0;
+  bit reset_mark = 0;
+  string gram_wait;
+  string mf_wait;
 
   int unsigned gram_random = 0;
   int unsigned mf_random = 0;
@@ -51,6 +72,7 @@ module mud_tb_combiner (
   int mf_waited = 0;
   int egress_quiet = 0;
   bit mf_first_hold_done = 0;
+  bit bench_hold_flag = 0;
 
   // fills: REs accepted for one empty partition up to the first long wait
   int words_taken = 0;
@@ -61,30 +83,42 @@ module mud_tb_combiner (
   bit fill_open = 0;
 
   // case files
-  initial begin
+  function automatic void load();
     int beat;
-    setup();
+    int packet;
+    int markers;
+    bit annotated;
+
+    loaded = 0;
+    gram_count = 0;
+    mf_count = 0;
+    config_header.delete();
+    marker_slot.delete();
+    marker_config.delete();
+    packet_header.delete();
+    packet_end.delete();
+    missed_config = -1;
     gram_random = seed ^ 32'h0bad_cafe;
     mf_random = seed ^ 32'h5eed_f00d;
     junk_random = seed ^ 32'h7777_1111;
     if (!file_exists({case_dir, "/counts.hex"})) begin
       fail($sformatf("case files missing: %s/counts.hex", case_dir));
-    end else begin
-      $readmemh({case_dir, "/counts.hex"}, counts);
-      gram_count = counts[0];
-      mf_count = counts[1];
-      if (gram_count > GRAM_DEPTH || mf_count > MF_DEPTH) begin
-        fail($sformatf("case %s is larger than the bench memories", case_name));
-      end else begin
-        $readmemh({case_dir, "/gram.hex"}, gram_beats, 0, gram_count - 1);
-        $readmemh({case_dir, "/mf.hex"}, mf_beats, 0, mf_count - 1);
-        loaded = 1;
-      end
+      return;
     end
+    $readmemh({case_dir, "/counts.hex"}, counts);
+    gram_count = counts[0];
+    mf_count = counts[1];
+    if (gram_count > GRAM_DEPTH || mf_count > MF_DEPTH) begin
+      fail($sformatf("case %s is larger than the bench memories", case_name));
+      return;
+    end
+    $readmemh({case_dir, "/gram.hex"}, gram_beats, 0, gram_count - 1);
+    $readmemh({case_dir, "/mf.hex"}, mf_beats, 0, mf_count - 1);
+    loaded = 1;
 
     // bursts whose length is no multiple of 12 up to 48 carry the case's burst errors
     beat = 0;
-    while (loaded && beat < mf_count) begin
+    while (beat < mf_count) begin
       int length;
       length = 1;
       while (beat + length < mf_count && !mf_beats[beat + length - 1][257] && !mf_beats[beat + length][256]) length++;
@@ -92,20 +126,51 @@ module mud_tb_combiner (
       beat += length;
     end
 
-    // packet positions, for reset triggers
+    // packet positions, for reset triggers and pacing
+    annotated = gram_count > 0 && gram_beats[0][132];
     beat = 0;
-    while (loaded && beat < gram_count) begin
+    packet = -1;
+    markers = 0;
+    while (beat < gram_count) begin
       int length;
+      bit gram_kind;
       length = gram_beats[beat][127:124] == 4'h1 ? 17 : gram_beats[beat][127:124] == 4'h2 ? 4 : gram_count;
+      if (annotated) length = gram_count;
+      gram_kind = annotated ? gram_beats[beat][134] : gram_beats[beat][127:124] == 4'h1;
       if (gram_beats[beat][127:124] == 4'h2) config_header.push_back(beat);
+      if (gram_kind) begin
+        packet++;
+        packet_header.push_back(beat);
+        packet_end.push_back(beat);
+      end
       if (gram_beats[beat][127:124] == 4'h1 && gram_beats[beat][11]) begin
         marker_slot.push_back(int'(gram_beats[beat][13:12]));
         marker_config.push_back(config_header.size() > 0 ? config_header[config_header.size() - 1] : 0);
       end
-      for (int i = 0; i < length && beat < gram_count; i++) begin
-        beat++;
-        if (gram_beats[beat - 1][128]) break;
+      beat_marker[beat] = -1;
+      if (annotated) begin
+        beat_marker[beat] = int'(gram_beats[beat][163:152]) - 1;
+      end else if (gram_kind && gram_beats[beat][11]) begin
+        beat_marker[beat] = markers;
+        markers++;
       end
+      for (int i = 0; i < length && beat < gram_count; i++) begin
+        beat_packet[beat] = annotated ? int'(gram_beats[beat][151:136]) - 1 : packet;
+        if (gram_kind) packet_end[packet] = beat;
+        beat++;
+        if (annotated ? beat < gram_count && gram_beats[beat][133] : gram_beats[beat - 1][128]) break;
+      end
+    end
+
+    // each RE's Gram packet; bursts pair with Gram packets in order where the case does not say
+    packet = 0;
+    markers = 0;
+    for (int i = 0; i < mf_count; i++) begin
+      re_packet[i] = mf_beats[i][263] ? int'(mf_beats[i][279:264]) - 1 : packet;
+      re_hold[i] = mf_beats[i][263] ? int'(mf_beats[i][295:280]) - 1 : -1;
+      re_marker[i] = mf_beats[i][256] ? markers : -1;
+      if (mf_beats[i][256]) markers++;
+      if (mf_beats[i][257]) packet++;
     end
 
     // the first slot with a Gram marker but no MF marker
@@ -117,7 +182,36 @@ module mud_tb_combiner (
         beat++;
       end
     end
-  end
+  endfunction
+
+  function automatic void clear();
+    gram_sent = 0;
+    mf_sent = 0;
+    gram_stalled = 0;
+    gram_done = 0;
+    mf_done = 0;
+    capacity_check = 0;
+    capacity_flag = 0;
+    reset_mark = 0;
+    gram_wait = "";
+    mf_wait = "";
+    gram_gap = 0;
+    mf_gap = 0;
+    gram_percent = 0;
+    mf_percent = 0;
+    gram_phase = 0;
+    mf_phase = 0;
+    mf_waited = 0;
+    egress_quiet = 0;
+    mf_first_hold_done = 0;
+    bench_hold_flag = 0;
+    words_taken = 0;
+    fill_index = -1;
+    fill_partition = 0;
+    fill_count = 0;
+    fill_wait = 0;
+    fill_open = 0;
+  endfunction
 
   function automatic int unsigned gram_draw();
     gram_random = xorshift(gram_random);
@@ -143,6 +237,39 @@ module mud_tb_combiner (
   function automatic bit burst_start(int index);
     if (index == 0) return 1;
     return mf_beats[index - 1][257];
+  endfunction
+
+  // a Gram packet is offered only while it is at most gram_lead packets past the packet of
+  // the RE that the MF stream offers
+  function automatic bit gram_lead_ok(int index);
+    int packet;
+    if (gram_lead == 0 || mf_sent >= mf_count) return 1;
+    packet = re_packet[mf_sent];
+    if (beat_packet[index] - packet <= gram_lead) return 1;
+    gram_wait = $sformatf("Gram packet %0d waits for the MF stream at packet %0d, %0d packets behind", beat_packet[index], packet, beat_packet[index] - packet);
+    return 0;
+  endfunction
+
+  function automatic bit packet_taken(int packet, bit whole);
+    if (packet < 0 || packet >= packet_header.size()) return 1;
+    return gram_sent > (whole ? packet_end[packet] : packet_header[packet]);
+  endfunction
+
+  // An RE waits for its packet's header or last beat, and for the packet that the case
+  // holds it behind. A burst whose packet lies more than GRAM_LEAD packets after the last
+  // burst's does not wait for it, because the detector cannot take that packet first.
+  function automatic bit mf_pace_ok(int index);
+    bit skipped;
+    if (re_hold[index] >= 0 && burst_start(index) && !packet_taken(re_hold[index], 1)) begin
+      mf_wait = $sformatf("the burst waits for Gram packet %0d", re_hold[index]);
+      return 0;
+    end
+    if (mf_pace == PACE_FREE) return 1;
+    skipped = index > 0 && re_packet[index] - re_packet[index - 1] > GRAM_LEAD;
+    if (skipped || packet_taken(re_packet[index], mf_pace == PACE_PACKET)) return 1;
+    if (mf_pace == PACE_PACKET) mf_wait = $sformatf("the RE waits for the last beat of Gram packet %0d", re_packet[index]);
+    else mf_wait = $sformatf("the RE waits for the header of Gram packet %0d", re_packet[index]);
+    return 0;
   endfunction
 
   function automatic bit gram_go();
@@ -205,13 +332,17 @@ module mud_tb_combiner (
         mf_waited++;
 
         // an irregular burst also waits for the egress to drain, so that the SINR FIFO holds only packets ahead of it
-        if (irregular[index] && egress_quiet < 1500 && mf_waited < 20000) return 0;
+        if (irregular[index] && egress_quiet < 1500 && mf_waited < 20000) begin
+          bench_hold_flag = 1;
+          return 0;
+        end
         if (gram_stalled >= need || gram_sent == gram_count || mf_waited > need + 20000) begin
           capacity_flag = long_hold;
           if (long_hold) mf_first_hold_done = 1;
           mf_waited = 0;
           return 1;
         end
+        bench_hold_flag = 1;
         return 0;
       end
       default: return 1;
@@ -222,23 +353,35 @@ module mud_tb_combiner (
   always @(posedge clk) begin
     int index;
     bit go;
-    index = gram_sent;
-    if (gram_valid && gram_ready) index++;
-    gram_sent <= index;
-    gram_done <= loaded && index >= gram_count;
-    gram_stalled <= (gram_valid && !gram_ready) ? gram_stalled + 1 : 0;
-    go = 0;
-    if (!(gram_valid && !gram_ready) && loaded && start && index < gram_count) go = gram_go();
-    if (gram_valid && !gram_ready) begin
-      gram_valid <= 1'b1;
-    end else if (go) begin
-      gram_valid <= 1'b1;
-      gram_data <= gram_beats[index][127:0];
-      gram_last <= gram_beats[index][128];
-    end else begin
+    if (restart) begin
+      load();
+      clear();
       gram_valid <= 1'b0;
-      gram_data <= junk128();
-      gram_last <= junk_random[3];
+      gram_data <= '0;
+      gram_last <= 1'b0;
+      gram_marker <= -1;
+    end else begin
+      index = gram_sent;
+      if (gram_valid && gram_ready) index++;
+      gram_sent <= index;
+      gram_done <= loaded && index >= gram_count;
+      gram_stalled <= (gram_valid && !gram_ready) ? gram_stalled + 1 : 0;
+      go = 0;
+      gram_wait = "";
+      if (!(gram_valid && !gram_ready) && loaded && start && index < gram_count) go = gram_lead_ok(index) && gram_go();
+      if (gram_valid && !gram_ready) begin
+        gram_valid <= 1'b1;
+      end else if (go) begin
+        gram_valid <= 1'b1;
+        gram_data <= gram_beats[index][127:0];
+        gram_last <= gram_beats[index][128];
+        gram_marker <= beat_marker[index];
+      end else begin
+        gram_valid <= 1'b0;
+        gram_data <= junk128();
+        gram_last <= junk_random[3];
+        gram_marker <= -1;
+      end
     end
   end
 
@@ -283,33 +426,52 @@ module mud_tb_combiner (
     int index;
     bit go;
     bit hold;
-    index = mf_sent;
-    if (mf_valid && mf_ready) index++;
-    mf_sent <= index;
-    mf_done <= loaded && index >= mf_count;
-    capacity_flag = 0;
-    egress_quiet = egress_valid ? 0 : egress_quiet + 1;
-    if (start && egress_valid === 1'b1 && egress_ready === 1'b1) words_taken++;
-    fill_step(index);
-    hold = fill_hold(index);
-    go = 0;
-    if (!(mf_valid && !mf_ready) && loaded && start && index < mf_count && !hold) go = mf_go(index);
-    if (mf_valid && !mf_ready) begin
-      mf_valid <= 1'b1;
-    end else if (go) begin
-      mf_valid <= 1'b1;
-      mf_data <= mf_beats[index][255:0];
-      mf_first <= mf_beats[index][256];
-      mf_last <= mf_beats[index][257];
-      mf_slot <= mf_beats[index][259:258];
-    end else begin
+    if (restart) begin
       mf_valid <= 1'b0;
-      mf_data <= {junk128(), junk128()};
-      mf_first <= junk_random[5];
-      mf_last <= junk_random[7];
-      mf_slot <= junk_random[9:8];
+      mf_data <= '0;
+      mf_first <= 1'b0;
+      mf_last <= 1'b0;
+      mf_slot <= 2'd0;
+      mf_marker <= -1;
+      bench_hold <= 1'b0;
+    end else begin
+      index = mf_sent;
+      if (mf_valid && mf_ready) begin
+        if (mf_beats[index][296]) reset_mark = 1;
+        index++;
+      end
+      mf_sent <= index;
+      mf_done <= loaded && index >= mf_count;
+      capacity_flag = 0;
+      bench_hold_flag = 0;
+      mf_wait = "";
+      egress_quiet = egress_valid ? 0 : egress_quiet + 1;
+      if (start && egress_valid === 1'b1 && egress_ready === 1'b1) words_taken++;
+      fill_step(index);
+      hold = fill_hold(index);
+      if (hold) bench_hold_flag = 1;
+      go = 0;
+      if (!(mf_valid && !mf_ready) && loaded && start && index < mf_count && !hold) go = mf_go(index) && mf_pace_ok(index);
+      if (mf_valid && !mf_ready) begin
+        mf_valid <= 1'b1;
+      end else if (go) begin
+        mf_valid <= 1'b1;
+        mf_data <= mf_beats[index][255:0];
+        mf_first <= mf_beats[index][256];
+        mf_last <= mf_beats[index][257];
+        mf_slot <= mf_beats[index][259:258];
+        mf_marker <= re_marker[index];
+      end else begin
+        mf_valid <= 1'b0;
+        mf_data <= {junk128(), junk128()};
+        mf_first <= junk_random[5];
+        mf_last <= junk_random[7];
+        mf_slot <= junk_random[9:8];
+        mf_marker <= -1;
+      end
+      capacity_check <= capacity_flag;
+      bench_hold <= bench_hold_flag;
     end
-    capacity_check <= capacity_flag;
   end
 
   initial begin
@@ -321,6 +483,9 @@ module mud_tb_combiner (
     mf_first = 1'b0;
     mf_last = 1'b0;
     mf_slot = 2'd0;
+    gram_marker = -1;
+    mf_marker = -1;
+    bench_hold = 1'b0;
   end
 
 endmodule

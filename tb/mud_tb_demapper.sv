@@ -1,5 +1,6 @@
 module mud_tb_demapper (
   input  logic         clk,
+  input  logic         restart,
   input  logic         judge,
   input  logic         logic_reset,
   input  logic [319:0] out_data,
@@ -8,7 +9,8 @@ module mud_tb_demapper (
   output logic         out_ready,
   input  logic         mf_blocked,
   input  logic         mf_accepted,
-  input  logic         inputs_done
+  input  logic         inputs_done,
+  output logic         bench_hold
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -26,9 +28,8 @@ module mud_tb_demapper (
   logic held_first = '0;
 
   initial begin
-    setup();
-    ready_random = seed ^ 32'h3c3c_a5a5;
     out_ready = 1'b0;
+    bench_hold = 1'b0;
   end
 
   function automatic int unsigned ready_draw();
@@ -39,7 +40,17 @@ module mud_tb_demapper (
   // ready pattern
   always @(posedge clk) begin
     bit ready;
+    bit hold;
+    if (restart) begin
+      ready_random = seed ^ 32'h3c3c_a5a5;
+      ready_percent = 0;
+      ready_phase = 0;
+      blocked_cycles = 0;
+      release_left = 0;
+      outstanding = 0;
+    end
     ready = 1'b1;
+    hold = 1'b0;
     blocked_cycles = mf_blocked ? blocked_cycles + 1 : 0;
     if (logic_reset) outstanding = 0;
     else outstanding += (mf_accepted ? 1 : 0) - ((out_valid === 1'b1 && out_ready === 1'b1) ? 1 : 0);
@@ -67,11 +78,13 @@ module mud_tb_demapper (
           ready = 1'b1;
         end else begin
           ready = 1'b0;
+          hold = 1'b1;
         end
       end
       default: ready = 1'b1;
     endcase
     out_ready <= ready;
+    bench_hold <= hold;
   end
 
   // egress protocol
@@ -87,7 +100,7 @@ module mud_tb_demapper (
         end
       end
     end
-    held = out_valid === 1'b1 && out_ready === 1'b0;
+    held = out_valid === 1'b1 && out_ready === 1'b0 && !restart;
     held_data = out_data;
     held_first = out_first;
   end

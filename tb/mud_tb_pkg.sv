@@ -11,6 +11,18 @@ package mud_tb_pkg;
   localparam int CONTEXT_SLOTS = 64;
   localparam int FILL_WAIT = 16;
 
+  // The longest time without a transfer on any port while work is left. In
+  // resynchronization every packet that reaches the pairing head, up to the 16 that the
+  // SINR FIFO holds, can be discarded and completed in its partition with 12 S padding REs,
+  // which return no word. With every PRB on one partition and S = 4, that partition solves
+  // those 16 bursts and the one before them, 48 REs each at 192 / L = 96 lane cycles at
+  // L = 2 (78,336 cycles), while both input streams wait. 1,000 cycles more cover the
+  // latency of the top and the partition.
+  localparam int STILL_LIMIT = (16 + 1) * 48 * 96 + 1000;
+
+  // the Gram lead that the specification allows, in Gram packets
+  localparam int GRAM_LEAD = 16;
+
   typedef enum int {
     GRAM_ALWAYS,
     GRAM_RANDOM,
@@ -24,6 +36,13 @@ package mud_tb_pkg;
     MF_BEHIND_GRAM
   } mf_pattern_t;
 
+  // what an MF RE waits for on the Gram stream besides its pattern
+  typedef enum int {
+    PACE_FREE,
+    PACE_HEADER,
+    PACE_PACKET
+  } mf_pace_t;
+
   typedef enum int {
     OUT_ALWAYS,
     OUT_RANDOM,
@@ -34,20 +53,26 @@ package mud_tb_pkg;
     RESET_NONE,
     RESET_AT_CONFIG,
     RESET_BEFORE_MISSED_SLOT,
-    RESET_AT_STALL
+    RESET_AT_STALL,
+    RESET_AT_MARK
   } reset_trigger_t;
 
+  string tests [$];
   string test_name;
   string case_name;
   string case_dir;
+  string cases_dir;
   real period_ns = 0.0;
   int unsigned seed = 0;
   gram_pattern_t gram_pattern;
   mf_pattern_t mf_pattern;
+  mf_pace_t mf_pace;
   out_pattern_t out_pattern;
   reset_trigger_t reset_trigger;
+  int gram_lead = 0;
   int reset_at = 0;
   int reset_cycles = 0;
+  int start_reset_cycles = 0;
   int first_hold_cycles = 0;
   bit measure = 0;
   bit check_depth = 0;
@@ -56,23 +81,49 @@ package mud_tb_pkg;
   bit settings_done = 0;
 
   longint unsigned cycle = 0;
+  bit stopped = 0;
   int errors = 0;
+  int total_errors = 0;
+  string first_failure;
+  string failed_tests;
 
+  // +test= takes one test or a comma-separated list, run one after another in one simulation
   function automatic void setup();
-    string cases;
+    string list;
+    int start;
     if (settings_done) return;
     settings_done = 1;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", list)) list = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.01725;
-    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > start) tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    if (tests.size() == 0) tests.push_back("workload");
+    select_test(0);
+  endfunction
+
+  function automatic void select_test(int index);
+    test_name = tests[index];
+    stopped = 0;
+    errors = 0;
+    first_failure = "";
 
     gram_pattern = GRAM_ALWAYS;
     mf_pattern = MF_ALWAYS;
+    mf_pace = PACE_FREE;
     out_pattern = OUT_ALWAYS;
     reset_trigger = RESET_NONE;
+    gram_lead = 0;
     reset_at = 0;
     reset_cycles = 1;
+    start_reset_cycles = 8;
     first_hold_cycles = 0;
     measure = 0;
     check_depth = 1;
@@ -134,15 +185,121 @@ package mud_tb_pkg;
         mf_pattern = MF_RANDOM;
         out_pattern = OUT_RANDOM;
       end
+
+      // a start from reset with a combiner that sends each packet before its burst
+      "packet_first": begin
+        case_name = "packet_first";
+        mf_pace = PACE_PACKET;
+        start_reset_cycles = 3;
+      end
+
+      // a slot marker missing while the streams are being discarded, with each RE
+      // offered once its packet's header is taken
+      "missing_marker": begin
+        case_name = "missing_marker";
+        mf_pace = PACE_HEADER;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
+      // a long burst, or a reset in that burst, with the Gram stream held to the
+      // specification's lead and already past the next slot's start
+      "lead_long_burst": begin
+        case_name = "lead_long_burst";
+        gram_lead = GRAM_LEAD;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "lead_reset": begin
+        case_name = "lead_reset";
+        gram_lead = GRAM_LEAD;
+        reset_trigger = RESET_AT_MARK;
+        reset_cycles = 3;
+      end
+
+      // a reset in that burst with the Gram stream as far ahead as the design lets it and
+      // a sparse MF stream, so that a slot start is discarded as overdue while the lead at
+      // the reset is unknown, then with six slots after the reset, and with the third slot
+      // of the case lacking its marker in slots of 20 and of 8 packets
+      "lead_reset_sparse": begin
+        case_name = "lead_reset";
+        mf_pattern = MF_SPARSE;
+        reset_trigger = RESET_AT_MARK;
+      end
+      "reset_slots": begin
+        case_name = "reset_slots";
+        mf_pattern = MF_SPARSE;
+        reset_trigger = RESET_AT_MARK;
+      end
+      "reset_missing": begin
+        case_name = "reset_missing";
+        mf_pattern = MF_SPARSE;
+        reset_trigger = RESET_AT_MARK;
+      end
+      "reset_missing_short": begin
+        case_name = "reset_missing_short";
+        mf_pattern = MF_SPARSE;
+        reset_trigger = RESET_AT_MARK;
+      end
+
+      // the Gram stream one packet ahead at a reset and three slots without markers,
+      // so that the next marker is two slots ahead of the pairing head
+      "reset_lagging": begin
+        case_name = "reset_lagging";
+        gram_lead = 1;
+        reset_trigger = RESET_AT_MARK;
+      end
+
+      // slots of six packets with three slot starts in the Gram lead at a long burst or a reset
+      "short_slots_long_burst": begin
+        case_name = "short_slots_long_burst";
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "short_slots_reset": begin
+        case_name = "short_slots_reset";
+        reset_trigger = RESET_AT_MARK;
+        reset_cycles = 3;
+      end
+
+      // a second in_mf_first inside a burst, carrying its own slot's number, then with a
+      // sparse MF stream, so that slot starts wait at the pairing head for their markers
+      "second_marker": begin
+        case_name = "second_marker";
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "second_marker_sparse": begin
+        case_name = "second_marker";
+        mf_pattern = MF_SPARSE;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
+      // each burst error and malformed packet with each packet sent before its burst, and
+      // with the Gram stream held to the specification's lead
+      "recovery_packet_first": begin
+        case_name = "recovery";
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "recovery_lead": begin
+        case_name = "recovery";
+        gram_lead = GRAM_LEAD;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
 
     if (reset_trigger != RESET_NONE) check_depth = 0;
-    check_fills = reset_trigger == RESET_NONE && mf_pattern == MF_ALWAYS;
+    check_fills = reset_trigger == RESET_NONE && mf_pattern == MF_ALWAYS && mf_pace == PACE_FREE && gram_lead == 0;
     void'($value$plusargs("case=%s", case_name));
-    case_dir = {cases, "/", case_name};
+    case_dir = {cases_dir, "/", case_name};
     seed = 32'h1234_5678;
     for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name.getc(i));
     void'($value$plusargs("seed=%d", seed));
@@ -157,6 +314,8 @@ package mud_tb_pkg;
 
   function automatic void fail(string message);
     errors++;
+    total_errors++;
+    if (errors == 1) first_failure = message;
     if (errors <= 40) $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
     if (errors == 41) $display("BENCH FAIL %s: further failures not printed", test_name);
   endfunction

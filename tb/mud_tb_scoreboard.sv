@@ -1,5 +1,6 @@
 module mud_tb_scoreboard (
   input  logic         clk,
+  input  logic         restart,
   input  logic         judge,
   input  logic         logic_reset,
   input  logic [319:0] out_data,
@@ -7,6 +8,7 @@ module mud_tb_scoreboard (
   input  logic         out_valid,
   input  logic         out_ready,
   input  int           resume_slot,
+  input  int           alternate_slot,
   input  logic         final_phase
 );
   timeunit 1ns;
@@ -15,14 +17,12 @@ module mud_tb_scoreboard (
 
   logic [335:0] expected [EXPECTED_DEPTH];
   logic [31:0] counts [3];
-  int mandatory_after [EXPECTED_DEPTH + 1];
   int expected_count = 0;
   bit loaded = 0;
 
   int head = 0;
   int received = 0;
   bit after_reset = 0;
-  bit slot_open = 0;
   bit finished = 0;
   bit checked = 0;
 
@@ -31,13 +31,21 @@ module mud_tb_scoreboard (
   longint unsigned window_first_cycle = 0;
   longint unsigned window_last_cycle = 0;
 
-  initial begin
-    setup();
+  function automatic void load();
+    loaded = 0;
+    expected_count = 0;
+    head = 0;
+    received = 0;
+    after_reset = 0;
+    checked = 0;
+    window_first_cycle = 0;
+    window_last_cycle = 0;
     if (file_exists({case_dir, "/counts.hex"}) && file_exists({case_dir, "/expected.hex"})) begin
       $readmemh({case_dir, "/counts.hex"}, counts);
       expected_count = counts[2];
       if (expected_count > EXPECTED_DEPTH) begin
         fail($sformatf("case %s has more expected words than the bench holds", case_name));
+        expected_count = 0;
       end else begin
         if (expected_count > 0) $readmemh({case_dir, "/expected.hex"}, expected, 0, expected_count - 1);
         loaded = 1;
@@ -45,11 +53,9 @@ module mud_tb_scoreboard (
     end else begin
       fail($sformatf("case files missing: %s/expected.hex", case_dir));
     end
-    mandatory_after[expected_count] = 0;
-    for (int i = expected_count - 1; i >= 0; i--) mandatory_after[i] = mandatory_after[i + 1] + (expected[i][321] ? 0 : 1);
     window_first = expected_count / 8;
     window_last = expected_count - expected_count / 8;
-  end
+  endfunction
 
   function automatic int slot_of(int index);
     return int'(expected[index][335:324]);
@@ -74,14 +80,11 @@ module mud_tb_scoreboard (
     fail(text);
   endfunction
 
-  // skips whole optional slots that the egress did not produce
-  function automatic void skip_optional(logic [319:0] data, logic first);
-    int slot;
-    while (head < expected_count && first && !slot_open && expected[head][321] && expected[head][320] && !same(head, data, first)) begin
-      slot = slot_of(head);
-      $display("bench: optional slot %0d skipped at egress word %0d", slot, received);
-      while (head < expected_count && slot_of(head) == slot) head++;
+  function automatic int slot_start(int slot);
+    for (int i = head; i < expected_count; i++) begin
+      if (expected[i][320] && slot_of(i) == slot) return i;
     end
+    return -1;
   endfunction
 
   function automatic void take(logic [319:0] data, logic first);
@@ -97,26 +100,24 @@ module mud_tb_scoreboard (
         fail("egress word after a reset before the input streams carried matching slot markers");
         return;
       end
-      start = -1;
-      for (int i = head; i < expected_count && start < 0; i++) begin
-        if (expected[i][320] && slot_of(i) == resume_slot) start = i;
-      end
+      start = slot_start(resume_slot);
       if (start < 0) begin
         fail($sformatf("resynchronization after the reset gives slot %0d, which has no expected words after line %0d", resume_slot, head + 1));
         return;
       end
+      if (!same(start, data, first) && alternate_slot >= 0 && slot_start(alternate_slot) >= 0 && same(slot_start(alternate_slot), data, first)) begin
+        $display("bench: slot %0d was discarded after the reset, and the streams resumed at slot %0d", resume_slot, alternate_slot);
+        start = slot_start(alternate_slot);
+      end
       head = start;
       after_reset = 0;
-      slot_open = 0;
       if (!same(head, data, first)) begin
         report(head, data, first, $sformatf("resumed slot after reset is not slot %0d", resume_slot));
       end
       head++;
-      slot_open = 1;
       return;
     end
 
-    skip_optional(data, first);
     if (head >= expected_count) begin
       fail($sformatf("egress word %0d beyond the %0d expected words", received, expected_count));
       return;
@@ -136,35 +137,36 @@ module mud_tb_scoreboard (
       end
     end
     head++;
-    slot_open = head < expected_count && !expected[head][320];
   endfunction
 
   always @(posedge clk) begin
-    if (judge && logic_reset) begin
-      after_reset = 1;
-      slot_open = 0;
-    end
+    if (restart) load();
+    if (judge && logic_reset) after_reset = 1;
     if (judge && out_valid === 1'b1 && out_ready === 1'b1) begin
       take(out_data, out_first);
       received++;
       if (received == window_first + 1) window_first_cycle = cycle;
       if (received == window_last + 1) window_last_cycle = cycle;
     end
-    finished <= loaded && (after_reset ? resume_slot < 0 : (head >= expected_count || (mandatory_after[head] == 0 && !slot_open)));
+    finished <= !restart && loaded && (after_reset ? resume_slot < 0 : head >= expected_count);
   end
 
-  // end of run
+  // end of run, unless the watchdog stopped it
   always @(posedge clk) begin
     if (final_phase && !checked) begin
       checked = 1;
-      if (after_reset && resume_slot >= 0) begin
-        fail($sformatf("the egress never resumed at slot %0d after the reset", resume_slot));
-      end else if (after_reset) begin
-        fail("no pair of matching slot markers followed the reset, so the run does not test resumption");
-      end else if (head < expected_count && (mandatory_after[head] > 0 || slot_open)) begin
-        fail($sformatf("%0d expected words missing from line %0d (slot %0d) on", expected_count - head, head + 1, slot_of(head)));
-      end
+      if (!stopped) final_checks();
     end
   end
+
+  function automatic void final_checks();
+    if (after_reset && resume_slot >= 0) begin
+      fail($sformatf("the egress never resumed at slot %0d after the reset", resume_slot));
+    end else if (after_reset) begin
+      fail("no pair of matching slot markers followed the reset, so the run does not test resumption");
+    end else if (head < expected_count) begin
+      fail($sformatf("%0d expected words missing from line %0d (slot %0d) on", expected_count - head, head + 1, slot_of(head)));
+    end
+  endfunction
 
 endmodule

@@ -1,15 +1,17 @@
 module mud_tb_status (
   input  logic         clk,
+  input  logic         restart,
   input  logic         judge,
   input  logic         logic_reset,
   input  logic [127:0] gram_data,
+  input  int           gram_marker,
   input  logic         gram_valid,
   input  logic         gram_last,
   input  logic         gram_ready,
   input  logic         mf_valid,
   input  logic         mf_first,
   input  logic         mf_last,
-  input  logic [1:0]   mf_slot,
+  input  int           mf_marker,
   input  logic         mf_ready,
   input  logic         stat_gram_error,
   input  logic         stat_burst_error,
@@ -17,7 +19,8 @@ module mud_tb_status (
   input  logic         stat_resync,
   input  logic         capacity_check,
   input  logic         final_phase,
-  output int           resume_slot
+  output int           resume_slot,
+  output int           alternate_slot
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -35,6 +38,7 @@ module mud_tb_status (
   // Gram stream parse
   parse_t parse = PARSE_HEADER;
   logic [127:0] header = '0;
+  int header_marker = -1;
   int beat = 0;
   int length = 0;
   bit configured = 0;
@@ -49,15 +53,24 @@ module mud_tb_status (
   int reset_mismatch = 0;
   bit resync_pending = 0;
 
-  // resynchronization markers since the last reset
-  int gram_marker_slot [$];
-  int gram_marker_ordinal [$];
-  int mf_marker_slot [$];
-  int mf_marker_case_slot [$];
+  // Slot starts seen since the last reset, by the ordinal of the slot's MF marker in the
+  // case: each first-of-slot Gram packet with the Gram headers taken up to it, and each marker.
+  int gram_starts [int];
+  bit mf_starts [int];
   bit matched = 0;
-  int mf_firsts = 0;
   bit resync_fell = 0;
   int malformed_at_fall = 0;
+
+  // Credit at each slot start since the last reset: Gram packets that reach the pairing
+  // head or lower the credit before each first-of-slot packet, MF bursts ended before each
+  // marker, and the marker of the first first-of-slot packet with a good header.
+  int reset_packets = 0;
+  int reset_bursts = 0;
+  int start_packets [int];
+  int start_bursts [int];
+  bit first_start_seen = 0;
+  int first_start = -1;
+  bit lead_exception = 0;
 
   // pairing depth, counted from the Gram packet and burst at which the streams resumed
   int gram_headers = 0;
@@ -69,39 +82,73 @@ module mud_tb_status (
   bit checked = 0;
 
   initial begin
-    setup();
     resume_slot = -1;
+    alternate_slot = -1;
+  end
+
+  function automatic void load();
     // the final flags in events.hex hold for the case as sent, so not after a reset of the bench's own
     use_events = reset_trigger == RESET_NONE && file_exists({case_dir, "/events.hex"});
     if (use_events) $readmemh({case_dir, "/events.hex"}, events);
-  end
+    model_gram_error = 0;
+    model_reset = 0;
+    gram_error_mismatch = 0;
+    clear_cycle = 0;
+    burst_error_before = 1'b0;
+    reset_mismatch = 0;
+    malformed_count = 0;
+    malformed_at_fall = 0;
+    checked = 0;
+    clear_on_reset();
+  endfunction
 
-  function automatic void match_markers();
-    int difference;
-    while (!matched && gram_marker_slot.size() > 0 && mf_marker_slot.size() > 0) begin
-      difference = (gram_marker_slot[0] - mf_marker_slot[0]) & 3;
-      if (difference == 0) begin
-        matched = 1;
-        resume_slot = mf_marker_case_slot[0];
-        paired_base = gram_marker_ordinal[0] - 1;
-        bursts = 1;
-        $display("bench: streams resume at slot number %0d (slot %0d of the case)", mf_marker_slot[0], resume_slot);
-      end else if (difference == 3) begin
-        $display("bench: Gram marker of slot number %0d is behind the MF marker of %0d and is passed over", gram_marker_slot[0], mf_marker_slot[0]);
-        void'(gram_marker_slot.pop_front());
-        void'(gram_marker_ordinal.pop_front());
-      end else begin
-        $display("bench: MF marker of slot number %0d is behind the Gram marker of %0d and is passed over", mf_marker_slot[0], gram_marker_slot[0]);
-        void'(mf_marker_slot.pop_front());
-        void'(mf_marker_case_slot.pop_front());
+  // After a reset the streams resume at the first slot whose first Gram packet, well formed
+  // and taken after a configuration packet, and whose MF marker both arrive after the reset.
+  // Slots come in the same order on both streams, so the first slot to have both is that one.
+  //
+  // That slot may be discarded, and the next one with both starts resumed at, when it is the
+  // first slot start after the reset and the MF stream has ended at least 16 more bursts
+  // before its marker than there were Gram packets before its start. The Gram stream was
+  // then 16 packets ahead at the reset, and whether the SINR FIFO filled before the marker
+  // reached the distributor is not seen at the ports, so the bench takes either slot.
+  function automatic void match_markers(int marker);
+    if (!gram_starts.exists(marker) || !mf_starts.exists(marker)) return;
+    if (matched) begin
+      if (lead_exception && alternate_slot < 0 && marker != resume_slot) begin
+        alternate_slot = marker;
+        $display("bench: or at slot %0d, if slot %0d is discarded", alternate_slot, resume_slot);
       end
+      return;
     end
+    matched = 1;
+    resume_slot = marker;
+    paired_base = gram_starts[marker] - 1;
+    bursts = 1;
+    lead_exception = first_start_seen && first_start == marker && start_bursts[marker] - start_packets[marker] >= GRAM_LEAD;
+    $display("bench: streams resume at slot %0d of the case", resume_slot);
   endfunction
 
   function automatic void malformed();
     model_gram_error = 1;
     malformed_count++;
     resync_pending = 1;
+  endfunction
+
+  // a first-of-slot packet found malformed after its header is no slot start, and a cut
+  // configuration packet lowers the credit
+  function automatic void malformed_start();
+    malformed();
+    if (header[127:124] == 4'h2) reset_packets++;
+    if (header[127:124] != 4'h1 || header_marker < 0) return;
+    gram_starts.delete(header_marker);
+    if (alternate_slot == header_marker) alternate_slot = -1;
+    if (matched && resume_slot == header_marker) begin
+      matched = 0;
+      resume_slot = -1;
+      alternate_slot = -1;
+      lead_exception = 0;
+      $display("bench: the Gram packet of slot %0d is malformed, so the streams do not resume there", header_marker);
+    end
   endfunction
 
   function automatic void packet_done();
@@ -120,7 +167,7 @@ module mud_tb_status (
     end
   endfunction
 
-  function automatic void gram_beat(logic [127:0] data, logic last);
+  function automatic void gram_beat(logic [127:0] data, logic last, int marker);
     bit bad;
     case (parse)
       PARSE_HEADER: begin
@@ -136,27 +183,34 @@ module mud_tb_status (
         end
         if (bad || last) begin
           malformed();
+          reset_packets++;
           parse = last ? PARSE_HEADER : PARSE_DISCARD;
         end else begin
           parse = PARSE_BODY;
           beat = 1;
           if (data[127:124] == 4'h1) begin
             gram_headers++;
-            if (configured && data[11]) begin
-              gram_marker_slot.push_back(int'(data[13:12]));
-              gram_marker_ordinal.push_back(gram_headers);
-              match_markers();
+            if (data[11] && !first_start_seen) begin
+              first_start_seen = 1;
+              first_start = marker;
             end
+            header_marker = configured && data[11] ? marker : -1;
+            if (header_marker >= 0) begin
+              gram_starts[header_marker] = gram_headers;
+              start_packets[header_marker] = reset_packets;
+              match_markers(header_marker);
+            end
+            reset_packets++;
           end
         end
       end
       PARSE_BODY: begin
         if (last) begin
           if (beat == length - 1) packet_done();
-          else malformed();
+          else malformed_start();
           parse = PARSE_HEADER;
         end else if (beat == length - 1) begin
-          malformed();
+          malformed_start();
           parse = PARSE_DISCARD;
         end
         beat++;
@@ -167,18 +221,18 @@ module mud_tb_status (
     endcase
   endfunction
 
-  function automatic void mf_beat(logic first, logic last, logic [1:0] slot);
+  function automatic void mf_beat(logic first, logic last, int marker);
     bit was_matched;
     bit burst_begins;
     was_matched = matched;
     burst_begins = !mf_in_burst;
     mf_in_burst = !last;
-    if (first) begin
-      mf_marker_slot.push_back(int'(slot));
-      mf_marker_case_slot.push_back(mf_firsts);
-      match_markers();
-      mf_firsts++;
+    if (first && marker >= 0) begin
+      mf_starts[marker] = 1;
+      start_bursts[marker] = reset_bursts;
+      match_markers(marker);
     end
+    if (last) reset_bursts++;
 
     // the MF stream waits for its own Gram packet once the streams have resumed
     if (burst_begins && was_matched) begin
@@ -194,12 +248,19 @@ module mud_tb_status (
     configured = 0;
     model_gram_error = 0;
     model_reset = 1;
-    gram_marker_slot.delete();
-    gram_marker_ordinal.delete();
-    mf_marker_slot.delete();
-    mf_marker_case_slot.delete();
+    header_marker = -1;
+    gram_starts.delete();
+    mf_starts.delete();
     matched = 0;
     resume_slot = -1;
+    alternate_slot = -1;
+    reset_packets = 0;
+    reset_bursts = 0;
+    start_packets.delete();
+    start_bursts.delete();
+    first_start_seen = 0;
+    first_start = -1;
+    lead_exception = 0;
     resync_fell = 0;
     resync_pending = 0;
     gram_headers = 0;
@@ -210,7 +271,8 @@ module mud_tb_status (
   endfunction
 
   always @(posedge clk) begin
-    if (judge) begin
+    if (restart) load();
+    if (judge && !restart) begin
       if ($isunknown({stat_gram_error, stat_burst_error, stat_reset, stat_resync})) fail("a stat_ output is unknown");
 
       // reset values
@@ -228,10 +290,8 @@ module mud_tb_status (
       end
 
       // accepted traffic
-      if (gram_valid === 1'b1 && gram_ready === 1'b1) gram_beat(gram_data, gram_last);
-      if (mf_valid === 1'b1 && mf_ready === 1'b1) begin
-        mf_beat(mf_first, mf_last, mf_slot);
-      end
+      if (gram_valid === 1'b1 && gram_ready === 1'b1) gram_beat(gram_data, gram_last, gram_marker);
+      if (mf_valid === 1'b1 && mf_ready === 1'b1) mf_beat(mf_first, mf_last, mf_marker);
 
       // sticky flags
       if (!logic_reset) begin
@@ -268,7 +328,7 @@ module mud_tb_status (
     end
 
     // end of run
-    if (final_phase && !checked) begin
+    if (final_phase && !checked && !stopped) begin
       checked = 1;
       if (use_events && (events[0][0] !== model_gram_error || events[0][2] !== model_reset)) begin
         fail($sformatf("events.hex gives stat_gram_error %0b and stat_reset %0b, the parse of the Gram stream %0b and %0b",
