@@ -1161,3 +1161,36 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 27,084
      - 6,525.2 cell area
      - :doc:`release`
+   * - 116
+     - ``mud_top``
+     - sign-off of the first layout of the mended recovery (RTL 041487f), every check but the simulations, power, DRC and the frozen table: all passed but the level check, since the partition had no run of its own in that build; hold at FF under the top's 5 ps goal
+     - +22.1
+     - 0
+     - +3.9
+     - 0
+     - 
+     - 27,276
+     - 6,577.4 cell area
+     - :doc:`recovery`
+   * - 117
+     - ``mud_top``
+     - ``signoff run signoff/mud_top.toml --only slack,electrical`` on the layout of RTL ac05da1 with the ingress hold margin and the partition pin stop: both passed
+     - +100.4
+     - 0
+     - +7.8
+     - 0
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - 118
+     - both
+     - release 1.6: ``make signoff`` on a clean clone of f7424d2: ``mud_solver`` SIGNOFF PASS, 30 checks; ``mud_top`` past 26 checks and drawing DRC, own checks not run, when recorded
+     - +30.4, +100.4
+     - 0
+     - +11.2, +7.8
+     - 0
+     - 0 at the partition
+     - 31,834 and 27,148
+     - 
+     - :doc:`release`
