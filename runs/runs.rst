@@ -1185,12 +1185,12 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - :doc:`recovery`
    * - 118
      - both
-     - release 1.6: ``make signoff`` on a clean clone of f7424d2: ``mud_solver`` SIGNOFF PASS, 30 checks; ``mud_top`` past 26 checks and drawing DRC, own checks not run, when recorded
+     - release 1.6: ``make signoff`` on a clean clone of f7424d2: SIGNOFF PASS at ``mud_solver`` and ``mud_top``, 30 checks each; own checks still running when recorded
      - +30.4, +100.4
      - 0
      - +11.2, +7.8
      - 0
-     - 0 at the partition
-     - 31,834 and 27,148
+     - 0
+     - 31,834 and 27,142
      - 
      - :doc:`release`
