@@ -1185,7 +1185,7 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - :doc:`recovery`
    * - 118
      - both
-     - release 1.6: ``make signoff`` on a clean clone of f7424d2: SIGNOFF PASS at ``mud_solver`` and ``mud_top``, 30 checks each; flat timing check failed the hold goal at FF (4.1 ps); memory clock, correlation and hand-off checks still running when recorded
+     - release 1.6: ``make signoff`` on a clean clone of f7424d2: SIGNOFF PASS at ``mud_solver`` and ``mud_top``, 30 checks each; flat timing check failed the hold goal at FF (4.1 ps); memory clock, correlation and hand-off checks stopped unfinished
      - +30.4, +100.4
      - 0
      - +11.2, +7.8, flat +4.1
