@@ -57,8 +57,9 @@ module mud_top_distributor (
   mode_t      mode;
   mode_t      mode_next;
   logic       accept_next;
-  logic       marker;
-  logic       marker_next;
+  logic [4:0] owed;
+  logic [4:0] owed_next;
+  logic       reach;
   logic       burst_active;
   logic       burst_active_next;
   logic [5:0] burst_count;
@@ -116,6 +117,11 @@ module mud_top_distributor (
   assign distance = entry_slot + {1'b0, !entry_first} - slot;
   assign held = head_valid & first;
 
+  // packets with no fifo entry stand at the fifo's tail, as acceptance stops
+  // behind them, so pairing reaches them once the fifo and its reservations
+  // are empty
+  assign reach = owed != 5'd0 & !pair_valid & !pending;
+
   // last index of a burst, 12 S - 1
   always_comb begin
     case (entry_symbols)
@@ -143,7 +149,6 @@ module mud_top_distributor (
   always_comb begin
     mode_next = mode;
     accept_next = accept;
-    marker_next = marker;
     lead_next = lead;
     missed = 1'b0;
     burst_active_next = burst_active;
@@ -210,8 +215,8 @@ module mud_top_distributor (
               mode_next = PAD;
             end
           end
-        end else if (!pair_valid & marker & !pending) begin
-          // so does one that never reached the fifo
+        end else if (reach) begin
+          // so do those that never reached the fifo
           mode_next = SYNC;
         end
       end
@@ -262,21 +267,34 @@ module mud_top_distributor (
     endcase
 
     if (mode == RUN & mode_next != RUN) begin
-      accept_next = 1'b1;
-      marker_next = 1'b0;
       lead_next = LEVEL;
-    end else if (mode == RUN & gap) begin
+    end
+
+    if (gap) begin
       accept_next = 1'b0;
-      marker_next = 1'b1;
+    end else if (reach) begin
+      accept_next = 1'b1;
+    end
+  end
+
+  // packets with no fifo entry that pairing has not reached
+  always_comb begin
+    if (reach) begin
+      owed_next = {4'd0, gap};
+    end else if (gap & owed != 5'd31) begin
+      owed_next = owed + 5'd1;
+    end else begin
+      owed_next = owed;
     end
   end
 
   // credit: bursts the mf stream ended in recovery less packets discarded at
-  // the pairing head, so how far the mf stream is ahead of that head
+  // the pairing head or reached there without a fifo entry, so how far the mf
+  // stream is ahead of that head
   assign ended = mode != RUN & pop & last;
-  assign credit_hold = mode != RUN | marker;
-  assign credit_sum = (credit_hold ? 7'(credit) : 7'sd0) + (ended ? 7'sd1 : 7'sd0) - (discard ? 7'sd1 : 7'sd0) - (gap ? 7'sd1 : 7'sd0)
-                    - (missed ? 7'sd16 : 7'sd0);
+  assign credit_hold = mode != RUN;
+  assign credit_sum = (credit_hold ? 7'(credit) : 7'sd0) + (ended ? 7'sd1 : 7'sd0) - (discard ? 7'sd1 : 7'sd0)
+                    - (reach ? 7'(owed) : 7'sd0) - (missed ? 7'sd16 : 7'sd0);
 
   always_comb begin
     if (credit_sum > 7'sd31) begin
@@ -292,7 +310,7 @@ module mud_top_distributor (
     if (!rst_n) begin
       mode <= SYNC;
       accept <= 1'b1;
-      marker <= 1'b0;
+      owed <= 5'd0;
       lead <= BLIND;
       credit <= 6'sd0;
       burst_active <= 1'b0;
@@ -302,7 +320,7 @@ module mud_top_distributor (
     end else begin
       mode <= mode_next;
       accept <= accept_next;
-      marker <= marker_next;
+      owed <= owed_next;
       lead <= lead_next;
       credit <= credit_next;
       burst_active <= burst_active_next;
