@@ -11,6 +11,14 @@ if {[info exists port_hold_margin]} {
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports $ports]
 }
 
+# register clock pins that the flat timing check reads worse than the flow
+# take a hold margin of their own, as a larger hold uncertainty than the
+# constraints' 10 ps, until the constraints are read again
+if {[info exists endpoint_hold_margin]} {
+    lassign $endpoint_hold_margin margin pins
+    set_clock_uncertainty -hold [expr {10 + $margin}] [get_pins $pins]
+}
+
 # a round on the routed database, only where something is left to repair,
 # with the hold floor that the level's own file sets
 set electrical [llength [split [string trim [read [open $build/8_eco.before.electrical.txt]]] "\n"]]

@@ -10,6 +10,14 @@ set hold_floor 9
 # the ingress bits' hold 5.3 ps under the flow's floor there (3.9 ps against
 # the 5 ps goal), so they are repaired 6 ps further
 set port_hold_margin {6 {in_gram_data* in_gram_valid in_gram_last in_mf_data* in_mf_valid in_mf_first in_mf_last in_mf_slot*}}
+
+# the flat timing check takes the inputs of the sinr merge's full adders as
+# switching together, which shortens each adder's minimum delay by 16 to 21
+# ps, and the flow's timing does not; it read 4.1 ps against the flow's 42
+# on the worst merge path of the layout of the mended gap handling, whose end
+# point the flow reads lowest at 27.1 ps, so the merge registers are
+# repaired 25 ps beyond the floor (setup has about 600 ps to spare there)
+set endpoint_hold_margin {25 {u_sinr.merge_sum*/CLK}}
 source flow/eco.tcl
 
 # memory clock trim
