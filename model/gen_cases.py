@@ -3,7 +3,8 @@ script and committed with it, so a case changes only when the script does.
 
 Cases built with annotated=True also tell the bench, beside each beat, which Gram packet it
 belongs to, which MF marker a first-of-slot packet's burst starts with, the Gram packet a
-burst waits for, and the RE after which the bench resets the detector.
+burst waits for, the RE after which the bench resets the detector, and the packet that the
+Gram stream holds back until that reset.
 """
 
 import hashlib
@@ -111,6 +112,7 @@ class Case:
         self.re_packet = []
         self.holds = {}
         self.resets = set()
+        self.reset_waits = set()
         self.unmodelled = []
 
     def channel(self, **options):
@@ -230,6 +232,7 @@ class Case:
         if self.annotated:
             start, is_gram, packet, marker = notes[index]
             word |= (1 << 132) | (start << 133) | (is_gram << 134)
+            word |= (int(index in self.reset_waits) << 135)
             word |= ((packet + 1) << 136) | ((marker + 1) << 152)
         return word
 
@@ -943,10 +946,120 @@ def second_marker():
     return case
 
 
+class GapCase(Case):
+    """Slots of eight PRBs, S = 2, each behind a configuration packet."""
+
+    def vectors(self, channel, count):
+        return [vector_pairs(v) for v in channel.receive(count)[0]]
+
+    def faulty_slot(self, position, faults):
+        """A slot with Gram packets for PRBs above 132, each (PRB, S) of faults, and their
+        bursts after its first position packets. Returns the last one's ordinal and the
+        slot's first RE."""
+        self.start_slot()
+        first_re = len(self.mf)
+        for index in range(8):
+            if index == position:
+                for prb, symbols in faults:
+                    channel = self.channel()
+                    self.packet(prb, symbols, False, channel.matrix)
+                    self.burst(self.vectors(channel, 12 * symbols), False)
+                malformed = last_gram_packet(self)
+            self.prb(index, 2, index == 0)
+        return malformed, first_re
+
+    def good_slots(self, count):
+        for _ in range(count):
+            self.slot_of([range(8)], symbols=2)
+
+
+def gap_after_reset(name, seed, position, prb, symbols):
+    """The bench resets the detector once the first slot has left the egress. The Gram
+    stream then sends the second slot, whose first burst waits for the malformed packet's
+    last beat."""
+    case = GapCase(name, seed, annotated=True)
+    case.good_slots(1)
+    case.resets.add(len(case.mf) - 1)
+    case.reset_waits.add(len(case.gram))
+    malformed, first_re = case.faulty_slot(position, [(prb, symbols)])
+    case.holds[first_re] = malformed
+    case.good_slots(2)
+    return case
+
+
+def gap_after_short_burst(name, seed, position, prb, symbols):
+    """The burst of packet 1 of the first slot ends on its RE 3, and the MF stream goes on
+    only once the second slot's malformed packet has been taken."""
+    case = GapCase(name, seed, annotated=True)
+    case.start_slot()
+    for index in range(8):
+        channel = case.channel()
+        case.packet(index, 2, index == 0, channel.matrix)
+        if index == 1:
+            case.burst(case.vectors(channel, 4), False)
+            waiting = len(case.mf)
+        else:
+            case.burst(case.vectors(channel, 24), index == 0)
+    malformed, _ = case.faulty_slot(position, [(prb, symbols)])
+    case.holds[waiting] = malformed
+    case.good_slots(2)
+    return case
+
+
+def gap_after_long_burst(name, seed, position, prb, symbols, trailing=()):
+    """The last burst of the first slot waits for the second slot's malformed packet, and
+    lacks in_mf_last on its RE 23. Two more REs follow, the second with in_mf_last. With
+    trailing, the third slot holds those malformed packets in a row after its packet 2."""
+    case = GapCase(name, seed, annotated=True)
+    case.start_slot()
+    for index in range(8):
+        channel = case.channel()
+        case.packet(index, 2, index == 0, channel.matrix)
+        if index == 7:
+            waiting = len(case.mf)
+            case.burst(case.vectors(channel, 26), False)
+        else:
+            case.burst(case.vectors(channel, 24), index == 0)
+    malformed, _ = case.faulty_slot(position, [(prb, symbols)])
+    case.holds[waiting] = malformed
+    if trailing:
+        case.faulty_slot(2, trailing)
+    case.good_slots(2)
+    return case
+
+
+def gap_reset():
+    return gap_after_reset("gap_reset", 24, 2, 133, 2)
+
+
+def gap_reset_symbols():
+    return gap_after_reset("gap_reset_symbols", 25, 4, 140, 1)
+
+
+def gap_short_burst():
+    return gap_after_short_burst("gap_short_burst", 26, 1, 255, 2)
+
+
+def gap_short_burst_symbols():
+    return gap_after_short_burst("gap_short_burst_symbols", 27, 5, 133, 3)
+
+
+def gap_long_burst():
+    # three in a row leave the credit at -3, so that a detector whose pairing head runs
+    # two packets ahead of the MF stream takes the fourth slot's start as overdue
+    return gap_after_long_burst("gap_long_burst", 28, 3, 200, 2,
+                                trailing=((133, 1), (180, 3), (255, 2)))
+
+
+def gap_long_burst_symbols():
+    return gap_after_long_burst("gap_long_burst_symbols", 29, 1, 134, 4)
+
+
 CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_first,
                  missing_marker, lead_long_burst, lead_reset, short_slots_long_burst,
                  short_slots_reset, second_marker, recovery, reset_slots, reset_missing,
-                 reset_missing_short, reset_lagging]
+                 reset_missing_short, reset_lagging, gap_reset, gap_reset_symbols,
+                 gap_short_burst, gap_short_burst_symbols, gap_long_burst, gap_long_burst_symbols]
 
 
 def main(arguments):

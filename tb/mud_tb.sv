@@ -65,6 +65,7 @@ module mud_tb;
   logic running = 1'b1;
   logic switching = 1'b0;
   logic inputs_done;
+  logic reset_fired = 1'b0;
   logic combiner_hold;
   logic demapper_hold;
   int gram_marker;
@@ -94,6 +95,7 @@ module mud_tb;
     .mf_ready     (in_mf_ready),
     .egress_valid (out_valid),
     .egress_ready (out_ready),
+    .reset_fired  (reset_fired),
     .gram_marker  (gram_marker),
     .mf_marker    (mf_marker),
     .bench_hold   (combiner_hold)
@@ -218,6 +220,7 @@ module mud_tb;
       RESET_BEFORE_MISSED_SLOT: return u_combiner.missed_config < 0 || u_combiner.gram_sent >= u_combiner.missed_config - 6;
       RESET_AT_STALL: return (u_demapper.outstanding >= 512 && in_mf_valid && !in_mf_ready && !out_ready) || inputs_done;
       RESET_AT_MARK: return u_combiner.reset_mark || inputs_done;
+      RESET_AT_DRAINED: return (u_combiner.reset_mark && u_demapper.outstanding == 0) || inputs_done;
       default: return 0;
     endcase
   endfunction
@@ -278,6 +281,7 @@ module mud_tb;
     longest = 0;
     quiet = 0;
     reset_left = 0;
+    reset_fired = 1'b0;
     armed = reset_trigger != RESET_NONE;
     forever begin
       @(posedge clk);
@@ -312,6 +316,7 @@ module mud_tb;
       @(negedge clk);
       if (reset_left > 0) begin
         rst_n = 1'b0;
+        reset_fired = 1'b1;
         reset_left--;
       end else begin
         rst_n = 1'b1;

@@ -14,6 +14,7 @@ module mud_tb_combiner (
   input  logic         mf_ready,
   input  logic         egress_valid,
   input  logic         egress_ready,
+  input  logic         reset_fired,
   output int           gram_marker,
   output int           mf_marker,
   output logic         bench_hold
@@ -23,8 +24,9 @@ module mud_tb_combiner (
   import mud_tb_pkg::*;
 
   // gram.hex: data, last in bit 128 and, in annotated cases, packet start in bit 133,
-  // Gram packet in bit 134, the Gram packet that the beat is or follows plus one in
-  // [151:136] and the MF marker of a first-of-slot packet plus one in [163:152]
+  // Gram packet in bit 134, a wait for the bench's reset in bit 135, the Gram packet that
+  // the beat is or follows plus one in [151:136] and the MF marker of a first-of-slot
+  // packet plus one in [163:152]
   logic [163:0] gram_beats [GRAM_DEPTH];
 
   // mf.hex: data, first, last, slot, the fill mark in [262:260] and, in annotated cases,
@@ -250,6 +252,12 @@ module mud_tb_combiner (
     return 0;
   endfunction
 
+  function automatic bit gram_reset_ok(int index);
+    if (!gram_beats[index][132] || !gram_beats[index][135] || reset_fired) return 1;
+    gram_wait = "the packet waits for the bench's reset";
+    return 0;
+  endfunction
+
   function automatic bit packet_taken(int packet, bit whole);
     if (packet < 0 || packet >= packet_header.size()) return 1;
     return gram_sent > (whole ? packet_end[packet] : packet_header[packet]);
@@ -368,7 +376,7 @@ module mud_tb_combiner (
       gram_stalled <= (gram_valid && !gram_ready) ? gram_stalled + 1 : 0;
       go = 0;
       gram_wait = "";
-      if (!(gram_valid && !gram_ready) && loaded && start && index < gram_count) go = gram_lead_ok(index) && gram_go();
+      if (!(gram_valid && !gram_ready) && loaded && start && index < gram_count) go = gram_lead_ok(index) && gram_reset_ok(index) && gram_go();
       if (gram_valid && !gram_ready) begin
         gram_valid <= 1'b1;
       end else if (go) begin

@@ -54,7 +54,8 @@ package mud_tb_pkg;
     RESET_AT_CONFIG,
     RESET_BEFORE_MISSED_SLOT,
     RESET_AT_STALL,
-    RESET_AT_MARK
+    RESET_AT_MARK,
+    RESET_AT_DRAINED
   } reset_trigger_t;
 
   string tests [$];
@@ -287,6 +288,41 @@ package mud_tb_pkg;
       "recovery_lead": begin
         case_name = "recovery";
         gram_lead = GRAM_LEAD;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
+      // a Gram packet above PRB 132 behind a reset, a short burst or a long burst that the
+      // detector meets before it reaches the packet's place, first with the S of the packet
+      // after it and then with another
+      "gap_reset": begin
+        case_name = "gap_reset";
+        reset_trigger = RESET_AT_DRAINED;
+        reset_cycles = 1;
+      end
+      "gap_reset_symbols": begin
+        case_name = "gap_reset_symbols";
+        reset_trigger = RESET_AT_DRAINED;
+        reset_cycles = 3;
+      end
+      "gap_short_burst": begin
+        case_name = "gap_short_burst";
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "gap_short_burst_symbols": begin
+        case_name = "gap_short_burst_symbols";
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "gap_long_burst": begin
+        case_name = "gap_long_burst";
+        mf_pattern = MF_SPARSE;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "gap_long_burst_symbols": begin
+        case_name = "gap_long_burst_symbols";
         check_depth = 0;
         expect_errors = 1;
       end

@@ -59,7 +59,10 @@ module mud_tb_status (
   bit mf_starts [int];
   bit matched = 0;
   bit resync_fell = 0;
-  int malformed_at_fall = 0;
+  bit resync_before = 0;
+  int resync_rises = 0;
+  int start_malformed [int];
+  int malformed_base = 0;
 
   // Credit at each slot start since the last reset: Gram packets that reach the pairing
   // head or lower the credit before each first-of-slot packet, MF bursts ended before each
@@ -97,7 +100,6 @@ module mud_tb_status (
     burst_error_before = 1'b0;
     reset_mismatch = 0;
     malformed_count = 0;
-    malformed_at_fall = 0;
     checked = 0;
     clear_on_reset();
   endfunction
@@ -123,6 +125,7 @@ module mud_tb_status (
     matched = 1;
     resume_slot = marker;
     paired_base = gram_starts[marker] - 1;
+    malformed_base = start_malformed[marker];
     bursts = 1;
     lead_exception = first_start_seen && first_start == marker && start_bursts[marker] - start_packets[marker] >= GRAM_LEAD;
     $display("bench: streams resume at slot %0d of the case", resume_slot);
@@ -198,6 +201,7 @@ module mud_tb_status (
             if (header_marker >= 0) begin
               gram_starts[header_marker] = gram_headers;
               start_packets[header_marker] = reset_packets;
+              start_malformed[header_marker] = malformed_count;
               match_markers(header_marker);
             end
             reset_packets++;
@@ -262,6 +266,9 @@ module mud_tb_status (
     first_start = -1;
     lead_exception = 0;
     resync_fell = 0;
+    resync_rises = 0;
+    start_malformed.delete();
+    malformed_base = 0;
     resync_pending = 0;
     gram_headers = 0;
     gram_packets = 0;
@@ -303,7 +310,7 @@ module mud_tb_status (
         if (reset_mismatch == FLAG_GRACE) begin
           fail($sformatf("stat_reset is %0b, but resets and clearing configuration packets so far make it %0b", stat_reset, model_reset));
         end
-        if (!expect_errors && stat_burst_error !== 1'b0) fail("stat_burst_error is set, but every burst of this run is well formed");
+        if (!expect_errors && stat_burst_error !== 1'b0 && burst_error_before === 1'b0) fail("stat_burst_error is set, but every burst of this run is well formed");
         if (burst_error_before === 1'b1 && stat_burst_error === 1'b0 && (clear_cycle == 0 || cycle > clear_cycle + longint'(FLAG_GRACE))) begin
           fail("stat_burst_error fell with no reset and no clearing configuration packet");
         end
@@ -316,15 +323,16 @@ module mud_tb_status (
       if (!logic_reset && !matched && stat_resync !== 1'b1) begin
         fail("stat_resync fell before the input streams carried matching slot markers after a configuration");
       end
+      // A malformed packet acts at its place in pairing order, so one taken before the streams
+      // resumed can still start a recovery later. Each one from the resumed slot on may start one.
       if (!expect_errors && !logic_reset) begin
-        if (resync_fell && stat_resync === 1'b1 && malformed_count == malformed_at_fall) begin
-          fail("stat_resync rose with no reset or error");
+        if (resync_fell && stat_resync === 1'b1 && !resync_before) begin
+          resync_rises++;
+          if (resync_rises > malformed_count - malformed_base) fail("stat_resync rose with no reset or error");
         end
-        if (matched && !resync_fell && stat_resync === 1'b0) begin
-          resync_fell = 1;
-          malformed_at_fall = malformed_count;
-        end
+        if (matched && !resync_fell && stat_resync === 1'b0) resync_fell = 1;
       end
+      resync_before = stat_resync === 1'b1;
     end
 
     // end of run
