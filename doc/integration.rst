@@ -412,7 +412,7 @@ The combiner need not be reset with the detector. It keeps sending, and the dete
 Configuration every slot
 ------------------------
 
-The combiner must send a configuration packet at the start of every slot, ahead of the slot's first Gram packet. After a reset the detector solves nothing until it has accepted a configuration packet, and it resumes only at a slot marker that follows one. A configuration packet is also decoded and applied during recovery from an error, while Gram packets are discarded. Sending it every slot therefore limits the loss after an error to the rest of that slot, and after a reset to the rest of that slot and to every slot whose first Gram packet the detector had already accepted before the reset.
+The combiner must send a configuration packet at the start of every slot, ahead of the slot's first Gram packet. After a reset the detector solves nothing until it has accepted a configuration packet, and it resumes only at a slot marker that follows one. A configuration packet is also decoded and applied during recovery from an error, while Gram packets are discarded. Sending it every slot therefore limits the loss after an error to the rest of that slot, and after a reset to the rest of that slot and to every slot whose first Gram packet the detector had already accepted before the reset, and to one more slot when the Gram stream was exactly 16 packets ahead at the reset.
 
 Slot numbers and markers
 ------------------------

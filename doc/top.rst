@@ -75,7 +75,7 @@ Reset
 
 ``mud_top_reset`` registers ``rst_n`` three times. Stage 2 drives ``rst_n`` of all four partitions, which register it once more, and stage 3 is the synchronous reset of every flop of the top, so both levels leave reset on the same edge. Every ready flop of the top (``in_gram_ready``, ``in_mf_ready`` and the four ``res_ready``) takes the AND of the port ``rst_n`` and the three stages into its next value. Ready therefore falls in the cycle after ``rst_n`` is first sampled low and rises at E3, and no transfer is accepted while any stage is asserted. Data registers that are qualified by a valid flag have no reset. The partition map is the only gated register with a reset value, so its clock gate is the only one that opens while stage 3 is asserted, and every other clock gate has its local reset tied low.
 
-After reset the configuration is back at its reset values and unconfigured, the SINR FIFO, tags and reorder flags are empty, ``stat_reset`` is set, the other sticky flags are clear, and the distributor is in SYNC, with a credit of 0 and its bounds for a reset (blind).
+After reset the configuration is back at its reset values and unconfigured, the SINR FIFO, tags and reorder flags are empty, ``stat_reset`` is set, the other sticky flags are clear, and the distributor is in SYNC, with a credit of 0 and its lead register at after a reset.
 
 Ingress registers
 -----------------
@@ -113,7 +113,7 @@ A Gram header is good when its kind is 1, the PRB index is at most 132, S is 1 t
 
 A packet found malformed while it is being forwarded has already reached its partition in part. It is completed with zero beats (PAD) or, when last is missing on beat 16, ends there as forwarded. It still gets its SINR FIFO entry, marked malformed, so that the distributor finds it at its place and discards it with padding REs like any other packet.
 
-Every malformed packet sets ``stat_gram_error``. One that leaves no SINR FIFO entry (a bad header or a bad configuration packet) is also reported to the distributor as a gap one cycle after it is found. In that cycle the decoder accepts no Gram header, and in RUN the distributor then withholds its accept until pairing has reached the gap's place, so no packet after the gap is accepted before the recovery starts. The decoder holds the Gram stream meanwhile and decodes no further header but a configuration or a malformed one.
+Every malformed packet sets ``stat_gram_error``. One that leaves no SINR FIFO entry (a bad header or a bad configuration packet) is also reported to the distributor as a gap one cycle after it is found. In that cycle the decoder accepts no Gram header, and the distributor then withholds its accept, in every mode, until pairing has reached the gap's place, so no Gram packet after the gap is accepted before the gap takes effect. The decoder holds the Gram stream meanwhile and decodes no further header but a configuration or a malformed one.
 
 Configuration registers
 -----------------------
@@ -220,7 +220,7 @@ Ingress distributor
      - compares the packet at the pair pointer with a held marker, or discards it on the credit
      - RUN on a match, PAD to discard the packet
 
-In PAD and SYNC the distributor discards each MF RE that lacks ``in_mf_first`` and holds one that has it. The decoder goes on accepting Gram packets, so the Gram stream never waits for a marker, and the MF stream waits only while its marker is held against a packet that has not yet arrived. Every Gram packet that leaves the pair pointer without a burst is discarded through PAD, so each partition still sees 12 S REs for each ring entry, and the top drops their results. The rules for the comparison and the credit are those of *Interface and behaviour*, section Resynchronization.
+In PAD and SYNC the distributor discards each MF RE that lacks ``in_mf_first`` and holds one that has it. The decoder goes on accepting Gram packets except behind a gap, so the Gram stream never waits for a marker, and the MF stream waits only while its marker is held against a packet that has not yet arrived. Every Gram packet that leaves the pair pointer without a burst is discarded through PAD, so each partition still sees 12 S REs for each ring entry, and the top drops their results. The rules for the comparison and the credit are those of *Interface and behaviour*, section Resynchronization.
 
 .. list-table:: Recovery registers of the distributor
    :header-rows: 1
@@ -230,15 +230,18 @@ In PAD and SYNC the distributor discards each MF RE that lacks ``in_mf_first`` a
      - meaning
    * - credit
      - 6, signed, saturating at -32 and 31
-     - MF bursts ended (REs with ``in_mf_last`` discarded) less packets discarded at the pair pointer, and less gaps, from the start of the recovery
-   * - blind
+     - MF bursts ended (REs with ``in_mf_last`` discarded) less packets discarded at the pair pointer, and less gaps that pairing has reached, from the start of the recovery
+   * - lead
+     - 2
+     - after a reset (set by reset), level (set when the distributor resumes or leaves RUN) or lagging (set when a first-of-slot packet is discarded as overdue after a reset, as the credit drops by 16). After a reset it selects the bounds 17, or 16 while the decoder has a header and the FIFO has no room, for an overdue first-of-slot packet, and reads a difference of 3 against a packet that is not first of slot as the marker behind. Lagging reads a difference of 2 as the head packet behind.
+   * - accept
      - 1
-     - set by reset, cleared when the distributor resumes or when a first-of-slot packet is discarded as overdue. It selects the bounds of a reset (17, or 16 while the decoder has a header and the FIFO has no room) for an overdue first-of-slot packet, and the reading of a difference of 3 against a packet that is not first of slot
-   * - accept, gap marker
-     - 1 each
-     - accept is low from a gap in RUN until pairing has reached the gap's place, and the marker records that place
+     - low from a gap until pairing has reached the gap's place
+   * - gaps
+     - 5, saturating at 31
+     - gaps that pairing has not yet reached, all at the FIFO's tail
 
-The Gram side and the MF side of an error are kept apart. A burst error changes the mode at the RE where it is found, and the Gram packets already accepted stay in the SINR FIFO to be paired or discarded in turn. A malformed packet that reached its partition keeps its FIFO entry, marked malformed, and the distributor enters SYNC when that entry reaches the pair pointer. A gap instead withholds accept, and the distributor goes on pairing the entries accepted before it. When accept is low, no burst is open, every accepted entry has been paired and no entry is pending, the distributor enters SYNC with a credit of -1, since the gap's burst will end without a packet. The RE that would have started the next burst is then discarded or held by the rules above.
+The Gram side and the MF side of an error are kept apart. A burst error changes the mode at the RE where it is found, and the Gram packets already accepted stay in the SINR FIFO to be paired or discarded in turn. A malformed packet that reached its partition keeps its FIFO entry, marked malformed, and the distributor enters SYNC when that entry reaches the pair pointer. A gap instead withholds accept in every mode, so it stands at the FIFO's tail, and the distributor goes on pairing or discarding the entries accepted before it. Pairing reaches the gaps when no burst is open, every accepted entry has left the FIFO and no entry is pending. Accept then rises and the credit drops by the number of gaps, since each gap's burst will end without a packet. In RUN the distributor enters SYNC there, with a credit of -1 for one gap, and the RE that would have started the next burst is discarded or held by the rules above. A burst error before that place leaves the gaps counted.
 
 .. list-table:: Burst checks in RUN, RE number i of a burst of N = 12 S
    :header-rows: 1
