@@ -1194,3 +1194,58 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 31,834 and 27,142
      - 
      - :doc:`release`
+   * - 119
+     - ``mud_top``
+     - flat timing check at FF (mode ``func``, flow's extraction) on the first layout of RTL f663a57: failed the hold goal at the SINR merge
+     - 
+     - 
+     - flat +4.1
+     - 0
+     - 
+     - 
+     - 
+     - :doc:`gap_order`
+   * - 120
+     - ``mud_top``
+     - ``signoff run signoff/mud_top.toml --only slack,electrical`` on the layout of RTL f663a57 with the merge's hold margin: both passed; flat timing check at FF (flow's extraction) passed
+     - +86.4
+     - 0
+     - +7.3, flat +9.1
+     - 0
+     - 
+     - 
+     - 114,917 instance area, 71%
+     - :doc:`gap_order`
+   * - 121
+     - both
+     - ``make signoff`` on a clean clone of 87687c8: SIGNOFF PASS at ``mud_solver`` (30 checks); SIGNOFF FAIL at ``mud_top`` on the record check (cell area 6,667 against 6,525.2 um2); correlation failed on 14 end points without a cause (joint inputs, then listed); every other own check passed
+     - +30.4, +86.4
+     - 0
+     - +11.2, +7.3, flat +7.3
+     - 0
+     - 0
+     - 31,834 and 27,181
+     - 
+     - :doc:`gap_order`
+   * - 122
+     - ``mud_top``
+     - ``signoff run signoff/mud_top.toml --only slack,placement,routing,power --record`` on run 121's top: 4 checks passed, ``runs/signoff.csv`` renewed
+     - +86.4
+     - 0
+     - +7.3
+     - 0
+     - 
+     - 
+     - 6,667 cell area
+     - :doc:`gap_order`
+   * - 123
+     - both
+     - release 1.7: ``make -j2 signoff THREADS=8`` on a clean clone of 2c3efe8: SIGNOFF PASS at ``mud_solver`` and ``mud_top``, 30 checks each; every own check ran to its end and passed; ``make handoff`` wrote 30 views, monitor checks passed
+     - +30.4, +86.4
+     - 0
+     - +11.2, +7.3, flat +7.3
+     - 0
+     - 0
+     - 31,834 and 27,181
+     - 
+     - :doc:`release`
