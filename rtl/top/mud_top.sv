@@ -52,12 +52,13 @@ module mud_top (
   logic [15:0]         apply_scaling;
   logic                clear;
 
-  logic                accept;
   logic                room;
   logic                reserve;
   logic                malformed;
-  logic                gap;
   logic                blocked;
+  logic                trail_stop;
+  logic [4:0]          trail_gaps;
+  logic                reach;
 
   logic                beat_valid;
   logic [127:0]        beat_data;
@@ -70,12 +71,14 @@ module mud_top (
   logic [1:0]          packet_slot;
   logic [1:0]          packet_partition;
   logic                packet_configured;
+  logic                packet_stop;
+  logic [4:0]          packet_gaps;
 
   logic                sinr_write;
-  logic [73:0]         sinr_entry;
+  logic [79:0]         sinr_entry;
   logic                pending;
   logic                pair_valid;
-  logic [9:0]          pair_fields;
+  logic [15:0]         pair_fields;
   logic                pair_advance;
   logic [67:0]         head_entry;
   logic [2:0]          next_symbols;
@@ -188,12 +191,13 @@ module mud_top (
     .apply_layers     (apply_layers),
     .apply_scaling    (apply_scaling),
     .clear            (clear),
-    .accept           (accept),
     .room             (room),
     .reserve          (reserve),
     .malformed        (malformed),
-    .gap              (gap),
     .blocked          (blocked),
+    .trail_stop       (trail_stop),
+    .trail_gaps       (trail_gaps),
+    .reach            (reach),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_index       (beat_index),
@@ -205,6 +209,8 @@ module mud_top (
     .packet_slot      (packet_slot),
     .packet_partition (packet_partition),
     .packet_configured (packet_configured),
+    .packet_stop      (packet_stop),
+    .packet_gaps      (packet_gaps),
     .out_valid        (gram_valid),
     .out_dest         (gram_dest),
     .out_payload      (gram_payload),
@@ -228,6 +234,8 @@ module mud_top (
     .packet_slot      (packet_slot),
     .packet_partition (packet_partition),
     .packet_configured (packet_configured),
+    .packet_stop      (packet_stop),
+    .packet_gaps      (packet_gaps),
     .write            (sinr_write),
     .entry            (sinr_entry)
   );
@@ -261,10 +269,11 @@ module mud_top (
     .pair_fields      (pair_fields),
     .pair_advance     (pair_advance),
     .pending          (pending),
-    .accept           (accept),
     .malformed        (malformed),
-    .gap              (gap),
     .blocked          (blocked),
+    .trail_stop       (trail_stop),
+    .trail_gaps       (trail_gaps),
+    .reach            (reach),
     .clear            (clear),
     .tag_release      (tag_release),
     .drop_valid       (drop_valid),

@@ -20,12 +20,13 @@ module mud_top_decoder (
   output logic         clear,
 
   // pairing and resynchronization
-  input  logic         accept,
   input  logic         room,
   output logic         reserve,
   output logic         malformed,
-  output logic         gap,
   output logic         blocked,
+  output logic         trail_stop,
+  output logic [4:0]   trail_gaps,
+  input  logic         reach,
 
   // sinr estimator
   output logic         beat_valid,
@@ -39,6 +40,8 @@ module mud_top_decoder (
   output logic [1:0]   packet_slot,
   output logic [1:0]   packet_partition,
   output logic         packet_configured,
+  output logic         packet_stop,
+  output logic [4:0]   packet_gaps,
 
   // gram chain, payload is {last, symbols, layers, data}
   output logic         out_valid,
@@ -70,9 +73,11 @@ module mud_top_decoder (
   logic         config_header;
   logic         header_first;
   logic         final_beat;
-  logic         accepting;
   logic         bad;
   logic         missing;
+  logic         missing_burst;
+  logic         stop_kept;
+  logic [4:0]   gaps_kept;
   logic         out_free;
   logic         push;
   logic         push_last;
@@ -101,17 +106,28 @@ module mud_top_decoder (
 
   assign blocked = state == HEAD & head_valid & gram_header & !room;
 
-  // a packet with no fifo entry reaches the distributor a cycle late, so a
-  // gram packet right after it waits for that cycle
-  assign accepting = accept & !gap;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       malformed <= 1'b0;
-      gap <= 1'b0;
     end else begin
       malformed <= bad;
-      gap <= missing;
+    end
+  end
+
+  // Packets that leave no fifo entry are counted until the next gram header
+  // is accepted, which takes the count into its entry, or until pairing
+  // reaches the fifo's tail first. Only a packet of the gram kind has a burst
+  // to account for.
+  assign stop_kept = trail_stop & !reach & !take_header;
+  assign gaps_kept = reach | take_header ? 5'd0 : trail_gaps;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trail_stop <= 1'b0;
+      trail_gaps <= 5'd0;
+    end else begin
+      trail_stop <= stop_kept | missing;
+      trail_gaps <= missing_burst & gaps_kept != 5'd31 ? gaps_kept + 5'd1 : gaps_kept;
     end
   end
 
@@ -126,6 +142,7 @@ module mud_top_decoder (
     reserve = 1'b0;
     bad = 1'b0;
     missing = 1'b0;
+    missing_burst = 1'b0;
     take_header = 1'b0;
     take_config = 1'b0;
     stage_low = 1'b0;
@@ -138,7 +155,7 @@ module mud_top_decoder (
         beat_next = 5'd1;
         if (head_valid) begin
           if (gram_header) begin
-            if (room & accepting) begin
+            if (room) begin
               pop = 1'b1;
               reserve = 1'b1;
               take_header = 1'b1;
@@ -152,6 +169,7 @@ module mud_top_decoder (
             pop = 1'b1;
             bad = 1'b1;
             missing = 1'b1;
+            missing_burst = kind == 4'h1;
             state_next = last ? HEAD : DROP;
           end
         end
@@ -285,6 +303,8 @@ module mud_top_decoder (
     packet_first <= header_first;
     packet_slot <= head_data[13:12];
     packet_configured <= configured;
+    packet_stop <= trail_stop & !reach;
+    packet_gaps <= reach ? 5'd0 : trail_gaps;
     prb <= head_data[7:0];
   end
 

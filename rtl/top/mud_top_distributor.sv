@@ -10,15 +10,16 @@ module mud_top_distributor (
 
   // sinr fifo
   input  logic         pair_valid,
-  input  logic [9:0]   pair_fields,
+  input  logic [15:0]  pair_fields,
   output logic         pair_advance,
   input  logic         pending,
 
   // decoder
-  output logic         accept,
   input  logic         malformed,
-  input  logic         gap,
   input  logic         blocked,
+  input  logic         trail_stop,
+  input  logic [4:0]   trail_gaps,
+  output logic         reach,
   input  logic         clear,
 
   // reorder buffer
@@ -56,10 +57,8 @@ module mud_top_distributor (
 
   mode_t      mode;
   mode_t      mode_next;
-  logic       accept_next;
-  logic [4:0] owed;
-  logic [4:0] owed_next;
-  logic       reach;
+  logic       settle;
+  logic       settled;
   logic       burst_active;
   logic       burst_active_next;
   logic [5:0] burst_count;
@@ -88,6 +87,9 @@ module mud_top_distributor (
   logic [1:0] entry_dest;
   logic       entry_good;
   logic       entry_configured;
+  logic       entry_stop;
+  logic [4:0] entry_gaps;
+  logic       head_gaps;
   logic [5:0] entry_final;
   logic       entry_match;
   logic [1:0] distance;
@@ -112,15 +114,17 @@ module mud_top_distributor (
   assign entry_dest = pair_fields[7:6];
   assign entry_good = pair_fields[8];
   assign entry_configured = pair_fields[9];
+  assign entry_stop = pair_fields[10];
+  assign entry_gaps = pair_fields[15:11];
   assign entry_match = first == entry_first & (!first | slot == entry_slot);
   // slot of the next first-of-slot packet from the pairing head on, less the marker's
   assign distance = entry_slot + {1'b0, !entry_first} - slot;
   assign held = head_valid & first;
 
-  // packets with no fifo entry stand at the fifo's tail, as acceptance stops
-  // behind them, so pairing reaches them once the fifo and its reservations
-  // are empty
-  assign reach = owed != 5'd0 & !pair_valid & !pending;
+  // Packets with no fifo entry act ahead of the entry that follows them, or
+  // at the fifo's tail once the fifo and its reservations are empty.
+  assign head_gaps = pair_valid & entry_stop & !settled;
+  assign reach = trail_stop & !pair_valid & !pending;
 
   // last index of a burst, 12 S - 1
   always_comb begin
@@ -148,7 +152,7 @@ module mud_top_distributor (
   // pairing, burst checks and recovery
   always_comb begin
     mode_next = mode;
-    accept_next = accept;
+    settle = 1'b0;
     lead_next = lead;
     missed = 1'b0;
     burst_active_next = burst_active;
@@ -190,8 +194,11 @@ module mud_top_distributor (
               end
             end
           end
+        end else if (head_gaps) begin
+          // malformed packets act at their place in pairing order
+          settle = 1'b1;
+          mode_next = SYNC;
         end else if (pair_valid & !entry_good) begin
-          // a malformed packet acts at its place in pairing order
           mode_next = SYNC;
         end else if (pair_valid & head_valid) begin
           issue_dest = entry_dest;
@@ -237,7 +244,9 @@ module mud_top_distributor (
 
       // the packet at the pairing head is paired, discarded or kept waiting
       default: begin
-        if (pair_valid) begin
+        if (head_gaps) begin
+          settle = 1'b1;
+        end else if (pair_valid) begin
           if (held) begin
             if (distance == 2'd0 & entry_first & entry_good & entry_configured) begin
               mode_next = RUN;
@@ -269,32 +278,15 @@ module mud_top_distributor (
     if (mode == RUN & mode_next != RUN) begin
       lead_next = LEVEL;
     end
-
-    if (gap) begin
-      accept_next = 1'b0;
-    end else if (reach) begin
-      accept_next = 1'b1;
-    end
-  end
-
-  // packets with no fifo entry that pairing has not reached
-  always_comb begin
-    if (reach) begin
-      owed_next = {4'd0, gap};
-    end else if (gap & owed != 5'd31) begin
-      owed_next = owed + 5'd1;
-    end else begin
-      owed_next = owed;
-    end
   end
 
   // credit: bursts the mf stream ended in recovery less packets discarded at
-  // the pairing head or reached there without a fifo entry, so how far the mf
-  // stream is ahead of that head
+  // the pairing head or gram packets reached there without a fifo entry, so
+  // how far the mf stream is ahead of that head
   assign ended = mode != RUN & pop & last;
   assign credit_hold = mode != RUN;
   assign credit_sum = (credit_hold ? 7'(credit) : 7'sd0) + (ended ? 7'sd1 : 7'sd0) - (discard ? 7'sd1 : 7'sd0)
-                    - (reach ? 7'(owed) : 7'sd0) - (missed ? 7'sd16 : 7'sd0);
+                    - (reach ? 7'(trail_gaps) : settle ? 7'(entry_gaps) : 7'sd0) - (missed ? 7'sd16 : 7'sd0);
 
   always_comb begin
     if (credit_sum > 7'sd31) begin
@@ -309,8 +301,7 @@ module mud_top_distributor (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= SYNC;
-      accept <= 1'b1;
-      owed <= 5'd0;
+      settled <= 1'b0;
       lead <= BLIND;
       credit <= 6'sd0;
       burst_active <= 1'b0;
@@ -319,8 +310,7 @@ module mud_top_distributor (
       burst_dest <= 2'd0;
     end else begin
       mode <= mode_next;
-      accept <= accept_next;
-      owed <= owed_next;
+      settled <= (settled | settle) & !pair_advance;
       lead <= lead_next;
       credit <= credit_next;
       burst_active <= burst_active_next;
@@ -404,7 +394,7 @@ module mud_top_distributor (
       stat_gram_error <= stat_gram_error & !clear | malformed;
       stat_burst_error <= stat_burst_error & !clear | burst_error;
       stat_reset <= stat_reset & !clear;
-      stat_resync <= mode_next != RUN | !accept_next;
+      stat_resync <= mode_next != RUN;
     end
   end
 

@@ -15,9 +15,11 @@ module mud_top_sinr (
   input  logic [1:0]   packet_slot,
   input  logic [1:0]   packet_partition,
   input  logic         packet_configured,
+  input  logic         packet_stop,
+  input  logic [4:0]   packet_gaps,
 
   output logic         write,
-  output logic [73:0]  entry
+  output logic [79:0]  entry
 );
 
   logic        diagonal;
@@ -63,7 +65,7 @@ module mud_top_sinr (
   logic [2:0]  code_layer;
   logic [7:0]  code;
   logic [55:0] codes;
-  logic [8:0]  meta;
+  logic [14:0] meta;
   logic        select_clk;
   logic        partial_clk;
   logic        merge_clk;
@@ -113,7 +115,7 @@ module mud_top_sinr (
   );
 
   always_ff @(posedge meta_clk) begin
-    meta <= {packet_configured, packet_partition, packet_slot, packet_first, packet_symbols};
+    meta <= {packet_gaps, packet_stop, packet_configured, packet_partition, packet_slot, packet_first, packet_symbols};
   end
 
   // stage 2: the 16 rows of v s reduced to four by carry-save adders
@@ -299,6 +301,6 @@ module mud_top_sinr (
 
   // a malformed packet keeps its place in the fifo, so that pairing finds it
   assign write = code_valid & code_end;
-  assign entry = {meta[8], code_good, meta[7:0], code, codes};
+  assign entry = {meta[14:8], code_good, meta[7:0], code, codes};
 
 endmodule

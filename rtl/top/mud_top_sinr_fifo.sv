@@ -6,13 +6,13 @@ module mud_top_sinr_fifo (
   // decoder and estimator
   input  logic        reserve,
   input  logic        write,
-  input  logic [73:0] write_entry,
+  input  logic [79:0] write_entry,
   output logic        room,
   output logic        pending,
 
   // distributor
   output logic        pair_valid,
-  output logic [9:0]  pair_fields,
+  output logic [15:0] pair_fields,
   input  logic        pair_advance,
 
   // reorder buffer
@@ -21,7 +21,7 @@ module mud_top_sinr_fifo (
   input  logic        release_head
 );
 
-  logic [15:0][73:0] entries;
+  logic [15:0][79:0] entries;
   logic [4:0]  write_pointer;
   logic [4:0]  pair_pointer;
   logic [4:0]  head_pointer;
@@ -29,8 +29,8 @@ module mud_top_sinr_fifo (
   logic [3:0]  pair_next;
   logic        stay_written;
   logic        next_written;
-  logic [9:0]  stay_fields;
-  logic [9:0]  next_fields;
+  logic [15:0] stay_fields;
+  logic [15:0] next_fields;
   logic [1:0]  reserved;
   logic [15:0] entry_clk;
 
@@ -75,7 +75,7 @@ module mud_top_sinr_fifo (
       .gclk    (entry_clk[e])
     );
 
-    logic [73:0] value;
+    logic [79:0] value;
 
     always_ff @(posedge entry_clk[e]) begin
       value <= write_entry;
@@ -91,8 +91,8 @@ module mud_top_sinr_fifo (
   assign pair_next = pair_pointer[3:0] + 4'd1;
   assign stay_written = write & write_pointer[3:0] == pair_pointer[3:0];
   assign next_written = write & write_pointer[3:0] == pair_next;
-  assign stay_fields = stay_written ? write_entry[73:64] : entries[pair_pointer[3:0]][73:64];
-  assign next_fields = next_written ? write_entry[73:64] : entries[pair_next][73:64];
+  assign stay_fields = stay_written ? write_entry[79:64] : entries[pair_pointer[3:0]][79:64];
+  assign next_fields = next_written ? write_entry[79:64] : entries[pair_next][79:64];
 
   always_ff @(posedge clk) begin
     pair_fields <= pair_advance ? next_fields : stay_fields;
