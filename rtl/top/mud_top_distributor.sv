@@ -73,6 +73,9 @@ module mud_top_distributor (
   logic signed [5:0] credit;
   logic signed [5:0] credit_next;
   logic signed [6:0] credit_sum;
+  logic [4:0] gaps_reached;
+  logic [4:0] lowered;
+  logic signed [6:0] credit_raw;
   logic       credit_hold;
   logic [8:0] tag;
   logic [9:0] outstanding;
@@ -147,7 +150,11 @@ module mud_top_distributor (
   // each packet before its burst would wait for good. A marker missed after a
   // reset leaves the mf stream between 0 and 16 packets further ahead than
   // the credit, so the credit drops by 16 and the head is taken as lagging.
-  assign overdue = lead == BLIND ? credit >= 6'sd17 | credit == 6'sd16 & blocked : credit >= 6'sd2;
+  // The credit takes every gram-kind gap to have a burst. While the fifo is
+  // full, bursts ended less packets discarded must count instead, or a gap
+  // whose burst never comes would keep the bound out of reach.
+  assign credit_raw = 7'(credit) + 7'(lowered);
+  assign overdue = lead == BLIND ? credit >= 6'sd17 | credit_raw >= 7'sd16 & blocked : credit >= 6'sd2;
 
   // pairing, burst checks and recovery
   always_comb begin
@@ -285,8 +292,9 @@ module mud_top_distributor (
   // how far the mf stream is ahead of that head
   assign ended = mode != RUN & pop & last;
   assign credit_hold = mode != RUN;
+  assign gaps_reached = reach ? trail_gaps : settle ? entry_gaps : 5'd0;
   assign credit_sum = (credit_hold ? 7'(credit) : 7'sd0) + (ended ? 7'sd1 : 7'sd0) - (discard ? 7'sd1 : 7'sd0)
-                    - (reach ? 7'(trail_gaps) : settle ? 7'(entry_gaps) : 7'sd0) - (missed ? 7'sd16 : 7'sd0);
+                    - 7'(gaps_reached) - (missed ? 7'sd16 : 7'sd0);
 
   always_comb begin
     if (credit_sum > 7'sd31) begin
@@ -295,6 +303,15 @@ module mud_top_distributor (
       credit_next = 6'(-7'sd32);
     end else begin
       credit_next = 6'(credit_sum);
+    end
+  end
+
+  // credit taken for gram-kind gaps after a reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lowered <= 5'd0;
+    end else if (lead == BLIND) begin
+      lowered <= 6'(lowered) + 6'(gaps_reached) > 6'd31 ? 5'd31 : lowered + gaps_reached;
     end
   end
 
