@@ -38,12 +38,12 @@
       "+test=errors",
       "+test=degenerate",
       "+test=reset_mid",
-      "+test=reset_pulse,reset_stall,egress_stall",
+      "+test=reset_pulse,reset_stall,egress_stall,gap_hold_reset,gap_hold_reset_early",
       "+test=gram_ahead",
-      "+test=mf_ahead,mf_behind,random",
+      "+test=mf_ahead,mf_behind,random,gap_hold_marker",
       "+test=packet_first,missing_marker,reset_missing,reset_missing_short,gap_reset,gap_reset_symbols",
       "+test=lead_long_burst,lead_reset,lead_reset_sparse,reset_slots",
-      "+test=short_slots_long_burst,short_slots_reset,second_marker,second_marker_sparse,reset_lagging,gap_short_burst,gap_short_burst_symbols",
+      "+test=short_slots_long_burst,short_slots_reset,second_marker,second_marker_sparse,reset_lagging,gap_short_burst,gap_short_burst_symbols,gap_hold_unended,gap_hold_configs",
       "+test=recovery_packet_first,recovery_lead,gap_long_burst,gap_long_burst_symbols"
     ]
   },

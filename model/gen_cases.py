@@ -3,8 +3,8 @@ script and committed with it, so a case changes only when the script does.
 
 Cases built with annotated=True also tell the bench, beside each beat, which Gram packet it
 belongs to, which MF marker a first-of-slot packet's burst starts with, the Gram packet a
-burst waits for, the RE after which the bench resets the detector, and the packet that the
-Gram stream holds back until that reset.
+burst waits for, the RE after which the bench resets the detector, the packet that the
+Gram stream holds back until that reset, and the REs before which the MF stream pauses.
 """
 
 import hashlib
@@ -113,6 +113,7 @@ class Case:
         self.holds = {}
         self.resets = set()
         self.reset_waits = set()
+        self.pauses = set()
         self.unmodelled = []
 
     def channel(self, **options):
@@ -194,6 +195,7 @@ class Case:
             word |= (1 << 263) | ((self.re_packet[index] + 1) << 264)
             word |= (self.holds.get(index, NONE) + 1) << 280
             word |= int(index in self.resets) << 296
+            word |= int(index in self.pauses) << 297
         return word
 
     def gram_notes(self):
@@ -952,10 +954,10 @@ class GapCase(Case):
     def vectors(self, channel, count):
         return [vector_pairs(v) for v in channel.receive(count)[0]]
 
-    def faulty_slot(self, position, faults):
+    def faulty_slot(self, position, faults, marked=True):
         """A slot with Gram packets for PRBs above 132, each (PRB, S) of faults, and their
-        bursts after its first position packets. Returns the last one's ordinal and the
-        slot's first RE."""
+        bursts after its first position packets. Without marked, the slot's first RE lacks
+        in_mf_first. Returns the last one's ordinal and the slot's first RE."""
         self.start_slot()
         first_re = len(self.mf)
         for index in range(8):
@@ -965,7 +967,12 @@ class GapCase(Case):
                     self.packet(prb, symbols, False, channel.matrix)
                     self.burst(self.vectors(channel, 12 * symbols), False)
                 malformed = last_gram_packet(self)
-            self.prb(index, 2, index == 0)
+            if index == 0 and not marked:
+                channel = self.channel()
+                self.packet(0, 2, True, channel.matrix)
+                self.burst(self.vectors(channel, 24), False)
+            else:
+                self.prb(index, 2, index == 0)
         return malformed, first_re
 
     def good_slots(self, count):
@@ -1055,11 +1062,80 @@ def gap_long_burst_symbols():
     return gap_after_long_burst("gap_long_burst_symbols", 29, 1, 134, 4)
 
 
+def gap_hold_after_reset(name, seed, position, prb):
+    """The bench resets the detector once the first slot has left the egress. The second
+    slot lacks its MF marker and holds a Gram packet for a PRB above 132 after its first
+    position packets, whose burst is sent too."""
+    case = GapCase(name, seed, annotated=True)
+    case.good_slots(1)
+    case.resets.add(len(case.mf) - 1)
+    case.reset_waits.add(len(case.gram))
+    case.faulty_slot(position, [(prb, 2)], marked=False)
+    case.good_slots(3)
+    return case
+
+
+def gap_hold_after_short_burst(name, seed, faults, unmarked=False, unended=None):
+    """The burst of packet 1 of the first slot ends on its RE 3. Each (slot, position,
+    beats) of faults places a broken configuration packet after that many Gram packets of
+    the first or second slot. With unmarked, the second slot's first RE lacks in_mf_first
+    and the MF stream pauses before it. The burst of packet number unended of the first
+    slot lacks in_mf_last."""
+    case = GapCase(name, seed, annotated=True)
+    for slot in range(2):
+        case.start_slot()
+        for index in range(8):
+            for fault_slot, position, beats in faults:
+                if fault_slot == slot and position == index:
+                    case.gram += beats
+            channel = case.channel()
+            case.packet(index, 2, index == 0, channel.matrix)
+            if slot == 0 and index == 1:
+                case.burst(case.vectors(channel, 4), False)
+            elif slot == 1 and index == 0 and unmarked:
+                case.pauses.add(len(case.mf))
+                case.burst(case.vectors(channel, 24), False)
+            else:
+                case.burst(case.vectors(channel, 24), index == 0,
+                           last=not (slot == 0 and index == unended))
+    case.good_slots(3)
+    return case
+
+
+def gap_hold_reset():
+    return gap_hold_after_reset("gap_hold_reset", 30, 5, 133)
+
+
+def gap_hold_reset_early():
+    return gap_hold_after_reset("gap_hold_reset_early", 31, 1, 255)
+
+
+def gap_hold_marker():
+    return gap_hold_after_short_burst(
+        "gap_hold_marker", 32, [(1, 1, detector.config_beats(layers=0, scaling=99))],
+        unmarked=True)
+
+
+def gap_hold_unended():
+    return gap_hold_after_short_burst(
+        "gap_hold_unended", 33, [(0, 4, detector.config_beats(layers=9, scaling=99))],
+        unended=3)
+
+
+def gap_hold_configs():
+    cut = detector.config_beats(layers=4, scaling=600)
+    return gap_hold_after_short_burst(
+        "gap_hold_configs", 34, [(0, 3, detector.config_beats(layers=15, scaling=99)),
+                                 (0, 5, [(cut[0][0], True)])])
+
+
 CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_first,
                  missing_marker, lead_long_burst, lead_reset, short_slots_long_burst,
                  short_slots_reset, second_marker, recovery, reset_slots, reset_missing,
                  reset_missing_short, reset_lagging, gap_reset, gap_reset_symbols,
-                 gap_short_burst, gap_short_burst_symbols, gap_long_burst, gap_long_burst_symbols]
+                 gap_short_burst, gap_short_burst_symbols, gap_long_burst, gap_long_burst_symbols,
+                 gap_hold_reset, gap_hold_reset_early, gap_hold_marker, gap_hold_unended,
+                 gap_hold_configs]
 
 
 def main(arguments):

@@ -30,9 +30,9 @@ module mud_tb_combiner (
   logic [163:0] gram_beats [GRAM_DEPTH];
 
   // mf.hex: data, first, last, slot, the fill mark in [262:260] and, in annotated cases,
-  // the RE's Gram packet plus one in [279:264], a packet to wait for plus one in [295:280]
-  // and a reset after the RE in bit 296
-  logic [296:0] mf_beats [MF_DEPTH];
+  // the RE's Gram packet plus one in [279:264], a packet to wait for plus one in [295:280],
+  // a reset after the RE in bit 296 and a pause before the RE in bit 297
+  logic [297:0] mf_beats [MF_DEPTH];
   logic [31:0] counts [3];
 
   int gram_count = 0;
@@ -75,6 +75,8 @@ module mud_tb_combiner (
   int egress_quiet = 0;
   bit mf_first_hold_done = 0;
   bit bench_hold_flag = 0;
+  int paused_index = -1;
+  int pause_count = 0;
 
   // fills: REs accepted for one empty partition up to the first long wait
   int words_taken = 0;
@@ -207,6 +209,8 @@ module mud_tb_combiner (
     egress_quiet = 0;
     mf_first_hold_done = 0;
     bench_hold_flag = 0;
+    paused_index = -1;
+    pause_count = 0;
     words_taken = 0;
     fill_index = -1;
     fill_partition = 0;
@@ -429,6 +433,19 @@ module mud_tb_combiner (
     end
   endfunction
 
+  // an RE marked to pause is offered only after pause_cycles cycles as the next RE
+  function automatic bit pause_hold(int index);
+    if (!loaded || index >= mf_count || !mf_beats[index][263] || !mf_beats[index][297] || index == paused_index) return 0;
+    if (pause_count < pause_cycles) begin
+      pause_count++;
+      mf_wait = $sformatf("the MF stream pauses for %0d cycles", pause_cycles);
+      return 1;
+    end
+    paused_index = index;
+    pause_count = 0;
+    return 0;
+  endfunction
+
   // MF stream
   always @(posedge clk) begin
     int index;
@@ -457,6 +474,7 @@ module mud_tb_combiner (
       if (start && egress_valid === 1'b1 && egress_ready === 1'b1) words_taken++;
       fill_step(index);
       hold = fill_hold(index);
+      if (!hold && start && !(mf_valid && !mf_ready)) hold = pause_hold(index);
       if (hold) bench_hold_flag = 1;
       go = 0;
       if (!(mf_valid && !mf_ready) && loaded && start && index < mf_count && !hold) go = mf_go(index) && mf_pace_ok(index);

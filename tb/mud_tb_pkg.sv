@@ -75,6 +75,7 @@ package mud_tb_pkg;
   int reset_cycles = 0;
   int start_reset_cycles = 0;
   int first_hold_cycles = 0;
+  int pause_cycles = 0;
   bit measure = 0;
   bit check_depth = 0;
   bit expect_errors = 0;
@@ -126,6 +127,7 @@ package mud_tb_pkg;
     reset_cycles = 1;
     start_reset_cycles = 8;
     first_hold_cycles = 0;
+    pause_cycles = 0;
     measure = 0;
     check_depth = 1;
     expect_errors = 0;
@@ -324,6 +326,40 @@ package mud_tb_pkg;
       "gap_long_burst_symbols": begin
         case_name = "gap_long_burst_symbols";
         check_depth = 0;
+        expect_errors = 1;
+      end
+
+      // a malformed packet without a partition while the bursts sent ahead of it leave the
+      // head packet short of its discard, with each RE offered once its packet's header or
+      // last beat is taken: after a reset a missing slot marker with PRB 133 behind five
+      // packets and PRB 255 behind one, then after a short burst a missing marker behind a
+      // pause of the MF stream, a burst without in_mf_last, and two configuration packets
+      "gap_hold_reset": begin
+        case_name = "gap_hold_reset";
+        mf_pace = PACE_HEADER;
+        reset_trigger = RESET_AT_DRAINED;
+        reset_cycles = 3;
+      end
+      "gap_hold_reset_early": begin
+        case_name = "gap_hold_reset_early";
+        mf_pace = PACE_HEADER;
+        reset_trigger = RESET_AT_DRAINED;
+        reset_cycles = 1;
+      end
+      "gap_hold_marker": begin
+        case_name = "gap_hold_marker";
+        mf_pace = PACE_PACKET;
+        pause_cycles = 20000;
+        expect_errors = 1;
+      end
+      "gap_hold_unended": begin
+        case_name = "gap_hold_unended";
+        mf_pace = PACE_PACKET;
+        expect_errors = 1;
+      end
+      "gap_hold_configs": begin
+        case_name = "gap_hold_configs";
+        mf_pace = PACE_PACKET;
         expect_errors = 1;
       end
 
