@@ -34,7 +34,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config,gap_hold_no_burst",
       "+test=errors",
       "+test=degenerate",
       "+test=reset_mid",

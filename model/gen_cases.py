@@ -1129,13 +1129,35 @@ def gap_hold_configs():
                                  (0, 5, [(cut[0][0], True)])])
 
 
+def gap_hold_no_burst():
+    """The bench resets the detector once the first slot has left the egress. The Gram
+    stream then sends a configuration packet, a Gram packet for PRB 133 whose burst the MF
+    stream never sends, and a slot of 20 packets whose first RE lacks in_mf_first, so the
+    SINR FIFO fills before a marker comes."""
+    case = GapCase("gap_hold_no_burst", 35, annotated=True)
+    case.good_slots(1)
+    case.resets.add(len(case.mf) - 1)
+    case.reset_waits.add(len(case.gram))
+
+    case.start_slot()
+    case.packet(133, 2, False, case.channel().matrix)
+    for prb in range(20):
+        channel = case.channel()
+        case.packet(prb, 2, prb == 0, channel.matrix)
+        case.burst(case.vectors(channel, 24), False)
+
+    case.slot_of([range(20)], symbols=2)
+    case.good_slots(2)
+    return case
+
+
 CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_first,
                  missing_marker, lead_long_burst, lead_reset, short_slots_long_burst,
                  short_slots_reset, second_marker, recovery, reset_slots, reset_missing,
                  reset_missing_short, reset_lagging, gap_reset, gap_reset_symbols,
                  gap_short_burst, gap_short_burst_symbols, gap_long_burst, gap_long_burst_symbols,
                  gap_hold_reset, gap_hold_reset_early, gap_hold_marker, gap_hold_unended,
-                 gap_hold_configs]
+                 gap_hold_configs, gap_hold_no_burst]
 
 
 def main(arguments):

@@ -363,6 +363,14 @@ package mud_tb_pkg;
         expect_errors = 1;
       end
 
+      // after a reset, PRB 133 without its burst ahead of an unmarked slot of 20
+      "gap_hold_no_burst": begin
+        case_name = "gap_hold_no_burst";
+        mf_pace = PACE_PACKET;
+        reset_trigger = RESET_AT_DRAINED;
+        reset_cycles = 2;
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
