@@ -100,6 +100,7 @@ module mud_top_distributor (
   logic       discard;
   logic       ended;
   logic       overdue;
+  logic       stuck;
   logic       out_free;
   logic       can_issue;
   logic       issue;
@@ -145,16 +146,21 @@ module mud_top_distributor (
 
   // A first-of-slot packet waits at the pairing head for its marker until the
   // mf stream has ended more bursts than the head can be ahead of it: one
-  // after an error (a long burst's tail), 16 after a reset. With the fifo full
-  // and the next header offered, 16 already counts, or a combiner that sends
-  // each packet before its burst would wait for good. A marker missed after a
-  // reset leaves the mf stream between 0 and 16 packets further ahead than
-  // the credit, so the credit drops by 16 and the head is taken as lagging.
-  // The credit takes every gram-kind gap to have a burst. While the fifo is
-  // full, bursts ended less packets discarded must count instead, or a gap
-  // whose burst never comes would keep the bound out of reach.
+  // after an error (a long burst's tail), 16 after a reset. A marker missed
+  // after a reset leaves the mf stream between 0 and 16 packets further ahead
+  // than the credit, so the credit drops by 16 and the head is taken as
+  // lagging.
+  //
+  // With the fifo full and the next header offered, a combiner that sends
+  // each packet before its burst has ended the bursts of all 16 packets in
+  // the fifo and cannot go on, so after a reset the head leaves once the
+  // credit is what those 16 bursts give at the least: 16 before a missed
+  // marker and 0 after it. The credit takes every gram-kind gap to have a
+  // burst, so these bounds count the credit with the gaps added back, or a
+  // gap whose burst never comes would keep them out of reach.
   assign credit_raw = 7'(credit) + 7'(lowered);
-  assign overdue = lead == BLIND ? credit >= 6'sd17 | credit_raw >= 7'sd16 & blocked : credit >= 6'sd2;
+  assign stuck = blocked & (lead == BLIND ? credit_raw >= 7'sd16 : lead == LAGGING & credit_raw >= 7'sd0);
+  assign overdue = lead == BLIND ? credit >= 6'sd17 | stuck : credit >= 6'sd2;
 
   // pairing, burst checks and recovery
   always_comb begin
@@ -266,7 +272,7 @@ module mud_top_distributor (
             end else begin
               discard = 1'b1;
             end
-          end else if (entry_first ? overdue : credit >= 6'sd1) begin
+          end else if (entry_first ? overdue : credit >= 6'sd1 | stuck) begin
             discard = 1'b1;
             missed = entry_first & lead == BLIND;
             lead_next = missed ? LAGGING : lead;
@@ -306,11 +312,11 @@ module mud_top_distributor (
     end
   end
 
-  // credit taken for gram-kind gaps after a reset
+  // credit taken for gram-kind gaps from a reset to the resumption
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lowered <= 5'd0;
-    end else if (lead == BLIND) begin
+    end else if (lead != LEVEL) begin
       lowered <= 6'(lowered) + 6'(gaps_reached) > 6'd31 ? 5'd31 : lowered + gaps_reached;
     end
   end
