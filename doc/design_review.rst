@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Rows J1 to J5 are from a reading of release 1.3's hand-off as chip integration reads it. Rows K1 to K6 are from a review of release 1.5's memory clock lead, ingress lead and partition pin balance against the requirements and the plan, before its layout. Rows L1 to L3 record faults of release 1.5 found by following legal combiners through the recovery and by reading the partition's clock stage against the plan. Row L4 records a fault of release 1.6 found by following a malformed packet through the recovery. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Rows J1 to J5 are from a reading of release 1.3's hand-off as chip integration reads it. Rows K1 to K6 are from a review of release 1.5's memory clock lead, ingress lead and partition pin balance against the requirements and the plan, before its layout. Rows L1 to L3 record faults of release 1.5 found by following legal combiners through the recovery and by reading the partition's clock stage against the plan. Row L4 records a fault of release 1.6 found by following a malformed packet through the recovery, and row L5 a fault of release 1.7 found by following the same packet with a combiner that sends each burst after its Gram packet. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
 
 Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
 
@@ -282,5 +282,10 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
    * - L4
      - A malformed packet that reaches no partition (a bad header, such as a PRB index above 132, or a bad configuration packet) kept its place in the pairing order only in normal operation. In resynchronization it only lowered the credit, and a burst error before pairing reached it cleared its place. Its burst was then solved with the next Gram packet's matrix and SINR codes, with only ``stat_gram_error`` raised, after a reset, after a burst error, and in normal operation with a burst error first.
      - serious
-     - Such a packet stops the acceptance of the Gram stream in every mode until pairing has reached its place, and lowers the credit by one there. A burst error leaves it waiting at its place.
+     - Such a packet takes effect at its own place in the pairing order in every mode, as row L5 gives. A burst error leaves it waiting at its place.
      - ``+test=gap_reset``, ``gap_short_burst`` and ``gap_long_burst``, each also with the packet's S unlike the next packet's (``*_symbols``), each checking every word against its own RE's packet
+   * - L5
+     - The fix of row L4 stopped the acceptance of the Gram stream at such a packet until pairing had reached its place. In resynchronization the head packet leaves only on the credit or against a held marker, and a combiner that sends each burst after its Gram packet ends no burst of a packet that the detector holds back. The detector and the combiner then waited for each other for good, after a reset or a burst error with a missing marker, with a burst that lacks ``in_mf_last``, or with the credit one low from a bad configuration packet.
+     - serious
+     - The Gram stream is never held for such a packet. The decoder counts these packets since its last accepted Gram header, and that header's SINR FIFO entry carries the count, so they take effect at the pairing head ahead of that entry, or at the FIFO's tail when no header follows. Only one of the Gram kind lowers the credit. After a reset the full-FIFO bound of 16 counts the credit with those packets added back, in case the combiner sent no burst for one.
+     - ``+test=gap_hold_reset`` and ``gap_hold_reset_early`` (a missing marker after a reset, with bursts sent after the header), ``gap_hold_marker``, ``gap_hold_unended`` and ``gap_hold_configs`` (after a burst error, with bursts sent after the whole packet), ``gap_hold_no_burst`` (a malformed Gram packet without a burst ahead of a slot of 20 packets after a reset), each checking every word against its own RE's packet

@@ -354,11 +354,11 @@ The head packet and a held marker are compared by slot number. Every Gram packet
      - not first of slot
      - the head packet is discarded, except after a reset, before the detector has resumed or discarded a first-of-slot packet as overdue, when the marker is discarded
 
-While no marker is held, the detector counts a credit: the bursts that the MF stream has ended in resynchronization (REs with ``in_mf_last``) less the Gram packets discarded at the head and the malformed packets without a partition that pairing has reached, from the error or reset on. A head packet that is not first of slot is discarded whenever the credit is at least 1, so the head never runs ahead of the MF stream. A first-of-slot head packet waits for its marker. It is discarded as one whose marker is missing once the credit reaches 2 after an error, or 17 after a reset. After a reset it is also discarded at a credit of 16 while the SINR FIFO is full and the Gram stream offers another header, since the MF stream of a combiner that sends each packet before its burst cannot move then. Once a packet has been discarded so after a reset, the MF stream may be up to 16 packets ahead of the head: the credit is lowered by 16, the bound of 2 applies, and until the detector resumes a difference of 2 discards the head packet instead of the marker. The detector resumes, and ``stat_resync`` falls, only at a head packet that has arrived whole.
+While no marker is held, the detector counts a credit: the bursts that the MF stream has ended in resynchronization (REs with ``in_mf_last``) less the Gram packets discarded at the head and the malformed Gram packets (kind 1) without a partition that pairing has reached, from the error or reset on. A head packet that is not first of slot is discarded whenever the credit is at least 1, so the head never runs ahead of the MF stream. A first-of-slot head packet waits for its marker. It is discarded as one whose marker is missing once the credit reaches 2 after an error, or 17 after a reset. After a reset it is also discarded while the SINR FIFO is full and the Gram stream offers another header, once the credit with the malformed Gram packets added back reaches 16, since the MF stream of a combiner that sends each packet before its burst cannot move then, even when it sent no burst for a malformed Gram packet. Once a packet has been discarded so after a reset, the MF stream may be up to 16 packets ahead of the head: the credit is lowered by 16, the bound of 2 applies, and until the detector resumes a difference of 2 discards the head packet instead of the marker. Until then a head packet that is not first of slot is also discarded while the SINR FIFO is full and the Gram stream offers another header, once the credit with the malformed Gram packets added back is 0 or more, which is the least that the bursts of the 16 packets in the FIFO give. The detector resumes, and ``stat_resync`` falls, only at a head packet that has arrived whole.
 
 A burst error is found on the MF stream, at a definite RE. On a burst error in normal operation, the detector ends the current burst and enters resynchronization with a credit of 0. A short burst is padded with zero REs, whose results are dropped, and a long burst ends at its 12 S-th RE. When the first RE of a burst does not match its Gram packet (``in_mf_first`` or the slot number is wrong), the burst is not started, its Gram packet is discarded at once and counts against the credit, and the RE is then discarded or held by the rules above.
 
-A malformed packet takes effect at its own place in the pairing order, in normal operation and in resynchronization alike, so that what is returned never depends on how far the Gram stream ran ahead. The Gram packets accepted before it are paired with their bursts or discarded as usual. A Gram packet whose header was good but whose length is wrong reaches its partition and keeps its place as a malformed head packet. Any other malformed packet (a bad header, a PRB index above 132 among them, or a bad configuration packet) reaches no partition. It stops the acceptance of the Gram stream until pairing has reached its place, and there it lowers the credit by one, so that the burst of a Gram packet is discarded. A bad configuration packet or a packet of unknown kind counts so too, though no burst belongs to it, which can delay the recovery by one burst. In normal operation the recovery then starts with a credit of -1 and does not set ``stat_burst_error``. A burst error before that place leaves the packet waiting at its place. Every malformed packet sets ``stat_gram_error``. A packet that no burst pairs with (a configuration packet, or a packet of unknown kind) takes effect where the next Gram packet would pair.
+A malformed packet takes effect at its own place in the pairing order, in normal operation and in resynchronization alike, so that what is returned never depends on how far the Gram stream ran ahead. The Gram packets accepted before it are paired with their bursts or discarded as usual. A Gram packet whose header was good but whose length is wrong reaches its partition and keeps its place as a malformed head packet. Any other malformed packet (a bad header, a PRB index above 132 among them, or a bad configuration packet) reaches no partition. The Gram stream goes on past it, and it takes effect when pairing reaches its place, ahead of the next Gram packet accepted after it. There a malformed packet of the Gram kind lowers the credit by one, so that its burst is discarded, and a configuration packet or a packet of unknown kind, to which no burst belongs, leaves the credit as it is. In normal operation the recovery then starts with a credit of -1 or 0 and does not set ``stat_burst_error``. A burst error before that place leaves the packet waiting at its place. Every malformed packet sets ``stat_gram_error``. A packet that no burst pairs with (a configuration packet, or a packet of unknown kind) takes effect where the next Gram packet would pair.
 
 The burst rules in detail:
 

@@ -95,7 +95,7 @@ Packet decoder
      - behaviour
    * - HEAD
      - after a packet
-     - checks the header and accepts a good Gram header when the SINR FIFO has room and the distributor accepts, moves to CONFIG on a good configuration header, and discards a malformed packet through its next beat with last
+     - checks the header and accepts a good Gram header when the SINR FIFO has room, moves to CONFIG on a good configuration header, and discards a malformed packet through its next beat with last
    * - GRAM
      - Gram header accepted
      - forwards matrix beats 1 to 16 into the Gram chain
@@ -113,7 +113,7 @@ A Gram header is good when its kind is 1, the PRB index is at most 132, S is 1 t
 
 A packet found malformed while it is being forwarded has already reached its partition in part. It is completed with zero beats (PAD) or, when last is missing on beat 16, ends there as forwarded. It still gets its SINR FIFO entry, marked malformed, so that the distributor finds it at its place and discards it with padding REs like any other packet.
 
-Every malformed packet sets ``stat_gram_error``. One that leaves no SINR FIFO entry (a bad header or a bad configuration packet) is also reported to the distributor as a gap one cycle after it is found. In that cycle the decoder accepts no Gram header, and the distributor then withholds its accept, in every mode, until pairing has reached the gap's place, so no Gram packet after the gap is accepted before the gap takes effect. The decoder holds the Gram stream meanwhile and decodes no further header but a configuration or a malformed one.
+Every malformed packet sets ``stat_gram_error``. One that leaves no SINR FIFO entry (a bad header or a bad configuration packet) is a gap. The decoder counts the gaps since the last Gram header it accepted in two registers, a stop bit for any gap and a 5-bit count, saturating at 31, of those whose kind is 1. Only a gap of the Gram kind has a burst on the MF stream. The next accepted Gram header takes both into its SINR FIFO entry, and the registers restart from zero, so each gap stands ahead of the packet that follows it. Gaps with no Gram header after them stay in the registers until the distributor reaches them at the FIFO's tail, and the distributor clears them there. The decoder never holds the Gram stream for a gap.
 
 Configuration registers
 -----------------------
@@ -169,7 +169,7 @@ The noise scaling is read from the configuration register at stage 2 rather than
 SINR FIFO
 ---------
 
-.. list-table:: SINR FIFO entry, 74 bits
+.. list-table:: SINR FIFO entry, 80 bits
    :header-rows: 1
 
    * - bits
@@ -196,6 +196,12 @@ SINR FIFO
    * - [73]
      - accepted after a configuration packet since the last reset
      - distributor
+   * - [74]
+     - gaps ahead of this packet
+     - distributor
+   * - [79:75]
+     - gaps of the Gram kind ahead of this packet, saturating at 31
+     - distributor
 
 Each entry is a register behind its own clock gate. Three 5-bit pointers walk the entries: write, pair (the oldest entry neither paired with a burst nor discarded) and head (the oldest entry whose burst is not yet released). A Gram header is accepted only while the count of entries from head to write plus the packets still being forwarded or estimated (at most two) is below 16. A Gram packet therefore holds its entry from acceptance until its last tag is released, and the Gram stream runs at most 16 packets ahead of the oldest burst in the reorder buffer.
 
@@ -220,7 +226,7 @@ Ingress distributor
      - compares the packet at the pair pointer with a held marker, or discards it on the credit
      - RUN on a match, PAD to discard the packet
 
-In PAD and SYNC the distributor discards each MF RE that lacks ``in_mf_first`` and holds one that has it. The decoder goes on accepting Gram packets except behind a gap, so the Gram stream never waits for a marker, and the MF stream waits only while its marker is held against a packet that has not yet arrived. Every Gram packet that leaves the pair pointer without a burst is discarded through PAD, so each partition still sees 12 S REs for each ring entry, and the top drops their results. The rules for the comparison and the credit are those of *Interface and behaviour*, section Resynchronization.
+In PAD and SYNC the distributor discards each MF RE that lacks ``in_mf_first`` and holds one that has it. The decoder goes on accepting Gram packets as far as the SINR FIFO has room, so the Gram stream never waits for a marker, and the MF stream waits only while its marker is held against a packet that has not yet arrived. Every Gram packet that leaves the pair pointer without a burst is discarded through PAD, so each partition still sees 12 S REs for each ring entry, and the top drops their results. The rules for the comparison and the credit are those of *Interface and behaviour*, section Resynchronization.
 
 .. list-table:: Recovery registers of the distributor
    :header-rows: 1
@@ -230,18 +236,18 @@ In PAD and SYNC the distributor discards each MF RE that lacks ``in_mf_first`` a
      - meaning
    * - credit
      - 6, signed, saturating at -32 and 31
-     - MF bursts ended (REs with ``in_mf_last`` discarded) less packets discarded at the pair pointer, and less gaps that pairing has reached, from the start of the recovery
+     - MF bursts ended (REs with ``in_mf_last`` discarded) less packets discarded at the pair pointer, and less gaps of the Gram kind that pairing has reached, from the start of the recovery
    * - lead
      - 2
-     - after a reset (set by reset), level (set when the distributor resumes or leaves RUN) or lagging (set when a first-of-slot packet is discarded as overdue after a reset, as the credit drops by 16). After a reset it selects the bounds 17, or 16 while the decoder has a header and the FIFO has no room, for an overdue first-of-slot packet, and reads a difference of 3 against a packet that is not first of slot as the marker behind. Lagging reads a difference of 2 as the head packet behind.
-   * - accept
+     - after a reset (set by reset), level (set when the distributor resumes or leaves RUN) or lagging (set when a first-of-slot packet is discarded as overdue after a reset, as the credit drops by 16). After a reset it selects the bounds 17, or 16 with lowered added back while the decoder has a header and the FIFO has no room, for an overdue first-of-slot packet, and reads a difference of 3 against a packet that is not first of slot as the marker behind. Lagging reads a difference of 2 as the head packet behind, and discards a head packet that is not first of slot at a credit of 0 with lowered added back while the decoder has a header and the FIFO has no room.
+   * - settled
      - 1
-     - low from a gap until pairing has reached the gap's place
-   * - gaps
+     - the gaps of the entry at the pair pointer have taken effect, cleared when the pair pointer advances
+   * - lowered
      - 5, saturating at 31
-     - gaps that pairing has not yet reached, all at the FIFO's tail
+     - credit taken for gaps of the Gram kind from the reset until the distributor resumes, added back to the credit for the bounds that apply while the FIFO is full
 
-The Gram side and the MF side of an error are kept apart. A burst error changes the mode at the RE where it is found, and the Gram packets already accepted stay in the SINR FIFO to be paired or discarded in turn. A malformed packet that reached its partition keeps its FIFO entry, marked malformed, and the distributor enters SYNC when that entry reaches the pair pointer. A gap instead withholds accept in every mode, so it stands at the FIFO's tail, and the distributor goes on pairing or discarding the entries accepted before it. Pairing reaches the gaps when no burst is open, every accepted entry has left the FIFO and no entry is pending. Accept then rises and the credit drops by the number of gaps, since each gap's burst will end without a packet. In RUN the distributor enters SYNC there, with a credit of -1 for one gap, and the RE that would have started the next burst is discarded or held by the rules above. A burst error before that place leaves the gaps counted.
+The Gram side and the MF side of an error are kept apart. A burst error changes the mode at the RE where it is found, and the Gram packets already accepted stay in the SINR FIFO to be paired or discarded in turn. A malformed packet that reached its partition keeps its FIFO entry, marked malformed, and the distributor enters SYNC when that entry reaches the pair pointer. A gap travels in the entry of the Gram packet after it. When that entry reaches the pair pointer with its stop bit set and settled low, the distributor first lets its gaps take effect, in one cycle of its own: the credit drops by the count of Gram-kind gaps, since each of their bursts will end without a packet, settled is set, and in RUN the distributor enters SYNC. The entry is then paired, compared or discarded as any other. Gaps that no Gram header follows take effect in the same way once no burst is open, every accepted entry has left the FIFO and no entry is pending, and the decoder clears its gap registers in that cycle. A burst error before a gap's place leaves the gap in its entry.
 
 .. list-table:: Burst checks in RUN, RE number i of a burst of N = 12 S
    :header-rows: 1
