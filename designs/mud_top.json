@@ -34,12 +34,12 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=config,gap_hold_no_burst",
+      "+test=config,gap_hold_no_burst,gap_ahead_of_slot",
       "+test=errors",
-      "+test=degenerate",
+      "+test=degenerate,gap_at_tail",
       "+test=reset_mid",
       "+test=reset_pulse,reset_stall,egress_stall,gap_hold_reset,gap_hold_reset_early",
-      "+test=gram_ahead",
+      "+test=gram_ahead,reset_missing_packet_first",
       "+test=mf_ahead,mf_behind,random,gap_hold_marker",
       "+test=packet_first,missing_marker,reset_missing,reset_missing_short,gap_reset,gap_reset_symbols",
       "+test=lead_long_burst,lead_reset,lead_reset_sparse,reset_slots",

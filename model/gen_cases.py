@@ -4,7 +4,9 @@ script and committed with it, so a case changes only when the script does.
 Cases built with annotated=True also tell the bench, beside each beat, which Gram packet it
 belongs to, which MF marker a first-of-slot packet's burst starts with, the Gram packet a
 burst waits for, the RE after which the bench resets the detector, the packet that the
-Gram stream holds back until that reset, and the REs before which the MF stream pauses.
+Gram stream holds back until that reset, the packets that the Gram stream holds back until
+the MF stream has sent every burst before them, and the REs before which the MF stream
+pauses.
 """
 
 import hashlib
@@ -113,6 +115,7 @@ class Case:
         self.holds = {}
         self.resets = set()
         self.reset_waits = set()
+        self.drain_waits = set()
         self.pauses = set()
         self.unmodelled = []
 
@@ -235,6 +238,7 @@ class Case:
             start, is_gram, packet, marker = notes[index]
             word |= (1 << 132) | (start << 133) | (is_gram << 134)
             word |= (int(index in self.reset_waits) << 135)
+            word |= (int(index in self.drain_waits) << 129)
             word |= ((packet + 1) << 136) | ((marker + 1) << 152)
         return word
 
@@ -979,6 +983,13 @@ class GapCase(Case):
         for _ in range(count):
             self.slot_of([range(8)], symbols=2)
 
+    def unmarked_slot(self, count):
+        self.start_slot()
+        for prb in range(count):
+            channel = self.channel()
+            self.packet(prb, 2, prb == 0, channel.matrix)
+            self.burst(self.vectors(channel, 24), False)
+
 
 def gap_after_reset(name, seed, position, prb, symbols):
     """The bench resets the detector once the first slot has left the egress. The Gram
@@ -1151,13 +1162,66 @@ def gap_hold_no_burst():
     return case
 
 
+def reset_missing_packet_first():
+    """The bench resets the detector once the first slot has left the egress. The Gram
+    stream then sends a configuration packet and a slot of 20 packets whose first RE lacks
+    in_mf_first, with no malformed packet ahead of it."""
+    case = GapCase("reset_missing_packet_first", 36, annotated=True)
+    case.good_slots(1)
+    case.resets.add(len(case.mf) - 1)
+    case.reset_waits.add(len(case.gram))
+    case.unmarked_slot(20)
+    case.slot_of([range(20)], symbols=2)
+    case.good_slots(2)
+    return case
+
+
+def gap_ahead_of_slot():
+    """The burst of packet 1 of the first slot ends on its RE 3. Three Gram packets for
+    PRBs above 132, each with its burst, follow the slot's last packet, ahead of the
+    second slot's configuration packet. The MF stream pauses before their bursts."""
+    case = GapCase("gap_ahead_of_slot", 37, annotated=True)
+    case.start_slot()
+    for index in range(8):
+        channel = case.channel()
+        case.packet(index, 2, index == 0, channel.matrix)
+        case.burst(case.vectors(channel, 4 if index == 1 else 24), index == 0)
+
+    # the second slot's first packet must stand at the pairing head before these bursts end
+    case.pauses.add(len(case.mf))
+    for prb in (133, 200, 255):
+        channel = case.channel()
+        case.packet(prb, 2, False, channel.matrix)
+        case.burst(case.vectors(channel, 24), False)
+    case.good_slots(3)
+    return case
+
+
+def gap_at_tail():
+    """A Gram packet for PRB 140 with its burst follows the first slot. The next
+    configuration packet waits until the MF stream has sent that burst, so that pairing
+    reaches the malformed packet with the SINR FIFO empty. A slot of 20 packets whose
+    first RE lacks in_mf_first follows."""
+    case = GapCase("gap_at_tail", 38, annotated=True)
+    case.good_slots(1)
+    channel = case.channel()
+    case.packet(140, 2, False, channel.matrix)
+    case.burst(case.vectors(channel, 24), False)
+    case.drain_waits.add(len(case.gram))
+    case.unmarked_slot(20)
+    case.slot_of([range(20)], symbols=2)
+    case.good_slots(2)
+    return case
+
+
 CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_first,
                  missing_marker, lead_long_burst, lead_reset, short_slots_long_burst,
                  short_slots_reset, second_marker, recovery, reset_slots, reset_missing,
                  reset_missing_short, reset_lagging, gap_reset, gap_reset_symbols,
                  gap_short_burst, gap_short_burst_symbols, gap_long_burst, gap_long_burst_symbols,
                  gap_hold_reset, gap_hold_reset_early, gap_hold_marker, gap_hold_unended,
-                 gap_hold_configs, gap_hold_no_burst]
+                 gap_hold_configs, gap_hold_no_burst, reset_missing_packet_first,
+                 gap_ahead_of_slot, gap_at_tail]
 
 
 def main(arguments):

@@ -23,10 +23,10 @@ module mud_tb_combiner (
   timeprecision 1ps;
   import mud_tb_pkg::*;
 
-  // gram.hex: data, last in bit 128 and, in annotated cases, packet start in bit 133,
-  // Gram packet in bit 134, a wait for the bench's reset in bit 135, the Gram packet that
-  // the beat is or follows plus one in [151:136] and the MF marker of a first-of-slot
-  // packet plus one in [163:152]
+  // gram.hex: data, last in bit 128 and, in annotated cases, a wait for the MF stream in
+  // bit 129, packet start in bit 133, Gram packet in bit 134, a wait for the bench's reset
+  // in bit 135, the Gram packet that the beat is or follows plus one in [151:136] and the
+  // MF marker of a first-of-slot packet plus one in [163:152]
   logic [163:0] gram_beats [GRAM_DEPTH];
 
   // mf.hex: data, first, last, slot, the fill mark in [262:260] and, in annotated cases,
@@ -262,6 +262,15 @@ module mud_tb_combiner (
     return 0;
   endfunction
 
+  // a beat marked to wait is offered only once the MF stream has sent every burst of the
+  // Gram packets up to the one that the beat is or follows
+  function automatic bit gram_drain_ok(int index);
+    if (!gram_beats[index][132] || !gram_beats[index][129] || mf_sent >= mf_count) return 1;
+    if (re_packet[mf_sent] > beat_packet[index]) return 1;
+    gram_wait = $sformatf("the beat waits for the MF stream to send the burst of Gram packet %0d", beat_packet[index]);
+    return 0;
+  endfunction
+
   function automatic bit packet_taken(int packet, bit whole);
     if (packet < 0 || packet >= packet_header.size()) return 1;
     return gram_sent > (whole ? packet_end[packet] : packet_header[packet]);
@@ -380,7 +389,7 @@ module mud_tb_combiner (
       gram_stalled <= (gram_valid && !gram_ready) ? gram_stalled + 1 : 0;
       go = 0;
       gram_wait = "";
-      if (!(gram_valid && !gram_ready) && loaded && start && index < gram_count) go = gram_lead_ok(index) && gram_reset_ok(index) && gram_go();
+      if (!(gram_valid && !gram_ready) && loaded && start && index < gram_count) go = gram_lead_ok(index) && gram_reset_ok(index) && gram_drain_ok(index) && gram_go();
       if (gram_valid && !gram_ready) begin
         gram_valid <= 1'b1;
       end else if (go) begin

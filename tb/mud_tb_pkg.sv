@@ -371,6 +371,31 @@ package mud_tb_pkg;
         reset_cycles = 2;
       end
 
+      // after a reset, an unmarked slot of 20 with no malformed packet ahead of it
+      "reset_missing_packet_first": begin
+        case_name = "reset_missing_packet_first";
+        mf_pace = PACE_PACKET;
+        reset_trigger = RESET_AT_DRAINED;
+        reset_cycles = 3;
+      end
+
+      // after a short burst, three PRBs above 132 with their bursts ahead of the next slot,
+      // which the MF stream sends only once that slot's first packet waits for its marker
+      "gap_ahead_of_slot": begin
+        case_name = "gap_ahead_of_slot";
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        pause_cycles = 20000;
+        expect_errors = 1;
+      end
+
+      // PRB 140 reached at the SINR FIFO's tail, then an unmarked slot of 20
+      "gap_at_tail": begin
+        case_name = "gap_at_tail";
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
