@@ -287,5 +287,5 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
    * - L5
      - The fix of row L4 stopped the acceptance of the Gram stream at such a packet until pairing had reached its place. In resynchronization the head packet leaves only on the credit or against a held marker, and a combiner that sends each burst after its Gram packet ends no burst of a packet that the detector holds back. The detector and the combiner then waited for each other for good, after a reset or a burst error with a missing marker, with a burst that lacks ``in_mf_last``, or with the credit one low from a bad configuration packet.
      - serious
-     - The Gram stream is never held for such a packet. The decoder counts these packets since its last accepted Gram header, and that header's SINR FIFO entry carries the count, so they take effect at the pairing head ahead of that entry, or at the FIFO's tail when no header follows. Only one of the Gram kind lowers the credit. After a reset the full-FIFO bound of 16 counts the credit with those packets added back, in case the combiner sent no burst for one.
-     - ``+test=gap_hold_reset`` and ``gap_hold_reset_early`` (a missing marker after a reset, with bursts sent after the header), ``gap_hold_marker``, ``gap_hold_unended`` and ``gap_hold_configs`` (after a burst error, with bursts sent after the whole packet), ``gap_hold_no_burst`` (a malformed Gram packet without a burst ahead of a slot of 20 packets after a reset), each checking every word against its own RE's packet
+     - The Gram stream is never held for such a packet. The decoder counts these packets since its last accepted Gram header, and that header's SINR FIFO entry carries the count, so they take effect at the pairing head ahead of that entry, or at the FIFO's tail when no header follows. Only one of the Gram kind lowers the credit. After a reset the full-FIFO bound of 16 counts the credit with those packets added back, in case the combiner sent no burst for one. After a missed marker a packet that is not first of slot leaves a full FIFO at a credit of 0, which also mends the same wait in an unmarked slot of more than 16 packets after a reset with no malformed packet at all.
+     - ``+test=gap_hold_reset`` and ``gap_hold_reset_early`` (a missing marker after a reset, with bursts sent after the header), ``gap_hold_marker``, ``gap_hold_unended`` and ``gap_hold_configs`` (after a burst error, with bursts sent after the whole packet), ``gap_hold_no_burst`` (a malformed Gram packet without a burst ahead of an unmarked slot of 20 packets after a reset), ``reset_missing_packet_first`` (the same slot without the malformed packet), ``gap_ahead_of_slot`` (three malformed Gram packets between slots after a burst error) and ``gap_at_tail`` (one reached at the FIFO's tail), each checking every word against its own RE's packet
