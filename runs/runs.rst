@@ -1249,3 +1249,36 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 31,834 and 27,181
      - 
      - :doc:`release`
+   * - 124
+     - ``mud_top``
+     - ``signoff run signoff/mud_top.toml --only slack,placement,routing,power`` on the layout of RTL e5cbce1 (Gram stream no longer held): 4 checks passed; superseded by the full-FIFO bound of commit 2099fe9
+     - +33.4
+     - 0
+     - +8.0
+     - 0
+     - 
+     - 
+     - 6,827.5 cell area
+     - :doc:`gram_hold`
+   * - 125
+     - both
+     - ``make -j2 signoff THREADS=8 SIGNOFF_OPTIONS=--record`` on the working build of RTL 2099fe9: SIGNOFF PASS at ``mud_solver`` and ``mud_top``, 29 checks each and the record written; flat timing, cell mix, IR split, floorplan and base layer checks passed
+     - +30.4, +69.9
+     - 0
+     - +11.2, +8.6, flat +8.6
+     - 0
+     - 0
+     - 31,834 and 27,501
+     - 6,660.7 cell area
+     - :doc:`gram_hold`
+   * - 126
+     - both
+     - release 1.8: ``make -j2 signoff THREADS=8`` on a clean clone of d0cbb2e, moved to 3a86e67 (correlation causes only) during the partition's sign-off: SIGNOFF PASS at ``mud_solver`` and ``mud_top``, 30 checks each; every own check ran to its end and passed; GDS equal to run 125's
+     - +30.4, +69.9
+     - 0
+     - +11.2, +8.6, flat +8.6
+     - 0
+     - 0
+     - 31,834 and 27,501
+     - 6,660.7 cell area
+     - :doc:`release`
