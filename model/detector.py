@@ -192,6 +192,9 @@ class Detector:
         self.mf_index = 0
         self.flags = {"gram_error": False, "burst_error": False, "reset": True}
         self.result = Result()
+        # after a marker was discarded with its first-of-slot packet, the next marker
+        # discards Gram markers at every difference until they match
+        self.doubted = False
 
         # slot index of an RE: count of MF markers up to it, less one
         self.marker_index = []
@@ -228,6 +231,11 @@ class Detector:
         _, first, _, slot = self.mf[self.mf_index]
         if first != packet.first or (first and slot != packet.slot):
             self.burst_error(packet, "first RE does not match its Gram packet")
+            if first and packet.first:
+                # a marker in step with a first-of-slot packet is that packet's burst
+                # with a wrong slot number, and is discarded with it
+                self.mf_index += 1
+                self.doubted = True
             return "error"
 
         codes = packet.codes()
@@ -283,14 +291,16 @@ class Detector:
             mf_slot = self.mf[mf_candidate][3]
             distance = (gram_candidate.slot - mf_slot) % SLOT_MODULUS
             if distance == 0:
+                self.doubted = False
                 self.log(f"resume at prb {gram_candidate.prb}, slot {gram_candidate.slot}, "
                          f"mf re {mf_candidate}")
                 return gram_candidate
-            if distance in (1, 2):
+            if distance in (1, 2) and not self.doubted:
                 self.log(f"mf marker of slot {mf_slot} at re {mf_candidate} discarded "
                          f"against gram marker of slot {gram_candidate.slot}")
                 self.mf_index += 1
                 mf_candidate = None
+                self.doubted = False
             else:
                 self.log(f"gram marker of slot {gram_candidate.slot} at beat "
                          f"{gram_candidate.beat} discarded against mf marker of slot {mf_slot}")

@@ -70,6 +70,9 @@ module mud_top_distributor (
   lead_t      lead;
   lead_t      lead_next;
   logic       missed;
+  logic       compared;
+  logic       marked;
+  logic       doubted;
   logic signed [5:0] credit;
   logic signed [5:0] credit_next;
   logic signed [6:0] credit_sum;
@@ -101,6 +104,7 @@ module mud_top_distributor (
   logic       ended;
   logic       overdue;
   logic       stuck;
+  logic       stuck_first;
   logic       out_free;
   logic       can_issue;
   logic       issue;
@@ -158,9 +162,16 @@ module mud_top_distributor (
   // marker and 0 after it. The credit takes every gram-kind gap to have a
   // burst, so these bounds count the credit with the gaps added back, or a
   // gap whose burst never comes would keep them out of reach.
+  //
+  // While no marker has been compared since the reset, the bound of 0 after a
+  // missed marker holds for a first-of-slot packet too: the credit cannot
+  // tell a combiner whose mf stream has ended the bursts of all 16 packets in
+  // the fifo, which then waits for good, from one whose marker is still to
+  // come, so the slot is given up.
   assign credit_raw = 7'(credit) + 7'(lowered);
   assign stuck = blocked & (lead == BLIND ? credit_raw >= 7'sd16 : lead == LAGGING & credit_raw >= 7'sd0);
-  assign overdue = lead == BLIND ? credit >= 6'sd17 | stuck : credit >= 6'sd2;
+  assign stuck_first = stuck & !marked;
+  assign overdue = lead == BLIND ? credit >= 6'sd17 | stuck : credit >= 6'sd2 | stuck_first;
 
   // pairing, burst checks and recovery
   always_comb begin
@@ -168,6 +179,7 @@ module mud_top_distributor (
     settle = 1'b0;
     lead_next = lead;
     missed = 1'b0;
+    compared = 1'b0;
     burst_active_next = burst_active;
     burst_count_next = burst_count;
     burst_final_next = burst_final;
@@ -216,9 +228,12 @@ module mud_top_distributor (
         end else if (pair_valid & head_valid) begin
           issue_dest = entry_dest;
           if (!entry_match) begin
-            // the packet is not started, so it never stands against a marker
+            // the packet is not started, so it never stands against a marker;
+            // a marker in step with a first-of-slot packet is that packet's
+            // burst with a wrong slot number, and is discarded with it
             burst_error = 1'b1;
             discard = 1'b1;
+            pop = first & entry_first;
             burst_count_next = 6'd0;
             burst_final_next = entry_final;
             burst_dest_next = entry_dest;
@@ -260,6 +275,7 @@ module mud_top_distributor (
         if (head_gaps) begin
           settle = 1'b1;
         end else if (pair_valid) begin
+          compared = held;
           if (held) begin
             if (distance == 2'd0 & entry_first & entry_good & entry_configured) begin
               mode_next = RUN;
@@ -267,7 +283,7 @@ module mud_top_distributor (
             end else if (distance == 2'd0 & entry_first) begin
               discard = 1'b1;
               pop = 1'b1;
-            end else if (distance == 2'd1 | distance == 2'd2 & lead != LAGGING | distance == 2'd3 & !entry_first & lead == BLIND) begin
+            end else if (!doubted & (distance == 2'd1 | distance == 2'd2 & lead != LAGGING | distance == 2'd3 & !entry_first & lead == BLIND)) begin
               pop = 1'b1;
             end else begin
               discard = 1'b1;
@@ -296,7 +312,7 @@ module mud_top_distributor (
   // credit: bursts the mf stream ended in recovery less packets discarded at
   // the pairing head or gram packets reached there without a fifo entry, so
   // how far the mf stream is ahead of that head
-  assign ended = mode != RUN & pop & last;
+  assign ended = (mode != RUN | discard) & pop & last;
   assign credit_hold = mode != RUN;
   assign gaps_reached = reach ? trail_gaps : settle ? entry_gaps : 5'd0;
   assign credit_sum = (credit_hold ? 7'(credit) : 7'sd0) + (ended ? 7'sd1 : 7'sd0) - (discard ? 7'sd1 : 7'sd0)
@@ -309,6 +325,29 @@ module mud_top_distributor (
       credit_next = 6'(-7'sd32);
     end else begin
       credit_next = 6'(credit_sum);
+    end
+  end
+
+  // A marker met in step with a first-of-slot packet in normal operation was
+  // taken to carry a wrong number. If the mf stream missed whole slots
+  // instead, the next marker reads as ahead of the head, so until a held
+  // marker is taken or discarded any difference discards the head packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      doubted <= 1'b0;
+    end else if (mode == RUN & discard & pop) begin
+      doubted <= 1'b1;
+    end else if (mode != RUN & held & pop | mode_next == RUN) begin
+      doubted <= 1'b0;
+    end
+  end
+
+  // a marker compared at the pairing head since the reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marked <= 1'b0;
+    end else if (compared) begin
+      marked <= 1'b1;
     end
   end
 
