@@ -64,6 +64,7 @@ class ConfigPacket:
 class Malformed:
     beat: int
     reason: str
+    gram_kind: bool = False
 
 
 @dataclass
@@ -134,7 +135,7 @@ def decode_gram_stream(beats):
 
         # a malformed packet is discarded through its next beat with last
         if reason is not None:
-            items.append(Malformed(position, reason))
+            items.append(Malformed(position, reason, fields["kind"] == GRAM_KIND))
             while position < len(beats) and not beats[position][1]:
                 position += 1
             position += 1
@@ -195,6 +196,7 @@ class Detector:
         # after a marker was discarded with its first-of-slot packet, the next marker
         # discards Gram markers at every difference until they match
         self.doubted = False
+        self.resumed = False
 
         # slot index of an RE: count of MF markers up to it, less one
         self.marker_index = []
@@ -236,7 +238,7 @@ class Detector:
                 # with a wrong slot number, and is discarded with it
                 self.mf_index += 1
                 self.doubted = True
-            return "error"
+            return "mismatch"
 
         codes = packet.codes()
         length = SUBCARRIERS * packet.symbols
@@ -268,10 +270,12 @@ class Detector:
                 return "error"
         return "complete"
 
-    def resynchronize(self):
-        """Discard both streams up to matching slot markers."""
+    def resynchronize(self, credit=0):
+        """Discard both streams up to matching slot markers. The credit counts the MF
+        bursts ended less the Gram packets discarded since the error."""
         gram_candidate = None
         mf_candidate = None
+        mf_start = self.mf_index
         while True:
             while gram_candidate is None:
                 item = self.next_item()
@@ -279,6 +283,8 @@ class Detector:
                     return None
                 if isinstance(item, GramPacket) and item.first and item.configured:
                     gram_candidate = item
+                elif isinstance(item, GramPacket) or (isinstance(item, Malformed) and item.gram_kind):
+                    credit -= 1
 
             while mf_candidate is None:
                 if self.mf_index >= len(self.mf):
@@ -290,12 +296,24 @@ class Detector:
 
             mf_slot = self.mf[mf_candidate][3]
             distance = (gram_candidate.slot - mf_slot) % SLOT_MODULUS
+            ended = sum(last for _, _, last, _ in self.mf[mf_start:mf_candidate])
+            in_step = self.resumed and not self.doubted and credit + ended in (0, 1)
             if distance == 0:
                 self.doubted = False
+                self.resumed = True
                 self.log(f"resume at prb {gram_candidate.prb}, slot {gram_candidate.slot}, "
                          f"mf re {mf_candidate}")
                 return gram_candidate
-            if distance in (1, 2) and not self.doubted:
+            if distance == 3 and in_step:
+                # a marker one slot ahead of a waiting slot start, in step with it
+                self.log(f"mf marker of slot {mf_slot} at re {mf_candidate} discarded "
+                         f"with gram marker of slot {gram_candidate.slot}")
+                self.mf_index += 1
+                mf_candidate = None
+                gram_candidate = None
+                credit -= 1
+                self.doubted = True
+            elif distance in (1, 2) and not self.doubted:
                 self.log(f"mf marker of slot {mf_slot} at re {mf_candidate} discarded "
                          f"against gram marker of slot {gram_candidate.slot}")
                 self.mf_index += 1
@@ -305,6 +323,7 @@ class Detector:
                 self.log(f"gram marker of slot {gram_candidate.slot} at beat "
                          f"{gram_candidate.beat} discarded against mf marker of slot {mf_slot}")
                 gram_candidate = None
+                credit -= 1
 
     def run(self):
         packet = self.resynchronize()
@@ -315,13 +334,15 @@ class Detector:
             outcome = self.run_burst(packet)
             if outcome == "end":
                 break
+            credit = -1 if outcome == "mismatch" else 0
             if outcome == "complete":
                 packet = self.next_item()
                 if not isinstance(packet, Malformed):
                     continue
+                credit = -1 if packet.gram_kind else 0
 
             # a malformed packet takes effect at its place in pairing order
-            packet = self.resynchronize()
+            packet = self.resynchronize(credit)
 
         # flags seen in the rest of the Gram stream
         while self.next_item() is not None:

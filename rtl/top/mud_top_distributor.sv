@@ -73,6 +73,7 @@ module mud_top_distributor (
   logic       compared;
   logic       marked;
   logic       doubted;
+  logic       in_step;
   logic signed [5:0] credit;
   logic signed [5:0] credit_next;
   logic signed [6:0] credit_sum;
@@ -180,6 +181,7 @@ module mud_top_distributor (
     lead_next = lead;
     missed = 1'b0;
     compared = 1'b0;
+    in_step = 1'b0;
     burst_active_next = burst_active;
     burst_count_next = burst_count;
     burst_final_next = burst_final;
@@ -234,6 +236,7 @@ module mud_top_distributor (
             burst_error = 1'b1;
             discard = 1'b1;
             pop = first & entry_first;
+            in_step = first & entry_first;
             burst_count_next = 6'd0;
             burst_final_next = entry_final;
             burst_dest_next = entry_dest;
@@ -283,6 +286,11 @@ module mud_top_distributor (
             end else if (distance == 2'd0 & entry_first) begin
               discard = 1'b1;
               pop = 1'b1;
+            end else if (distance == 2'd3 & entry_first & lead != LAGGING & !doubted & (credit == 6'sd0 | credit == 6'sd1)) begin
+              // a marker one slot ahead of a waiting slot start, in step with it
+              discard = 1'b1;
+              pop = 1'b1;
+              in_step = 1'b1;
             end else if (!doubted & (distance == 2'd1 | distance == 2'd2 & lead != LAGGING | distance == 2'd3 & !entry_first & lead == BLIND)) begin
               pop = 1'b1;
             end else begin
@@ -328,14 +336,14 @@ module mud_top_distributor (
     end
   end
 
-  // A marker met in step with a first-of-slot packet in normal operation was
-  // taken to carry a wrong number. If the mf stream missed whole slots
+  // A marker met in step with a first-of-slot packet was taken to carry a
+  // wrong number. If the mf stream missed whole slots
   // instead, the next marker reads as ahead of the head, so until a held
   // marker is taken or discarded any difference discards the head packet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       doubted <= 1'b0;
-    end else if (mode == RUN & discard & pop) begin
+    end else if (in_step) begin
       doubted <= 1'b1;
     end else if (mode != RUN & held & pop | mode_next == RUN) begin
       doubted <= 1'b0;
