@@ -164,11 +164,11 @@ module mud_top_distributor (
   // burst, so these bounds count the credit with the gaps added back, or a
   // gap whose burst never comes would keep them out of reach.
   //
-  // While no marker has been compared since the reset, the bound of 0 after a
-  // missed marker holds for a first-of-slot packet too: the credit cannot
-  // tell a combiner whose mf stream has ended the bursts of all 16 packets in
-  // the fifo, which then waits for good, from one whose marker is still to
-  // come, so the slot is given up.
+  // Until a marker has been compared after the missed one, the bound of 0
+  // holds for a first-of-slot packet too: the credit cannot tell a combiner
+  // whose mf stream has ended the bursts of all 16 packets in the fifo, which
+  // then waits for good, from one whose marker is still to come, so the slot
+  // is given up. That slot's marker then shows where the mf stream is.
   assign credit_raw = 7'(credit) + 7'(lowered);
   assign stuck = blocked & (lead == BLIND ? credit_raw >= 7'sd16 : lead == LAGGING & credit_raw >= 7'sd0);
   assign stuck_first = stuck & !marked;
@@ -350,9 +350,11 @@ module mud_top_distributor (
     end
   end
 
-  // a marker compared at the pairing head since the reset
+  // a marker compared at the pairing head since the missed one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      marked <= 1'b0;
+    end else if (missed) begin
       marked <= 1'b0;
     end else if (compared) begin
       marked <= 1'b1;
