@@ -118,6 +118,7 @@ class Case:
         self.drain_waits = set()
         self.pauses = set()
         self.unmodelled = []
+        self.streams = True
 
     def channel(self, **options):
         snr_db = options.pop("snr_db", None)
@@ -252,6 +253,8 @@ class Case:
         return gram, mf
 
     def write(self):
+        """Without streams, only the expected files are written, for a case that takes its
+        streams from another case's folder."""
         result = detector.run(*self.reference())
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -268,6 +271,8 @@ class Case:
             "expected.hex": [f"{line:084x}" for line in expected],
             "events.hex": [f"{detector.flags_word(result.flags):04x}"],
         }
+        if not self.streams:
+            del files["gram.hex"], files["mf.hex"]
         for name, lines in files.items():
             (folder / name).write_text("\n".join([HEADER] + lines) + "\n")
         return result
@@ -503,8 +508,8 @@ def with_header(beats, header, length=None, last_on=None):
     return [(data, index == last_on) for index, (data, _) in enumerate(beats[:last_on + 1])]
 
 
-def errors():
-    case = ErrorCase("errors", 5, annotated=True)
+def errors(name="errors", missed_unmodelled=False):
+    case = ErrorCase(name, 5, annotated=True)
     case.good_slot()
 
     # kind 3 packet between two Gram packets
@@ -604,9 +609,12 @@ def errors():
     case.good_slot()
 
     # the MF stream misses a whole slot
+    gram_start = len(case.gram)
     case.start_slot()
     for _, prb, first in case.packets():
         case.packet(prb, 1, first, case.channel().matrix)
+    if missed_unmodelled:
+        case.unmodelled.append((range(gram_start, len(case.gram)), range(len(case.mf), len(case.mf))))
     case.good_slot()
 
     # the first RE of a slot lacks in_mf_first
@@ -684,6 +692,16 @@ def errors():
     case.gram_only_slot(cut=5, unended=9)
     case.good_slot()
     case.good_slot()
+    return case
+
+
+def errors_reset():
+    """Expected words for the errors case's streams with a reset ahead of the slot that the
+    MF stream misses. The detector then resumes at the slot after it, which the run without
+    a reset loses, so the reference leaves out the missed slot's Gram packets. The bench
+    reads the streams from the errors case."""
+    case = errors("errors_reset", missed_unmodelled=True)
+    case.streams = False
     return case
 
 
@@ -1162,6 +1180,21 @@ def gap_hold_no_burst():
     return case
 
 
+def reset_missing_twice():
+    """Slots of 20 PRBs. The bench resets the detector once the first slot has left the
+    egress. The first REs of the two slots after the reset lack in_mf_first, and three
+    marked slots follow."""
+    case = GapCase("reset_missing_twice", 39, annotated=True)
+    case.slot_of([range(20)], symbols=2)
+    case.resets.add(len(case.mf) - 1)
+    case.reset_waits.add(len(case.gram))
+    for _ in range(2):
+        case.unmarked_slot(20)
+    for _ in range(3):
+        case.slot_of([range(20)], symbols=2)
+    return case
+
+
 def reset_missing_packet_first():
     """The bench resets the detector once the first slot has left the egress. The Gram
     stream then sends a configuration packet and a slot of 20 packets whose first RE lacks
@@ -1214,6 +1247,30 @@ def gap_at_tail():
     return case
 
 
+def marker_ahead(name, seed, prbs, ahead, slots):
+    """Slots of prbs PRBs, S = 1. The first RE of the second slot carries in_mf_first with
+    the number of the slot ahead slots later, and slots clean slots follow."""
+    case = Case(name, seed, annotated=True)
+    case.slot_of([range(prbs)], symbols=1)
+    case.start_slot()
+    for prb in range(prbs):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        number = (case.slot + ahead) % 4 if prb == 0 else None
+        case.burst(recovery_vectors(case, channel, 12), prb == 0, slot=number)
+    for _ in range(slots):
+        case.slot_of([range(prbs)], symbols=1)
+    return case
+
+
+def marker_next_slot():
+    return marker_ahead("marker_next_slot", 40, 40, 1, 3)
+
+
+def marker_later_slot():
+    return marker_ahead("marker_later_slot", 41, 8, 2, 6)
+
+
 CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_first,
                  missing_marker, lead_long_burst, lead_reset, short_slots_long_burst,
                  short_slots_reset, second_marker, recovery, reset_slots, reset_missing,
@@ -1221,7 +1278,8 @@ CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_firs
                  gap_short_burst, gap_short_burst_symbols, gap_long_burst, gap_long_burst_symbols,
                  gap_hold_reset, gap_hold_reset_early, gap_hold_marker, gap_hold_unended,
                  gap_hold_configs, gap_hold_no_burst, reset_missing_packet_first,
-                 gap_ahead_of_slot, gap_at_tail]
+                 gap_ahead_of_slot, gap_at_tail, errors_reset, reset_missing_twice,
+                 marker_next_slot, marker_later_slot]
 
 
 def main(arguments):

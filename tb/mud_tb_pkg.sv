@@ -62,6 +62,8 @@ package mud_tb_pkg;
   string test_name;
   string case_name;
   string case_dir;
+  string expected_name;
+  string expected_dir;
   string cases_dir;
   real period_ns = 0.0;
   int unsigned seed = 0;
@@ -132,6 +134,7 @@ package mud_tb_pkg;
     check_depth = 1;
     expect_errors = 0;
     case_name = "basic";
+    expected_name = "";
 
     case (test_name)
       "workload": begin
@@ -153,6 +156,7 @@ package mud_tb_pkg;
       end
       "reset_mid": begin
         case_name = "errors";
+        expected_name = "errors_reset";
         gram_pattern = GRAM_RANDOM;
         expect_errors = 1;
         reset_trigger = RESET_BEFORE_MISSED_SLOT;
@@ -396,6 +400,53 @@ package mud_tb_pkg;
         check_depth = 0;
       end
 
+      // after a reset, two unmarked slots of 20 in a row, with each burst offered once its
+      // packet's header or last beat is taken
+      "reset_missing_twice_header": begin
+        case_name = "reset_missing_twice";
+        mf_pace = PACE_HEADER;
+        reset_trigger = RESET_AT_DRAINED;
+        reset_cycles = 1;
+      end
+      "reset_missing_twice_packet": begin
+        case_name = "reset_missing_twice";
+        mf_pace = PACE_PACKET;
+        reset_trigger = RESET_AT_DRAINED;
+        reset_cycles = 3;
+      end
+
+      // a slot's first RE marked with the next slot's number in slots of 40, and with the
+      // number two slots on in slots of 8, with the Gram stream held to the specification's
+      // lead and each burst offered once its packet's last beat or header is taken
+      "marker_next_slot_packet": begin
+        case_name = "marker_next_slot";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "marker_next_slot_header": begin
+        case_name = "marker_next_slot";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_HEADER;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "marker_later_slot_packet": begin
+        case_name = "marker_later_slot";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "marker_later_slot_header": begin
+        case_name = "marker_later_slot";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_HEADER;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -405,6 +456,7 @@ package mud_tb_pkg;
     check_fills = reset_trigger == RESET_NONE && mf_pattern == MF_ALWAYS && mf_pace == PACE_FREE && gram_lead == 0;
     void'($value$plusargs("case=%s", case_name));
     case_dir = {cases_dir, "/", case_name};
+    expected_dir = expected_name.len() > 0 ? {cases_dir, "/", expected_name} : case_dir;
     seed = 32'h1234_5678;
     for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name.getc(i));
     void'($value$plusargs("seed=%d", seed));

@@ -40,18 +40,18 @@ module mud_tb_scoreboard (
     checked = 0;
     window_first_cycle = 0;
     window_last_cycle = 0;
-    if (file_exists({case_dir, "/counts.hex"}) && file_exists({case_dir, "/expected.hex"})) begin
-      $readmemh({case_dir, "/counts.hex"}, counts);
+    if (file_exists({expected_dir, "/counts.hex"}) && file_exists({expected_dir, "/expected.hex"})) begin
+      $readmemh({expected_dir, "/counts.hex"}, counts);
       expected_count = counts[2];
       if (expected_count > EXPECTED_DEPTH) begin
         fail($sformatf("case %s has more expected words than the bench holds", case_name));
         expected_count = 0;
       end else begin
-        if (expected_count > 0) $readmemh({case_dir, "/expected.hex"}, expected, 0, expected_count - 1);
+        if (expected_count > 0) $readmemh({expected_dir, "/expected.hex"}, expected, 0, expected_count - 1);
         loaded = 1;
       end
     end else begin
-      fail($sformatf("case files missing: %s/expected.hex", case_dir));
+      fail($sformatf("case files missing: %s/expected.hex", expected_dir));
     end
     window_first = expected_count / 8;
     window_last = expected_count - expected_count / 8;

@@ -91,8 +91,8 @@ module mud_tb_status (
 
   function automatic void load();
     // the final flags in events.hex hold for the case as sent, so not after a reset of the bench's own
-    use_events = reset_trigger == RESET_NONE && file_exists({case_dir, "/events.hex"});
-    if (use_events) $readmemh({case_dir, "/events.hex"}, events);
+    use_events = reset_trigger == RESET_NONE && file_exists({expected_dir, "/events.hex"});
+    if (use_events) $readmemh({expected_dir, "/events.hex"}, events);
     model_gram_error = 0;
     model_reset = 0;
     gram_error_mismatch = 0;
