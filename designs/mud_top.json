@@ -34,7 +34,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=config,gap_hold_no_burst,gap_ahead_of_slot,reset_missing_twice_header",
+      "+test=config,gap_hold_no_burst,gap_ahead_of_slot,reset_missing_twice_header,marker_before_cut",
       "+test=errors",
       "+test=degenerate,gap_at_tail,reset_missing_twice_packet",
       "+test=reset_mid",

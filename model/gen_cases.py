@@ -1271,6 +1271,46 @@ def marker_later_slot():
     return marker_ahead("marker_later_slot", 41, 8, 2, 6)
 
 
+def marker_before_malformed(name, seed, fault):
+    """Slots of eight PRBs, S = 1. The first RE of the second slot carries the number of the
+    slot two on, and fault changes the third slot's first Gram packet, so the detector
+    resumes at the fourth slot. After the wrong number the model keeps the third slot's
+    marker past the malformed packet and discards slot starts against it until the number
+    comes round again, so the expected words come from the streams without the third
+    slot's REs."""
+    case = Case(name, seed, annotated=True)
+    case.slot_of([range(8)], symbols=1)
+    case.start_slot()
+    for prb in range(8):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        number = (case.slot + 2) % 4 if prb == 0 else None
+        case.burst(recovery_vectors(case, channel, 12), prb == 0, slot=number)
+
+    case.start_slot()
+    mf_start = len(case.mf)
+    for prb in range(8):
+        channel = case.channel()
+        beats = detector.gram_beats(prb, 1, prb == 0, case.slot % 4, channel.matrix)
+        case.gram += fault(beats) if prb == 0 else beats
+        case.burst(recovery_vectors(case, channel, 12), prb == 0)
+    case.unmodelled.append((range(0), range(mf_start, len(case.mf))))
+
+    for _ in range(6):
+        case.slot_of([range(8)], symbols=1)
+    return case
+
+
+def marker_before_cut():
+    return marker_before_malformed("marker_before_cut", 42,
+                                   lambda beats: beats[:9] + [(beats[9][0], True)])
+
+
+def marker_before_gap():
+    return marker_before_malformed("marker_before_gap", 43,
+                                   lambda beats: with_header(beats, (beats[0][0] & ~0xFF) | 140))
+
+
 CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_first,
                  missing_marker, lead_long_burst, lead_reset, short_slots_long_burst,
                  short_slots_reset, second_marker, recovery, reset_slots, reset_missing,
@@ -1279,7 +1319,7 @@ CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_firs
                  gap_hold_reset, gap_hold_reset_early, gap_hold_marker, gap_hold_unended,
                  gap_hold_configs, gap_hold_no_burst, reset_missing_packet_first,
                  gap_ahead_of_slot, gap_at_tail, errors_reset, reset_missing_twice,
-                 marker_next_slot, marker_later_slot]
+                 marker_next_slot, marker_later_slot, marker_before_cut, marker_before_gap]
 
 
 def main(arguments):

@@ -447,6 +447,23 @@ package mud_tb_pkg;
         expect_errors = 1;
       end
 
+      // that marker two slots on, then the next slot's first Gram packet cut at beat 9 or
+      // with PRB 140
+      "marker_before_cut": begin
+        case_name = "marker_before_cut";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "marker_before_gap": begin
+        case_name = "marker_before_gap";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
