@@ -65,6 +65,8 @@ class Malformed:
     beat: int
     reason: str
     gram_kind: bool = False
+    # a Gram packet with a good header keeps a SINR FIFO entry, any other is a gap
+    entry: bool = False
 
 
 @dataclass
@@ -135,7 +137,10 @@ def decode_gram_stream(beats):
 
         # a malformed packet is discarded through its next beat with last
         if reason is not None:
-            items.append(Malformed(position, reason, fields["kind"] == GRAM_KIND))
+            gram_kind = fields["kind"] == GRAM_KIND
+            good_header = (gram_kind and fields["prb"] < PRB_COUNT and 1 <= fields["symbols"] <= 4
+                           and not beats[position][1])
+            items.append(Malformed(position, reason, gram_kind, good_header))
             while position < len(beats) and not beats[position][1]:
                 position += 1
             position += 1
@@ -276,6 +281,8 @@ class Detector:
         gram_candidate = None
         mf_candidate = None
         mf_start = self.mf_index
+        # packets that the credit lets the head discard while no marker is held
+        pending = 0
         while True:
             while gram_candidate is None:
                 item = self.next_item()
@@ -285,12 +292,19 @@ class Detector:
                     gram_candidate = item
                 elif isinstance(item, GramPacket) or (isinstance(item, Malformed) and item.gram_kind):
                     credit -= 1
+                    if mf_candidate is None and not (isinstance(item, Malformed) and not item.entry):
+                        pending += 1
 
             while mf_candidate is None:
                 if self.mf_index >= len(self.mf):
                     return None
                 if self.mf[self.mf_index][1]:
                     mf_candidate = self.mf_index
+                    # a marker that arrives with the head ahead of the MF stream ends the doubt
+                    ended = sum(last for _, _, last, _ in self.mf[mf_start:mf_candidate])
+                    if credit + pending + ended < 0:
+                        self.doubted = False
+                    pending = 0
                 else:
                     self.mf_index += 1
 

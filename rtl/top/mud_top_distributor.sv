@@ -73,6 +73,8 @@ module mud_top_distributor (
   logic       compared;
   logic       marked;
   logic       doubted;
+  logic       seen;
+  logic       chasing;
   logic       in_step;
   logic signed [5:0] credit;
   logic signed [5:0] credit_next;
@@ -286,12 +288,12 @@ module mud_top_distributor (
             end else if (distance == 2'd0 & entry_first) begin
               discard = 1'b1;
               pop = 1'b1;
-            end else if (distance == 2'd3 & entry_first & lead != LAGGING & !doubted & (credit == 6'sd0 | credit == 6'sd1)) begin
+            end else if (distance == 2'd3 & entry_first & lead != LAGGING & !chasing & (credit == 6'sd0 | credit == 6'sd1)) begin
               // a marker one slot ahead of a waiting slot start, in step with it
               discard = 1'b1;
               pop = 1'b1;
               in_step = 1'b1;
-            end else if (!doubted & (distance == 2'd1 | distance == 2'd2 & lead != LAGGING | distance == 2'd3 & !entry_first & lead == BLIND)) begin
+            end else if (!chasing & (distance == 2'd1 | distance == 2'd2 & lead != LAGGING | distance == 2'd3 & !entry_first & lead == BLIND)) begin
               pop = 1'b1;
             end else begin
               discard = 1'b1;
@@ -337,16 +339,30 @@ module mud_top_distributor (
   end
 
   // A marker met in step with a first-of-slot packet was taken to carry a
-  // wrong number. If the mf stream missed whole slots
-  // instead, the next marker reads as ahead of the head, so until a held
-  // marker is taken or discarded any difference discards the head packet.
+  // wrong number. If the mf stream missed whole slots instead, the next
+  // marker reads as ahead of the head, so until it is taken or discarded any
+  // difference discards the head packet. A negative credit when that marker
+  // is first compared shows it behind the head instead, and ends the doubt.
+  assign chasing = doubted & (seen | credit >= 6'sd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       doubted <= 1'b0;
     end else if (in_step) begin
       doubted <= 1'b1;
-    end else if (mode != RUN & held & pop | mode_next == RUN) begin
+    end else if (mode != RUN & held & pop | mode_next == RUN | compared & !chasing) begin
       doubted <= 1'b0;
+    end
+  end
+
+  // the held marker has been compared
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen <= 1'b0;
+    end else if (mode != RUN & held & pop | mode_next == RUN) begin
+      seen <= 1'b0;
+    end else if (compared) begin
+      seen <= 1'b1;
     end
   end
 
