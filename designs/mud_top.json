@@ -36,7 +36,7 @@
       "+test=workload",
       "+test=config,gap_hold_no_burst,gap_ahead_of_slot,reset_missing_twice_header,marker_before_cut",
       "+test=errors",
-      "+test=degenerate,gap_at_tail,reset_missing_twice_packet",
+      "+test=degenerate,gap_at_tail,reset_missing_twice_packet,marker_before_gap",
       "+test=reset_mid",
       "+test=reset_pulse,reset_stall,egress_stall,gap_hold_reset,gap_hold_reset_early,marker_next_slot_header",
       "+test=gram_ahead,reset_missing_packet_first,marker_next_slot_packet",
