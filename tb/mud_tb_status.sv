@@ -73,6 +73,8 @@ module mud_tb_status (
   int start_bursts [int];
   bit first_start_seen = 0;
   int first_start = -1;
+  int first_start_packets = 0;
+  int next_start = -1;
   bit lead_exception = 0;
 
   // pairing depth, counted from the Gram packet and burst at which the streams resumed
@@ -108,12 +110,15 @@ module mud_tb_status (
   // and taken after a configuration packet, and whose MF marker both arrive after the reset.
   // Slots come in the same order on both streams, so the first slot to have both is that one.
   //
-  // That slot may be discarded, and the next one with both starts resumed at, when it is the
-  // first slot start after the reset and the MF stream has ended at least 16 more bursts
-  // before its marker than there were Gram packets before its start. The Gram stream was
-  // then 16 packets ahead at the reset, and whether the SINR FIFO filled before the marker
-  // reached the distributor is not seen at the ports, so the bench takes either slot.
+  // That slot may be discarded, and the next one with both starts resumed at, in two cases.
+  // Either it is the first slot start after the reset and the MF stream has ended at least 16
+  // more bursts before its marker than there were Gram packets before its start, or the first
+  // slot start after the reset lacks its marker, this is the next slot start that has one, and
+  // that difference is at least 15. The Gram stream was then 16, or 15 or 16, packets
+  // ahead at the reset, and whether the SINR FIFO filled before the marker reached the
+  // distributor is not seen at the ports, so the bench takes either slot.
   function automatic void match_markers(int marker);
+    int lead;
     if (!gram_starts.exists(marker) || !mf_starts.exists(marker)) return;
     if (matched) begin
       if (lead_exception && alternate_slot < 0 && marker != resume_slot) begin
@@ -127,8 +132,24 @@ module mud_tb_status (
     paired_base = gram_starts[marker] - 1;
     malformed_base = start_malformed[marker];
     bursts = 1;
-    lead_exception = first_start_seen && first_start == marker && start_bursts[marker] - start_packets[marker] >= GRAM_LEAD;
+    lead = start_bursts[marker] - start_packets[marker];
+    if (first_start_seen && first_start == marker) begin
+      lead_exception = lead >= GRAM_LEAD;
+    end else if (first_start_seen && first_start < 0 && next_start == marker) begin
+      lead_exception = lead >= GRAM_LEAD - 1 && !unmarked_start_marked(marker);
+    end else begin
+      lead_exception = 0;
+    end
     $display("bench: streams resume at slot %0d of the case", resume_slot);
+  endfunction
+
+  // The unmarked slot start's first RE lies as many bursts before this marker as there were
+  // Gram packets between the two starts. A marker there, with any number, means the first RE
+  // carried in_mf_first after all.
+  function automatic bit unmarked_start_marked(int marker);
+    int start_burst;
+    start_burst = start_bursts[marker] - (start_packets[marker] - first_start_packets);
+    return mf_starts.exists(marker - 1) && start_bursts[marker - 1] >= start_burst;
   endfunction
 
   function automatic void malformed();
@@ -193,9 +214,11 @@ module mud_tb_status (
           beat = 1;
           if (data[127:124] == 4'h1) begin
             gram_headers++;
+            if (data[11] && first_start_seen && first_start < 0 && next_start < 0) next_start = marker;
             if (data[11] && !first_start_seen) begin
               first_start_seen = 1;
               first_start = marker;
+              first_start_packets = reset_packets;
             end
             header_marker = configured && data[11] ? marker : -1;
             if (header_marker >= 0) begin
@@ -264,6 +287,8 @@ module mud_tb_status (
     start_bursts.delete();
     first_start_seen = 0;
     first_start = -1;
+    first_start_packets = 0;
+    next_start = -1;
     lead_exception = 0;
     resync_fell = 0;
     resync_rises = 0;
