@@ -1311,6 +1311,216 @@ def marker_before_gap():
                                    lambda beats: with_header(beats, (beats[0][0] & ~0xFF) | 140))
 
 
+def marker_ahead_in_recovery(name, seed, fault=None, reset=False):
+    """Slots of 40 PRBs, S = 1. The first RE of the second slot carries the number of the
+    third, and the detector meets it in recovery while that slot's first packet waits at
+    the pairing head. fault(channel) sends the last burst of the first slot. With reset,
+    the bench resets the detector once the first slot has left the egress, and the Gram
+    stream sends the second slot only after that."""
+    case = Case(name, seed, annotated=True)
+    case.start_slot()
+    for prb in range(40):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        if prb == 39 and fault is not None:
+            fault(case, channel)
+        else:
+            case.burst(recovery_vectors(case, channel, 12), prb == 0)
+    if reset:
+        case.resets.add(len(case.mf) - 1)
+        case.reset_waits.add(len(case.gram))
+
+    case.start_slot()
+    for prb in range(40):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        number = (case.slot + 1) % 4 if prb == 0 else None
+        case.burst(recovery_vectors(case, channel, 12), prb == 0, slot=number)
+    for _ in range(3):
+        case.slot_of([range(40)], symbols=1)
+    return case
+
+
+def marker_ahead_short():
+    # a short burst leaves the credit at 0 when the marker arrives
+    return marker_ahead_in_recovery(
+        "marker_ahead_short", 44,
+        fault=lambda case, channel: case.burst(recovery_vectors(case, channel, 5), False))
+
+
+def marker_ahead_long():
+    # the tail of a long burst ends with in_mf_last, so the credit is 1 when the marker arrives
+    return marker_ahead_in_recovery(
+        "marker_ahead_long", 45,
+        fault=lambda case, channel: case.burst(recovery_vectors(case, channel, 14), False))
+
+
+def marker_ahead_reset():
+    return marker_ahead_in_recovery("marker_ahead_reset", 46, reset=True)
+
+
+def reset_owed_marker():
+    """Slots of 20 PRBs. The last burst of the first slot waits for the second slot's first
+    packet, and the bench resets the detector after it. The Gram stream sends the rest of
+    the second slot only after the reset, and the MF stream pauses before that slot's first
+    burst, so that its marker arrives after the reset with its packet lost. The first REs
+    of the next two slots lack in_mf_first, and three marked slots follow."""
+    case = GapCase("reset_owed_marker", 47, annotated=True)
+    case.start_slot()
+    for prb in range(20):
+        channel = case.channel()
+        case.packet(prb, 2, prb == 0, channel.matrix)
+        if prb < 19:
+            case.burst(case.vectors(channel, 24), prb == 0)
+        else:
+            case.burst(case.vectors(channel, 24), False, hold=last_gram_packet(case) + 1, reset=23)
+    case.start_slot()
+    for prb in range(20):
+        if prb == 1:
+            case.reset_waits.add(len(case.gram))
+        channel = case.channel()
+        case.packet(prb, 2, prb == 0, channel.matrix)
+        if prb == 0:
+            case.pauses.add(len(case.mf))
+        case.burst(case.vectors(channel, 24), prb == 0)
+    for _ in range(2):
+        case.unmarked_slot(20)
+    for _ in range(3):
+        case.slot_of([range(20)], symbols=2)
+    return case
+
+
+def marker_twice_ahead():
+    """Slots of eight PRBs, S = 1. The first RE of the second slot carries the number of the
+    slot two on, the third slot's first Gram packet is cut at beat 9, and the first RE of
+    the fourth slot carries the number of the fifth, which the detector meets in recovery.
+    The model keeps the third slot's marker past the malformed packet, so the expected
+    words come from the streams without the REs of the third and fourth slots."""
+    case = Case("marker_twice_ahead", 48, annotated=True)
+    case.slot_of([range(8)], symbols=1)
+    case.start_slot()
+    for prb in range(8):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        number = (case.slot + 2) % 4 if prb == 0 else None
+        case.burst(recovery_vectors(case, channel, 12), prb == 0, slot=number)
+
+    case.start_slot()
+    mf_start = len(case.mf)
+    for prb in range(8):
+        channel = case.channel()
+        beats = detector.gram_beats(prb, 1, prb == 0, case.slot % 4, channel.matrix)
+        case.gram += beats[:9] + [(beats[9][0], True)] if prb == 0 else beats
+        case.burst(recovery_vectors(case, channel, 12), prb == 0)
+
+    case.start_slot()
+    for prb in range(8):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        number = (case.slot + 1) % 4 if prb == 0 else None
+        case.burst(recovery_vectors(case, channel, 12), prb == 0, slot=number)
+    case.unmodelled.append((range(0), range(mf_start, len(case.mf))))
+
+    for _ in range(5):
+        case.slot_of([range(8)], symbols=1)
+    return case
+
+
+def marker_before_gap_recovery():
+    """Slots of eight PRBs, S = 1. The burst of packet 3 of the first slot is cut after five
+    REs by the second slot's marker, which the detector holds against packet 4 before it
+    resumes. The first RE of the third slot then carries the number of the slot two on,
+    and the fourth slot's first Gram packet has PRB 140. The expected words come from the
+    streams without the fourth slot's REs, as for marker_before_gap."""
+    case = Case("marker_before_gap_recovery", 49, annotated=True)
+    case.start_slot()
+    for prb in range(8):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        if prb < 3:
+            case.burst(recovery_vectors(case, channel, 12), prb == 0)
+        elif prb == 3:
+            case.burst(recovery_vectors(case, channel, 5), False, last=False)
+    case.slot_of([range(8)], symbols=1)
+
+    case.start_slot()
+    for prb in range(8):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        number = (case.slot + 2) % 4 if prb == 0 else None
+        case.burst(recovery_vectors(case, channel, 12), prb == 0, slot=number)
+
+    case.start_slot()
+    mf_start = len(case.mf)
+    for prb in range(8):
+        channel = case.channel()
+        beats = detector.gram_beats(prb, 1, prb == 0, case.slot % 4, channel.matrix)
+        case.gram += with_header(beats, (beats[0][0] & ~0xFF) | 140) if prb == 0 else beats
+        case.burst(recovery_vectors(case, channel, 12), prb == 0)
+    case.unmodelled.append((range(0), range(mf_start, len(case.mf))))
+
+    for _ in range(5):
+        case.slot_of([range(8)], symbols=1)
+    return case
+
+
+def marker_before_gaps():
+    """Slots of eight PRBs, S = 1. The first RE of the second slot carries the number of the
+    slot two on. The MF stream then misses the third slot, whose first Gram packet has PRB
+    140, as has the fourth slot's. The fourth slot's marker is first compared with the
+    credit below 0 and later reads as behind the pairing head. The model keeps that marker
+    against the fifth slot's start, so the expected words come from the streams without the
+    fourth slot's REs."""
+    case = Case("marker_before_gaps", 50, annotated=True)
+    case.slot_of([range(8)], symbols=1)
+    case.start_slot()
+    for prb in range(8):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        number = (case.slot + 2) % 4 if prb == 0 else None
+        case.burst(recovery_vectors(case, channel, 12), prb == 0, slot=number)
+
+    for missed in (True, False):
+        case.start_slot()
+        mf_start = len(case.mf)
+        for prb in range(8):
+            channel = case.channel()
+            beats = detector.gram_beats(prb, 1, prb == 0, case.slot % 4, channel.matrix)
+            case.gram += with_header(beats, (beats[0][0] & ~0xFF) | 140) if prb == 0 else beats
+            if not missed:
+                case.burst(recovery_vectors(case, channel, 12), prb == 0)
+    case.unmodelled.append((range(0), range(mf_start, len(case.mf))))
+
+    for _ in range(5):
+        case.slot_of([range(8)], symbols=1)
+    return case
+
+
+def marker_after_missed_slots():
+    """Slots of six PRBs, S = 1. The MF stream misses the second to fourth slots, and sends
+    of the fifth only its first RE, with in_mf_first and in_mf_last. That RE stands in step
+    with the second slot's start, and the sixth slot's marker follows at once. The model
+    counts no burst ended for that RE, so the expected words come from the streams without
+    the Gram packets of the third to fifth slots."""
+    case = Case("marker_after_missed_slots", 51, annotated=True)
+    case.slot_of([range(6)], symbols=1)
+    case.start_slot()
+    for prb in range(6):
+        channel = case.channel()
+        case.packet(prb, 1, prb == 0, channel.matrix)
+        if prb == 0:
+            number = (case.slot + 3) % 4
+            case.burst(recovery_vectors(case, channel, 1), True, slot=number)
+    gram_start = len(case.gram)
+    for _ in range(3):
+        case.start_slot()
+        for prb in range(6):
+            case.packet(prb, 1, prb == 0, case.channel().matrix)
+    case.unmodelled.append((range(gram_start, len(case.gram)), range(0)))
+    for _ in range(4):
+        case.slot_of([range(6)], symbols=1)
+    return case
+
 CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_first,
                  missing_marker, lead_long_burst, lead_reset, short_slots_long_burst,
                  short_slots_reset, second_marker, recovery, reset_slots, reset_missing,
@@ -1319,7 +1529,10 @@ CASE_BUILDERS = [workload, basic, config, errors, degenerate, ahead, packet_firs
                  gap_hold_reset, gap_hold_reset_early, gap_hold_marker, gap_hold_unended,
                  gap_hold_configs, gap_hold_no_burst, reset_missing_packet_first,
                  gap_ahead_of_slot, gap_at_tail, errors_reset, reset_missing_twice,
-                 marker_next_slot, marker_later_slot, marker_before_cut, marker_before_gap]
+                 marker_next_slot, marker_later_slot, marker_before_cut, marker_before_gap,
+                 marker_ahead_short, marker_ahead_long, marker_ahead_reset, reset_owed_marker,
+                 marker_twice_ahead, marker_before_gap_recovery, marker_before_gaps,
+                 marker_after_missed_slots]
 
 
 def main(arguments):

@@ -464,6 +464,76 @@ package mud_tb_pkg;
         expect_errors = 1;
       end
 
+      // a slot's first RE marked with the next slot's number while that slot's first packet
+      // waits at the pairing head, after a short burst, after a long burst whose tail leaves
+      // the credit at 1, and after a reset with both streams idle
+      "marker_ahead_short": begin
+        case_name = "marker_ahead_short";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "marker_ahead_long": begin
+        case_name = "marker_ahead_long";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+      "marker_ahead_reset": begin
+        case_name = "marker_ahead_reset";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        reset_trigger = RESET_AT_DRAINED;
+        reset_cycles = 2;
+      end
+
+      // a reset while the burst of an accepted slot start is owed, so that its marker is
+      // compared after the reset, then two unmarked slots of 20
+      "reset_owed_marker": begin
+        case_name = "reset_owed_marker";
+        mf_pace = PACE_PACKET;
+        reset_trigger = RESET_AT_MARK;
+        reset_cycles = 3;
+        pause_cycles = 200;
+      end
+
+      // a marker two slots on, a cut slot start, then a marker one slot on met in recovery
+      "marker_twice_ahead": begin
+        case_name = "marker_twice_ahead";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
+      // marker_before_gap after a marker inside a burst that is compared and held
+      "marker_before_gap_recovery": begin
+        case_name = "marker_before_gap_recovery";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
+      // a marker two slots on, then two slot starts with PRB 140, the first of them missed
+      // by the MF stream, so that the next marker is met with the credit below 0
+      "marker_before_gaps": begin
+        case_name = "marker_before_gaps";
+        gram_lead = GRAM_LEAD;
+        mf_pace = PACE_PACKET;
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
+      // three slots missed by the MF stream and a fourth cut to its marker, one RE long
+      "marker_after_missed_slots": begin
+        case_name = "marker_after_missed_slots";
+        check_depth = 0;
+        expect_errors = 1;
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
