@@ -34,17 +34,17 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=config,gap_hold_no_burst,gap_ahead_of_slot,reset_missing_twice_header,marker_before_cut",
+      "+test=config,gap_hold_no_burst,gap_ahead_of_slot,reset_missing_twice_header,marker_before_cut,marker_before_gap_recovery",
       "+test=errors",
       "+test=degenerate,gap_at_tail,reset_missing_twice_packet,marker_before_gap",
       "+test=reset_mid",
-      "+test=reset_pulse,reset_stall,egress_stall,gap_hold_reset,gap_hold_reset_early,marker_next_slot_header",
-      "+test=gram_ahead,reset_missing_packet_first,marker_next_slot_packet",
-      "+test=mf_ahead,mf_behind,random,gap_hold_marker,marker_later_slot_packet,marker_later_slot_header",
-      "+test=packet_first,missing_marker,reset_missing,reset_missing_short,gap_reset,gap_reset_symbols",
-      "+test=lead_long_burst,lead_reset,lead_reset_sparse,reset_slots",
-      "+test=short_slots_long_burst,short_slots_reset,second_marker,second_marker_sparse,reset_lagging,gap_short_burst,gap_short_burst_symbols,gap_hold_unended,gap_hold_configs",
-      "+test=recovery_packet_first,recovery_lead,gap_long_burst,gap_long_burst_symbols"
+      "+test=reset_pulse,reset_stall,egress_stall,gap_hold_reset,gap_hold_reset_early,marker_next_slot_header,marker_before_gaps",
+      "+test=gram_ahead,reset_missing_packet_first,marker_next_slot_packet,reset_owed_marker",
+      "+test=mf_ahead,mf_behind,random,gap_hold_marker,marker_later_slot_packet,marker_later_slot_header,marker_twice_ahead",
+      "+test=packet_first,missing_marker,reset_missing,reset_missing_short,gap_reset,gap_reset_symbols,marker_ahead_reset",
+      "+test=lead_long_burst,lead_reset,lead_reset_sparse,reset_slots,marker_ahead_short",
+      "+test=short_slots_long_burst,short_slots_reset,second_marker,second_marker_sparse,reset_lagging,gap_short_burst,gap_short_burst_symbols,gap_hold_unended,gap_hold_configs,marker_ahead_long",
+      "+test=recovery_packet_first,recovery_lead,gap_long_burst,gap_long_burst_symbols,marker_after_missed_slots"
     ]
   },
   "spec": "doc/interface.rst",
