@@ -243,6 +243,7 @@ class Detector:
                 # with a wrong slot number, and is discarded with it
                 self.mf_index += 1
                 self.doubted = True
+                return "in step ended" if self.mf[self.mf_index - 1][2] else "in step"
             return "mismatch"
 
         codes = packet.codes()
@@ -348,7 +349,9 @@ class Detector:
             outcome = self.run_burst(packet)
             if outcome == "end":
                 break
-            credit = -1 if outcome == "mismatch" else 0
+            # a discarded packet counts against the credit, unless the marker discarded
+            # with it also ended its burst
+            credit = {"mismatch": -1, "in step": -1, "in step ended": 0}.get(outcome, 0)
             if outcome == "complete":
                 packet = self.next_item()
                 if not isinstance(packet, Malformed):

@@ -1499,9 +1499,7 @@ def marker_before_gaps():
 def marker_after_missed_slots():
     """Slots of six PRBs, S = 1. The MF stream misses the second to fourth slots, and sends
     of the fifth only its first RE, with in_mf_first and in_mf_last. That RE stands in step
-    with the second slot's start, and the sixth slot's marker follows at once. The model
-    counts no burst ended for that RE, so the expected words come from the streams without
-    the Gram packets of the third to fifth slots."""
+    with the second slot's start, and the sixth slot's marker follows at once."""
     case = Case("marker_after_missed_slots", 51, annotated=True)
     case.slot_of([range(6)], symbols=1)
     case.start_slot()
@@ -1511,12 +1509,10 @@ def marker_after_missed_slots():
         if prb == 0:
             number = (case.slot + 3) % 4
             case.burst(recovery_vectors(case, channel, 1), True, slot=number)
-    gram_start = len(case.gram)
     for _ in range(3):
         case.start_slot()
         for prb in range(6):
             case.packet(prb, 1, prb == 0, case.channel().matrix)
-    case.unmodelled.append((range(gram_start, len(case.gram)), range(0)))
     for _ in range(4):
         case.slot_of([range(6)], symbols=1)
     return case
