@@ -369,11 +369,57 @@ proc output_arrival_of {inst pin corner} {
 
 # partition clock pins
 # the tree builder balances the partitions' pins against the insertion of
-# their timing views, and left the earliest several ps ahead of the rest;
-# that partition's memories then set the early end of the flat skew, so a
-# pin more than the tolerance off the four pins' mean is moved to the tree
-# net, taken directly or through one or two buffers, that brings it nearest
-# the mean, and the stage stops if that is still twice the tolerance off
+# their timing views, and can leave one several ps off the rest; that
+# partition's memories then set an end of the flat skew. Each pin may stay
+# or move to a tree net within reach, taken directly or through one or two
+# buffers. A pin that no net within reach clocks earlier holds the others
+# to a later mean, so the choice is made for the four pins together: the
+# pins take the options nearest a common aim, and the aim wins that keeps
+# them nearest the tree's own mean, each ps of spread beyond the tolerance
+# counting twice. The stage stops if the pins are still twice the
+# tolerance off their mean.
+proc partition_clock_options {iterm corner reach masters} {
+    set root [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set options [list [list [rising_arrival $iterm $corner] "" 0 "" 0.0]]
+    foreach net [[block] getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [regexp {^clkbuf_(memory|gate|partition)_} [$driver getName]]} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance > $reach || ![buffered_from $net [[block] findNet clk]]} {
+            continue
+        }
+        foreach stages {0 1 2} {
+            foreach master [expr {$stages ? $masters : [list ""]}] {
+                $iterm disconnect
+                if {$stages} {
+                    set cells [build_chain clkbuf_partition_probe $net $iterm $stages $master]
+                } else {
+                    $iterm connect $net
+                }
+                estimate_parasitics -placement
+                set timed [rising_arrival $iterm $corner]
+                if {$stages} {
+                    remove_chain $iterm $cells
+                } else {
+                    $iterm disconnect
+                }
+                $iterm connect $root
+                if {$timed ne ""} {
+                    lappend options [list $timed $net $stages $master [expr {0.02 * [microns $distance] + 0.5 * $stages}]]
+                }
+            }
+        }
+    }
+    estimate_parasitics -placement
+    return $options
+}
+
 proc balance_partition_clocks {tolerance} {
     set corner slow
     set reach [dbu 80]
@@ -385,85 +431,94 @@ proc balance_partition_clocks {tolerance} {
     foreach inst [instances_of_master mud_solver] {
         dict set pins [$inst getName] [$inst findITerm clk]
     }
-    set sum 0.0
-    dict for {name iterm} $pins {
-        set sum [expr {$sum + [rising_arrival $iterm $corner]}]
-    }
-    set aim [expr {$sum / [dict size $pins]}]
+    set tree_mean [expr {[tcl::mathop::+ {*}[lmap iterm [dict values $pins] {rising_arrival $iterm $corner}]] / [dict size $pins]}]
+
+    # a pin's move changes the load on the tree and the others' arrivals, so
+    # the choice is made again on the new arrivals, three times at most
+    set chains {}
     set index 0
-    dict for {name iterm} $pins {
-        set arrival [rising_arrival $iterm $corner]
-        puts [format "partition clock: %s at %.1f ps, the partitions' mean %.1f ps" $name $arrival $aim]
-        if {abs($arrival - $aim) <= $tolerance} {
-            continue
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set options {}
+        dict for {name iterm} $pins {
+            dict set options $name [partition_clock_options $iterm $corner $reach $masters]
+        }
+        set now [lmap name [dict keys $pins] {lindex [dict get $options $name] 0 0}]
+        set mean [expr {[tcl::mathop::+ {*}$now] / [llength $now]}]
+        set spread 0.0
+        foreach arrival $now {
+            set spread [expr {max($spread, abs($arrival - $mean))}]
+        }
+        puts [format "partition clock: pass %d, pins at %s ps, %.1f ps from their mean %.1f ps at most" $pass [join [lmap arrival $now {format %.1f $arrival}] " "] $spread $mean]
+        if {$spread <= $tolerance} {
+            break
         }
 
-        set root [$iterm getNet]
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # every option's arrival is tried as the common aim
         set best ""
-        foreach net [[block] getNets] {
-            set driver [net_driver $net]
-            if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [regexp {^clkbuf_(memory|gate|partition)_} [$driver getName]]} {
-                continue
-            }
-            lassign [$driver getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$distance > $reach || ![buffered_from $net [[block] findNet clk]]} {
-                continue
-            }
-            foreach stages {0 1 2} {
-                foreach master [expr {$stages ? $masters : [list ""]}] {
-                    $iterm disconnect
-                    if {$stages} {
-                        set cells [build_chain clkbuf_partition_$index $net $iterm $stages $master]
-                    } else {
-                        $iterm connect $net
+        dict for {name list} $options {
+            foreach option $list {
+                set aim [lindex $option 0]
+                set picks {}
+                set total 0.0
+                set cost 0.0
+                dict for {other others} $options {
+                    set pick ""
+                    foreach candidate $others {
+                        set miss [expr {abs([lindex $candidate 0] - $aim) + [lindex $candidate 4]}]
+                        if {$pick eq "" || $miss < [lindex $pick 0]} {
+                            set pick [list $miss {*}$candidate]
+                        }
                     }
-                    estimate_parasitics -placement
-                    set timed [rising_arrival $iterm $corner]
-                    if {$stages} {
-                        remove_chain $iterm $cells
-                    } else {
-                        $iterm disconnect
-                    }
-                    $iterm connect $root
-                    if {$timed eq ""} {
-                        continue
-                    }
-                    set cost [expr {abs($timed - $aim) + 0.02 * [microns $distance] + 0.5 * $stages}]
-                    if {$best eq "" || $cost < [lindex $best 0]} {
-                        set best [list $cost $net $stages $master [expr {$timed - $aim}]]
-                    }
+                    dict set picks $other [lrange $pick 1 end]
+                    set total [expr {$total + [lindex $pick 1]}]
+                    set cost [expr {$cost + [lindex $pick 5]}]
+                }
+                set mean [expr {$total / [dict size $picks]}]
+                set spread 0.0
+                dict for {other pick} $picks {
+                    set spread [expr {max($spread, abs([lindex $pick 0] - $mean))}]
+                }
+                set score [expr {($spread > 2 * $tolerance ? 100 + $spread : 0) + 2 * max(0.0, $spread - $tolerance) + abs($mean - $tree_mean) + 0.1 * $cost}]
+                if {$best eq "" || $score < [lindex $best 0]} {
+                    set best [list $score $picks]
                 }
             }
         }
-        if {$best eq ""} {
-            error "partition clock: no tree net within reach of $name"
+
+        set moved 0
+        dict for {name pick} [lindex $best 1] {
+            lassign $pick timed net stages master
+            if {$net eq ""} {
+                continue
+            }
+            set iterm [dict get $pins $name]
+            if {[dict exists $chains $name]} {
+                remove_chain $iterm [dict get $chains $name]
+                dict unset chains $name
+            } else {
+                $iterm disconnect
+            }
+            if {$stages} {
+                dict set chains $name [build_chain clkbuf_partition_$index $net $iterm $stages $master]
+                incr index
+            } else {
+                $iterm connect $net
+            }
+            global_connect
+            incr moved
+            puts [format "partition clock: %s to %s through %d buffers, %.1f ps alone" $name [$net getName] $stages $timed]
         }
-        lassign $best cost net stages master miss
-        $iterm disconnect
-        if {$stages} {
-            build_chain clkbuf_partition_$index $net $iterm $stages $master
-            incr index
-        } else {
-            $iterm connect $net
-        }
-        global_connect
         estimate_parasitics -placement
-        set arrival [rising_arrival $iterm $corner]
-        puts [format "partition clock: %s from %s through %d buffers at %.1f ps, %+.1f ps from the mean" \
-            $name [$net getName] $stages $arrival [expr {$arrival - $aim}]]
+        if {!$moved} {
+            break
+        }
     }
 
-    # a pin that no tree net within reach clocks earlier moves the mean once
-    # the others have moved, so the stop is judged on the mean after the moves
     set arrivals [dict map {name iterm} $pins {rising_arrival $iterm $corner}]
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     dict for {name arrival} $arrivals {
-        puts [format "partition clock: %s at %.1f ps, %+.1f ps from the partitions' mean %.1f ps after the moves" \
-            $name $arrival [expr {$arrival - $mean}] $mean]
+        puts [format "partition clock: %s at %.1f ps, %+.1f ps from the partitions' mean %.1f ps after the moves (tree's mean %.1f ps)" \
+            $name $arrival [expr {$arrival - $mean}] $mean $tree_mean]
         if {abs($arrival - $mean) > 2 * $tolerance} {
             error [format "partition clock: %s %+.1f ps from the mean, beyond twice the %s ps tolerance" $name [expr {$arrival - $mean}] $tolerance]
         }
