@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Rows J1 to J5 are from a reading of release 1.3's hand-off as chip integration reads it. Rows K1 to K6 are from a review of release 1.5's memory clock lead, ingress lead and partition pin balance against the requirements and the plan, before its layout. Rows L1 to L3 record faults of release 1.5 found by following legal combiners through the recovery and by reading the partition's clock stage against the plan. Row L4 records a fault of release 1.6 found by following a malformed packet through the recovery, and row L5 a fault of release 1.7 found by following the same packet with a combiner that sends each burst after its Gram packet. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
+Before design work began, the plan was checked against the requirements by following concrete cases through it. The cases covered area and pin counts against the floorplan, timing across the level boundary and both corners, clock and supply, and hazards of the design itself in normal traffic, at its limits and when modes change. Only faults that a failing case shows are listed. Rows R1 to R13 are from the first pass, and S1 to S5 from a second pass over the plan. Rows F1 to F8 are from a review of the changed top floorplan, with the reorder macros in a column at the east edge, against the requirements and the plan alone. Rows G1 to G4 are from a review of the derivative outline of release 1.2, with partitions of 1:1.80 and both reorder macros in the band, before its layout. Rows H1 to H8 are from a review of the spare cells, the metal-only stage and the base-layer comparison of release 1.3, against the requirements and the plan alone. Row H9 records a fault of the metal-only stage that its first hold edits showed, with the bounds that replaced its first one. Rows J1 to J5 are from a reading of release 1.3's hand-off as chip integration reads it. Rows K1 to K6 are from a review of release 1.5's memory clock lead, ingress lead and partition pin balance against the requirements and the plan, before its layout. Rows L1 to L3 record faults of release 1.5 found by following legal combiners through the recovery and by reading the partition's clock stage against the plan. Row L4 records a fault of release 1.6 found by following a malformed packet through the recovery, and row L5 a fault of release 1.7 found by following the same packet with a combiner that sends each burst after its Gram packet. Row L6 records two faults of release 1.8 found by following a second unmarked slot after a reset and a marker with a later slot's number. Each fix is now part of *Architecture and floorplan* or *Interface and behaviour*.
 
 Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``out_first`` and ``stat_`` checks hold in every bench run.
 
@@ -289,3 +289,8 @@ Bench runs are named by their ``+test`` plusarg. The loop assertions and the ``o
      - serious
      - The Gram stream is never held for such a packet. The decoder counts these packets since its last accepted Gram header, and that header's SINR FIFO entry carries the count, so they take effect at the pairing head ahead of that entry, or at the FIFO's tail when no header follows. Only one of the Gram kind lowers the credit. After a reset the full-FIFO bound of 16 counts the credit with those packets added back, in case the combiner sent no burst for one. After a missed marker a packet that is not first of slot leaves a full FIFO at a credit of 0, which also mends the same wait in an unmarked slot of more than 16 packets after a reset with no malformed packet at all.
      - ``+test=gap_hold_reset`` and ``gap_hold_reset_early`` (a missing marker after a reset, with bursts sent after the header), ``gap_hold_marker``, ``gap_hold_unended`` and ``gap_hold_configs`` (after a burst error, with bursts sent after the whole packet), ``gap_hold_no_burst`` (a malformed Gram packet without a burst ahead of an unmarked slot of 20 packets after a reset), ``reset_missing_packet_first`` (the same slot without the malformed packet), ``gap_ahead_of_slot`` (three malformed Gram packets between slots after a burst error) and ``gap_at_tail`` (one reached at the FIFO's tail), each checking every word against its own RE's packet
+   * - L6
+     - Two legal inputs still left the detector and the combiner waiting for each other for good. After a reset, a second unmarked slot start in a row, in slots of more than 16 packets, kept the bound of 2 at the head while a combiner that sends each burst after its packet had ended the bursts of all 16 packets in the SINR FIFO. A marker with a later slot's number at a slot start was held, and the head was discarded up to a slot start with that number, a whole slot past the MF stream, which a combiner that keeps its Gram stream within 16 packets never lets it reach in slots of 40, or two slot starts on in slots of 8, where the wrong bursts were then paired.
+     - serious
+     - After a missed marker, until a marker has been compared, a first-of-slot packet leaves a full FIFO at a credit of 0, as any other packet does, and that slot is lost when its marker was still to come. A marker that stands in step with a first-of-slot packet, in normal operation or at a waiting slot start with the credit at 0 or 1, is taken to carry a wrong number and is discarded with the packet, so the head stays level with the MF stream. An MF stream that misses whole slots looks the same, so its next marker discards the head packet at every difference until a slot start matches, and the slot after the missed ones is lost, as *Interface and behaviour* states.
+     - ``+test=reset_missing_twice_header`` and ``reset_missing_twice_packet`` (two unmarked slots of 20 after a reset, bursts after the header or the whole packet), ``reset_owed_marker`` (the same after a reset that leaves a slot start's burst owed), ``marker_next_slot_*`` (slots of 40, a marker one slot ahead), ``marker_later_slot_*`` (slots of 8, two slots ahead), ``marker_ahead_short``, ``marker_ahead_long`` and ``marker_ahead_reset`` (a marker one slot ahead of a waiting slot start after a short burst, a long burst and a reset), ``marker_before_cut``, ``marker_before_gap``, ``marker_before_gap_recovery``, ``marker_before_gaps``, ``marker_twice_ahead`` and ``marker_after_missed_slots`` (the doubt that follows, ended by malformed slot starts, a negative credit and missed slots), each with the Gram stream held within 16 packets where a wait could follow and each checking every word against its own RE's packet

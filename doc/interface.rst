@@ -349,14 +349,16 @@ The head packet and a held marker are compared by slot number. Every Gram packet
      - the marker is discarded, as the MF stream is behind (at 2, after a first-of-slot packet was discarded as overdue following a reset, the head packet)
    * - 3
      - first of slot
-     - the head packet is discarded, as the Gram stream is behind
+     - the head packet is discarded, as the Gram stream is behind, except where the marker stands in step with it (below)
    * - 3
      - not first of slot
      - the head packet is discarded, except after a reset, before the detector has resumed or discarded a first-of-slot packet as overdue, when the marker is discarded
 
-While no marker is held, the detector counts a credit: the bursts that the MF stream has ended in resynchronization (REs with ``in_mf_last``) less the Gram packets discarded at the head and the malformed Gram packets (kind 1) without a partition that pairing has reached, from the error or reset on. A head packet that is not first of slot is discarded whenever the credit is at least 1, so the head never runs ahead of the MF stream. A first-of-slot head packet waits for its marker. It is discarded as one whose marker is missing once the credit reaches 2 after an error, or 17 after a reset. After a reset it is also discarded while the SINR FIFO is full and the Gram stream offers another header, once the credit with the malformed Gram packets added back reaches 16, since the MF stream of a combiner that sends each packet before its burst cannot move then, even when it sent no burst for a malformed Gram packet. Once a packet has been discarded so after a reset, the MF stream may be up to 16 packets ahead of the head: the credit is lowered by 16, the bound of 2 applies, and until the detector resumes a difference of 2 discards the head packet instead of the marker. Until then a head packet that is not first of slot is also discarded while the SINR FIFO is full and the Gram stream offers another header, once the credit with the malformed Gram packets added back is 0 or more, which is the least that the bursts of the 16 packets in the FIFO give. The detector resumes, and ``stat_resync`` falls, only at a head packet that has arrived whole.
+While no marker is held, the detector counts a credit: the bursts that the MF stream has ended in resynchronization (REs with ``in_mf_last``) less the Gram packets discarded at the head and the malformed Gram packets (kind 1) without a partition that pairing has reached, from the error or reset on. A head packet that is not first of slot is discarded whenever the credit is at least 1, so the head never runs ahead of the MF stream. A first-of-slot head packet waits for its marker. It is discarded as one whose marker is missing once the credit reaches 2 after an error, or 17 after a reset. After a reset it is also discarded while the SINR FIFO is full and the Gram stream offers another header, once the credit with the malformed Gram packets added back reaches 16, since the MF stream of a combiner that sends each packet before its burst cannot move then, even when it sent no burst for a malformed Gram packet. Once a packet has been discarded so after a reset, the MF stream may be up to 16 packets ahead of the head: the credit is lowered by 16, the bound of 2 applies, and until the detector resumes a difference of 2 discards the head packet instead of the marker. Until then a head packet that is not first of slot is also discarded while the SINR FIFO is full and the Gram stream offers another header, once the credit with the malformed Gram packets added back is 0 or more, which is the least that the bursts of the 16 packets in the FIFO give. Until a marker has been compared at the head after the missing one, a first-of-slot head packet is discarded at that bound too. A combiner that sends each burst after its packet may by then have ended the bursts of all 16 packets in the FIFO and cannot go on, and the credit cannot tell it from one whose marker is still to come. The detector resumes, and ``stat_resync`` falls, only at a head packet that has arrived whole.
 
-A burst error is found on the MF stream, at a definite RE. On a burst error in normal operation, the detector ends the current burst and enters resynchronization with a credit of 0. A short burst is padded with zero REs, whose results are dropped, and a long burst ends at its 12 S-th RE. When the first RE of a burst does not match its Gram packet (``in_mf_first`` or the slot number is wrong), the burst is not started, its Gram packet is discarded at once and counts against the credit, and the RE is then discarded or held by the rules above.
+A marker stands in step with a first-of-slot head packet when it is the first RE of that packet's burst in normal operation, or when it arrives in recovery while the packet waits at the head with the credit at 0 or 1, before any first-of-slot packet has been discarded as overdue after a reset. Such a marker differs from the packet only in its number, so it is taken to carry a wrong number. In normal operation at any difference, and in recovery at a difference of 3, the marker and the head packet are discarded together, and the rest of the burst is discarded with the MF stream. Its ``in_mf_last`` brings the credit back to where it was, so the head stays level with the MF stream. An MF stream that missed whole slots looks the same at the ports, and its next marker then reads as ahead of the head. Until that marker is paired or discarded, every difference other than 0 therefore discards the head packet, unless the credit is negative when the marker is first compared, which shows the marker behind the head and leaves it to the table.
+
+A burst error is found on the MF stream, at a definite RE. On a burst error in normal operation, the detector ends the current burst and enters resynchronization with a credit of 0. A short burst is padded with zero REs, whose results are dropped, and a long burst ends at its 12 S-th RE. When the first RE of a burst does not match its Gram packet (``in_mf_first`` or the slot number is wrong), the burst is not started and its Gram packet is discarded at once and counts against the credit. An RE with ``in_mf_first`` at a first-of-slot packet goes with it, as a marker in step, and any other such RE is then discarded or held by the rules above.
 
 A malformed packet takes effect at its own place in the pairing order, in normal operation and in resynchronization alike, so that what is returned never depends on how far the Gram stream ran ahead. The Gram packets accepted before it are paired with their bursts or discarded as usual. A Gram packet whose header was good but whose length is wrong reaches its partition and keeps its place as a malformed head packet. Any other malformed packet (a bad header, a PRB index above 132 among them, or a bad configuration packet) reaches no partition. The Gram stream goes on past it, and it takes effect when pairing reaches its place, ahead of the next Gram packet accepted after it. There a malformed packet of the Gram kind lowers the credit by one, so that its burst is discarded, and a configuration packet or a packet of unknown kind, to which no burst belongs, leaves the credit as it is. In normal operation the recovery then starts with a credit of -1 or 0 and does not set ``stat_burst_error``. A burst error before that place leaves the packet waiting at its place. Every malformed packet sets ``stat_gram_error``. A packet that no burst pairs with (a configuration packet, or a packet of unknown kind) takes effect where the next Gram packet would pair.
 
@@ -366,13 +368,17 @@ The burst rules in detail:
 - A long burst is one whose 12 S-th RE lacks ``in_mf_last``. Its 12 S REs are solved and returned, and the MF stream is discarded from the next RE on.
 - An RE with ``in_mf_first`` inside a burst ends that burst as a short one before it, and becomes a held marker.
 
-After an error the detector resumes at the first slot after the error whose first Gram packet is well formed and whose first burst carries its marker. After a reset it resumes at the first slot whose first Gram packet, accepted after a configuration packet, and whose first MF RE both arrive after the reset. When the Gram stream was exactly 16 packets ahead of the MF stream at the reset and filled the SINR FIFO before that slot's marker arrived, that slot may be discarded and the next one resumed at.
+After an error the detector resumes at the first slot after the error whose first Gram packet is well formed and whose first burst carries its marker. After a reset it resumes at the first slot whose first Gram packet, accepted after a configuration packet, and whose first MF RE both arrive after the reset. The detector cannot tell some inputs apart at its ports, and gives up a slot where one of them would otherwise wait for good:
+
+- When the Gram stream was exactly 16 packets ahead of the MF stream at the reset and filled the SINR FIFO before that slot's marker arrived, that slot may be discarded and the next one resumed at.
+- When the first slot start after the reset lacks its marker and the Gram stream was 15 or 16 packets ahead at the reset, the first slot after it whose marker arrives may be discarded in the same way.
+- When the MF stream misses whole slots, up to three in normal operation, or one while a slot start waits at the head in recovery with the credit at 0 or 1, its next marker stands in step with that slot start, and the slot after the missed ones is discarded too.
 
 The warm start x0 is masked like b, so inactive layers stay zero.
 
-Slot numbers have two bits, so the comparison tells slots apart only while the head packet and the marker are less than three slot starts apart. The head runs at most 16 packets ahead of the MF stream after a reset and two after an error, and a missing marker is found before the MF stream is 17 bursts past it, so every slot must carry at least six Gram packets, which a carrier of 133 PRBs always does. The clear bit of a configuration packet acts when the packet is accepted, which can be up to 16 Gram packets ahead of pairing, so a flag set by an error that pairing reaches later is not cleared by it. With noise scaling 0 every SINR code is 0. A malformed configuration packet is discarded whole, so its clear bit never acts.
+Slot numbers have two bits, so the comparison tells slots apart only while the head packet and the marker are less than three slot starts apart. While every marker stands at its own slot's start with its own number, the head runs at most 16 packets ahead of the MF stream after a reset and two after an error, and a missing marker is found before the MF stream is 17 bursts past it, so every slot must carry at least six Gram packets, which a carrier of 133 PRBs always does. The clear bit of a configuration packet acts when the packet is accepted, which can be up to 16 Gram packets ahead of pairing, so a flag set by an error that pairing reaches later is not cleared by it. With noise scaling 0 every SINR code is 0. A malformed configuration packet is discarded whole, so its clear bit never acts.
 
-So REs are never paired with the wrong Gram packet, a configuration sent during recovery is kept, and ``out_first`` tells the demapper where the next slot begins.
+So, while markers stand only at slot starts and a wrong number is met in step as above, REs are never paired with the wrong Gram packet, a configuration sent during recovery is kept, and ``out_first`` tells the demapper where the next slot begins.
 
 Partition ports
 ---------------

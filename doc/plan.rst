@@ -559,7 +559,7 @@ The port budgets count from the top's mean arrival with a hold budget of 0, so a
 
 The lead is a trade. It takes hold from the registers that the ingress registers drive, above all ``u_distributor.out_payload``, whose hold at FF falls by about 0.57 ps for each picosecond of lead. On release 1.4's top, leads of 15, 20 and 25 ps would leave 39, 161 and 238 of those end points under 10 ps. In the trial layouts of this release the top took 1,102 hold buffers with no lead, 860 with leads of 23 to 25 ps at SS, of which 222 sat at ``u_distributor``, and 839 with the table's 13 ps, which lands 12.0 to 14.6 ps ahead at SS. The lead is set at 13 ps and no further.
 
-The tree builder balances the four partitions' clock pins against the insertion of their timing views, and left ``u_solver1``'s pin 7 to 9 ps ahead of the others in the first trial of this release. That partition's memories then formed the early end of the flat skew. The stage moves any partition pin that is more than 3 ps from the four pins' mean to the tree net, direct or through one or two buffers, that brings it nearest the mean. A pin that no tree net within reach clocks earlier stays, and the others move towards the old mean, so the stage stops only if a pin is more than 6 ps from the four pins' mean after the moves. On the layout of the mended recovery ``u_solver3`` had no earlier net, stood 6.7 ps after the first mean, and ended 3.5 ps after the final one. The pins are judged after routing only through the flat skew.
+The tree builder balances the four partitions' clock pins against the insertion of their timing views, and left ``u_solver1``'s pin 7 to 9 ps ahead of the others in the first trial of this release. That partition's memories then formed the early end of the flat skew. The stage times each partition pin where it stands and on every tree net within 80 um, direct or through one or two buffers. A pin that no tree net within reach clocks earlier holds the others to a later mean, so the four are chosen together. Every option's arrival is tried as a common aim, each pin takes its option nearest that aim, and the aim wins that keeps the pins nearest the tree's own mean, each picosecond of spread beyond 3 ps counting twice. A move changes the load on the tree and so the other pins' arrivals, and the choice is made again on the new arrivals, up to three times, until every pin is within 3 ps of the four pins' mean. The stage stops if a pin is still more than 6 ps from that mean. On the layout of the recovery with markers in step, ``u_solver3`` had no earlier net and stood 6.4 ps after the tree's mean of 147.4 ps, and after three passes the pins lay within -2.3 and +3.6 ps of their mean of 154.6 ps. The pins are judged after routing only through the flat skew.
 
 Every top-to-partition signal is registered on both sides and gets one full cycle, which includes the trunk skew. The port registers of a partition lie in its north rows close to its mean clock arrival, so one set of port budgets holds for all four instances.
 

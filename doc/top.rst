@@ -239,13 +239,22 @@ In PAD and SYNC the distributor discards each MF RE that lacks ``in_mf_first`` a
      - MF bursts ended (REs with ``in_mf_last`` discarded) less packets discarded at the pair pointer, and less gaps of the Gram kind that pairing has reached, from the start of the recovery
    * - lead
      - 2
-     - after a reset (set by reset), level (set when the distributor resumes or leaves RUN) or lagging (set when a first-of-slot packet is discarded as overdue after a reset, as the credit drops by 16). After a reset it selects the bounds 17, or 16 with lowered added back while the decoder has a header and the FIFO has no room, for an overdue first-of-slot packet, and reads a difference of 3 against a packet that is not first of slot as the marker behind. Lagging reads a difference of 2 as the head packet behind, and discards a head packet that is not first of slot at a credit of 0 with lowered added back while the decoder has a header and the FIFO has no room.
+     - after a reset (set by reset), level (set when the distributor resumes or leaves RUN) or lagging (set when a first-of-slot packet is discarded as overdue after a reset, as the credit drops by 16). After a reset it selects the bounds 17, or 16 with lowered added back while the decoder has a header and the FIFO has no room, for an overdue first-of-slot packet, and reads a difference of 3 against a packet that is not first of slot as the marker behind. Lagging reads a difference of 2 as the head packet behind, and discards a head packet that is not first of slot at a credit of 0 with lowered added back while the decoder has a header and the FIFO has no room, and a first-of-slot one too while marked is low.
    * - settled
      - 1
      - the gaps of the entry at the pair pointer have taken effect, cleared when the pair pointer advances
    * - lowered
      - 5, saturating at 31
      - credit taken for gaps of the Gram kind from the reset until the distributor resumes, added back to the credit for the bounds that apply while the FIFO is full
+   * - marked
+     - 1
+     - a marker has been compared at the pair pointer since lead was set to lagging
+   * - doubted
+     - 1
+     - a marker was discarded in step with its first-of-slot packet, so the next held marker discards the packet at the pair pointer at every difference but 0; cleared when a held marker is discarded, when the distributor resumes, or when the next marker is first compared at a negative credit
+   * - seen
+     - 1
+     - the held marker has been compared at the pair pointer, cleared when it is discarded or the distributor resumes
 
 The Gram side and the MF side of an error are kept apart. A burst error changes the mode at the RE where it is found, and the Gram packets already accepted stay in the SINR FIFO to be paired or discarded in turn. A malformed packet that reached its partition keeps its FIFO entry, marked malformed, and the distributor enters SYNC when that entry reaches the pair pointer. A gap travels in the entry of the Gram packet after it. When that entry reaches the pair pointer with its stop bit set and settled low, the distributor first lets its gaps take effect, in one cycle of its own: the credit drops by the count of Gram-kind gaps, since each of their bursts will end without a packet, settled is set, and in RUN the distributor enters SYNC. The entry is then paired, compared or discarded as any other. Gaps that no Gram header follows take effect in the same way once no burst is open, every accepted entry has left the FIFO and no entry is pending, and the decoder clears its gap registers in that cycle. A burst error before a gap's place leaves the gap in its entry.
 
@@ -254,7 +263,9 @@ The Gram side and the MF side of an error are kept apart. A burst error changes 
 
    * - condition
      - action
-   * - i = 0, ``in_mf_first`` or slot differs from the entry
+   * - i = 0, entry first of slot, RE with ``in_mf_first`` and another slot
+     - burst error, not started, entry and RE discarded, entry through PAD (credit -1), doubted set
+   * - i = 0, ``in_mf_first`` differs from the entry
      - burst error, not started, entry discarded through PAD (credit -1), RE left for SYNC
    * - i > 0 with ``in_mf_first``
      - burst error, padding from i, RE held as a marker, to PAD
