@@ -417,7 +417,7 @@ The combiner must send a configuration packet at the start of every slot, ahead 
 Slot numbers and markers
 ------------------------
 
-Every Gram packet carries its slot's 2-bit number, and the first Gram packet of a slot also carries the first-of-slot flag. The first RE of the slot carries ``in_mf_first`` with the same number on ``in_mf_slot``. The combiner must advance the number by one each slot, modulo 4, and every slot must hold at least six Gram packets. During recovery the detector compares each MF marker with the number of the next slot start in its SINR FIFO and resumes only where they are equal, so it never pairs one slot's REs with another slot's matrices. The Gram stream may run ahead of the MF stream by up to 16 Gram packets, and the detector never needs it to run further ahead, nor the MF stream to run ahead of it, to recover.
+Every Gram packet carries its slot's 2-bit number, and the first Gram packet of a slot also carries the first-of-slot flag. The first RE of the slot carries ``in_mf_first`` with the same number on ``in_mf_slot``. The combiner must advance the number by one each slot, modulo 4, and every slot must hold at least six Gram packets. During recovery the detector compares each MF marker with the number of the next slot start in its SINR FIFO and resumes only where they are equal, so it never pairs one slot's REs with another slot's matrices while every marker carries its own slot's number. A marker with another number is discarded with its slot where it stands in step with that slot's first Gram packet (*Interface and behaviour*, section Resynchronization). The Gram stream may run ahead of the MF stream by up to 16 Gram packets, and the detector never needs it to run further ahead, nor the MF stream to run ahead of it, to recover.
 
 Egress and ``out_first``
 ------------------------
