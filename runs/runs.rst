@@ -1282,3 +1282,91 @@ One row per run that reached a stage worth keeping. Setup is timed at SS (0.63 V
      - 31,834 and 27,501
      - 6,660.7 cell area
      - :doc:`release`
+   * - 127
+     - ``mud_top``
+     - layout of RTL 16c9507 (markers in step in normal operation) with release 1.8's flow, to GDS; the flow's own timing on its extraction; superseded by the later RTL
+     - +72.5
+     - 0
+     - +9.1
+     - 
+     - 
+     - 
+     - 
+     - :doc:`marker_step`
+   * - 128
+     - ``mud_top``
+     - layout of RTL 5fcd7d4: stopped in the clock stage, ``u_solver2``'s clock pin 6.1 ps from the four partition pins' mean after the moves, beyond twice the 3 ps tolerance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`marker_step`
+   * - 129
+     - ``mud_top``
+     - the same with the partition pins chosen together, one pass, spread held to 3 ps: every pin 21 ps later (mean 168.5 ps against the tree's 147.4 ps), to GDS; the flow's own timing
+     - +49.3
+     - 0
+     - +9.4
+     - 
+     - 
+     - 
+     - 
+     - :doc:`marker_step`
+   * - 130
+     - ``mud_top``
+     - one pass with the final scoring: pins within -5.5 and +5.2 ps of 149.1 ps, to GDS; the flow's own timing
+     - +60.9
+     - 0
+     - +9.2
+     - 
+     - 
+     - 
+     - 
+     - :doc:`marker_step`
+   * - 131
+     - ``mud_top``
+     - up to three passes (commit a416a46): pins within -2.3 and +3.6 ps of 154.6 ps, to GDS; the flow's own timing
+     - +59.7
+     - 0
+     - +9.1
+     - 
+     - 
+     - 
+     - 
+     - :doc:`marker_step`
+   * - 132
+     - both
+     - ``make -j2 signoff THREADS=8 SIGNOFF_OPTIONS=--record`` on the working build of run 131's layout: SIGNOFF PASS at ``mud_solver`` and ``mud_top``, 29 checks each and the record written; the correlation check failed on ``u_sinr.low_sum[15]`` (joint inputs, row extended), every other own check passed
+     - +30.4, +64.6
+     - 0
+     - +11.2, +7.3, flat +7.2
+     - 0
+     - 0
+     - 31,834 and 27,439
+     - 6,663.3 cell area
+     - :doc:`marker_step`
+   * - 133
+     - both
+     - release 1.9: ``make -j2 signoff THREADS=8`` on a clean clone of 4997ac7: SIGNOFF PASS at ``mud_solver`` and ``mud_top``, 30 checks each; every own check ran to its end and passed; GDS equal to run 131's
+     - +30.4, +64.6
+     - 0
+     - +11.2, +7.3, flat +7.2
+     - 0
+     - 0
+     - 31,834 and 27,439
+     - 6,663.3 cell area
+     - :doc:`release`
+   * - 134
+     - ``mud_top``
+     - trial from run 131's placement, spread beyond 3 ps weighed at half the mean's shift: two passes, pins within -5.5 and +5.2 ps of 149.1 ps, 1,137 hold buffers at the top, to GDS; the flow's own timing; not signed off
+     - +60.9
+     - 0
+     - +9.2
+     - 
+     - 
+     - 
+     - 
+     - :doc:`marker_step`
